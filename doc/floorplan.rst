@@ -94,6 +94,14 @@ holds the cells at 53.67%. A margin of 12 sites and 2 rows on each side gives th
 die of 617.28 x 623.70 um. After scan insertion, repair and the clock tree the
 placed cells take 207,324 um2, 56.2% of the core (run r04).
 
+The planned sizes were set from this first synthesis and replace the earlier
+estimates of 17,000 tile and 9,000 top cells. The sign-off limits plan 28,000
+cells for the tile, twice its 13,700 at four taps, and 4,100 for the top's own
+logic, twice its 2,050. Nothing was added to the design or cut from it to meet
+either figure. The limits also hold both outlines of the table above as goals
+on the die area (tile 384,900 to 385,100 um2, the top's bounding rectangle
+7,773,000 to 7,775,700 um2).
+
 Pins
 ~~~~
 

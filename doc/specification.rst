@@ -65,8 +65,8 @@ Equalizer
    For each segment, y(4n+p) = sat10(rne(sum over k = 0..EQ_TAPS-1 of
    t(k) * x(4n+p-k), 8)), where x(4n+p-k) for p-k < 0 is a sample of the previous
    advancing cycle. Each product is 20 bits and the sum 22 bits. ``EQ_TAPS`` is 4,
-   the value whose tile comes nearest the planned tile size at the first
-   synthesis. The tile accepts 2 to 4. Tap numbers run from 0 to 3 in a tap word,
+   chosen at the first synthesis, where the tile came to about 13,700 cells.
+   The tile accepts 2 to 4. Tap numbers run from 0 to 3 in a tap word,
    and a write to a tap at or above ``EQ_TAPS`` is ignored.
 
 
