@@ -9,9 +9,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# scan shift: every register takes its chain input, the clock gates are open
-# and rst_n bypasses the retiming register
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# scan shift and capture at the tester's clock: rst_n bypasses the retiming
+# register, and scan_en is left free so that the chain paths, the capture
+# paths and the changes of scan_en between them are all timed
+set_case_analysis 1 [get_ports scan_mode]
 
 # port drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]

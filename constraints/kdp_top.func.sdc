@@ -9,8 +9,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# mission mode, which also times scan capture: the scan multiplexers and the
-# reset bypasses are held off
+# mission mode; scan capture differs from it only in the reset bypasses, so
+# its data paths are timed here at the mission clock
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # port drivers and loads

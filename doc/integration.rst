@@ -225,7 +225,7 @@ The longest chain takes 408 shift cycles. All scan ports are on the south edge.
    * - capture
      - 1
      - 0
-     - scan capture, timed as mission mode except the reset bypass
+     - scan capture at the shift clock
 
 ``scan_mode`` must stay high through the whole test, shift and capture alike, and
 only ``scan_en`` changes, so that no scan flip-flop can drive a reset. ``rst_n``
@@ -235,7 +235,10 @@ or write an SRAM. Their contents after a scan test are therefore unknown.
 
 In shift the constraints give the tester 8.0 ns of the 20.0 ns period on each
 side of the scan ports, counted from the mean clock arrival, with an
-``sg13g2_buf_2`` driver and a 20 fF load.
+``sg13g2_buf_2`` driver and a 20 fF load. The ``shift`` constraints leave
+``scan_en`` free, so they also time a capture at the shift clock and a change
+of ``scan_en`` within one shift period of a capture edge. The Keid-KDP
+specification, section Scan, lists which mode times which path.
 
 
 Sign-off status

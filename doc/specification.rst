@@ -402,4 +402,33 @@ strobes low before it captures.
    * - capture
      - 1
      - 0
-     - scan capture; timed as ``func`` except the reset bypass
+     - scan capture at the shift clock
+
+The ``func`` and ``shift`` constraint modes between them time every path of a
+scan test. Capture runs at the shift clock (20.0 ns) with ``scan_mode`` high and
+``scan_en`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Mode
+     - Held by case analysis
+     - Paths timed
+   * - ``func``
+     - ``scan_mode`` = 0, ``scan_en`` = 0
+     - every mission path at 7.407 ns, among them every register-to-register,
+       SRAM and clock-gate enable path that a capture edge uses, since capture
+       differs from mission mode only in the reset bypass
+   * - ``shift``
+     - ``scan_mode`` = 1
+     - at 20.0 ns, the chain paths, the capture paths again with the bypass on,
+       and the paths from ``scan_en`` to the scan multiplexers, the clock gates'
+       test enables and the SRAM enables, so that ``scan_en`` may change in the
+       cycle before a capture edge and in the one after it
+
+In capture ``rst_n`` reaches every register's clear through the bypasses, as in
+shift. The tester holds it high, and its spread to the registers is bounded to
+10.0 ns and checked for recovery and removal in the ``shift`` mode. The reset
+paths from the synchronizer and the tiles' retiming registers to the clears are
+not selected in a capture, and are timed in ``func``.
