@@ -118,12 +118,20 @@ pins and routes nothing over it. The straps are narrower than 5 um, so the kit's
 rule TM2.bR applies to them only where a chip line wider than 5 um runs beside
 one for more than 50 um, which then needs 5 um of space.
 
-The static drop inside the block is measured from these pins. Its limit of 3%
-per rail is shared as 1.8% in a tile and 1.2% in the top. The measured drops on
-``VDD`` are 0.107% in a tile (run r04) and 0.099% in the top (the top's sign-off
-run, an estimate because each tile enters it as a block drawing 15.96 mW), 0.206%
-in all. On ``VSS`` they are 0.083% and 0.080%. The chip's own drop up to the pins
-is not part of these figures.
+The static drop inside the block is measured with the supply fed at each end of
+a strap that meets the L's outer edge, 2 um inside the edge: the west end of all
+91 straps and the east end of the 37 straps of the south arm. No feed is assumed
+on the notch's edges, which border the converter interface, or along TopMetal2
+inside the block, since the chip's grid meets the straps only at the block's
+edge. A chip that also feeds the straps at the notch or over the block sees less
+drop.
+
+The limit of 3% per rail is shared as 1.8% in a tile and 1.2% in the top. The
+measured drops on ``VDD`` are 0.107% in a tile (run r04) and 0.472% in the top
+(run r07, an estimate because each tile enters it as a block drawing 15.96 mW),
+0.579% in all. On ``VSS`` they are 0.083% and 0.388%. The worst point of the top
+is in tile 5, in the west arm next to the notch, which is farthest from a fed
+end. The chip's own drop up to the pins is not part of these figures.
 
 
 Clock
