@@ -8,7 +8,9 @@ set ``EQ_TAPS``. It is an interval property in the sense of SAT-Based
 Model-Checking, section 7.2 (Interval Property Checking): the design is unrolled
 over a short interval from an unconstrained state, so what passes holds at every
 edge of every path from reset. ``make proof`` runs it and ``make proof-fail`` runs
-its broken variants.
+its broken variants. ``make hold-compare`` checks the requirement itself in
+simulation, on two copies of ``kdp_top`` of which one gets hold patterns, and
+``make hold-compare-fail`` runs that check on a broken variant.
 
 
 What is proved
@@ -66,21 +68,8 @@ A strobe may change only its own target, at the held edge that follows it.
    * - ``fb_enable_q`` low (not a strobe)
      - the DAC words, which load zeros at every edge while feedback is disabled
 
-Together these give the hold requirement for any pattern. Copy A sees the stream
-with holds and copy B the same stream without them.
-
-1. At every edge the next datapath state depends only on the datapath state, the
-   classified word, the strobes, ``hold_q`` and ``fb_enable_q`` (front end).
-2. Every word that A takes, data, idle or configuration, puts the same classified
-   values into A as into B, and every held cycle of A gives a held edge with no
-   strobe (classification).
-3. Such an edge leaves A's datapath state as it was and emits no sample (held
-   edge, sample flag).
-4. So after the edge that processes A's n-th taken word, A's datapath state
-   equals B's after its n-th word. A configuration write lands at its own held
-   edge in both copies and depends on nothing that follows it.
-5. The DAC words belong to the datapath state, so the k-th sample set of A equals
-   the k-th of B and leaves later by the number of held cycles before it.
+How these properties give the hold requirement is set out in `From the proof to
+the requirement`_.
 
 
 Bound
@@ -93,8 +82,9 @@ pipeline of 15 + D edges with D up to 254. Neither figure enters the bound,
 because the property is about the whole datapath state at one edge, not about the
 output some cycles later: a pattern of L held cycles is L such edges, each proved
 on its own, and the words in flight, in the turn delay's SRAM and in the tiles,
-are part of the state that each of them keeps. The proof therefore covers
-patterns of any length and every offset, not only the window.
+are part of the state that each of them keeps. With the steps in `From the proof
+to the requirement`_ the proof therefore covers patterns of any length and every
+offset, not only the window.
 
 
 Models and engine
@@ -173,6 +163,192 @@ case of review finding R3. Both are made by ``make proof-fail`` in
 checks fail.
 
 
+From the proof to the requirement
+---------------------------------
+
+Copy A of ``kdp_top`` takes a stream without holds and copy B the same stream
+with a hold pattern on ``ctl_hold``. Both start from the same reset, with scan off
+and with feedback enabled before the first hold and kept enabled. The steps below
+lead from the proved properties to the requirement that B gives the same DAC
+samples as A, in the same order, each later by the held cycles before it. Each
+step names what it rests on: a property of the proof, the comparison testbench
+(`Comparison testbench`_), the equivalence check, or an argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 62 32
+
+   * - Step
+     - Statement
+     - Rests on
+   * - 1
+     - B's source presents every word dropped under ``ctl_hold`` again in the
+       first cycle without hold, so B takes the same words as A, in the same
+       order.
+     - The slice processor's rule in the Keid-KDP specification, section Stream
+       classification. It is an assumption on the source, which the testbench's
+       source follows.
+   * - 2
+     - At every edge the next datapath state depends only on the datapath state,
+       the classified word, the strobes, ``hold_q`` and ``fb_enable_q``.
+     - Proof, front end.
+   * - 3
+     - Every word that B takes, data, idle or configuration, puts the same
+       classified word, strobes and ``hold_q`` into B as into A. Every held cycle
+       of B gives a held edge with no strobe.
+     - Proof, classification.
+   * - 4
+     - A held edge without a strobe leaves B's datapath state as it was, and no
+       sample leaves at it.
+     - Proof, held edge and sample flag.
+   * - 5
+     - A configuration word is one held edge with its strobe in both copies. The
+       strobe changes only its own target, and because the state and the payload
+       are the same in both copies (steps 2 and 3), it writes the same value.
+     - Proof, held edge (strobe table), for the target. Argument for the equal
+       value, checked by the comparison testbench.
+   * - 6
+     - Steps 4 and 5 also hold with the real products, the kit's SRAM models and
+       the clock-gate cell in place of the proof's free values and models.
+     - Argument for the products, because a free value covers every product
+       (SAT-Based Model-Checking, the section on abstraction by free inputs and
+       black boxes). The comparison testbench runs the real products and the
+       kit's models.
+   * - 7
+     - By induction over the taken words, B's datapath state after the edge that
+       processes its n-th word equals A's after its n-th word. The held edges of
+       B between two taken words change nothing.
+     - Argument from steps 1 to 6, checked in bounded form by the comparison
+       testbench.
+   * - 8
+     - The DAC words are part of the datapath state and ``dac_valid`` is high only
+       after an advancing edge, so B's k-th sample set equals A's k-th and leaves
+       later by exactly the number of B's held cycles before it.
+     - Argument from steps 4 and 7, checked sample by sample and cycle by cycle
+       by the comparison testbench.
+   * - 9
+     - No step depends on the length of the pattern or on D, so every pattern
+       within the 17-cycle window is covered, and longer ones too.
+     - Argument. The comparison testbench applies every length from 1 to 17.
+   * - 10
+     - The final netlists of both levels behave as the RTL, so the requirement
+       carries over to them.
+     - The sign-off command's equivalence check, whose multiplier compare points
+       rest on random cycles (see the README).
+
+Comparison testbench
+~~~~~~~~~~~~~~~~~~~~
+
+``tb/kdp_hold_compare_tb.sv`` drives two copies of ``kdp_top``, ``u_plain`` (copy
+A) and ``u_held`` (copy B), with the kit's SRAM models and the clock-gate cell
+model of the main testbench, from one stream of words. B's source keeps to step
+1. In 30% of B's held cycles the port carries junk instead of the held word
+(random valid, tag and data, a quarter of them unknown).
+
+The stream begins with a set-up that both copies take without holds: a ring
+position word, all 24 taps, all 1,536 coefficient words, a turn offset of 0 to 63
+and a ring position word, then data words. Feedback is enabled in both copies in
+the same cycle, before the first hold. The hold patterns follow, each after 24 to
+56 data words of which about one in 20 is idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Pattern
+     - Placed before
+     - Per run
+   * - One hold of L cycles, L = 1 to 17
+     - a data word, an idle word, the first word of a packet, a coefficient data
+       word inside a burst of 2 to 24 rows, the first data word after a packet, a
+       turn offset or ring position word, a tap word
+     - 238, each length twice at each of the seven places
+   * - A window of W cycles, W = 3 to 17, that starts and ends with a held cycle
+       and has taken words between
+     - data, idle and single configuration words of every kind, in random order
+     - 60, four of each width
+
+Packets are coefficient bursts, tap words (tiles 0 to 7), turn offsets (0 to 63,
+or the refused 255), ring positions and tags with no target. A quarter of them end
+with a ring position word. Turn offsets stay below 64, so that most turn-delay
+reads return written words and few compared samples are zero.
+
+The testbench collects the six DAC words of each copy in every cycle with
+``dac_valid`` high, and compares the sets in order. A run fails when
+
+- a sample of B differs from A's, an unknown one included,
+- a sample of A is unknown, or ``dac_valid`` of either copy is unknown,
+- B's k-th set does not leave exactly n cycles after A's k-th, where n is the
+  number of B's held cycles whose held edge comes before it,
+- at the end, A has not given exactly as many more sets as B had held cycles,
+- a hold length from 1 to 17 was not applied, or every compared sample was zero,
+- the run exceeds 40,000 cycles.
+
+``make hold-compare`` runs seeds 1 to 4 in the simulator with a limit of 120 s
+each, and passes only when every run ends with ``BENCH PASS``. A crash, a time-out
+or a missing verdict fails it. Its output is in ``build/formal/hold_compare``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 16 20 20
+
+   * - Seed
+     - Cycles
+     - Hold patterns
+     - Held cycles
+     - Samples compared
+     - Of them nonzero
+   * - 1
+     - 17,562
+     - 298
+     - 2,474
+     - 299,136
+     - 227,523
+   * - 2
+     - 17,793
+     - 298
+     - 2,483
+     - 303,720
+     - 239,658
+   * - 3
+     - 18,007
+     - 298
+     - 2,466
+     - 310,080
+     - 244,940
+   * - 4
+     - 17,592
+     - 298
+     - 2,485
+     - 300,168
+     - 231,860
+
+All four runs pass on the frozen RTL. Each takes under a second in the simulator,
+and the target about 2 s.
+
+``make hold-compare-fail`` builds the front-end variant of ``make proof-fail`` in
+``build/formal/hold_compare_broken``, the turn delay enabled from ``~advance``
+instead of ``hold_q``, and runs the same four seeds on it. It passes only when
+every run ends with ``BENCH FAIL`` on a sample set that differs between the
+copies. It does so in all four, early in each run (sample sets 169, 218, 184 and
+154, in cycles 1,770 to 1,844). In seed 1, sample 0 of segment 0 is 59 without
+holds and 2 with them.
+
+Open steps
+~~~~~~~~~~
+
+These rest on argument alone:
+
+- Step 1 is an assumption on the slice processor and cannot be checked in the
+  block.
+- Steps 7 to 9 beyond the testbench's runs: other streams and placements, hold
+  patterns longer than 17 cycles, and turn offsets from 64 to 254. The main
+  testbench covers those offsets and holds of 18 to 120 cycles against the
+  reference model, not by a comparison of two copies.
+- Step 10 for the comparison. The comparison testbench runs on the RTL only, and
+  the netlists rest on the equivalence check.
+
+
 What it leaves out
 ------------------
 
@@ -187,7 +363,9 @@ What it leaves out
 * The kit's cells. The SRAMs and the clock gate are replaced by the models above,
   written from the macro datasheet and the cell's function, so their timing and
   the BIST path are not covered.
-* A direct comparison of two copies. A miter of two ``kdp_top`` copies, one
-  held and one whose clock skipped the held cycles, with the tiles as stand-ins,
-  was tried on the SRAM models. It reached 8 to 11 cycles in about four minutes
-  with either solver and slowed with every cycle, so it was not kept.
+* A direct comparison of two copies in the proof. A miter of two ``kdp_top``
+  copies, one held and one whose clock skipped the held cycles, with the tiles as
+  stand-ins, was tried on the SRAM models. It reached 8 to 11 cycles in about
+  four minutes with either solver and slowed with every cycle, so it was not
+  kept. The comparison testbench makes that comparison in simulation, bounded by
+  its runs.

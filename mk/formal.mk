@@ -37,3 +37,55 @@ proof-fail: formal-list
 	grep -q '^FAIL' $(FORMAL_BUILD)/hold_step_broken/status
 	test -s $(FORMAL_BUILD)/hold_step_broken/engine_0/trace.vcd
 	@echo "PROOF FAIL SEEN"
+
+# two copies of kdp_top on one stream, one of them with hold patterns
+HOLD_COMPARE := $(FORMAL_BUILD)/hold_compare
+HOLD_COMPARE_BROKEN := $(FORMAL_BUILD)/hold_compare_broken
+HOLD_COMPARE_SEEDS := 1 2 3 4
+HOLD_COMPARE_SECONDS := 120
+HOLD_COMPARE_RTL := $(call sim_design," ".join(design["files"]))
+
+# $(call hold_compare_list,FOLDER,RTL_FOLDER)
+hold_compare_list = mkdir -p $(1) && { echo '+define+FUNCTIONAL'; echo '-timescale 1ns/1ps'; \
+  for file in $(SIM_MODELS) $(patsubst rtl/%,$(2)/%,$(HOLD_COMPARE_RTL)) tb/kdp_hold_compare_tb.sv; do \
+  echo "$$file"; done; } >$(1)/files.f
+
+# $(call hold_compare_run,FOLDER,SEED)
+hold_compare_run = timeout $(HOLD_COMPARE_SECONDS) \
+  $(call sim_run,$(1)/files.f,kdp_hold_compare_tb,+seed=$(2) +period_ns=$(SIM_PERIOD_NS),$(2))
+
+.PHONY: hold-compare hold-compare-fail
+
+# passes only when every seed ends with BENCH PASS; a crash, time-out or
+# missing verdict fails
+hold-compare:
+	@$(call hold_compare_list,$(HOLD_COMPARE),rtl)
+	@status=0; \
+	for seed in $(HOLD_COMPARE_SEEDS); do \
+	  $(call sim_verdict,seed $$seed,$(HOLD_COMPARE)/seed$$seed.log,$(call hold_compare_run,$(HOLD_COMPARE),$$seed)); \
+	  grep '^run ' $(HOLD_COMPARE)/seed$$seed.log || true; \
+	done; \
+	exit $$status
+	@echo "HOLD COMPARE PASS"
+
+# the proof's broken variant, the turn delay enabled from the port stage
+# instead of hold_q; passes only when every seed runs to its end and fails
+# on a sample set that differs between the copies
+hold-compare-fail:
+	@rm -rf $(HOLD_COMPARE_BROKEN)
+	@mkdir -p $(HOLD_COMPARE_BROKEN)/rtl
+	@cp $(FORMAL_RTL) $(HOLD_COMPARE_BROKEN)/rtl/
+	@sed -i '/kdp_turn_delay u_turn_delay/,/);/s/(hold_q)/(~advance)/' $(HOLD_COMPARE_BROKEN)/rtl/kdp_top.v
+	@grep -q '(~advance)' $(HOLD_COMPARE_BROKEN)/rtl/kdp_top.v
+	@$(call hold_compare_list,$(HOLD_COMPARE_BROKEN),$(HOLD_COMPARE_BROKEN)/rtl)
+	@status=0; \
+	for seed in $(HOLD_COMPARE_SEEDS); do \
+	  log=$(HOLD_COMPARE_BROKEN)/seed$$seed.log; \
+	  if $(call hold_compare_run,$(HOLD_COMPARE_BROKEN),$$seed) >$$log 2>&1 && \
+	    ! grep -q '^BENCH PASS' $$log && \
+	    grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1 | grep -q '^BENCH FAIL hold_compare cycle [0-9]*: sample set [0-9]* differs'; then \
+	    echo "FAILS AS EXPECTED seed $$seed: $$(grep '^BENCH FAIL' $$log)"; \
+	  else echo "NOT SEEN seed $$seed: see $$log"; status=1; fi; \
+	done; \
+	exit $$status
+	@echo "HOLD COMPARE FAIL SEEN"
