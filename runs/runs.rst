@@ -63,6 +63,87 @@ and area the placed standard-cell area.
      - 0 (trial)
      - -
      - 69,078 before repair
+   * - r06a
+     - top
+     - global route: overflow at the mouth of the channel between tiles 2 and 3
+     - -
+     - -
+     - -
+     - overflow (count not kept)
+     - -
+     - -
+   * - r06b
+     - top
+     - sign-off: 5 ns slew on ``scan_en`` (an inverter pair outside the scan-enable tree)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - r06c
+     - top
+     - sign-off: ports without a buffer
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - r06d
+     - top
+     - sign-off, layout checks only: tile views missing from that run (``macros``)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 103,998
+   * - r06e
+     - top
+     - sign-off: no parasitics on 28 clock padding nets named as their instances
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - r06f
+     - top
+     - detailed route: router shorts at the notch edge
+     - -
+     - -
+     - -
+     - 0
+     - shorts (count not kept)
+     - -
+   * - r06g
+     - top
+     - sign-off: SRAM hold short by about 0.03 ns after extraction
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - r06h
+     - top
+     - sign-off, timing group: functional ports without budgets in the shift mode (``sdc``)
+     - +1.072
+     - 0
+     - +0.125
+     - 0
+     - -
+     - 117,604
+   * - r06i
+     - top
+     - sign-off: ``record`` only, before the top's figures were recorded
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
    * - r06_top_signoff
      - both
      - make signoff from a clean checkout
@@ -72,6 +153,11 @@ and area the placed standard-cell area.
      - 0
      - 0
      - 118,449 top, 207,324 tile
+
+Rows r06a to r06i are the top's earlier sign-off runs that the record of run r06
+sums up, in the order in which it lists their failures, with r06d and r06h the
+two partial runs whose reports remained. A dash marks a figure that was not
+kept.
 
 ``runs/signoff.csv`` holds the figures that the sign-off command recorded for
 both levels; its ``record`` check compares every later run with them.
