@@ -20,6 +20,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched by location after global placement"
 
+# in scan test scan_mode bypasses the retiming register, so rst_n clears every
+# register directly; this entry covers the shift mode, which also times capture
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan test only: scan_mode bypasses the tile's reset retiming register, and the tester holds rst_n high through shift and capture unless a pattern tests the reset itself; the shift constraints bound its spread to 6 ns and check recovery and removal"
+
 
 # port budgets from the top's floorplan: registered edge inputs and the
 # outputs get three quarters of the period outside the tile, the one-cycle

@@ -39,6 +39,14 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the asynchronous reset input enters the two-stage reset synchronizer"
 
+# in scan test scan_mode bypasses the synchronizer, so rst_n clears every
+# register directly; this entry covers the shift mode, which also times capture
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan test only: scan_mode bypasses the reset synchronizer and the tiles' retiming registers, and the tester holds rst_n high through shift and capture unless a pattern tests the reset itself; the shift constraints bound its spread to 10 ns and check recovery and removal"
+
 # ports that the specification leaves to the project: the clock and the
 # asynchronous reset from the converter interface's buffers, and the tester's
 # scan ports with 40% of the period on each side
