@@ -180,6 +180,14 @@ ones marked is captured in a register at the tile's edge, and ``seg_data`` and
 and the tap ports act at the edge after the top's register that drives them, so
 they are one-cycle paths across the floorplan.
 
+At an edge with ``hold`` high, no register of the tile changes except the tap
+bank and the reset retiming register, so ``coef_load`` and ``coef_swap`` act
+only at edges with ``hold`` low. ``coef_load`` may be low with any
+``coef_index``, and ``coef_data`` and ``coef_index`` are then not read. The
+top's feeders keep ``coef_load`` high after the first read and hold a row word
+through a hold until the edge that loads it, but the tile does not depend on
+either.
+
 
 Port timing
 -----------

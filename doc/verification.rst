@@ -13,7 +13,8 @@ Bench and model
 
 ``tb/kdp_tb.sv`` is the self-checking testbench of ``kdp_top``, written from the
 Keid-KDP specification. The tiles are tested where they stand, as ``u_tile0`` to
-``u_tile5`` inside the top. ``model/kdp_model.sv`` is the reference model, a
+``u_tile5`` inside the top, and ``kdp_tile`` has a second testbench at its own
+ports (see Tile testbench). ``model/kdp_model.sv`` is the reference model, a
 cycle model of the specification edge by edge, with the reset synchronizer, the
 classification, the turn delay with its write count and realignment, the feeders,
 the shadow and active matrices, both arithmetic stages and the collector. The
@@ -156,11 +157,77 @@ measured window, and the run fails on any other count than 24. The latency is th
 largest over the measured words from the slice port cycle to the DAC cycle, less
 D, for words with no hold between.
 
+Tile testbench
+~~~~~~~~~~~~~~
+
+``tb/kdp_tile_tb.sv`` drives ``kdp_tile`` alone, at its ports as the Keid-KDP
+interface lists them in Tile ports, which allows more than the top's feeders
+present. ``model/kdp_tile_model.sv`` is its reference model, a cycle model of
+the tile's registers: the reset retiming register, the input register, the
+shadow and active matrices, the three matrix and three equalizer stages with the
+history, the output register and the tap bank, which is written at held edges
+too. It takes rounding, saturation and the matrix product from the top's model.
+After every rising edge the bench compares ``seg_data`` and ``seg_valid`` with
+the model.
+
+The bench drives ``coef_load`` low at every row index, and in held cycles it
+presents other row words (stray words) than the one that is loaded at the next
+advancing edge. Rows come in phase order with ``coef_swap`` on row 0, as from
+the feeders, or in random order, and ``coef_swap`` comes only with a row 0
+word. Inputs that the tile does not read in a cycle are driven unknown at
+random: ``bcast_data`` and ``bcast_valid`` in held cycles, ``coef_data`` and
+``coef_index`` with ``coef_load`` low, and the tap ports with ``tap_write``
+low. The bench drives ``scan_en`` low and ``scan_in`` to zero.
+
+The bench copies its data and control inputs to the tile's ports from a process
+of its top module, 0.1 of a period after the falling edge. Verilator 5.046 does
+not evaluate a clock gate's enable again after a write through a virtual
+interface, and with the ports driven from the bench's class no shadow row was
+ever loaded. ``rst_n`` and ``scan_mode`` are driven directly, for the resets
+within a cycle.
+
+``make sim-tile`` runs the five runs in the four-state simulator, and the
+sign-off command of the tile runs them in Verilator as an extra bench, which
+counts for coverage and mutants. Each run prints the same signature in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 12 12
+
+   * - Run
+     - Exercises
+     - Cycles
+     - Held
+   * - ``rows``
+     - Diagonal matrices and fixed slices, a junk row with ``coef_load`` low
+       at each index, a held junk row at each index followed by another row,
+       a row word presented through a hold and loaded at the next advancing
+       edge, row 0 loaded with the swap, and tap writes at held and advancing
+       edges. Each step is checked against words worked out by hand.
+     - 311
+     - 17
+   * - ``resets``
+     - Resets of 4 to 7 cycles in mid-traffic with a row load and a tap write
+       from the last reset cycle to the first one taken, a reset under hold,
+       a 40-cycle reset, then with ``scan_mode`` high resets of 1 to 3 cycles
+       and three within a cycle, and ``scan_mode`` changing while the
+       retiming register holds another level than ``rst_n``.
+     - 1,505
+     - 540
+   * - ``mixed``, seeds 1 to 3
+     - Twelve random phases each of holds of 1 to 20 cycles, stray words in
+       held cycles, ``coef_load`` low in 5% to 50% of the rows, feeder or
+       random row order, idle words, tap writes at any edge, unknown values
+       on inputs that are not read, and resets of 4 to 7 cycles.
+     - 4,310, 4,142, 3,843
+     - 1,605, 1,236, 1,358
+
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command measures line and branch coverage of the RTL over the
-twelve runs and runs mutants of the RTL against them.
+twelve runs, at the tile together with the tile testbench's five, and runs
+mutants of the RTL against them.
 
 .. list-table::
    :header-rows: 1
@@ -171,10 +238,10 @@ twelve runs and runs mutants of the RTL against them.
      - Branches
      - Mutants caught (bar 85%)
      - Control mutants caught (bar 70%)
-   * - ``kdp_tile`` (run r04)
+   * - ``kdp_tile`` (both testbenches)
      - 100%, 89 of 89
      - 100%, 43 of 43
-     - 93.3%, 28 of 30
+     - 100%, 30 of 30
      - 100%, 20 of 20
    * - ``kdp_top`` (top sign-off run)
      - 100%, 222 of 222
@@ -187,24 +254,34 @@ Before commit 495c437 three mutants of the top survived, both reset bypass
 selects and the reset of the turn delay's read flag. The reset run's resets with
 ``scan_mode`` high now catch them.
 
-The two mutants that survived in the tile are both in the enable of a shadow row's
-clock gate in ``rtl/kdp_tile_coef.v``, ``~hold & coef_load & row_select[row]``.
-Mutant 2 sets ``~hold & coef_load`` to 1 in row 1, and mutant 19 sets
-``coef_load`` to 1 in row 2. Neither can change an output.
+With the top's testbench alone two mutants of the tile survived (run r04),
+both in the enable of a shadow row's clock gate in ``rtl/kdp_tile_coef.v``,
+``~hold & coef_load & row_select[row]``. Mutant 2 sets ``~hold & coef_load`` to
+1 in row 1, and mutant 19 sets ``coef_load`` to 1 in row 2. Inside the top
+neither can change a DAC word.
 
-- ``coef_load`` is low only with ``coef_index`` = 0. The feeder registers
-  ``coef_load`` and ``coef_index`` together through the same stages, which reset
-  to zero, and ``read_valid`` rises at the first advancing edge after reset and
-  stays high until the next reset. So the pairs that reach the tile before the
-  first valid read are (0, 0), and every later pair has ``coef_load`` high. A
-  reset of the top alone, with ``scan_mode`` high, clears the same stages. In rows
-  1 to 3 the ``coef_load`` term is therefore always true when the row is
-  selected.
+- The feeders keep ``coef_load`` low only with ``coef_index`` = 0. The feeder
+  registers ``coef_load`` and ``coef_index`` together through the same stages,
+  which reset to zero, and ``read_valid`` rises at the first advancing edge after
+  reset and stays high until the next reset. So the pairs that reach the tile
+  before the first valid read are (0, 0), and every later pair has
+  ``coef_load`` high. A reset of the top alone, with ``scan_mode`` high, clears
+  the same stages.
 - ``hold`` is the same ``hold_q`` that freezes the feeder's output registers. At
   a held edge the feeder still presents the word that the tile loads at the next
-  advancing edge, so mutant 2 loads that word early into row 1. No swap can
-  happen in between, because ``coef_swap`` is gated by ``~hold`` and comes only
-  with a row 0 word, so the active matrix sees the same shadow at every swap.
+  advancing edge, so mutant 2 loads that word early into row 1, and no swap
+  comes in between.
+
+The tile's port table allows ``coef_load`` low with any ``coef_index`` and any
+row word at a held edge, so the tile testbench drives both, and each of its five
+runs fails on either mutant. The ``rows`` run fails first, at the junk row with
+``coef_load`` low (``coef_load low at row 1: sample 1 is 511, by hand 16`` for
+mutant 2, and the same at row 2 with 24 for mutant 19). A copy of the RTL with
+row 1's enable set to ``coef_load & row_select[row]``, without ``~hold``, fails
+in the ``rows`` run at the held junk row. The tile's figures in the table are
+from ``signoff run signoff/kdp_tile.toml --only bench,coverage,mutants``. At a
+release the command counts only the bench that the tile's design file names,
+which is the top's, and that bench catches 28 of 30, above the bar of 85%.
 
 Scan shift and reset simulations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -56,3 +56,54 @@ sim-verilator: $(SIM_VERILATOR_DIR)/obj/V$(SIM_TOP) $(SIM_LIST)
 	  $(call sim_verdict,$$name,$(SIM_VERILATOR_DIR)/$$name.log,$< $$words +period_ns=$(SIM_PERIOD_NS)); \
 	done <$(SIM_LIST); \
 	exit $$status
+
+# the tile's bench, with the sources of its design file and the runs of
+# its sign-off configuration
+SIM_TILE_TOP := kdp_tile_tb
+SIM_TILE_DIR := $(SIM_RUNS_DIR)/tile
+SIM_TILE_FILES := $(SIM_TILE_DIR)/files.f
+SIM_TILE_LIST := $(SIM_TILE_DIR)/runs.txt
+sim_tile_design = $(shell python3 -c 'import json; design = json.load(open("designs/kdp_tile.json")); print($(1))')
+sim_tile_bench = python3 -c 'import tomllib; [print($(1)) for bench in tomllib.load(open("signoff/kdp_tile.toml", "rb"))["extra_bench"] if bench["top"] == "$(SIM_TILE_TOP)"]'
+SIM_TILE_PERIOD_NS := $(call sim_tile_design,design["clocks"][0]["period_ns"])
+SIM_TILE_RTL := $(call sim_tile_design," ".join(design["files"]))
+SIM_TILE_SOURCES := $(SIM_TILE_RTL) $(shell $(call sim_tile_bench," ".join(bench["files"])))
+
+.PHONY: sim-tile
+
+$(SIM_TILE_FILES): designs/kdp_tile.json signoff/kdp_tile.toml mk/sim.mk
+	@mkdir -p $(dir $@)
+	@{ echo '+define+FUNCTIONAL'; echo '-timescale 1ns/1ps'; \
+	  for file in tb/cells/sg13g2_slgcp_1.v $(SIM_TILE_SOURCES); do echo "$$file"; done; } >$@
+
+$(SIM_TILE_LIST): signoff/kdp_tile.toml
+	@mkdir -p $(dir $@)
+	@$(call sim_tile_bench,"\n".join(",".join(word.lstrip("+") for word in run.split()) + " " + run for run in bench["plusargs"])) >$@
+
+# every run of the tile's bench in the simulator
+sim-tile: $(SIM_TILE_FILES) $(SIM_TILE_LIST)
+	@status=0; \
+	while read -r name words; do \
+	  $(call sim_verdict,tile/$$name,$(SIM_TILE_DIR)/$$name.log, \
+	    $(call sim_run,$(SIM_TILE_FILES),$(SIM_TILE_TOP),$$words +period_ns=$(SIM_TILE_PERIOD_NS))); \
+	done <$(SIM_TILE_LIST); \
+	exit $$status
+
+# seen to fail: the shadow-row gate of row 2 enabled without coef_load
+SIM_TILE_BROKEN := $(SIM_TILE_DIR)/broken
+
+.PHONY: test-sim-tile
+
+test-sim-tile:
+	@rm -rf $(SIM_TILE_BROKEN)
+	@mkdir -p $(SIM_TILE_BROKEN)/rtl
+	@sed 's/\.enable  (~hold & coef_load & row_select\[row\]),/.enable  (row == 2 ? ~hold \& row_select[row] : ~hold \& coef_load \& row_select[row]),/' \
+	  rtl/kdp_tile_coef.v >$(SIM_TILE_BROKEN)/rtl/kdp_tile_coef.v
+	@! cmp -s rtl/kdp_tile_coef.v $(SIM_TILE_BROKEN)/rtl/kdp_tile_coef.v || { echo "test-sim-tile: the edit matched nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory sim-tile SIM_TILE_DIR=$(SIM_TILE_BROKEN) \
+	    SIM_TILE_RTL="$(patsubst rtl/kdp_tile_coef.v,$(SIM_TILE_BROKEN)/rtl/kdp_tile_coef.v,$(SIM_TILE_RTL))" \
+	    >$(SIM_TILE_BROKEN)/make.log 2>&1; then \
+	  cat $(SIM_TILE_BROKEN)/make.log; echo "test-sim-tile: the tile bench passed a broken tile"; exit 1; fi
+	@grep -h 'coef_load low at row 2' $(SIM_TILE_BROKEN)/*.log | head -n 1 | grep . || \
+	  { cat $(SIM_TILE_BROKEN)/make.log; echo "test-sim-tile: the tile bench failed for another reason"; exit 1; }
+	@echo "test-sim-tile: the tile bench fails on the broken tile, as it must"

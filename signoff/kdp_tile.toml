@@ -245,3 +245,10 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# a bench of the tile alone drives its ports as the interface allows, beyond
+# what the top's feeders present
+[[extra_bench]]
+top = "kdp_tile_tb"
+files = ["model/kdp_model.sv", "model/kdp_tile_model.sv", "tb/kdp_tile_tb.sv"]
+plusargs = ["+test=rows", "+test=resets", "+test=mixed +seed=1", "+test=mixed +seed=2", "+test=mixed +seed=3"]
