@@ -34,7 +34,8 @@ tile_inputs_detail_place := $(TILE_BUILD)/scan_stitch.odb $(TILE_SDC)
 tile_inputs_cts := $(TILE_BUILD)/detail_place.odb $(TILE_SDC)
 tile_inputs_global_route := $(TILE_BUILD)/cts.odb $(TILE_SDC)
 tile_inputs_final := $(TILE_BUILD)/global_route.odb $(TILE_SDC)
-tile_inputs_views := $(TILE_BUILD)/$(TILE_FINAL).odb $(TILE_BUILD)/$(TILE_FINAL).spef $(TILE_SDC) flow/tile/abstract.tcl
+tile_inputs_views := $(TILE_BUILD)/$(TILE_FINAL).odb $(TILE_BUILD)/$(TILE_FINAL).def $(TILE_SDC) flow/tile/abstract.tcl \
+  flow/common/extract.tcl
 
 .PHONY: place-tile layout-tile report-tile views-tile gds-tile image-tile eq-tile-placed \
   check-floorplan-tile check-layout-tile test-check-floorplan-tile early-tile $(addprefix tile-,$(TILE_STAGES))
@@ -105,6 +106,10 @@ $(TILE_BUILD)/views.done: $(TILE_BUILD)/views.inputs
 	@rm -f $@
 	@echo "tile: abstract"
 	@$(tile_env) $(call pnr_run,flow/tile/abstract.tcl,$(TILE_BUILD)/logs/abstract.log)
+	@echo "tile: extraction for the views"
+	@EXTRACT_DEF=$(TILE_BUILD)/$(TILE_FINAL).def EXTRACT_LEFS= EXTRACT_SPEF=$(TILE_BUILD)/views/kdp_tile_nominal.spef \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/common/extract.tcl \
+	  >$(TILE_BUILD)/logs/extract.log 2>&1 || { tail -n 20 $(TILE_BUILD)/logs/extract.log; exit 1; }
 	@for corner in $(TILE_VIEW_CORNERS); do \
 	  echo "tile: views, $$corner"; \
 	  TILE_CORNER=$$corner $(tile_env) $(call pnr_run,flow/tile/views.tcl,$(TILE_BUILD)/logs/views.$$corner.log); \

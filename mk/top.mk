@@ -116,14 +116,21 @@ $(TOP_VIEWS)/kdp_tile.v: $(BUILD)/tile/final.v
 	@mkdir -p $(TOP_VIEWS)
 	cp $< $@
 
-$(TOP_BUILD)/views.inputs: $(TOP_BUILD)/final.odb $(TOP_SDC) flow/top/views.tcl flow/top/abstract.tcl $(top_common) \
-    $(top_fast) $(TOP_TILE_LIB_TYPICAL) $(TOP_KIT)/rcx_patterns.rules content-stamp-force
+# each corner's parasitics are the nominal extraction scaled to that corner
+$(TOP_BUILD)/views.inputs: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_SDC) flow/top/views.tcl \
+    flow/top/abstract.tcl flow/top/antenna.tcl flow/common/extract.tcl $(TOP_TILE_LEF) $(top_common) $(top_fast) \
+    $(TOP_TILE_LIB_TYPICAL) content-stamp-force
 	@$(call content_stamp,$@,$(filter-out content-stamp-force,$^),$(top_env) $(TOP_CORNERS),$(PNR))
 
 $(TOP_BUILD)/views.done: $(TOP_BUILD)/views.inputs
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_VIEWS)
 	@echo "top: abstract, netlist and constraints"
 	@$(top_env) $(call pnr_run,flow/top/abstract.tcl,$(TOP_BUILD)/logs/abstract.log)
+	@echo "top: extraction for the views"
+	@EXTRACT_DEF=$(TOP_BUILD)/final.def EXTRACT_SPEF=$(TOP_VIEWS)/kdp_top_nominal.spef \
+	  EXTRACT_LEFS="$(foreach sram,$(TOP_SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef) $(TOP_TILE_LEF)" \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/common/extract.tcl \
+	  >$(TOP_BUILD)/logs/extract.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/extract.log; exit 1; }
 	@for corner in $(TOP_CORNERS); do \
 	  echo "top: views at the $$corner corner"; \
 	  TOP_CORNER=$$corner $(top_env) $(call pnr_run,flow/top/views.tcl,$(TOP_BUILD)/logs/views_$$corner.log); \

@@ -28,10 +28,10 @@ close $model_sdc
 
 # routed wires at this corner alone
 # the extraction rules are nominal, and sign-off takes their capacitance
-# times 1.12 at the slow corner and 0.88 at the fast one, so the final
+# times 1.12 at the slow corner and 0.88 at the fast one, so the nominal
 # parasitics are scaled alike before the model is timed
 set scale [dict get $view_capacitance_scale $corner]
-set source [open $build_dir/final.spef]
+set source [open $view_dir/${design}_nominal.spef]
 set corner_spef [open $view_dir/${design}_$corner.spef w]
 set section ""
 while {[gets $source line] >= 0} {

@@ -39,6 +39,9 @@ puts -nonewline $file [join $lines "\n"]
 close $file
 puts "abstract: $cut obstructions cut back to the L"
 
+# antenna figures of the signal pins
+source [file join [file dirname [info script]] antenna.tcl]
+
 # netlist without fill, and the mission constraints as the tree left them
 write_verilog -remove_cells $fill_cells [file join $view_dir $design.v]
 write_sdc -no_timestamp [file join $view_dir $design.sdc]
