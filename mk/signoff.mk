@@ -100,11 +100,19 @@ check_flat = $(call check_timing_env,flat_timing kdp_top,kdp_top, \
 
 check_clock = $(call check_timing_env,clock_tree $(1),$(2),$(3),$(4),$(5),$(6),$(7)) $(PNR_RUN) scripts/clock_tree.tcl
 
+# the top's timing models in $(1) against flat timing, report $(2); the
+# models are timed under the constraints that they were written from
+CHECK_TOP_VIEWS ?= $(BUILD)/top/views
+check_models = $(call check_timing_env,check_models kdp_top,kdp_top, \
+  $(CHECK_TOP_SIGNOFF)/layout/final.v $(CHECK_TILE_SIGNOFF)/layout/final.v,$(1)/kdp_top.model.sdc,$(2), \
+  check_macro_libs,check_flat_spef) $(foreach corner,$(CHECK_CORNERS),CHECK_MODEL_$(corner)=$(1)/kdp_top_$(corner).lib) \
+  $(PNR_RUN) scripts/check_models.tcl
+
 CHECK_STEPS := check-scan-tile check-scan-top check-reset-rtl check-reset-netlist check-flat-timing \
-  check-clock-tile check-clock-top check-clock-flat check-ir check-tm2 check-sram-reset
+  check-clock-tile check-clock-top check-clock-flat check-ir check-tm2 check-sram-reset check-models
 
 CHECK_TESTS := test-check-scan-broken test-check-scan-bypass test-check-reset test-check-sram-reset \
-  test-check-flat-timing test-check-clock test-check-ir test-check-tm2
+  test-check-flat-timing test-check-clock test-check-ir test-check-tm2 test-check-models
 
 .PHONY: signoff checks test-checks signoff-tile signoff-top $(CHECK_STEPS) $(CHECK_TESTS)
 
@@ -152,6 +160,10 @@ check-tm2:
 
 check-sram-reset:
 	@$(call check_run,sram_reset,$(call check_sram_reset,$(CHECK_TOP_NETLIST),$(CHECK_DIR)/sram_reset))
+
+check-models:
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_run,check_models,$(call check_models,$(CHECK_TOP_VIEWS),$(CHECK_DIR)/check_models.rpt))
 
 # every check, each run to the end, then a table of the results
 checks:
@@ -228,6 +240,21 @@ test-check-tm2:
 	@$(call check_must_fail,tm2_spacing_case,$(call check_tm2,tests/cases/tm2_spacing/tm2_spacing.gds, \
 	  $(CHECK_CASES)/tm2_spacing_case.tsv),2 pairs closer than 5.0 um)
 
+# seen to fail: models written from the nominal extraction, whose slow
+# clock to output comes out short
+check_nominal_views := $(CHECK_CASES)/nominal_views
+
+test-check-models:
+	@mkdir -p $(check_nominal_views) $(CHECK_LOGS)
+	@for corner in slow fast; do \
+	  TOP_CORNER=$$corner TOP_CAPACITANCE_SCALE=1.0 TOP_VIEW_DIR=$(check_nominal_views) $(top_env) \
+	    $(call pnr_run,flow/top/views.tcl,$(CHECK_LOGS)/nominal_views_$$corner.log); \
+	done
+	@$(call check_must_fail,check_models_nominal,$(call check_models,$(check_nominal_views), \
+	  $(CHECK_CASES)/check_models_nominal.rpt),FAIL check_models kdp_top: [0-9]+ of)
+	@grep -E -q '^slow_1p08V_125C +dac_valid +clock_to_output_max +rise .* FAIL$$' $(CHECK_CASES)/check_models_nominal.rpt || \
+	  { echo "check_models_nominal: the slow clock to output of dac_valid passed"; exit 1; }
+
 test-checks:
 	@failed=0; \
 	for step in $(CHECK_TESTS); do \
@@ -236,12 +263,15 @@ test-checks:
 	echo "test-checks: $$failed of $(words $(CHECK_TESTS)) failed"; \
 	test $$failed -eq 0
 
-# sign-off of one level, into the folder that the top's levels check reads
+# sign-off of one level, into the folder that the top's levels check reads;
+# SIGNOFF_FLAGS takes --record or --release
+SIGNOFF_FLAGS ?=
+
 signoff-tile:
-	signoff run signoff/kdp_tile.toml -j $(THREADS) --out $(CHECK_TILE_SIGNOFF)
+	signoff run signoff/kdp_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(CHECK_TILE_SIGNOFF)
 
 signoff-top:
-	signoff run signoff/kdp_top.toml -j $(THREADS) --out $(CHECK_TOP_SIGNOFF)
+	signoff run signoff/kdp_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(CHECK_TOP_SIGNOFF)
 
 # every level from its sources to GDS, the sign-off command on each level,
 # then the checks; each step runs to the end and the table lists them all.
