@@ -265,11 +265,33 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   if {$net eq "NULL"} {
     continue
   }
+  set name "[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]_port"
+
+  # a chain's last register drives a DAC bit and its scan output on one
+  # net; each port gets a buffer and a net of its own name, or the load of
+  # one would sit on the other's path
+  if {[llength [$net getBTerms]] > 1} {
+    $net rename "${name}_shared"
+    foreach shared [$net getBTerms] {
+      set shared_name [$shared getName]
+      set buffer [odb::dbInst_create $block $master "[regsub -all {[^A-Za-z0-9_]} $shared_name _]_port_buffer"]
+      set own [odb::dbNet_create $block $shared_name]
+      $shared disconnect
+      $shared connect $own
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $own
+      lassign [place_of $shared] x y
+      $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+    continue
+  }
+
   set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
   if {[llength $cells] == 1 && [string match {*_buf_*} [lindex $cells 0]]} {
     continue
   }
-  set name "[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]_port"
   set buffer [odb::dbInst_create $block $master "${name}_buffer"]
   set inner [odb::dbNet_create $block $name]
   # the port keeps the net of its own name, and the logic moves to the
