@@ -9,6 +9,7 @@ include mk/top.mk
 include mk/check.mk
 include mk/formal.mk
 include mk/signoff.mk
+include mk/decks.mk
 
 .PHONY: all test ci signoff clean
 

@@ -1,0 +1,117 @@
+DECK_DIR := $(abspath $(BUILD)/decks)
+DECK_CASES := $(DECK_DIR)/cases
+DECK_SECONDS ?= 3600
+DECK_PYTHON ?= python3
+DECK_KLAYOUT ?= klayout
+DECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+DECK_TILE_GDS ?= $(BUILD)/tile/final.gds
+DECK_TOP_GDS ?= $(BUILD)/top/final.gds
+
+# the kit's decks and rule values, read where they lie
+DECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+DECK_KIT_ANTENNA := $(DECK_KIT)/rule_decks/antenna.drc
+DECK_KIT_DENSITY := $(DECK_KIT)/rule_decks/density.drc
+DECK_RULES := $(DECK_KIT)/rule_decks/sg13g2_tech_default.json
+DECK_TECH_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+DECK_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+# bad inputs, made at run time
+DECK_ANTENNA_CASE := $(DECK_CASES)/antenna_case.gds
+DECK_DENSITY_CASE := $(DECK_CASES)/density_case.gds
+DECK_DENSITY_HALF := $(DECK_CASES)/density_half.gds
+DECK_ANTENNA_REASON := ^FAIL antenna_case: .* by Ant\.b_Metal2;
+DECK_DENSITY_REASON := ^FAIL density_case: [0-9]+ markers over a maximum density \(M2\.k M2Fil\.k\);
+
+# run-time copy of the kit's antenna deck that also counts a gate whose
+# driver is joined only through a higher metal; it is an override because
+# make writes it, and a path given on the command line would be written over
+override DECK_ANTENNA := $(DECK_DIR)/antenna_strict.drc
+
+# $(call deck_antenna,NAME,GDS,TOP,DECK) runs an antenna deck and summarizes its report
+deck_antenna = mkdir -p $(DECK_DIR); rm -f $(DECK_DIR)/$(1).lyrdb $(DECK_DIR)/$(1).log; \
+  if [ ! -f $(2) ]; then echo "FAIL $(1): no layout $(2)"; exit 1; fi; \
+  start=$$(date +%s); \
+  timeout $(DECK_SECONDS) $(DECK_KLAYOUT) -b -r $(4) -rd input=$(abspath $(2)) -rd topcell=$(3) -rd threads=$(THREADS) \
+    -rd report=$(DECK_DIR)/$(1).lyrdb -rd log=$(DECK_DIR)/$(1).log \
+    -rd drc_json_default=$(DECK_RULES) -rd drc_json=$(DECK_TECH_RULES) >$(DECK_DIR)/$(1).out 2>&1; \
+  status=$$?; echo "$(1): KLayout took $$(($$(date +%s) - start)) s"; \
+  $(DECK_PYTHON) scripts/deck_summary.py antenna --name $(1) --report $(DECK_DIR)/$(1).lyrdb \
+    --log $(DECK_DIR)/$(1).out --top $(3) --table $(DECK_DIR)/$(1).tsv --status $$status --limit $(DECK_SECONDS)
+
+# $(call deck_density,NAME,GDS,TOP) runs the kit's density rules in a folder of their own;
+# the runner exits 1 on any marker, minimum rules too, so the summary judges
+deck_density = mkdir -p $(DECK_DIR); rm -rf $(DECK_DIR)/$(1); \
+  if [ ! -f $(2) ]; then echo "FAIL $(1): no layout $(2)"; exit 1; fi; \
+  start=$$(date +%s); \
+  timeout $(DECK_SECONDS) $(DECK_PYTHON) $(DECK_KIT)/run_drc.py --path=$(2) --topcell=$(3) --density_only \
+    --density_thr=$(THREADS) --run_dir=$(DECK_DIR)/$(1) >$(DECK_DIR)/$(1).out 2>&1; \
+  status=$$?; echo "$(1): KLayout took $$(($$(date +%s) - start)) s"; \
+  $(DECK_PYTHON) scripts/deck_summary.py density --name $(1) --report $(DECK_DIR)/$(1) --log $(DECK_DIR)/$(1) \
+    --top $(3) --table $(DECK_DIR)/$(1).tsv --deck $(DECK_KIT_DENSITY) --rules $(DECK_RULES) \
+    --status $$status --ok-status 1 --limit $(DECK_SECONDS)
+
+# $(call deck_must_fail,NAME,COMMANDS,REASON) passes only when the commands
+# fail and their result line gives the reason
+deck_must_fail = mkdir -p $(DECK_CASES); \
+  if ( $(2) ) >$(DECK_CASES)/$(1).txt 2>&1; then \
+    cat $(DECK_CASES)/$(1).txt; echo "$(1): the check passed a bad input"; exit 1; fi; \
+  if ! grep -E -q '$(strip $(3))' $(DECK_CASES)/$(1).txt; then \
+    cat $(DECK_CASES)/$(1).txt; echo "$(1): the check failed for another reason"; exit 1; fi; \
+  grep -E '^FAIL ' $(DECK_CASES)/$(1).txt | tail -n 1; echo "$(1): fails as it must"
+
+DECK_STEPS := antenna-tile antenna-top density-tile density-top
+
+.PHONY: decks $(DECK_STEPS) test-antenna-deck test-density-deck
+
+$(DECK_ANTENNA): scripts/antenna_deck.py $(DECK_KIT_ANTENNA)
+	@mkdir -p $(DECK_DIR)
+	$(DECK_PYTHON) scripts/antenna_deck.py --kit $(DECK_KIT_ANTENNA) --out $@
+
+antenna-tile: $(DECK_ANTENNA)
+	@$(call deck_antenna,antenna_tile,$(DECK_TILE_GDS),kdp_tile,$(DECK_ANTENNA))
+
+antenna-top: $(DECK_ANTENNA)
+	@$(call deck_antenna,antenna_top,$(DECK_TOP_GDS),kdp_top,$(DECK_ANTENNA))
+
+density-tile:
+	@$(call deck_density,density_tile,$(DECK_TILE_GDS),kdp_tile)
+
+density-top:
+	@$(call deck_density,density_top,$(DECK_TOP_GDS),kdp_top)
+
+# one deck at a time, each run to the end
+decks:
+	@failed=""; \
+	for step in $(DECK_STEPS); do \
+	  $(DECK_MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "decks: failed:$$failed"; exit 1; fi; \
+	echo "decks: all passed"
+
+# a long Metal2 wire into a kit inverter, whose driver joins only on Metal3:
+# the kit's deck passes it, the stricter copy must fail it on Metal2
+test-antenna-deck: $(DECK_ANTENNA)
+	@mkdir -p $(DECK_CASES)
+	@$(DECK_PYTHON) scripts/deck_cases.py antenna --cells $(DECK_CELLS) --top antenna_case --out $(DECK_ANTENNA_CASE)
+	@( $(call deck_antenna,antenna_case_kit,$(DECK_ANTENNA_CASE),antenna_case,$(DECK_KIT_ANTENNA)) ) \
+	  >$(DECK_CASES)/antenna_case_kit.txt 2>&1 || { cat $(DECK_CASES)/antenna_case_kit.txt; \
+	  echo "test-antenna-deck: the kit's deck fails the case too, so it does not show the stricter count"; exit 1; }
+	@grep -E '^PASS ' $(DECK_CASES)/antenna_case_kit.txt
+	@$(call deck_must_fail,antenna_case,$(call deck_antenna,antenna_case,$(DECK_ANTENNA_CASE),antenna_case, \
+	  $(DECK_ANTENNA)),$(DECK_ANTENNA_REASON))
+
+# a Metal2 plate over the maximum must fail; stripes at half coverage pass,
+# with every empty layer left to fill
+test-density-deck:
+	@mkdir -p $(DECK_CASES)
+	@$(DECK_PYTHON) scripts/deck_cases.py density --top density_case --out $(DECK_DENSITY_CASE)
+	@$(DECK_PYTHON) scripts/deck_cases.py density --top density_half --coverage 0.5 --out $(DECK_DENSITY_HALF)
+	@( $(call deck_density,density_half,$(DECK_DENSITY_HALF),density_half) ) \
+	  >$(DECK_CASES)/density_half.txt 2>&1 || { cat $(DECK_CASES)/density_half.txt; \
+	  echo "test-density-deck: the check fails a layout under every maximum"; exit 1; }
+	@grep -E -q '^PASS density_half: .*left to fill.* M1\.j' $(DECK_CASES)/density_half.txt || \
+	  { cat $(DECK_CASES)/density_half.txt; echo "test-density-deck: the minimum rules are not listed"; exit 1; }
+	@grep -E '^PASS ' $(DECK_CASES)/density_half.txt
+	@$(call deck_must_fail,density_case,$(call deck_density,density_case,$(DECK_DENSITY_CASE),density_case), \
+	  $(DECK_DENSITY_REASON))
