@@ -54,7 +54,9 @@ set hold_margin 0.05
 # routing
 set layer_adjustments {Metal1 0.30 Metal2 0.65 Metal3 0.15 Metal4 0.15}
 set diode_cell sg13g2_antennanp
-set antenna_margin 10
+# the stricter antenna deck read nets at 198 of 200 that the router's repair
+# had left under its 10% margin, so the repair aims 20% under the limit
+set antenna_margin 20
 
 # detailed route and fill
 # eight threads while the machine's one-minute load leaves room for them

@@ -61,6 +61,26 @@ foreach tile $tiles {
   }
 }
 puts "route: $diodes diodes at the tiles' pins"
+
+# diodes at the block's input pins
+# the chip's wire to an input port ends on the gate behind the port, and the
+# chip's router sees only the gate area that the abstract states, so each
+# such gate gets a diode beside it
+set tile_diodes $diodes
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    if {[$iterm isInputSignal] && ![[$gate getMaster] isBlock]} {
+      set box [$gate getBBox]
+      add_diode $net [$box xMax] [$box yMin] [$gate getOrient]
+    }
+  }
+}
+puts "route: [expr {$diodes - $tile_diodes}] diodes at the block's input pins"
 global_connect
 detailed_placement
 check_placement -verbose

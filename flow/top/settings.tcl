@@ -131,7 +131,9 @@ set hold_rounds 3
 # diodes for the tiles' pins and the antenna repair
 set layer_adjustments {Metal2 0.15 Metal3 0.30 Metal4 0.10 Metal5 0.15}
 set diode_cell sg13g2_antennanp
-set antenna_margin 10
+# the stricter antenna deck read nets at 198 of 200 that the router's repair
+# had left under its 10% margin, so the repair aims 20% under the limit
+set antenna_margin 20
 # eight threads for the detailed router while the one-minute load is under
 # idle_load
 set route_threads 8
