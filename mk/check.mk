@@ -15,7 +15,10 @@ CI_STEPS := \
   place-top \
   check-floorplan-top \
   test-check-floorplan-top \
-  proof
+  proof \
+  hold-compare \
+  hold-compare-fail \
+  test-sim-tile
 
 .PHONY: ci function-top function-tile early-top
 

@@ -112,7 +112,8 @@ CHECK_STEPS := check-scan-tile check-scan-top check-reset-rtl check-reset-netlis
   check-clock-tile check-clock-top check-clock-flat check-ir check-tm2 check-sram-reset check-models
 
 CHECK_TESTS := test-check-scan-broken test-check-scan-bypass test-check-reset test-check-sram-reset \
-  test-check-flat-timing test-check-clock test-check-ir test-check-tm2 test-check-models
+  test-check-flat-timing test-check-clock test-check-ir test-check-tm2 test-check-models \
+  test-antenna-deck test-density-deck test-sim-tile hold-compare-fail
 
 .PHONY: signoff checks test-checks signoff-tile signoff-top $(CHECK_STEPS) $(CHECK_TESTS)
 
@@ -277,8 +278,9 @@ signoff-top:
 # then the checks; each step runs to the end and the table lists them all.
 # An ECO adds its build and sign-off targets to SIGNOFF_ECO_STEPS.
 SIGNOFF_ECO_STEPS ?=
+SIGNOFF_DECK_STEPS := antenna-tile antenna-top density-tile density-top
 SIGNOFF_STEPS := $(SIGNOFF_TILE_TARGET) $(SIGNOFF_TOP_TARGET) signoff-tile signoff-top $(SIGNOFF_ECO_STEPS) \
-  $(CHECK_STEPS)
+  $(CHECK_STEPS) $(SIGNOFF_DECK_STEPS)
 
 signoff:
 	@mkdir -p $(CHECK_LOGS)
