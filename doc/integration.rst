@@ -31,17 +31,21 @@ included, and ``make layout-top`` ends with it.
        obstructions that close every layer over the L. The notch is left open.
    * - ``kdp_top_slow_1p08V_125C.lib``, ``kdp_top_typ_1p20V_25C.lib``,
        ``kdp_top_fast_1p32V_m40C.lib``
-     - Timing models made from the routed and extracted layout, one corner a
-       session, with the clock propagated.
+     - Timing models made from the routed layout with the clock propagated,
+       each in a session with its own corner alone, from that corner's
+       parasitics.
    * - ``kdp_top.v``
      - Netlist without fill cells. It instantiates ``kdp_tile`` six times and
        the SRAMs ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (six) and
-       ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (one). The tile's netlist is
-       ``build/tile/final.v`` and is not among the views.
+       ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (one).
+   * - ``kdp_tile.v``
+     - The tile's netlist, which the top's netlist instantiates.
    * - ``kdp_top_slow_1p08V_125C.spef`` and the typical and fast files
-     - Parasitics of the top. The kit's extraction rules are nominal, so the
-       three files hold the same extraction. The sign-off command scales the
-       capacitance by 1.12 at the slow and 0.88 at the fast corner.
+     - Parasitics of the top at each corner. The final layout is extracted once
+       with the kit's rules, which are nominal, and the capacitance is scaled by
+       1.12 at the slow, 1.0 at the typical and 0.88 at the fast corner, as the
+       sign-off command scales it. ``kdp_top_nominal.spef`` is the unscaled
+       extraction.
    * - ``kdp_top.sdc``
      - Mission-mode constraints as the routed top holds them, with the clock
        propagated and the port budgets referred to the clock pin of a register at
@@ -50,9 +54,12 @@ included, and ``make layout-top`` ends with it.
      - The same constraints without the driving cells, from which the models
        are made.
 
-The models contain each tile as its own timing model, so their arcs through a
-tile rest on that abstract view. Flat timing of both netlists with their own
-parasitics is the project's check ``check-flat-timing``.
+The models contain each tile as its own timing model, made in the same way from
+the tile's layout. ``make check-models`` times the slow and fast models against
+flat timing of both final netlists with each corner's sign-off parasitics, at
+every port arc, and fails on a difference over 10 ps or 2%. The largest
+difference is 5.3 ps (run r11). Flat timing of both netlists is the project's
+check ``check-flat-timing``.
 
 
 Outline and pins
@@ -133,6 +140,93 @@ measured drops on ``VDD`` are 0.107% in a tile (run r04) and 0.472% in the top
 is in tile 5, in the west arm next to the notch, which is farthest from a fed
 end. The chip's own drop up to the pins is not part of these figures.
 
+At the workload the block draws 136.8 mW at the typical corner (run r12), which
+is 114 mA in ``VDD`` and in ``VSS`` at 1.2 V. Of it, 121.4 mW are the six
+tiles, each counted with the power of its own sign-off run.
+
+
+Antennas
+--------
+
+The abstract gives every signal pin its ``ANTENNAGATEAREA`` and
+``ANTENNADIFFAREA``, summed from the cell pins on the pin's net, so that the
+chip's router can check its own wire into the block. Every gate behind an input
+pin has a diode beside it (``sg13g2_antennanp``), so every input pin states a
+diffusion area. Inside the block the kit's antenna deck and a stricter copy of
+it, which counts a gate without a diode as unprotected even where a higher
+metal joins its driver, find no marker at either level (run r12).
+
+
+Fill and density
+----------------
+
+The block carries no metal or active fill. No 800 um window of the kit's
+density rules is over a maximum at either level. Every minimum rule is left to
+the chip's fill step, which must fill Activ, Metal1 to Metal5, TopMetal1 and
+TopMetal2 over the L. The global densities of the block are listed below (run
+r12). The top's are taken over the bounding rectangle, whose notch (30%) is
+empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Layer
+     - Tile
+     - Top with tiles
+     - Minimum
+     - Maximum
+   * - Activ
+     - 34.97%
+     - 21.67%
+     - 35%
+     - 55%
+   * - GatPoly
+     - 22.63%
+     - 18.79%
+     - 15%
+     -
+   * - Metal1
+     - 27.78%
+     - 14.41%
+     - 35%
+     - 60%
+   * - Metal2
+     - 8.73%
+     - 5.06%
+     - 35%
+     - 60%
+   * - Metal3
+     - 14.55%
+     - 7.18%
+     - 35%
+     - 60%
+   * - Metal4
+     - 10.91%
+     - 6.49%
+     - 35%
+     - 60%
+   * - Metal5
+     - 5.00%
+     - 3.78%
+     - 35%
+     - 60%
+   * - TopMetal1
+     - 0
+     - 9.16%
+     - 25%
+     - 70%
+   * - TopMetal2
+     - 0
+     - 9.18%
+     - 25%
+     - 70%
+
+The abstract closes every layer over the L, so a chip fill tool that honours
+the abstract's obstructions leaves the block empty. Fill inside the block must
+be drawn into the merged GDS with the block's own layout in view, and was not
+timed here.
+
 
 Clock
 -----
@@ -142,35 +236,129 @@ on Metal3. It runs at 135 MHz (7.407 ns) in mission mode and at 50 MHz (20.0 ns)
 in scan shift, and it must run while ``rst_n`` is low. There is no other clock
 domain.
 
-The block's tree reaches the top's registers, the SRAMs and the tiles' registers
-near one mean arrival, with a flat skew of 0.298 ns at the slow corner
-(``check-clock-flat``).
+The block's tree reaches the top's registers, the SRAMs' clock pins and the
+tiles' registers near one mean arrival. Figures are from ``check-clock-top``,
+``check-clock-flat`` and the timing models of run r12.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 46 18 18 18
 
-   * - Insertion delay (the top's sign-off run)
+   * - Insertion delay inside the block, from the ``clk`` pin
      - slow
      - typical
      - fast
-   * - mean clock arrival at the port registers
-     - 1.740 ns
-     - 1.101 ns
-     - 0.735 ns
+   * - mean arrival at the top's registers
+     - 1.761 ns
+     -
+     - 0.759 ns
+   * - all registers of both levels, earliest to latest
+     - 1.655 to 1.909 ns
+     -
+     - 0.715 to 0.835 ns
+   * - skew over all registers of both levels
+     - 0.254 ns
+     -
+     - 0.119 ns
+   * - models' clock tree path, ideal edge at ``clk``
+     - 1.47 to 1.79 ns
+     - 0.95 to 1.16 ns
+     - 0.65 to 0.79 ns
 
-The timing models state the insertion delay on ``clk`` as a function of its
-input slew (``max_clock_tree_path``), 1.67 ns at the slow corner with an ideal
-edge. The slow model's minimum period is 6.27 ns.
+The models give the insertion delay as a function of the edge rate at ``clk``
+(``min_clock_tree_path`` and ``max_clock_tree_path``).
 
 The port budgets are listed in the Keid-KDP interface, section Port timing. They
 count from the mean clock arrival at the port registers, not from the ``clk``
-pin, so measured from the clock at the pin each window lies later by the
-insertion delay. The timing models
-time every arc from the ``clk`` pin and include it, so the chip can be timed
-with them as with any hard block, and the converter interface's clock tree can
-balance its own flops against the block's insertion delay.
+pin, so the chip's tree is expected to deliver ``clk`` early by the block's
+insertion delay, as it would for any block with an internal tree. Within that,
+the block's clock may lie up to 0.137 ns earlier or 0.194 ns later than the
+clocks of the slice processor and the converter interface, which are the
+smallest margins of its port paths (fast-corner hold of the DAC outputs and of
+the slice inputs, run r12). The timing models time every arc from the ``clk``
+pin and include the insertion delay, so timing the chip with them replaces
+this rule.
 
+
+Port timing
+-----------
+
+The tables give the port arcs as the timing models state them, from the ``clk``
+pin, at a 0.1 ns edge on the inputs and 20 fF on the outputs, in ns. A negative
+setup time means that the data may arrive after the clock edge at the pin.
+``check-models`` holds each figure to flat timing within 10 ps or 2% (run r12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Inputs
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - ``slice_data``
+     - -0.75 to -0.35
+     - 0.70 to 1.04
+     - -0.35 to -0.18
+     - 0.33 to 0.47
+   * - ``slice_tag``
+     - -0.70 to -0.59
+     - 0.90 to 1.02
+     - -0.34 to -0.29
+     - 0.42 to 0.46
+   * - ``slice_valid``
+     - -0.62 to -0.59
+     - 0.93
+     - -0.29 to -0.27
+     - 0.41 to 0.42
+   * - ``ctl_hold``, ``ctl_fb_enable``
+     - -0.65 to -0.54
+     - 0.86 to 0.99
+     - -0.31 to -0.26
+     - 0.38 to 0.44
+   * - ``scan_in``
+     - -0.75 to 0.63
+     - -0.22 to 1.08
+     - -0.39 to 0.16
+     - 0.01 to 0.52
+   * - ``rst_n``
+     - 0.29 to 0.34
+     -
+     - 0.12 to 0.14
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Outputs
+     - Clock to output, slow, max
+     - Slow, min
+     - Fast, max
+     - Fast, min
+   * - ``dac_word0`` to ``dac_word5``
+     - 2.45 to 2.87
+     - 2.22 to 2.59
+     - 1.07 to 1.22
+     - 0.97 to 1.10
+   * - ``dac_valid``
+     - 2.67 to 2.70
+     - 2.41 to 2.44
+     - 1.10 to 1.11
+     - 1.00 to 1.01
+   * - ``scan_out``
+     - 2.64 to 4.54
+     - 2.39 to 4.10
+     - 1.09 to 1.81
+     - 0.99 to 1.63
+
+The models are made from the mission-mode constraints, so ``scan_en`` and
+``scan_mode`` have no arcs, and the scan ports' arcs are those of that mode.
+Scan shift is timed at the tester's rate, as the section Scan gives. The
+``rst_n`` arc is the setup of the synchronizer's first stage. The bound of
+3.70 ns on the wire from ``rst_n`` to that stage cannot be carried by a model
+and must be set at chip level.
 
 Reset
 -----

@@ -325,6 +325,12 @@ tile's bank as registers that no strobe may change, and the proof failed at the
 held edge of a tap write; the list now takes each slice as a target of the tap
 strobe.
 
+The property itself is checked in simulation by ``make hold-compare``: two
+copies of ``kdp_top`` take one stream, one of them with hold patterns of every
+length from 1 to 17 cycles, and their DAC samples are compared in order and in
+timing. The Keid-KDP hold proof, section Comparison testbench, gives its runs.
+``make hold-compare-fail`` sees it fail on a broken variant.
+
 
 Project checks
 --------------
@@ -334,7 +340,8 @@ and clocks at each level on its own, the layout, the power grid and its drop, DR
 and LVS. The checks below cover the rest. ``make checks`` runs them on the final
 layouts and prints one result line for each, ``make test-checks`` runs each one
 on a bad input on which it must fail, and ``make signoff`` builds both levels,
-runs the command on the tile and then on the top, runs the checks, and writes
+runs the command on the tile and then on the top, runs the checks and the
+decks, and writes
 the table of results to ``build/checks/signoff.txt``. A missing input, a line
 that cannot be read, a crash or a run past its time limit fails a check.
 
@@ -404,6 +411,26 @@ that cannot be read, a crash or a run past its time limit fails a check.
        no reset, never by ``rst_n`` directly (review R7).
      - A top netlist in which one feeder address register's reset pin is on
        ``rst_n``.
+   * - ``check-models``
+     - The top's slow and fast timing models against flat timing of both final
+       netlists with each corner's sign-off parasitics, at a 0.1 ns input edge
+       and 20 fF: input setup and hold and clock to output, rise and fall, at
+       every port.
+     - Each of the 2,612 figures within 10 ps or 2% of flat timing, whichever
+       is larger.
+     - Models written from the nominal parasitics.
+   * - ``antenna-tile``, ``antenna-top``
+     - A run-time copy of the kit's antenna deck in which a gate counts as
+       unprotected until a diode's diffusion joins it, on the final GDS of the
+       tile and of the top with its tiles.
+     - No marker.
+     - A generated layout with a long Metal2 wire into a kit inverter whose
+       driver joins only on Metal3, which the kit's own deck passes.
+   * - ``density-tile``, ``density-top``
+     - The kit's density rules on both final GDS files.
+     - No window or layer over a maximum. Minimum rules are listed per layer
+       as left to the chip's fill step.
+     - A generated layout with a Metal2 plate over the maximum.
 
 The latency and the samples per cycle are the bench's ``FIGURE`` lines, which
 the sign-off configuration of the top holds to their goals.
