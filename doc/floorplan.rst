@@ -552,7 +552,7 @@ reached from 1.703 to 2.001 ns at the slow corner, a skew of 0.298 ns, and from
 Scan
 ~~~~
 
-The top's 935 flip-flops form three chains of 312, 312 and 311 flip-flops on
+The top's 935 flip-flops form three chains of 312, 311 and 312 flip-flops on
 ``scan_in`` and ``scan_out`` bits 18 to 20 (top global). They are cut by place
 into three neighbourhoods and, as in the tile, each runs north through its west
 half and back south through its east half in bands of 30 um, so both ends lie

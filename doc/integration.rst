@@ -134,15 +134,15 @@ edge. A chip that also feeds the straps at the notch or over the block sees less
 drop.
 
 The limit of 3% per rail is shared as 1.8% in a tile and 1.2% in the top. The
-measured drops on ``VDD`` are 0.107% in a tile (run r04) and 0.472% in the top
-(run r07, an estimate because each tile enters it as a block drawing 15.96 mW),
-0.579% in all. On ``VSS`` they are 0.083% and 0.388%. The worst point of the top
+measured drops on ``VDD`` are 0.107% in a tile and 0.471% in the top (run r12,
+an estimate for the top because each tile enters it as a block drawing
+15.96 mW), 0.578% in all. On ``VSS`` they are 0.083% and 0.388%. The worst point of the top
 is in tile 5, in the west arm next to the notch, which is farthest from a fed
 end. The chip's own drop up to the pins is not part of these figures.
 
-At the workload the block draws 136.8 mW at the typical corner (run r12), which
-is 114 mA in ``VDD`` and in ``VSS`` at 1.2 V. Of it, 121.4 mW are the six
-tiles, each counted with the power of its own sign-off run.
+At the workload the block draws 136.7 mW at the typical corner (run r12), which
+is 114 mA in ``VDD`` and in ``VSS`` at 1.2 V. The six tiles, each counted with
+the 15.96 mW of its own sign-off run, and the seven SRAMs take 121.4 mW of it.
 
 
 Antennas
@@ -160,8 +160,10 @@ metal joins its driver, find no marker at either level (run r12).
 Fill and density
 ----------------
 
-The block carries no metal or active fill. No 800 um window of the kit's
-density rules is over a maximum at either level. Every minimum rule is left to
+The block carries no metal or active fill. No layer of either level and no
+800 um window of the top is over a maximum of the kit's density rules. The
+tile is smaller than one window, so its windows are judged only within the
+top. Every minimum rule is left to
 the chip's fill step, which must fill Activ, Metal1 to Metal5, TopMetal1 and
 TopMetal2 over the L. The global densities of the block are listed below (run
 r12). The top's are taken over the bounding rectangle, whose notch (30%) is
@@ -188,27 +190,27 @@ empty.
      -
    * - Metal1
      - 27.78%
-     - 14.41%
+     - 14.40%
      - 35%
      - 60%
    * - Metal2
      - 8.73%
-     - 5.06%
+     - 4.99%
      - 35%
      - 60%
    * - Metal3
      - 14.55%
-     - 7.18%
+     - 7.13%
      - 35%
      - 60%
    * - Metal4
      - 10.91%
-     - 6.49%
+     - 6.53%
      - 35%
      - 60%
    * - Metal5
      - 5.00%
-     - 3.78%
+     - 3.80%
      - 35%
      - 60%
    * - TopMetal1
@@ -398,7 +400,7 @@ are not on any chain.
    * - ``scan_in[3t+k]``, ``scan_out[3t+k]``, t = 0 to 5, k = 0 to 2
      - chain k of tile t, 407, 408 and 408 flip-flops for k = 0, 1, 2
    * - ``scan_in[18]`` to ``scan_in[20]``, ``scan_out[18]`` to ``scan_out[20]``
-     - the top's chains, 312, 312 and 311 flip-flops
+     - the top's chains, 312, 311 and 312 flip-flops
 
 The longest chain takes 408 shift cycles. All scan ports are on the south edge.
 
@@ -440,11 +442,11 @@ specification, section Scan, lists which mode times which path.
 Sign-off status
 ---------------
 
-Both levels have been through the sign-off command whole on their present
-layouts. The tile gave SIGNOFF PASS (run r04). The top gave SIGNOFF PASS with 30
-checks passed (``build/signoff/kdp_top/report.json``), and its level check took
-the tile's pass. There is no open item in ``signoff/pending``. The project's own
-checks gave these results on the same layouts.
+``make signoff`` from a clean checkout, with the locked limits beside it and an
+empty build folder, rebuilt both levels to GDS and their hand-off views, gave
+SIGNOFF PASS on ``kdp_tile`` and on ``kdp_top``, and passed every project check
+and deck (run r12). The release run r13 repeated it with ``--release`` at both
+levels. There is no open item in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -452,10 +454,10 @@ checks gave these results on the same layouts.
 
    * - Check
      - Result
-     - Figures
+     - Figures (run r12)
    * - ``check-scan-tile``, ``check-scan-top``
      - PASS
-     - 3 and 21 chains shift and capture as expected
+     - 3 and 21 chains shift, and capture with the reset bypass as expected
    * - ``check-reset-rtl``, ``check-reset-netlist``
      - PASS
      - 337 configuration and control bits known after reset
@@ -464,21 +466,46 @@ checks gave these results on the same layouts.
      - 109 registers at the SRAM inputs, all on the synchronized reset
    * - ``check-flat-timing``
      - PASS
-     - slow setup +0.633 ns, hold +0.357 ns, fast setup +2.497 ns, hold
-       +0.117 ns, one-cycle paths into the tiles setup +1.602 ns, hold
-       +0.297 ns
+     - slow setup +0.633 ns, hold +0.352 ns, fast setup +2.608 ns, hold
+       +0.122 ns, one-cycle paths into the tiles setup +1.195 ns, hold
+       +0.389 ns
    * - ``check-clock-tile``, ``check-clock-top``, ``check-clock-flat``
      - PASS
-     - flat insertion 1.703 to 2.001 ns at the slow corner, skew 0.298 ns
+     - flat insertion 1.655 to 1.909 ns at the slow corner, skew 0.254 ns
+   * - ``check-models``
+     - PASS
+     - largest difference 5.2 ps over 2,612 figures
    * - ``check-tm2``
      - PASS
      - no TopMetal2 line wider than 5 um
    * - ``check-ir``
      - PASS
-     - 0.206% on ``VDD`` and 0.163% on ``VSS`` over both levels, against 3%
+     - 0.578% on ``VDD`` and 0.470% on ``VSS`` over both levels, against 3%
+   * - ``antenna-tile``, ``antenna-top``
+     - PASS
+     - no marker of the stricter deck
+   * - ``density-tile``, ``density-top``
+     - PASS
+     - nothing over a maximum; every minimum rule left to the chip's fill
 
-``make signoff`` from a clean checkout rebuilt both levels to GDS and gave the
-same verdicts, with every project check passing (run r06), and the hold proof
-passes on the frozen RTL. The block is signed off. The figures in the table
-above are from the working layouts; those of run r06 are in the README, and the
-record check found its main figures within 2% of the recorded ones.
+
+Not checked
+-----------
+
+- Metal fill was not drawn, so the minimum density rules fail on the block
+  alone, and timing with fill was not measured.
+- The top's static drop rests on each tile entering it as a block that draws the
+  power of the tile's own run, and on the feed at the strap ends. The chip's
+  own drop up to the block's edge is not included.
+- The timing models were compared with flat timing at one input edge (0.1 ns)
+  and one load (20 fF), and the typical model not at all.
+- The stricter antenna deck holds every gate to the limits without a diode, so
+  the kit's diode-dependent limits are not applied. The chip's wire into a pin
+  is covered only through the abstract's antenna figures.
+- The equivalence of the final netlists with the RTL rests on random cycles for
+  the multiplier compare points that the proof did not close.
+- The hold property is proved with the multipliers as free values, and checked
+  with the real ones in simulation for hold patterns of 1 to 17 cycles (the
+  Keid-KDP hold proof, section Open steps).
+- Glitch power is not in the power figure, which comes from a simulation
+  without cell delays.

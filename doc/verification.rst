@@ -249,7 +249,7 @@ mutants of the RTL against them.
      - 100%, 30 of 30, and one more proved equivalent
      - 100%, 20 of 20
 
-The top sign-off run is ``build/signoff/kdp_top/report.json`` (SIGNOFF PASS).
+The figures are those of run r12 (SIGNOFF PASS at both levels).
 Before commit 495c437 three mutants of the top survived, both reset bypass
 selects and the reset of the turn delay's read flag. The reset run's resets with
 ``scan_mode`` high now catch them.
@@ -286,8 +286,8 @@ which is the top's, and that bench catches 28 of 30, above the bar of 85%.
 Scan shift and reset simulations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These checks are described under Project checks below. They were run on the
-present final netlists of both levels.
+These checks are described under Project checks below. The results are those
+of run r12.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +301,7 @@ present final netlists of both levels.
        with it high.
    * - ``check-scan-top``
      - PASS. 21 chains, the tiles' 407, 408 and 408 flip-flops each and the
-       top's 312, 312 and 311, shift the six patterns, and a capture with the 8
+       top's 312, 311 and 312, shift the six patterns, and a capture with the 8
        reset flip-flops low leaves the other 8,265 as with them high.
    * - ``check-reset-rtl``, ``check-reset-netlist``
      - PASS. After a 4-cycle reset from all unknown, ``dac_valid``, the DAC

@@ -159,3 +159,10 @@ test-check-floorplan-top:
 	  { cat $(TOP_BUILD)/logs/check_bad.log; echo "check_floorplan_top missed the bad $$item"; exit 1; }; done
 	@grep '^FAIL' $(TOP_BUILD)/logs/check_bad.log
 	@echo "check_floorplan_top fails on the bad floorplan, as it must"
+
+# the pictures in doc/images, scaled from the final layouts' pictures
+.PHONY: doc-images
+
+doc-images: $(TOP_BUILD)/final.png $(BUILD)/tile/final.png
+	$(KLAYOUT) -b -r scripts/scale_image.py -rd src=$(TOP_BUILD)/final.png -rd dst=doc/images/kdp_top.png -rd width=560
+	$(KLAYOUT) -b -r scripts/scale_image.py -rd src=$(BUILD)/tile/final.png -rd dst=doc/images/kdp_tile.png -rd width=400

@@ -153,11 +153,65 @@ and area the placed standard-cell area.
      - 0
      - 0
      - 118,449 top, 207,324 tile
+   * - r07_top_ir_feed
+     - top
+     - sign-off ir, strap-end feed (r06 layout)
+     - +1.145
+     - 0
+     - +0.133
+     - 0
+     - 0
+     - 118,449
+   * - r08_capture_timing
+     - both
+     - sign-off slack, scan_en free in shift (r06 layouts)
+     - +1.145 top, +0.634 tile
+     - 0
+     - +0.133 top, +0.055 tile
+     - 0
+     - -
+     - 118,449 top, 207,324 tile
+   * - r09_decks
+     - both
+     - stricter antenna deck and density rules (r06 GDS)
+     - -
+     - -
+     - -
+     - -
+     - 0 antenna markers
+     - -
+   * - r10_tile_bench
+     - tile
+     - sign-off bench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r11_timing_views
+     - top
+     - model check after relayout of both levels
+     - +1.143 top, +0.634 tile
+     - 0
+     - +0.125 top, +0.055 tile
+     - 0
+     - -
+     - -
+   * - r12_clean_signoff
+     - both
+     - make signoff from a clean checkout, recorded
+     - +1.145 top, +0.634 tile
+     - 0
+     - +0.131 top, +0.055 tile
+     - 0
+     - 0
+     - 117,372 top, 207,324 tile
 
 Rows r06a to r06i are the top's earlier sign-off runs that the record of run r06
 sums up, in the order in which it lists their failures, with r06d and r06h the
 two partial runs whose reports remained. A dash marks a figure that was not
-kept.
+kept, or that the run did not measure.
 
 ``runs/signoff.csv`` holds the figures that the sign-off command recorded for
 both levels; its ``record`` check compares every later run with them.
