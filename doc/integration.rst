@@ -27,8 +27,9 @@ included, and ``make layout-top`` ends with it.
        merged with the kit's standard cells, the layouts of the two SRAMs and
        the tile's layout (cell ``kdp_tile``).
    * - ``kdp_top.lef``
-     - Abstract with the signal pins, the supply pins on TopMetal2 and
-       obstructions that close every layer over the L. The notch is left open.
+     - Abstract with the signal pins and their antenna areas, the supply pins
+       on TopMetal2 and obstructions that close every layer over the L. The
+       notch is left open.
    * - ``kdp_top_slow_1p08V_125C.lib``, ``kdp_top_typ_1p20V_25C.lib``,
        ``kdp_top_fast_1p32V_m40C.lib``
      - Timing models made from the routed layout with the clock propagated,

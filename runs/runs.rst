@@ -207,6 +207,15 @@ and area the placed standard-cell area.
      - 0
      - 0
      - 117,372 top, 207,324 tile
+   * - r13_release
+     - both
+     - make signoff --release from a clean checkout
+     - +1.145 top, +0.634 tile
+     - 0
+     - +0.131 top, +0.055 tile
+     - 0
+     - 0
+     - 117,372 top, 207,324 tile
 
 Rows r06a to r06i are the top's earlier sign-off runs that the record of run r06
 sums up, in the order in which it lists their failures, with r06d and r06h the

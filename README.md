@@ -16,12 +16,13 @@ the seven SRAMs and the empty notch.
 
 ## Release 1.0
 
-Release 1.0 is commit RELEASE_COMMIT. `make signoff` on a clean checkout of it,
+Release 1.0 is commit 10b344f. `make signoff` on a clean checkout of it,
 with an empty build folder and the locked limits beside it, ran the sign-off
 command with `--release` on `kdp_tile` and on `kdp_top` and gave SIGNOFF PASS at
 both levels, with every project check and deck passing (run r13 in
 [runs/](runs/runs.rst)). The figures below are from run r12, the recorded clean
-run of commit f0292a6, whose layouts r13 rebuilt unchanged. The RTL is frozen.
+run of commit f0292a6, whose layouts r13 rebuilt unchanged. The RTL is frozen,
+and commits after the release change only the documents and run records.
 
 The hand-off files are built by `make handoff` into `build/top/views/`: the GDS
 with the tiles and SRAMs merged (`kdp_top.gds`), the abstract with antenna
