@@ -434,6 +434,13 @@ obstruction.
 Pins are 2.4 um apart on their layer's tracks. Source: the top's abstract
 (``build/top/views/kdp_top.lef``).
 
+Every switching port meets one buffer placed at its pin, which takes the
+outside wire and load off the logic behind it. Where the last register of a
+scan chain also drives a DAC bit, the two ports get a buffer each, so that the
+scan port's load does not sit on the DAC bit's path. Each gate behind an input
+port has an antenna diode beside it, placed before global routing, because the
+chip's wire to the pin ends on that gate.
+
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
