@@ -17,7 +17,7 @@ TILE_VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 KLAYOUT ?= klayout
 OPENROAD ?= openroad
 
-tile_env = TILE_BUILD=$(TILE_BUILD) TILE_NETLIST=$(TILE_NETLIST) TILE_SDC=$(TILE_SDC)
+tile_env = TILE_BUILD=$(TILE_BUILD) TILE_NETLIST=$(TILE_NETLIST) TILE_SDC=$(TILE_SDC) THREADS=$(THREADS)
 tile_words = $(TILE_VIEW_CORNERS)
 tile_mode_sdcs := $(TILE_MODES:%=constraints/kdp_tile.%.sdc)
 

@@ -1,13 +1,6 @@
 source flow/tile/settings.tcl
 
-# more threads for the router while the machine has room
-set load [lindex [split [string trim [read [set file [open /proc/loadavg]]]]] 0]
-close $file
-if {$load < $idle_load} {
-  set threads $route_threads
-}
 set_thread_count $threads
-puts "final: $threads threads at a load of $load"
 
 read_db $build_dir/global_route.odb
 set corners $repair_corners

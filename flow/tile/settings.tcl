@@ -1,7 +1,7 @@
 # design and run
 set design kdp_tile
 set corner slow_1p08V_125C
-set threads 4
+set threads $::env(THREADS)
 
 set build_dir $::env(TILE_BUILD)
 set netlist $::env(TILE_NETLIST)
@@ -59,9 +59,6 @@ set diode_cell sg13g2_antennanp
 set antenna_margin 20
 
 # detailed route and fill
-# eight threads while the machine's one-minute load leaves room for them
-set route_threads 8
-set idle_load 6.0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # views for the top, with sign-off's wire capacitance at each corner

@@ -1,15 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join $common checks.tcl]
 
-# more threads for the router while the machine has room
-set file [open /proc/loadavg]
-set load [lindex [read $file] 0]
-close $file
-if {$load < $idle_load} {
-  set threads $route_threads
-}
-puts "final: $threads threads at a load of $load"
-
 set ::clock_tree_built 1
 open_stage route $timing_corners
 set_propagated_clock [all_clocks]

@@ -2,14 +2,6 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join $common scan.tcl]
 open_stage scan
 
-# eight threads when the machine is otherwise idle
-set file [open /proc/loadavg]
-set load [lindex [read $file] 0]
-close $file
-if {$load < $idle_load} {
-  set_thread_count $place_threads
-}
-
 set block [ord::get_db_block]
 
 # a point out of every macro and its keep-out, moved to the nearest side

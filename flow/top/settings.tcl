@@ -17,7 +17,7 @@ set tile_lib [setting TILE_LIB [file join $root build tile views kdp_tile_slow_1
 set tile_lib_fast [setting TILE_LIB_FAST [file join $root build tile views kdp_tile_fast_1p32V_m40C.lib]]
 set tile_lib_typical [setting TILE_LIB_TYPICAL [file join $root build tile views kdp_tile_typ_1p20V_25C.lib]]
 set common [setting FLOW_COMMON [file join $root flow common]]
-set threads [setting THREADS 4]
+set threads $::env(THREADS)
 
 # kit, as flow/common/kit.tcl reads it
 set corner slow_1p08V_125C
@@ -103,9 +103,6 @@ set sram_m5_offset 6.0
 
 # placement
 set place_density 0.60
-# eight threads for global placement while the one-minute load is under this
-set place_threads 8
-set idle_load 4.0
 set capture_reach 50.0
 # one buffer at each switching port
 set port_buffer sg13g2_buf_4
@@ -134,9 +131,6 @@ set diode_cell sg13g2_antennanp
 # the stricter antenna deck read nets at 198 of 200 that the router's repair
 # had left under its 10% margin, so the repair aims 20% under the limit
 set antenna_margin 20
-# eight threads for the detailed router while the one-minute load is under
-# idle_load
-set route_threads 8
 # fill cells without decaps, whose Metal1 breaks the kit's spacing rule
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
