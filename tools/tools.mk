@@ -1,5 +1,4 @@
 TOOLS := tools
-THREADS ?= 4
 
 SYNTH ?= gatesyn
 PNR ?= laypnr
