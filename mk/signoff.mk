@@ -108,6 +108,9 @@ check_models = $(call check_timing_env,check_models kdp_top,kdp_top, \
   check_macro_libs,check_flat_spef) $(foreach corner,$(CHECK_CORNERS),CHECK_MODEL_$(corner)=$(1)/kdp_top_$(corner).lib) \
   $(PNR_RUN) scripts/check_models.tcl
 
+# the typical model is handed off too, so this check alone adds its corner
+check-models test-check-models: CHECK_CORNERS += typ_1p20V_25C
+
 CHECK_STEPS := check-scan-tile check-scan-top check-reset-rtl check-reset-netlist check-flat-timing \
   check-clock-tile check-clock-top check-clock-flat check-ir check-tm2 check-sram-reset check-models
 
@@ -241,20 +244,24 @@ test-check-tm2:
 	@$(call check_must_fail,tm2_spacing_case,$(call check_tm2,tests/cases/tm2_spacing/tm2_spacing.gds, \
 	  $(CHECK_CASES)/tm2_spacing_case.tsv),2 pairs closer than 5.0 um)
 
-# seen to fail: models written from the nominal extraction, whose slow
-# clock to output comes out short
-check_nominal_views := $(CHECK_CASES)/nominal_views
+# seen to fail: models written from wires at the wrong scale, the slow and
+# fast ones from the nominal extraction and the typical one from the slow
+# corner's, so the slow clock to output comes out short and the typical one long
+check_wire_views := $(CHECK_CASES)/wire_views
+check_wire_scales := slow=1.0 typical=1.12 fast=1.0
 
 test-check-models:
-	@mkdir -p $(check_nominal_views) $(CHECK_LOGS)
-	@for corner in slow fast; do \
-	  TOP_CORNER=$$corner TOP_CAPACITANCE_SCALE=1.0 TOP_VIEW_DIR=$(check_nominal_views) $(top_env) \
-	    $(call pnr_run,flow/top/views.tcl,$(CHECK_LOGS)/nominal_views_$$corner.log); \
+	@mkdir -p $(check_wire_views) $(CHECK_LOGS)
+	@for item in $(check_wire_scales); do \
+	  TOP_CORNER=$${item%=*} TOP_CAPACITANCE_SCALE=$${item#*=} TOP_VIEW_DIR=$(check_wire_views) $(top_env) \
+	    $(call pnr_run,flow/top/views.tcl,$(CHECK_LOGS)/wire_views_$${item%=*}.log); \
 	done
-	@$(call check_must_fail,check_models_nominal,$(call check_models,$(check_nominal_views), \
-	  $(CHECK_CASES)/check_models_nominal.rpt),FAIL check_models kdp_top: [0-9]+ of)
-	@grep -E -q '^slow_1p08V_125C +dac_valid +clock_to_output_max +rise .* FAIL$$' $(CHECK_CASES)/check_models_nominal.rpt || \
-	  { echo "check_models_nominal: the slow clock to output of dac_valid passed"; exit 1; }
+	@$(call check_must_fail,check_models_wires,$(call check_models,$(check_wire_views), \
+	  $(CHECK_CASES)/check_models_wires.rpt),FAIL check_models kdp_top: [0-9]+ of)
+	@for corner in slow_1p08V_125C typ_1p20V_25C; do \
+	  grep -E -q "^$$corner +dac_valid +clock_to_output_max +rise .* FAIL\$$" $(CHECK_CASES)/check_models_wires.rpt || \
+	    { echo "check_models_wires: the $$corner clock to output of dac_valid passed"; exit 1; }; \
+	done
 
 test-checks:
 	@failed=0; \
