@@ -1,3 +1,4 @@
+comma := ,
 DECK_DIR := $(abspath $(BUILD)/decks)
 DECK_CASES := $(DECK_DIR)/cases
 DECK_SECONDS ?= 3600
@@ -20,8 +21,11 @@ DECK_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.
 DECK_ANTENNA_CASE := $(DECK_CASES)/antenna_case.gds
 DECK_DENSITY_CASE := $(DECK_CASES)/density_case.gds
 DECK_DENSITY_HALF := $(DECK_CASES)/density_half.gds
+DECK_DENSITY_GAP := $(DECK_CASES)/density_gap.gds
+DECK_DENSITY_ALL := Activ,GatPoly,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2
 DECK_ANTENNA_REASON := ^FAIL antenna_case: .* by Ant\.b_Metal2;
-DECK_DENSITY_REASON := ^FAIL density_case: [0-9]+ markers over a maximum density \(M2\.k M2Fil\.k\);
+DECK_DENSITY_REASON := ^FAIL density_case: [0-9]+ markers over a maximum density \(M2\.k M2Fil\.k\),
+DECK_DENSITY_GAP_REASON := ^FAIL density_gap: [0-9]+ markers under a minimum density \(M3\.j M3Fil\.h\);
 
 # run-time copy of the kit's antenna deck that also counts a gate whose
 # driver is joined only through a higher metal; it is an override because
@@ -101,17 +105,20 @@ test-antenna-deck: $(DECK_ANTENNA)
 	@$(call deck_must_fail,antenna_case,$(call deck_antenna,antenna_case,$(DECK_ANTENNA_CASE),antenna_case, \
 	  $(DECK_ANTENNA)),$(DECK_ANTENNA_REASON))
 
-# a Metal2 plate over the maximum must fail; stripes at half coverage pass,
-# with every empty layer left to fill
+# every layer at 45% passes; a Metal2 plate over the maximum must fail, and
+# so must the same layers with Metal3 left empty
 test-density-deck:
 	@mkdir -p $(DECK_CASES)
 	@$(DECK_PYTHON) scripts/deck_cases.py density --top density_case --out $(DECK_DENSITY_CASE)
-	@$(DECK_PYTHON) scripts/deck_cases.py density --top density_half --coverage 0.5 --out $(DECK_DENSITY_HALF)
+	@$(DECK_PYTHON) scripts/deck_cases.py density --top density_half --coverage 0.45 --layers $(DECK_DENSITY_ALL) \
+	  --out $(DECK_DENSITY_HALF)
+	@$(DECK_PYTHON) scripts/deck_cases.py density --top density_gap --coverage 0.45 \
+	  --layers $(subst $(comma)Metal3,,$(DECK_DENSITY_ALL)) --out $(DECK_DENSITY_GAP)
 	@( $(call deck_density,density_half,$(DECK_DENSITY_HALF),density_half) ) \
 	  >$(DECK_CASES)/density_half.txt 2>&1 || { cat $(DECK_CASES)/density_half.txt; \
-	  echo "test-density-deck: the check fails a layout under every maximum"; exit 1; }
-	@grep -E -q '^PASS density_half: .*left to fill.* M1\.j' $(DECK_CASES)/density_half.txt || \
-	  { cat $(DECK_CASES)/density_half.txt; echo "test-density-deck: the minimum rules are not listed"; exit 1; }
+	  echo "test-density-deck: the check fails a layout with every layer in range"; exit 1; }
 	@grep -E '^PASS ' $(DECK_CASES)/density_half.txt
 	@$(call deck_must_fail,density_case,$(call deck_density,density_case,$(DECK_DENSITY_CASE),density_case), \
 	  $(DECK_DENSITY_REASON))
+	@$(call deck_must_fail,density_gap,$(call deck_density,density_gap,$(DECK_DENSITY_GAP),density_gap), \
+	  $(DECK_DENSITY_GAP_REASON))

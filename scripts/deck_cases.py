@@ -5,6 +5,8 @@ import klayout.db as db
 
 VIA1 = (19, 0)
 METAL2 = (10, 0)
+DENSITY_LAYERS = {"Activ": (1, 0), "GatPoly": (5, 0), "Metal1": (8, 0), "Metal2": METAL2, "Metal3": (30, 0),
+                  "Metal4": (50, 0), "Metal5": (67, 0), "TopMetal1": (126, 0), "TopMetal2": (134, 0)}
 VIA2 = (29, 0)
 METAL3 = (30, 0)
 VIA_UM = 0.19
@@ -52,19 +54,20 @@ def antenna_case(args):
           % (args.length, args.width))
 
 
-# Metal2 stripes over a square larger than a density window, nothing else;
-# a coverage of 1 gives a solid plate
+# stripes on the named layers over a square larger than a density window,
+# nothing else; a coverage of 1 gives a solid plate
 def density_case(args):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell(args.top)
     pitch = 10.0
-    left = 0.0
-    while left < args.size:
-        box(layout, top, METAL2, left, 0.0, min(left + pitch * args.coverage, args.size), args.size)
-        left += pitch
+    for name in args.layers.split(","):
+        left = 0.0
+        while left < args.size:
+            box(layout, top, DENSITY_LAYERS[name], left, 0.0, min(left + pitch * args.coverage, args.size), args.size)
+            left += pitch
     layout.write(args.out)
-    print("density case: %.0f um square, Metal2 over %.0f%% of it" % (args.size, 100 * args.coverage))
+    print("density case: %.0f um square, %s over %.0f%% of it" % (args.size, args.layers, 100 * args.coverage))
 
 
 def main():
@@ -77,6 +80,7 @@ def main():
     parser.add_argument("--width", type=float, default=0.3)
     parser.add_argument("--size", type=float, default=900.0)
     parser.add_argument("--coverage", type=float, default=1.0)
+    parser.add_argument("--layers", default="Metal2", help="comma-separated layers of the density case")
     args = parser.parse_args()
     if args.kind == "antenna":
         if not args.cells:

@@ -287,7 +287,7 @@ def density(args):
         if high:
             result.append("over max (%s)" % " ".join(sorted(set(high))))
         if low:
-            result.append("under min (%s), left to fill" % " ".join(
+            result.append("under min (%s)" % " ".join(
                 "%s%s" % (rule, "" if len(under_rules[rule]) == 1 else " x%d" % len(under_rules[rule]))
                 for rule in low))
         print("%-10s %7.2f%% %6s %6s  %s" % (layer, figures["density"],
@@ -302,13 +302,12 @@ def density(args):
         print("note: the layout is smaller than the %.0f um window, so no window was judged (%s)"
               % (window, " ".join(windows)))
 
-    left = " ".join(sorted(under_rules)) or "none"
-    if over:
-        for marker, figures, mode in over[:args.rows]:
+    if over or under:
+        for marker, figures, mode in (over + under)[:args.rows]:
             x, y = center(marker["box"])
-            print("over: %s %s at (%.2f, %.2f), %s%% against %s" % (
-                marker["rule"], figures.get("window_bbox_um", "chip"), x, y, figures.get("ratio_percent", "?"),
-                figures.get("limit_percent", mode)))
+            print("%s: %s %s at (%.2f, %.2f), %s%% against %s" % (
+                "under" if mode == "min" else "over", marker["rule"], figures.get("window_bbox_um", "chip"), x, y,
+                figures.get("ratio_percent", "?"), figures.get("limit_percent", mode)))
         high = [marker["rule"] for marker, _, mode in over if mode == "max"]
         other = [marker["rule"] for marker, _, mode in over if mode != "max"]
         text = []
@@ -317,8 +316,10 @@ def density(args):
         if other:
             text.append("%d markers of rules that are no density limit (%s)" % (len(other),
                                                                                " ".join(sorted(set(other)))))
-        raise verdict.Miss("%s; left to fill: %s; table in %s" % (", ".join(text), left, args.table))
-    return "no density over a maximum; left to fill (minimum rules, the chip's fill step): %s" % left
+        if under:
+            text.append("%d markers under a minimum density (%s)" % (len(under), " ".join(sorted(under_rules))))
+        raise verdict.Miss("%s; table in %s" % (", ".join(text), args.table))
+    return "every density rule met, minimum and maximum, over %s" % source
 
 
 def main():
