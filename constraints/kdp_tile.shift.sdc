@@ -38,12 +38,12 @@ set_output_delay {*}$outside -max 5.55 $segment_outputs
 set_output_delay {*}$outside -min 0.0 $segment_outputs
 
 # reset
-# rst_n reaches every register's clear through the bypass and is held inactive
-# by the tester, so only its spread to the clears is bounded, to 6 ns of the
-# 10 ns that the top allows from its port
-set_max_delay -ignore_clock_latency 6.0 -from [get_ports rst_n]
-# an asynchronous input keeps no hold check
-set_false_path -hold -from [get_ports rst_n]
+# rst_n reaches every register's clear through the bypass and is driven by the
+# tester at the shift clock, so its recovery and removal are timed at each
+# clear; it crosses the top from the south edge behind the tester's 8.0 ns and
+# reaches the farthest tile up to 14.3 ns after the edge at the slow corner
+set_input_delay {*}$outside -max 14.5 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # scan chains, half the shift period outside the tile
 set test_inputs [get_ports {scan_en scan_mode scan_in*}]

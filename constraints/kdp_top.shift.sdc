@@ -38,12 +38,11 @@ set_output_delay {*}$outside -max 2.59 $dac_outputs
 set_output_delay {*}$outside -min 0.0 $dac_outputs
 
 # reset
-# rst_n reaches every register's clear through the bypasses and is held
-# inactive by the tester, so only its spread is bounded, to half the shift
-# period, of which each tile takes 6 ns
-set_max_delay -ignore_clock_latency 10.0 -from [get_ports rst_n]
-# an asynchronous input keeps no hold check
-set_false_path -hold -from [get_ports rst_n]
+# rst_n reaches the top's clears and the tiles' rst_n pins through the bypass
+# and is driven by the tester at the shift clock, so it takes the scan inputs'
+# budget and its recovery and removal are timed at each of the top's clears
+set_input_delay {*}$outside -max 8.0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # scan chains, 40% of the shift period for the tester on each side
 set test_inputs [get_ports {scan_en scan_mode scan_in*}]

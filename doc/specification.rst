@@ -357,11 +357,14 @@ into the tiles.
 While ``scan_mode`` is high the synchronizer and the tiles' retiming registers are
 bypassed and ``rst_n`` acts directly. Every register of the top and the tiles
 then clears as ``rst_n`` falls, even for part of a cycle, and is released as it
-rises. With k the first edge after ``rst_n`` rises, the port word of the cycle
-that ends at edge k is the first one taken. With m the first edge after ``rst_n``
-falls, the word of the cycle that ends at edge m - 3 is the last one whose write
-lands. The DAC words and ``dac_valid`` are zero from the fall, and ``dac_valid``
-returns after 12 advancing edges.
+rises. The tester changes ``rst_n`` between 0 and 8.0 ns after a ``clk`` edge,
+counted from the mean clock arrival at the registers, as it does ``scan_en``, so
+every register leaves reset at the same edge. With k the first edge after
+``rst_n`` rises, the port word of the cycle that ends at edge k is the first one
+taken. With m the first edge after ``rst_n`` falls, the word of the cycle that
+ends at edge m - 3 is the last one whose write lands. The DAC words and
+``dac_valid`` are zero from the fall, and ``dac_valid`` returns after 12
+advancing edges.
 
 The top's registers clear one edge before the tiles' do. If ``scan_mode`` rises
 with ``rst_n`` high in the cycle between, the top restarts from reset while the
@@ -428,7 +431,13 @@ scan test. Capture runs at the shift clock (20.0 ns) with ``scan_mode`` high and
        cycle before a capture edge and in the one after it
 
 In capture ``rst_n`` reaches every register's clear through the bypasses, as in
-shift. The tester holds it high, and its spread to the registers is bounded to
-10.0 ns and checked for recovery and removal in the ``shift`` mode. The reset
-paths from the synchronizer and the tiles' retiming registers to the clears are
-not selected in a capture, and are timed in ``func``.
+shift, and the tester holds it high unless the pattern tests the reset. The
+``shift`` mode times ``rst_n`` as a tester input at the shift clock with the
+scan inputs' budget of 8.0 ns. Recovery and removal are checked at every clear
+of the top, and each tile checks them at its own clears with 14.5 ns outside
+the tile, which covers the top's wire to the farthest tile. The top's own
+sign-off times that wire only against the tiles' timing models, which describe
+mission mode, so flat timing of both levels in the ``shift`` mode times the
+whole path from the port to every clear. The reset paths from the synchronizer
+and the tiles' retiming registers to the clears are not selected in a capture,
+and are timed in ``func``.

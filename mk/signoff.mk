@@ -94,7 +94,7 @@ check_tm2 = $(CHECK_PYTHON) scripts/tm2_spacing.py --layout $(strip $(1)) --repo
 
 check_ir = $(CHECK_PYTHON) scripts/ir_total.py --level kdp_tile=$(strip $(1)) --level kdp_top=$(strip $(2))
 
-check_flat = $(call check_timing_env,flat_timing kdp_top,kdp_top, \
+check_flat = $(call check_timing_env,flat_timing$(3) kdp_top,kdp_top, \
   $(CHECK_TOP_SIGNOFF)/layout/final.v $(CHECK_TILE_SIGNOFF)/layout/final.v,$(1),$(2),check_macro_libs,check_flat_spef) \
   $(PNR_RUN) scripts/flat_timing.tcl
 
@@ -111,7 +111,7 @@ check_models = $(call check_timing_env,check_models kdp_top,kdp_top, \
 # the typical model is handed off too, so this check alone adds its corner
 check-models test-check-models: CHECK_CORNERS += typ_1p20V_25C
 
-CHECK_STEPS := check-scan-tile check-scan-top check-reset-rtl check-reset-netlist check-flat-timing \
+CHECK_STEPS := check-scan-tile check-scan-top check-reset-rtl check-reset-netlist check-flat-timing check-flat-timing-shift \
   check-clock-tile check-clock-top check-clock-flat check-ir check-tm2 check-sram-reset check-models
 
 CHECK_TESTS := test-check-scan-broken test-check-scan-bypass test-check-reset test-check-sram-reset \
@@ -138,6 +138,13 @@ check-reset-netlist:
 check-flat-timing:
 	@mkdir -p $(CHECK_DIR)
 	@$(call check_run,flat_timing,$(call check_flat,constraints/kdp_top.func.sdc,$(CHECK_DIR)/flat_timing.rpt))
+
+# scan shift and capture across both levels, where rst_n reaches the tiles'
+# clears through the bypasses
+check-flat-timing-shift:
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_run,flat_timing_shift,$(call check_flat,constraints/kdp_top.shift.sdc, \
+	  $(CHECK_DIR)/flat_timing_shift.rpt,_shift))
 
 check-clock-tile:
 	@mkdir -p $(CHECK_DIR)

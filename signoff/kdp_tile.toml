@@ -26,7 +26,7 @@ reason = "scan flip-flops are swapped in and the chains stitched by location aft
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "scan test only: scan_mode bypasses the tile's reset retiming register, and the tester holds rst_n high through shift and capture unless a pattern tests the reset itself; the shift constraints bound its spread to 6 ns and check recovery and removal"
+reason = "scan test only: scan_mode bypasses the tile's reset retiming register, so rst_n clears every register directly. The tester drives it at the shift clock and holds it high through shift and capture unless a pattern tests the reset itself. The shift constraints give it an input delay of 0 to 14.5 ns, the tester's 8 ns and the top's wire to the farthest tile, and time recovery and removal at every clear; the project's flat timing in shift times the whole path from the top's port"
 
 
 # port budgets from the top's floorplan: registered edge inputs and the
@@ -99,6 +99,7 @@ driver = "sg13g2_buf_2"
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
+input_ns = [0.0, 14.5]
 driver = "sg13g2_buf_2"
 
 # the top feeds the tile where its TopMetal1 straps (60 um pitch) cross the

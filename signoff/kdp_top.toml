@@ -45,7 +45,7 @@ reason = "the asynchronous reset input enters the two-stage reset synchronizer"
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "scan test only: scan_mode bypasses the reset synchronizer and the tiles' retiming registers, and the tester holds rst_n high through shift and capture unless a pattern tests the reset itself; the shift constraints bound its spread to 10 ns and check recovery and removal"
+reason = "scan test only: scan_mode bypasses the reset synchronizer and the tiles' retiming registers, so rst_n clears every register directly. The tester drives it at the shift clock and holds it high through shift and capture unless a pattern tests the reset itself. The shift constraints give it the scan inputs' input delay (0 to 8 ns) and time recovery and removal at the top's clears; each tile's shift constraints time them at the tile's clears, and the project's flat timing in shift times the whole path into the tiles"
 
 # ports that the specification leaves to the project: the clock and the
 # asynchronous reset from the converter interface's buffers, and the tester's
@@ -81,6 +81,12 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 8.0]
 driver = "sg13g2_buf_2"
+
+# the tester drives the reset at the shift clock in scan test
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
 
 # the functional ports keep their mission budgets in scan shift, where the SDC
 # still constrains them so that no path is left untimed
