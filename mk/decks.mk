@@ -6,8 +6,8 @@ DECK_PYTHON ?= python3
 DECK_KLAYOUT ?= klayout
 DECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-DECK_TILE_GDS ?= $(BUILD)/tile/final.gds
-DECK_TOP_GDS ?= $(BUILD)/top/final.gds
+DECK_TILE_GDS ?= $(BUILD)/tile/fill.gds
+DECK_TOP_GDS ?= $(BUILD)/top/fill.gds
 
 # the kit's decks and rule values, read where they lie
 DECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc

@@ -13,7 +13,7 @@ SIGNOFF_TOP_TARGET ?= layout-top
 # final netlists and layouts, and each level's sign-off run
 CHECK_TILE_NETLIST ?= $(BUILD)/tile/final.v
 CHECK_TOP_NETLIST ?= $(BUILD)/top/final.v
-CHECK_TOP_GDS ?= $(BUILD)/top/final.gds
+CHECK_TOP_GDS ?= $(BUILD)/top/fill.gds
 CHECK_TILE_SIGNOFF ?= $(SIGNOFF_DIR)/kdp_tile
 CHECK_TOP_SIGNOFF ?= $(SIGNOFF_DIR)/kdp_top
 CHECK_TILES := u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5
@@ -36,8 +36,11 @@ check_cell_libs = $(CHECK_KIT)/lib/sg13g2_stdcell_$(1).lib
 check_macro_libs = $(call check_cell_libs,$(1)) \
   $(foreach sram,$(CHECK_SRAMS),$(CHECK_KIT_REF)/sg13g2_sram/lib/$(sram)_$(call check_sram_corner,$(1)).lib)
 check_top_libs = $(call check_macro_libs,$(1)) $(BUILD)/tile/views/kdp_tile_$(1).lib
-check_tile_spef = $(CHECK_TILE_SIGNOFF)/parasitics/$(1).spef
-check_top_spef = $(CHECK_TOP_SIGNOFF)/parasitics/$(1).spef
+# the project's own parasitics with the fill, since sign-off's extraction
+# leaves it out; nofill holds the same extraction without it
+CHECK_PARASITICS ?= views
+check_tile_spef = $(BUILD)/tile/$(CHECK_PARASITICS)/kdp_tile_$(1).spef
+check_top_spef = $(BUILD)/top/$(CHECK_PARASITICS)/kdp_top_$(1).spef
 check_no_spef = none
 check_flat_spef = $(foreach tile,$(CHECK_TILES),$(tile)=$(call check_tile_spef,$(1))) $(call check_top_spef,$(1))
 

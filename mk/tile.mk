@@ -13,6 +13,7 @@ TILE_FINAL := final
 # stages with timing reports, and the corners of the views for the top
 TILE_REPORTED := detail_place cts global_route final
 TILE_VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+TILE_VIEW_SCALES := slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88
 
 KLAYOUT ?= klayout
 OPENROAD ?= openroad
@@ -34,16 +35,16 @@ tile_inputs_detail_place := $(TILE_BUILD)/scan_stitch.odb $(TILE_SDC)
 tile_inputs_cts := $(TILE_BUILD)/detail_place.odb $(TILE_SDC)
 tile_inputs_global_route := $(TILE_BUILD)/cts.odb $(TILE_SDC)
 tile_inputs_final := $(TILE_BUILD)/global_route.odb $(TILE_SDC)
-tile_inputs_views := $(TILE_BUILD)/$(TILE_FINAL).odb $(TILE_BUILD)/$(TILE_FINAL).def $(TILE_SDC) flow/tile/abstract.tcl \
-  flow/common/extract.tcl
+tile_inputs_views := $(TILE_BUILD)/$(TILE_FINAL).odb $(TILE_BUILD)/$(TILE_FINAL).def $(TILE_BUILD)/fill.def $(TILE_SDC) \
+  flow/tile/abstract.tcl flow/common/extract.tcl
 
-.PHONY: place-tile layout-tile report-tile views-tile gds-tile image-tile eq-tile-placed \
+.PHONY: place-tile layout-tile report-tile views-tile gds-tile fill-tile image-tile eq-tile-placed \
   check-floorplan-tile check-layout-tile test-check-floorplan-tile early-tile $(addprefix tile-,$(TILE_STAGES))
 
 place-tile: $(TILE_BUILD)/$(TILE_PLACED).odb $(TILE_BUILD)/reports/$(TILE_PLACED).done
 
-# the routed tile and all that the top and sign-off take from it
-layout-tile: $(TILE_BUILD)/$(TILE_FINAL).odb $(TILE_BUILD)/final.gds $(TILE_BUILD)/views.done \
+# the routed and filled tile and all that the top and sign-off take from it
+layout-tile: $(TILE_BUILD)/fill.odb $(TILE_BUILD)/fill.gds $(TILE_BUILD)/views.done \
   $(TILE_BUILD)/final.png $(TILE_REPORTED:%=$(TILE_BUILD)/reports/%.done)
 
 report-tile: $(TILE_REPORTED:%=$(TILE_BUILD)/reports/%.done)
@@ -51,7 +52,9 @@ report-tile: $(TILE_REPORTED:%=$(TILE_BUILD)/reports/%.done)
 
 views-tile: $(TILE_BUILD)/views.done
 
-gds-tile: $(TILE_BUILD)/final.gds
+gds-tile: $(TILE_BUILD)/fill.gds
+
+fill-tile: $(TILE_BUILD)/fill.odb $(TILE_BUILD)/fill.gds
 
 image-tile: $(TILE_BUILD)/final.png
 
@@ -106,10 +109,16 @@ $(TILE_BUILD)/views.done: $(TILE_BUILD)/views.inputs
 	@rm -f $@
 	@echo "tile: abstract"
 	@$(tile_env) $(call pnr_run,flow/tile/abstract.tcl,$(TILE_BUILD)/logs/abstract.log)
-	@echo "tile: extraction for the views"
-	@EXTRACT_DEF=$(TILE_BUILD)/$(TILE_FINAL).def EXTRACT_LEFS= EXTRACT_SPEF=$(TILE_BUILD)/views/kdp_tile_nominal.spef \
+	@echo "tile: extraction for the views, with the fill"
+	@EXTRACT_DEF=$(TILE_BUILD)/fill.def EXTRACT_FILL=1 EXTRACT_LEFS= EXTRACT_SPEF=$(TILE_BUILD)/views/kdp_tile_nominal.spef \
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/common/extract.tcl \
 	  >$(TILE_BUILD)/logs/extract.log 2>&1 || { tail -n 20 $(TILE_BUILD)/logs/extract.log; exit 1; }
+	@echo "tile: extraction without the fill, for comparison"
+	@mkdir -p $(TILE_BUILD)/nofill
+	@EXTRACT_DEF=$(TILE_BUILD)/$(TILE_FINAL).def EXTRACT_LEFS= EXTRACT_SPEF=$(TILE_BUILD)/nofill/kdp_tile_nominal.spef \
+	  EXTRACT_SCALES="$(TILE_VIEW_SCALES)" $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit \
+	  flow/common/extract.tcl >$(TILE_BUILD)/logs/extract_nofill.log 2>&1 || \
+	  { tail -n 20 $(TILE_BUILD)/logs/extract_nofill.log; exit 1; }
 	@for corner in $(TILE_VIEW_CORNERS); do \
 	  echo "tile: views, $$corner"; \
 	  TILE_CORNER=$$corner $(tile_env) $(call pnr_run,flow/tile/views.tcl,$(TILE_BUILD)/logs/views.$$corner.log); \
@@ -134,7 +143,30 @@ $(TILE_BUILD)/final.gds: $(TILE_BUILD)/gds.inputs
 	  -rd def_file=$(TILE_BUILD)/$(TILE_FINAL).def -rd out_file=$@ >$(TILE_BUILD)/logs/gds.log 2>&1 || \
 	  { tail -n 20 $(TILE_BUILD)/logs/gds.log; rm -f $@; exit 1; }
 
-# picture of the routed tile, drawn from its DEF
+# fill: the script draws it into the GDS, and its metal shapes join the
+# database, so that extraction can see them
+tile_fill_inputs := $(TILE_BUILD)/final.gds $(TILE_BUILD)/$(TILE_FINAL).def flow/common/fill.py
+tile_fill_words = -rd level=tile -rd top=kdp_tile -rd threads=$(THREADS)
+
+$(TILE_BUILD)/fill.inputs: $(tile_fill_inputs) content-stamp-force
+	@$(call content_stamp,$@,$(tile_fill_inputs),$(tile_fill_words),$(KLAYOUT) -b)
+
+$(TILE_BUILD)/fill.gds $(TILE_BUILD)/fill.rects &: $(TILE_BUILD)/fill.inputs
+	@mkdir -p $(TILE_BUILD)/logs
+	@echo "tile: fill"
+	@$(KLAYOUT) -b -zz -r flow/common/fill.py $(tile_fill_words) -rd input=$(TILE_BUILD)/final.gds \
+	  -rd def=$(TILE_BUILD)/$(TILE_FINAL).def -rd out_gds=$(TILE_BUILD)/fill.gds -rd fill_rects=$(TILE_BUILD)/fill.rects \
+	  >$(TILE_BUILD)/logs/fill.log 2>&1 || { tail -n 20 $(TILE_BUILD)/logs/fill.log; rm -f $(TILE_BUILD)/fill.gds; exit 1; }
+
+$(TILE_BUILD)/fill_db.inputs: $(TILE_BUILD)/fill.rects $(TILE_BUILD)/$(TILE_FINAL).odb flow/common/fill.tcl \
+    content-stamp-force
+	@$(call content_stamp,$@,$(filter-out content-stamp-force,$^),$(tile_env),$(PNR))
+
+$(TILE_BUILD)/fill.odb $(TILE_BUILD)/fill.def &: $(TILE_BUILD)/fill_db.inputs
+	@FILL_DB=$(TILE_BUILD)/$(TILE_FINAL).odb FILL_RECTS=$(TILE_BUILD)/fill.rects FILL_OUT=$(TILE_BUILD)/fill \
+	  $(call pnr_run,flow/common/fill.tcl,$(TILE_BUILD)/logs/fill_db.log)
+
+# picture of the routed tile, drawn from its DEF without the fill
 $(TILE_BUILD)/final.png: $(TILE_BUILD)/$(TILE_FINAL).def flow/tile/image.tcl flow/tile/settings.tcl flow/common/lef.tcl
 	@mkdir -p $(TILE_BUILD)/logs
 	@$(tile_env) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/tile/image.tcl \

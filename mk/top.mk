@@ -5,7 +5,7 @@ TOP_TILE_LEF ?= $(BUILD)/tile/views/kdp_tile.lef
 TOP_TILE_LIB ?= $(BUILD)/tile/views/kdp_tile_slow_1p08V_125C.lib
 TOP_TILE_LIB_TYPICAL ?= $(BUILD)/tile/views/kdp_tile_typ_1p20V_25C.lib
 TOP_TILE_LIB_FAST ?= $(BUILD)/tile/views/kdp_tile_fast_1p32V_m40C.lib
-TOP_TILE_GDS ?= $(BUILD)/tile/final.gds
+TOP_TILE_GDS ?= $(BUILD)/tile/fill.gds
 TOP_KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 OPENROAD ?= openroad
@@ -41,15 +41,17 @@ top_inputs_clock := $(TOP_BUILD)/detail.odb $(TOP_SDC) $(top_fast) flow/common/s
 top_inputs_route := $(TOP_BUILD)/clock.odb $(TOP_SDC) $(top_fast) flow/common/checks.tcl
 top_inputs_final := $(TOP_BUILD)/route.odb $(TOP_SDC) $(top_fast) flow/common/checks.tcl $(TOP_KIT)/rcx_patterns.rules
 
-.PHONY: place-top layout-top gds-top handoff image-top check-floorplan-top test-check-floorplan-top \
+.PHONY: place-top layout-top gds-top fill-top handoff image-top check-floorplan-top test-check-floorplan-top \
   $(addprefix top-,$(TOP_STAGES))
 
 place-top: $(TOP_BUILD)/detail.odb $(TOP_BUILD)/detail.png
 
-# the routed top, its layout and its hand-off views
-layout-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png handoff
+# the routed and filled top, its layout and its hand-off views
+layout-top: $(TOP_BUILD)/fill.odb $(TOP_BUILD)/fill.gds $(TOP_BUILD)/final.png handoff
 
-gds-top: $(TOP_BUILD)/final.gds
+gds-top: $(TOP_BUILD)/fill.gds
+
+fill-top: $(TOP_BUILD)/fill.odb $(TOP_BUILD)/fill.gds
 
 image-top: $(TOP_BUILD)/detail.png $(TOP_BUILD)/final.png
 
@@ -101,13 +103,37 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs
 	  -rd def_file=$(TOP_BUILD)/final.def -rd out_file=$@ >$(TOP_BUILD)/logs/gds.log 2>&1 || \
 	  { tail -n 20 $(TOP_BUILD)/logs/gds.log; rm -f $@; exit 1; }
 
+# fill: the script draws it into the merged GDS around the tiles and SRAMs,
+# and its metal shapes join the database, so that extraction can see them
+top_fill_inputs := $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def flow/common/fill.py \
+  $(foreach sram,$(TOP_SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef)
+top_fill_words = -rd level=top -rd top=kdp_top -rd threads=$(THREADS) \
+  -rd macro_lefs="$(foreach sram,$(TOP_SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef)"
+
+$(TOP_BUILD)/fill.inputs: $(top_fill_inputs) content-stamp-force
+	@$(call content_stamp,$@,$(top_fill_inputs),$(top_fill_words),$(KLAYOUT) -b)
+
+$(TOP_BUILD)/fill.gds $(TOP_BUILD)/fill.rects &: $(TOP_BUILD)/fill.inputs
+	@mkdir -p $(TOP_BUILD)/logs
+	@echo "top: fill"
+	@$(KLAYOUT) -b -zz -r flow/common/fill.py $(top_fill_words) -rd input=$(TOP_BUILD)/final.gds \
+	  -rd def=$(TOP_BUILD)/final.def -rd out_gds=$(TOP_BUILD)/fill.gds -rd fill_rects=$(TOP_BUILD)/fill.rects \
+	  >$(TOP_BUILD)/logs/fill.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/fill.log; rm -f $(TOP_BUILD)/fill.gds; exit 1; }
+
+$(TOP_BUILD)/fill_db.inputs: $(TOP_BUILD)/fill.rects $(TOP_BUILD)/final.odb flow/common/fill.tcl content-stamp-force
+	@$(call content_stamp,$@,$(filter-out content-stamp-force,$^),$(top_env),$(PNR))
+
+$(TOP_BUILD)/fill.odb $(TOP_BUILD)/fill.def &: $(TOP_BUILD)/fill_db.inputs
+	@FILL_DB=$(TOP_BUILD)/final.odb FILL_RECTS=$(TOP_BUILD)/fill.rects FILL_OUT=$(TOP_BUILD)/fill \
+	  $(call pnr_run,flow/common/fill.tcl,$(TOP_BUILD)/logs/fill_db.log)
+
 # hand-off views: abstract, netlist and constraints, then timing models and
 # parasitics one session a corner
 TOP_VIEWS := $(TOP_BUILD)/views
 
 handoff: $(TOP_BUILD)/views.done $(TOP_VIEWS)/kdp_top.gds $(TOP_VIEWS)/kdp_tile.v
 
-$(TOP_VIEWS)/kdp_top.gds: $(TOP_BUILD)/final.gds
+$(TOP_VIEWS)/kdp_top.gds: $(TOP_BUILD)/fill.gds
 	@mkdir -p $(TOP_VIEWS)
 	cp $< $@
 
@@ -117,7 +143,7 @@ $(TOP_VIEWS)/kdp_tile.v: $(BUILD)/tile/final.v
 	cp $< $@
 
 # each corner's parasitics are the nominal extraction scaled to that corner
-$(TOP_BUILD)/views.inputs: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_SDC) flow/top/views.tcl \
+$(TOP_BUILD)/views.inputs: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/fill.def $(TOP_SDC) flow/top/views.tcl \
     flow/top/abstract.tcl flow/top/antenna.tcl flow/common/extract.tcl $(TOP_TILE_LEF) $(top_common) $(top_fast) \
     $(TOP_TILE_LIB_TYPICAL) content-stamp-force
 	@$(call content_stamp,$@,$(filter-out content-stamp-force,$^),$(top_env) $(TOP_CORNERS),$(PNR))
@@ -126,11 +152,18 @@ $(TOP_BUILD)/views.done: $(TOP_BUILD)/views.inputs
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_VIEWS)
 	@echo "top: abstract, netlist and constraints"
 	@$(top_env) $(call pnr_run,flow/top/abstract.tcl,$(TOP_BUILD)/logs/abstract.log)
-	@echo "top: extraction for the views"
-	@EXTRACT_DEF=$(TOP_BUILD)/final.def EXTRACT_SPEF=$(TOP_VIEWS)/kdp_top_nominal.spef \
+	@echo "top: extraction for the views, with the fill"
+	@EXTRACT_DEF=$(TOP_BUILD)/fill.def EXTRACT_FILL=1 EXTRACT_SPEF=$(TOP_VIEWS)/kdp_top_nominal.spef \
 	  EXTRACT_LEFS="$(foreach sram,$(TOP_SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef) $(TOP_TILE_LEF)" \
 	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/common/extract.tcl \
 	  >$(TOP_BUILD)/logs/extract.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/extract.log; exit 1; }
+	@echo "top: extraction without the fill, for comparison"
+	@mkdir -p $(TOP_BUILD)/nofill
+	@EXTRACT_DEF=$(TOP_BUILD)/final.def EXTRACT_SPEF=$(TOP_BUILD)/nofill/kdp_top_nominal.spef \
+	  EXTRACT_LEFS="$(foreach sram,$(TOP_SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef) $(TOP_TILE_LEF)" \
+	  EXTRACT_SCALES="$(TILE_VIEW_SCALES)" $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit \
+	  flow/common/extract.tcl >$(TOP_BUILD)/logs/extract_nofill.log 2>&1 || \
+	  { tail -n 20 $(TOP_BUILD)/logs/extract_nofill.log; exit 1; }
 	@for corner in $(TOP_CORNERS); do \
 	  echo "top: views at the $$corner corner"; \
 	  TOP_CORNER=$$corner $(top_env) $(call pnr_run,flow/top/views.tcl,$(TOP_BUILD)/logs/views_$$corner.log); \

@@ -253,12 +253,19 @@ def density(args):
 
     over = []
     under = []
+    inside = []
     for marker in markers:
         mode = rule_mode(rules, marker["rule"])
         figures = marker_figures(marker)
         stated = re.search(r"\((min|max)\)", figures.get("limit_percent", ""))
         if mode is None or stated is None or stated.group(1) != mode:
             over.append((marker, figures, "not a density limit of the kit's deck (%s)" % (mode or "unknown")))
+            continue
+        # the deck marks a window that crosses the boundary by its whole area,
+        # then states the ratio of the part inside, which is what the rule takes
+        gap = re.match(r"([\d.]+)", figures.get("gap_percent", ""))
+        if "window_bbox_um" in figures and gap and float(gap.group(1)) == 0.0:
+            inside.append(marker["rule"])
             continue
         layer = LAYER_WORD.search(descriptions.get(marker["rule"], ""))
         marker["layer"] = layer.group(1) if layer else "?"
@@ -298,6 +305,9 @@ def density(args):
     # the kit's deck keeps only windows inside the layout's box
     windows = sorted(set(name.replace("M#{metalfiller_no}", "Mn") for _, _, name, kind in rules if kind == "local"))
     window = window_size(args.rules)
+    if inside:
+        print("note: %d window markers whose part inside the boundary meets the limit, not counted (%s)"
+              % (len(inside), " ".join(sorted(set(inside)))))
     if box and min(box[2] - box[0], box[3] - box[1]) < window:
         print("note: the layout is smaller than the %.0f um window, so no window was judged (%s)"
               % (window, " ".join(windows)))

@@ -3,8 +3,8 @@ design = "designs/kdp_tile.json"
 
 [files]
 synth = "build/synth/kdp_tile/kdp_tile.v"
-def = "build/tile/final.def"
-gds = "build/tile/final.gds"
+def = "build/tile/fill.def"
+gds = "build/tile/fill.gds"
 
 [[mode]]
 name = "func"

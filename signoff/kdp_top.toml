@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/kdp_top/kdp_top.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+def = "build/top/fill.def"
+gds = "build/top/fill.gds"
 
 [[mode]]
 name = "func"
@@ -24,7 +24,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "kdp_tile"
 lef = "build/tile/views/kdp_tile.lef"
-gds = "build/tile/final.gds"
+gds = "build/tile/fill.gds"
 lib = { slow = "build/tile/views/kdp_tile_slow_1p08V_125C.lib", typical = "build/tile/views/kdp_tile_typ_1p20V_25C.lib", fast = "build/tile/views/kdp_tile_fast_1p32V_m40C.lib" }
 
 [[inserted]]

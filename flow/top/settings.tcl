@@ -131,8 +131,10 @@ set diode_cell sg13g2_antennanp
 # the stricter antenna deck read nets at 198 of 200 that the router's repair
 # had left under its 10% margin, so the repair aims 20% under the limit
 set antenna_margin 20
-# fill cells without decaps, whose Metal1 breaks the kit's spacing rule
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# decaps in the rows, placed ahead of detailed routing so that the router keeps
+# its Metal1 spacing to them; the plain fill cells leave the L under the kit's
+# minimum Activ density, and the rows leave no room for Activ fill
+set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # scan: the top's chains on ports 18 to 20, stitched in bands of this height
 set top_chains {18 19 20}
