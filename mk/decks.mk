@@ -9,6 +9,11 @@ DECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 DECK_TILE_GDS ?= $(BUILD)/tile/fill.gds
 DECK_TOP_GDS ?= $(BUILD)/top/fill.gds
 
+# the top routes and fills Metal5 over the tiles and runs its TopMetal grid
+# and fill across them, so the tile's minima of these layers are judged in
+# the top's GDS
+DECK_TILE_ABOVE := Metal5 TopMetal1 TopMetal2
+
 # the kit's decks and rule values, read where they lie
 DECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 DECK_KIT_ANTENNA := $(DECK_KIT)/rule_decks/antenna.drc
@@ -43,8 +48,9 @@ deck_antenna = mkdir -p $(DECK_DIR); rm -f $(DECK_DIR)/$(1).lyrdb $(DECK_DIR)/$(
   $(DECK_PYTHON) scripts/deck_summary.py antenna --name $(1) --report $(DECK_DIR)/$(1).lyrdb \
     --log $(DECK_DIR)/$(1).out --top $(3) --table $(DECK_DIR)/$(1).tsv --status $$status --limit $(DECK_SECONDS)
 
-# $(call deck_density,NAME,GDS,TOP) runs the kit's density rules in a folder of their own;
-# the runner exits 1 on any marker, minimum rules too, so the summary judges
+# $(call deck_density,NAME,GDS,TOP,LAYERS) runs the kit's density rules in a folder of
+# their own, the minimum rules of LAYERS left to the level above; the runner
+# exits 1 on any marker, so the summary judges
 deck_density = mkdir -p $(DECK_DIR); rm -rf $(DECK_DIR)/$(1); \
   if [ ! -f $(2) ]; then echo "FAIL $(1): no layout $(2)"; exit 1; fi; \
   start=$$(date +%s); \
@@ -53,7 +59,7 @@ deck_density = mkdir -p $(DECK_DIR); rm -rf $(DECK_DIR)/$(1); \
   status=$$?; echo "$(1): KLayout took $$(($$(date +%s) - start)) s"; \
   $(DECK_PYTHON) scripts/deck_summary.py density --name $(1) --report $(DECK_DIR)/$(1) --log $(DECK_DIR)/$(1) \
     --top $(3) --table $(DECK_DIR)/$(1).tsv --deck $(DECK_KIT_DENSITY) --rules $(DECK_RULES) \
-    --status $$status --ok-status 1 --limit $(DECK_SECONDS)
+    --status $$status --ok-status 1 --limit $(DECK_SECONDS) --above $(4)
 
 # $(call deck_must_fail,NAME,COMMANDS,REASON) passes only when the commands
 # fail and their result line gives the reason
@@ -79,7 +85,7 @@ antenna-top: $(DECK_ANTENNA)
 	@$(call deck_antenna,antenna_top,$(DECK_TOP_GDS),kdp_top,$(DECK_ANTENNA))
 
 density-tile:
-	@$(call deck_density,density_tile,$(DECK_TILE_GDS),kdp_tile)
+	@$(call deck_density,density_tile,$(DECK_TILE_GDS),kdp_tile,$(DECK_TILE_ABOVE))
 
 density-top:
 	@$(call deck_density,density_top,$(DECK_TOP_GDS),kdp_top)

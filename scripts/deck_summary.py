@@ -254,6 +254,7 @@ def density(args):
     over = []
     under = []
     inside = []
+    above = []
     for marker in markers:
         mode = rule_mode(rules, marker["rule"])
         figures = marker_figures(marker)
@@ -269,6 +270,9 @@ def density(args):
             continue
         layer = LAYER_WORD.search(descriptions.get(marker["rule"], ""))
         marker["layer"] = layer.group(1) if layer else "?"
+        if mode == "min" and marker["layer"] in args.above:
+            above.append((marker["layer"], marker["rule"]))
+            continue
         (under if mode == "min" else over).append((marker, figures, mode))
 
     with open(args.table, "w") as handle:
@@ -293,6 +297,9 @@ def density(args):
         result = []
         if high:
             result.append("over max (%s)" % " ".join(sorted(set(high))))
+        left = sorted(set(rule for name, rule in above if name == layer))
+        if left:
+            result.append("under min (%s), left to the level above" % " ".join(left))
         if low:
             result.append("under min (%s)" % " ".join(
                 "%s%s" % (rule, "" if len(under_rules[rule]) == 1 else " x%d" % len(under_rules[rule]))
@@ -305,6 +312,9 @@ def density(args):
     # the kit's deck keeps only windows inside the layout's box
     windows = sorted(set(name.replace("M#{metalfiller_no}", "Mn") for _, _, name, kind in rules if kind == "local"))
     window = window_size(args.rules)
+    if above:
+        print("note: minimum rules left to the level above, which fills %s over this one: %s"
+              % (" ".join(args.above), " ".join(sorted(set(rule for _, rule in above)))))
     if inside:
         print("note: %d window markers whose part inside the boundary meets the limit, not counted (%s)"
               % (len(inside), " ".join(sorted(set(inside)))))
@@ -329,6 +339,9 @@ def density(args):
         if under:
             text.append("%d markers under a minimum density (%s)" % (len(under), " ".join(sorted(under_rules))))
         raise verdict.Miss("%s; table in %s" % (", ".join(text), args.table))
+    if above:
+        return "every density rule met over %s but the minima left to the level above (%s)" % (
+            source, " ".join(sorted(set(rule for _, rule in above))))
     return "every density rule met, minimum and maximum, over %s" % source
 
 
@@ -341,6 +354,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--table", required=True)
     parser.add_argument("--deck", help="the kit's density.drc")
+    parser.add_argument("--above", nargs="*", default=[], help="layers that the level above fills over this one")
     parser.add_argument("--rules", help="the kit's rule values (sg13g2_tech_default.json)")
     parser.add_argument("--status", type=int, default=0, help="KLayout's exit status")
     parser.add_argument("--ok-status", type=int, action="append", default=[0])
