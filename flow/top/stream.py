@@ -97,5 +97,8 @@ for cell in result.each_cell():
 if errors:
     sys.exit(f"stream: {errors} faults, {arguments['out']} not written")
 
-result.write(arguments["out"])
+# no date in the header, so that the same layout gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(arguments["out"], save_options)
 print(f"stream: wrote {arguments['out']} with {result.cells()} cells")
