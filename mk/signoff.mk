@@ -121,7 +121,7 @@ CHECK_TESTS := test-check-scan-broken test-check-scan-bypass test-check-reset te
   test-check-flat-timing test-check-clock test-check-ir test-check-tm2 test-check-models \
   test-antenna-deck test-density-deck test-sim-tile hold-compare-fail
 
-.PHONY: signoff checks test-checks signoff-tile signoff-top $(CHECK_STEPS) $(CHECK_TESTS)
+.PHONY: signoff checks test-checks signoff-tile signoff-top fill-effect $(CHECK_STEPS) $(CHECK_TESTS)
 
 # the project's own checks
 check-scan-tile:
@@ -178,6 +178,18 @@ check-sram-reset:
 check-models:
 	@mkdir -p $(CHECK_DIR)
 	@$(call check_run,check_models,$(call check_models,$(CHECK_TOP_VIEWS),$(CHECK_DIR)/check_models.rpt))
+
+# flat timing and the port figures again on the extraction without the fill,
+# and a table of both; the model check there compares filled models with
+# plain wires, so only its flat figures are read
+FILL_EFFECT_DIR := $(CHECK_DIR)/nofill
+
+fill-effect:
+	@mkdir -p $(FILL_EFFECT_DIR)
+	@$(CHECK_MAKE) check-flat-timing check-models CHECK_PARASITICS=nofill CHECK_DIR=$(FILL_EFFECT_DIR) \
+	  >$(FILL_EFFECT_DIR)/make.log 2>&1 || true
+	@$(CHECK_PYTHON) scripts/fill_effect.py --filled $(CHECK_DIR) --plain $(FILL_EFFECT_DIR) \
+	  >$(CHECK_DIR)/fill_effect.txt; status=$$?; tail -n 1 $(CHECK_DIR)/fill_effect.txt; exit $$status
 
 # every check, each run to the end, then a table of the results
 checks:
@@ -297,7 +309,7 @@ signoff-top:
 SIGNOFF_ECO_STEPS ?=
 SIGNOFF_DECK_STEPS := antenna-tile antenna-top density-tile density-top
 SIGNOFF_STEPS := $(SIGNOFF_TILE_TARGET) $(SIGNOFF_TOP_TARGET) signoff-tile signoff-top $(SIGNOFF_ECO_STEPS) \
-  $(CHECK_STEPS) $(SIGNOFF_DECK_STEPS)
+  $(CHECK_STEPS) fill-effect $(SIGNOFF_DECK_STEPS)
 
 signoff:
 	@mkdir -p $(CHECK_LOGS)

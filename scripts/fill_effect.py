@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+import verdict
+
+# the worse end of each port figure
+WORSE = {"setup": max, "hold": max, "clock_to_output_max": max, "clock_to_output_min": min}
+
+
+def read_flat(path):
+    if not os.path.isfile(path):
+        raise verdict.Miss("no flat timing report %s" % path)
+    rows = {}
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    if not lines or not lines[0].startswith("corner"):
+        raise verdict.Miss("%s does not start with its table" % path)
+    for line in lines[1:]:
+        fields = line.split()
+        if len(fields) != 4 or not re.match(r"-?\d", fields[2]):
+            break
+        corner, through, setup, hold = fields
+        kind = "all paths" if through == "all" else "one-cycle paths into the tiles"
+        worst = rows.setdefault((corner, kind), [None, None])
+        for index, value in enumerate((float(setup), float(hold))):
+            if worst[index] is None or value < worst[index]:
+                worst[index] = value
+    if not rows:
+        raise verdict.Miss("no figures in %s" % path)
+    return rows
+
+
+def read_models(path):
+    if not os.path.isfile(path):
+        raise verdict.Miss("no model report %s" % path)
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 9 and fields[1] != "port" and fields[2] in WORSE:
+                corner, port, figure, edge, flat = fields[:5]
+                figures[(corner, port, figure, edge)] = float(flat)
+    if not figures:
+        raise verdict.Miss("no figures in %s" % path)
+    return figures
+
+
+def compare(args):
+    flat_filled = read_flat(os.path.join(args.filled, "flat_timing.rpt"))
+    flat_plain = read_flat(os.path.join(args.plain, "flat_timing.rpt"))
+    models_filled = read_models(os.path.join(args.filled, "check_models.rpt"))
+    models_plain = read_models(os.path.join(args.plain, "check_models.rpt"))
+    if set(flat_filled) != set(flat_plain) or set(models_filled) != set(models_plain):
+        raise verdict.Miss("the reports with and without the fill do not cover the same figures")
+
+    print("flat timing, worst slack in ns")
+    print("%-16s %-32s %9s %9s %9s %9s" % ("corner", "paths", "setup", "no fill", "hold", "no fill"))
+    for key in sorted(flat_filled):
+        filled = flat_filled[key]
+        plain = flat_plain[key]
+        print("%-16s %-32s %+9.4f %+9.4f %+9.4f %+9.4f" % (key[0], key[1], filled[0], plain[0], filled[1], plain[1]))
+
+    print()
+    print("port arcs in flat timing, worst over the ports and the largest change, in ns")
+    print("%-16s %-20s %9s %9s %9s  %s" % ("corner", "figure", "worst", "no fill", "change", "at"))
+    groups = sorted(set((corner, figure) for corner, _, figure, _ in models_filled))
+    largest = 0.0
+    for corner, figure in groups:
+        keys = [key for key in models_filled if key[0] == corner and key[2] == figure]
+        worse = WORSE[figure]
+        change, place = max((abs(models_filled[key] - models_plain[key]), key) for key in keys)
+        largest = max(largest, change)
+        print("%-16s %-20s %9.4f %9.4f %+9.4f  %s %s" % (
+            corner, figure, worse(models_filled[key] for key in keys), worse(models_plain[key] for key in keys),
+            models_filled[place] - models_plain[place], place[1], place[3]))
+    return "%d flat and %d port figures compared; the fill moves a port figure by at most %.1f ps" % (
+        2 * len(flat_filled), len(models_filled), 1000 * largest)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--filled", required=True, help="check folder with the fill")
+    parser.add_argument("--plain", required=True, help="check folder without the fill")
+    args = parser.parse_args()
+    verdict.run("fill_effect", lambda: compare(args))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
