@@ -165,7 +165,8 @@ Layers and power grid
 The tile routes signals on Metal1 to Metal4. Metal5 carries only the supply
 straps, which are the tile's supply pins. The abstract closes Metal1 to Metal4
 over the whole tile and Metal5 only under the straps, so about 95% of Metal5 over
-a tile is left to the top's horizontal routes.
+a tile is left to the top's horizontal routes. For the same reason the tile's
+fill stops at Metal4, and the top fills Metal5 over the tiles (section Fill).
 
 .. list-table::
    :header-rows: 1
@@ -568,3 +569,26 @@ The tiles' chains reach the top's ports directly, chain k of tile t on bit
 3t + k. ``scan_en`` and the synchronized reset each get a buffer tree by place,
 of 140 and 136 buffers, in place of the chains of repeaters that placement had
 strung on them (top global).
+
+Fill
+~~~~
+
+Both levels are filled after routing by the flow's fill stage
+(``flow/common/fill.py``). It draws rectangles on the kit's fill layers, with the
+kit's fill widths and spacings to every drawn shape, and adds a prBoundary equal
+to the die, so that the density rules take the L and not its bounding rectangle.
+The tile fills Activ and Metal1 to Metal4. Over the tiles, Metal5 is mostly the
+top's routing and TopMetal1 and TopMetal2 carry the top's grid, so the top fills
+those three layers across the whole L, tiles included, and Activ and Metal1 to
+Metal4 around the tiles. Over the SRAMs it keeps clear of their abstracts' pins
+and obstructions as well as of their own shapes. The metal fill also enters
+each level's database, so that the project's extraction counts it.
+
+The top's rows are filled with decap cells (``sg13g2_decap_8`` and
+``sg13g2_decap_4``, with ``sg13g2_fill_2`` and ``sg13g2_fill_1`` in the narrow
+gaps), placed ahead of detailed routing. Plain fill cells leave no room in the
+rows for Activ fill, and with them the L reached only 34.8% Activ against the
+kit's minimum of 35%. A decap cell holds 42% Activ, against 29% in a fill cell.
+The tile keeps plain fill cells, with which it reaches 37.3%. The densities of
+both levels are listed in the Keid-KDP integration notes, section Fill and
+density.

@@ -376,13 +376,15 @@ that cannot be read, a crash or a run past its time limit fails a check.
        reset and after the idle cycles, and ``dac_valid`` is high after them
        (review R4).
      - An RTL copy in which the turn offset has no reset.
-   * - ``check-flat-timing``
+   * - ``check-flat-timing``, ``check-flat-timing-shift``
      - Both final netlists linked flat, with the tile's parasitics read for
        each of ``u_tile0`` to ``u_tile5`` and then the top's, timed with the
-       top's ``func`` constraints at the slow and fast corners.
-     - No negative setup or hold slack over all paths and through every
-       tile's ``hold``, ``rst_n``, ``coef_index``, ``coef_load``,
-       ``coef_swap`` and tap pins. No loaded driver without parasitics.
+       top's ``func`` and ``shift`` constraints at the slow and fast corners.
+       The parasitics are the project's extraction with the fill.
+     - No negative setup or hold slack over all paths (recovery and removal
+       included) and through every tile's ``hold``, ``rst_n``,
+       ``coef_index``, ``coef_load``, ``coef_swap`` and tap pins. No loaded
+       driver without parasitics.
      - The ``func`` constraints at twice the clock rate.
    * - ``check-clock-tile``, ``check-clock-top``, ``check-clock-flat``
      - Insertion delay and skew at the register clock pins, and the arrival at
@@ -412,13 +414,14 @@ that cannot be read, a crash or a run past its time limit fails a check.
      - A top netlist in which one feeder address register's reset pin is on
        ``rst_n``.
    * - ``check-models``
-     - The top's slow and fast timing models against flat timing of both final
-       netlists with each corner's sign-off parasitics, at a 0.1 ns input edge
-       and 20 fF: input setup and hold and clock to output, rise and fall, at
-       every port.
-     - Each of the 2,612 figures within 10 ps or 2% of flat timing, whichever
+     - The top's slow, typical and fast timing models against flat timing of
+       both final netlists with each corner's parasitics with the fill, at a
+       0.1 ns input edge and 20 fF: input setup and hold and clock to output,
+       rise and fall, at every port.
+     - Each of the 3,918 figures within 10 ps or 2% of flat timing, whichever
        is larger.
-     - Models written from the nominal parasitics.
+     - Slow and fast models written from the nominal parasitics and a typical
+       model from the slow corner's.
    * - ``antenna-tile``, ``antenna-top``
      - A run-time copy of the kit's antenna deck in which a gate counts as
        unprotected until a diode's diffusion joins it, on the final GDS of the
@@ -427,13 +430,22 @@ that cannot be read, a crash or a run past its time limit fails a check.
      - A generated layout with a long Metal2 wire into a kit inverter whose
        driver joins only on Metal3, which the kit's own deck passes.
    * - ``density-tile``, ``density-top``
-     - The kit's density rules on both final GDS files.
-     - No window or layer over a maximum. Minimum rules are listed per layer
-       as left to the chip's fill step.
-     - A generated layout with a Metal2 plate over the maximum.
+     - The kit's density rules on both filled GDS files. A window marker counts
+       unless the deck's own ratio for the part of the window inside the
+       prBoundary meets the limit. The tile's minima of Metal5, TopMetal1 and
+       TopMetal2 are left to the top, which fills those layers over the tiles.
+     - No layer or window under a minimum or over a maximum.
+     - A generated square with every counted layer at 45% passes. A Metal2
+       plate over the maximum fails, and so does the square with Metal3 left
+       empty.
 
 The latency and the samples per cycle are the bench's ``FIGURE`` lines, which
 the sign-off configuration of the top holds to their goals.
+
+``make fill-effect`` is a report, not a check. It repeats flat timing and the
+model check on the extraction without the fill and lists the worst slacks and
+port figures with and without it. It fails only when a report is missing or the
+two sets do not cover the same figures.
 
 The checks have these limits:
 
@@ -450,3 +462,10 @@ The checks have these limits:
 - The drop sum adds the worst point of each level, which may lie at different
   tiles, so it bounds the total from above.
 - Only the TopMetal2 drawing layer (134/0) is measured.
+- The project's timing checks count each fill shape as grounded metal, which
+  couples more than the floating fill does, so their setup figures with fill are
+  pessimistic. They are the extraction of OpenROAD with the kit's rules, not the
+  sign-off command's.
+- The density check's rule for windows that cross the prBoundary was seen only
+  on the top's layout, where the deck's ratios for the part inside the L lie
+  between 35.8% and 47.1%. No generated L-shaped case tests it.
