@@ -23,9 +23,10 @@ included, and ``make layout-top`` ends with it.
    * - File
      - Content
    * - ``kdp_top.gds``
-     - The whole layout, top cell ``kdp_top``. The top's routed layout is
-       merged with the kit's standard cells, the layouts of the two SRAMs and
-       the tile's layout (cell ``kdp_tile``).
+     - The whole layout, top cell ``kdp_top``, filled. The top's routed layout
+       is merged with the kit's standard cells, the layouts of the two SRAMs and
+       the tile's filled layout (cell ``kdp_tile``), and the top's fill and a
+       prBoundary of the L are drawn in ``kdp_top``.
    * - ``kdp_top.lef``
      - Abstract with the signal pins and their antenna areas, the supply pins
        on TopMetal2 and obstructions that close every layer over the L. The
@@ -42,11 +43,11 @@ included, and ``make layout-top`` ends with it.
    * - ``kdp_tile.v``
      - The tile's netlist, which the top's netlist instantiates.
    * - ``kdp_top_slow_1p08V_125C.spef`` and the typical and fast files
-     - Parasitics of the top at each corner. The final layout is extracted once
-       with the kit's rules, which are nominal, and the capacitance is scaled by
-       1.12 at the slow, 1.0 at the typical and 0.88 at the fast corner, as the
-       sign-off command scales it. ``kdp_top_nominal.spef`` is the unscaled
-       extraction.
+     - Parasitics of the top at each corner, with the fill. The final layout is
+       extracted once with the kit's rules, which are nominal, each fill shape
+       counted as grounded metal, and the capacitance is scaled by 1.12 at the
+       slow, 1.0 at the typical and 0.88 at the fast corner, as the sign-off
+       command scales it. ``kdp_top_nominal.spef`` is the unscaled extraction.
    * - ``kdp_top.sdc``
      - Mission-mode constraints as the routed top holds them, with the clock
        propagated and the port budgets referred to the clock pin of a register at
@@ -56,11 +57,11 @@ included, and ``make layout-top`` ends with it.
        are made.
 
 The models contain each tile as its own timing model, made in the same way from
-the tile's layout. ``make check-models`` times the slow and fast models against
-flat timing of both final netlists with each corner's sign-off parasitics, at
-every port arc, and fails on a difference over 10 ps or 2%. The largest
-difference is 5.3 ps (run r11). Flat timing of both netlists is the project's
-check ``check-flat-timing``.
+the tile's layout. ``make check-models`` times the slow, typical and fast models
+against flat timing of both final netlists with each corner's parasitics with the
+fill, at every port arc, and fails on a difference over 10 ps or 2%. The largest
+difference in the hand-off of run r15 is 5.6 ps, over 3,918 figures. Flat timing
+of both netlists is the project's check ``check-flat-timing``.
 
 
 Outline and pins
@@ -135,14 +136,15 @@ edge. A chip that also feeds the straps at the notch or over the block sees less
 drop.
 
 The limit of 3% per rail is shared as 1.8% in a tile and 1.2% in the top. The
-measured drops on ``VDD`` are 0.107% in a tile and 0.471% in the top (run r12,
+measured drops on ``VDD`` are 0.107% in a tile and 0.454% in the top (run r15,
 an estimate for the top because each tile enters it as a block drawing
-15.96 mW), 0.578% in all. On ``VSS`` they are 0.083% and 0.388%. The worst point of the top
+15.96 mW), 0.561% in all. On ``VSS`` they are 0.083% and 0.364%. The worst point of the top
 is in tile 5, in the west arm next to the notch, which is farthest from a fed
 end. The chip's own drop up to the pins is not part of these figures.
 
-At the workload the block draws 136.7 mW at the typical corner (run r12), which
-is 114 mA in ``VDD`` and in ``VSS`` at 1.2 V. The six tiles, each counted with
+At the workload the block draws 136.9 mW at the typical corner (run r15), which
+is 114 mA in ``VDD`` and in ``VSS`` at 1.2 V. The sign-off command's power leaves
+the fill out. The six tiles, each counted with
 the 15.96 mW of its own sign-off run, and the seven SRAMs take 121.4 mW of it.
 
 
@@ -155,81 +157,162 @@ chip's router can check its own wire into the block. Every gate behind an input
 pin has a diode beside it (``sg13g2_antennanp``), so every input pin states a
 diffusion area. Inside the block the kit's antenna deck and a stricter copy of
 it, which counts a gate without a diode as unprotected even where a higher
-metal joins its driver, find no marker at either level (run r12).
+metal joins its driver, find no marker at either level on the filled GDS (run r15).
 
 
 Fill and density
 ----------------
 
-The block carries no metal or active fill. No layer of either level and no
-800 um window of the top is over a maximum of the kit's density rules. The
-tile is smaller than one window, so its windows are judged only within the
-top. Every minimum rule is left to
-the chip's fill step, which must fill Activ, Metal1 to Metal5, TopMetal1 and
-TopMetal2 over the L. The global densities of the block are listed below (run
-r12). The top's are taken over the bounding rectangle, whose notch (30%) is
-empty.
+The block is delivered filled. Each level carries Activ and metal fill on the
+kit's fill layers (datatype 22) in its own top cell, and a prBoundary (189/0)
+equal to its die, so that the density rules take the L and not its bounding
+rectangle. The top fills Activ and Metal1 to Metal4 around the tiles and SRAMs,
+and Metal5, TopMetal1 and TopMetal2 across the whole L. Each tile brings its own
+Activ and Metal1 to Metal4 fill. The notch holds no shape. The kit's density rules
+give these global densities (run r15).
 
 .. list-table::
    :header-rows: 1
    :widths: 20 20 20 20 20
 
    * - Layer
-     - Tile
+     - Tile alone
      - Top with tiles
      - Minimum
      - Maximum
    * - Activ
-     - 34.97%
-     - 21.67%
+     - 37.27%
+     - 40.54%
      - 35%
      - 55%
    * - GatPoly
      - 22.63%
-     - 18.79%
+     - 28.57%
      - 15%
      -
    * - Metal1
-     - 27.78%
-     - 14.40%
+     - 43.80%
+     - 44.33%
      - 35%
      - 60%
    * - Metal2
-     - 8.73%
-     - 4.99%
+     - 38.02%
+     - 44.49%
      - 35%
      - 60%
    * - Metal3
-     - 14.55%
-     - 7.13%
+     - 37.87%
+     - 43.99%
      - 35%
      - 60%
    * - Metal4
-     - 10.91%
-     - 6.53%
+     - 44.06%
+     - 44.37%
      - 35%
      - 60%
    * - Metal5
      - 5.00%
-     - 3.80%
+     - 44.22%
      - 35%
      - 60%
    * - TopMetal1
      - 0
-     - 9.16%
+     - 44.63%
      - 25%
      - 70%
    * - TopMetal2
      - 0
-     - 9.18%
+     - 45.42%
      - 25%
      - 70%
 
-The abstract closes every layer over the L, so a chip fill tool that honours
-the abstract's obstructions leaves the block empty. Fill inside the block must
-be drawn into the merged GDS with the block's own layout in view, and was not
-timed here.
+Every 800 um window of the top lies within the windowed limits of Activ
+(25% to 65%) and of each metal (25% to 75%), taken over the part of the window
+inside the L. The kit's deck still marks the windows that cross the notch's
+edges, because it measures them by their whole area. The tile is smaller than a
+window. Alone, the tile misses the minima of Metal5, TopMetal1 and TopMetal2,
+which over the tiles are the top's layers, and it meets every other rule.
 
+The fill keeps these distances, and every fill shape is a rectangle on the
+5 nm grid that touches no other shape.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 38 22
+
+   * - Layer
+     - Width
+     - Space to drawn shapes and to other fill
+     - Inside the die edge
+   * - Activ
+     - 1 to 5 um
+     - 0.42 um to Activ, 1.1 um to Cont and GatPoly, 1.0 um to NWell
+     - 1.1 um
+   * - Metal1 to Metal5
+     - 1 to 5 um
+     - 0.42 um, and 1.0 um to TRANS
+     - 0.42 um
+   * - TopMetal1, TopMetal2
+     - 5 to 10 um
+     - 3.0 um, and 4.9 um to TRANS
+     - 3.0 um
+
+Over an SRAM the top keeps its fill a fill spacing clear of the pins and
+obstructions of the SRAM's abstract (Metal1 to Metal4) and of the SRAM's own
+shapes on every layer. No GatPoly fill is drawn, since both levels are above the 15%
+minimum without it. The top's rows hold decap cells in place of plain fill
+cells, which is what brings the L's Activ above 35%.
+
+The abstract closes every layer over the L, and the block is complete as
+delivered: the chip's fill step must add no shape over the L, and may fill the
+notch. Every fill shape lies at least its layer's spacing inside the die edge, so
+a chip shape outside the edge meets the fill spacing by itself.
+
+The fill adds capacitance to every net that runs beside it. The sign-off
+command's extraction does not read fill, so its timing and power figures are
+without it (run r14). The project's extraction counts each fill shape as
+grounded metal, which couples more than floating fill does, and the timing
+models, the SPEF files and the project's timing checks take those parasitics.
+``make fill-effect`` times the block flat with and without the fill (run r15).
+
+The fill takes from the setup margin of long wires most, and changes hold
+little.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Flat timing, both levels (ns)
+     - With fill
+     - Without fill
+   * - setup slack, slow
+     - +0.460
+     - +0.633
+   * - hold slack, fast
+     - +0.119
+     - +0.122
+   * - hold slack, slow
+     - +0.373
+     - +0.382
+   * - one-cycle paths into the tiles, setup, slow
+     - +0.460
+     - +1.161
+   * - one-cycle paths into the tiles, hold, fast
+     - +0.363
+     - +0.363
+   * - largest clock to output of a port, slow
+     - 5.036
+     - 4.464
+   * - largest clock to output of a port, fast
+     - 1.981
+     - 1.783
+   * - largest input hold time of a port, fast
+     - 0.550
+     - 0.491
+
+The largest change of any port figure is the slow clock to output of
+``scan_out[12]``, 0.64 ns, which runs from tile 4, at the north end of the west
+arm, to the south edge. Every port figure of the models includes the fill.
 
 Clock
 -----
@@ -241,7 +324,7 @@ domain.
 
 The block's tree reaches the top's registers, the SRAMs' clock pins and the
 tiles' registers near one mean arrival. Figures are from ``check-clock-top``,
-``check-clock-flat`` and the timing models of run r12.
+``check-clock-flat`` and the timing models of run r15, with the fill.
 
 .. list-table::
    :header-rows: 1
@@ -252,21 +335,21 @@ tiles' registers near one mean arrival. Figures are from ``check-clock-top``,
      - typical
      - fast
    * - mean arrival at the top's registers
-     - 1.761 ns
+     - 1.922 ns
      -
-     - 0.759 ns
+     - 0.818 ns
    * - all registers of both levels, earliest to latest
-     - 1.655 to 1.909 ns
+     - 1.745 to 2.136 ns
      -
-     - 0.715 to 0.835 ns
+     - 0.757 to 0.876 ns
    * - skew over all registers of both levels
-     - 0.254 ns
+     - 0.391 ns
      -
      - 0.119 ns
    * - models' clock tree path, ideal edge at ``clk``
-     - 1.47 to 1.79 ns
-     - 0.95 to 1.16 ns
-     - 0.65 to 0.79 ns
+     - 1.52 to 1.97 ns
+     - 0.98 to 1.22 ns
+     - 0.68 to 0.81 ns
 
 The models give the insertion delay as a function of the edge rate at ``clk``
 (``min_clock_tree_path`` and ``max_clock_tree_path``).
@@ -275,12 +358,12 @@ The port budgets are listed in the Keid-KDP interface, section Port timing. They
 count from the mean clock arrival at the port registers, not from the ``clk``
 pin, so the chip's tree is expected to deliver ``clk`` early by the block's
 insertion delay, as it would for any block with an internal tree. Within that,
-the block's clock may lie up to 0.137 ns earlier or 0.194 ns later than the
+the block's clock may lie up to 0.157 ns earlier or 0.157 ns later than the
 clocks of the slice processor and the converter interface, which are the
 smallest margins of its port paths (fast-corner hold of the DAC outputs and of
-the slice inputs, run r12). The timing models time every arc from the ``clk``
-pin and include the insertion delay, so timing the chip with them replaces
-this rule.
+the slice inputs in flat timing with the fill, run r15). The timing models time
+every arc from the ``clk`` pin and include the insertion delay, so timing the
+chip with them replaces this rule.
 
 
 Port timing
@@ -289,7 +372,8 @@ Port timing
 The tables give the port arcs as the timing models state them, from the ``clk``
 pin, at a 0.1 ns edge on the inputs and 20 fF on the outputs, in ns. A negative
 setup time means that the data may arrive after the clock edge at the pin.
-``check-models`` holds each figure to flat timing within 10 ps or 2% (run r12).
+``check-models`` holds each figure to flat timing within 10 ps or 2% (run r15).
+The figures include the fill.
 
 .. list-table::
    :header-rows: 1
@@ -301,34 +385,34 @@ setup time means that the data may arrive after the clock edge at the pin.
      - Setup, fast
      - Hold, fast
    * - ``slice_data``
-     - -0.75 to -0.35
-     - 0.70 to 1.04
-     - -0.35 to -0.18
-     - 0.33 to 0.47
+     - -0.97 to -0.51
+     - 0.86 to 1.27
+     - -0.42 to -0.24
+     - 0.40 to 0.55
    * - ``slice_tag``
-     - -0.70 to -0.59
-     - 0.90 to 1.02
-     - -0.34 to -0.29
-     - 0.42 to 0.46
+     - -0.83 to -0.64
+     - 0.98 to 1.16
+     - -0.38 to -0.32
+     - 0.45 to 0.51
    * - ``slice_valid``
-     - -0.62 to -0.59
-     - 0.93
-     - -0.29 to -0.27
-     - 0.41 to 0.42
+     - -0.55 to -0.53
+     - 0.90 to 0.91
+     - -0.26 to -0.25
+     - 0.40
    * - ``ctl_hold``, ``ctl_fb_enable``
-     - -0.65 to -0.54
-     - 0.86 to 0.99
-     - -0.31 to -0.26
-     - 0.38 to 0.44
+     - -0.88 to -0.07
+     - 0.44 to 1.20
+     - -0.40 to -0.15
+     - 0.30 to 0.53
    * - ``scan_in``
-     - -0.75 to 0.63
-     - -0.22 to 1.08
-     - -0.39 to 0.16
-     - 0.01 to 0.52
+     - -0.72 to 0.99
+     - -0.53 to 1.05
+     - -0.35 to 0.29
+     - -0.10 to 0.49
    * - ``rst_n``
-     - 0.29 to 0.34
+     - 0.30 to 0.40
      -
-     - 0.12 to 0.14
+     - 0.09 to 0.13
      -
 
 .. list-table::
@@ -341,20 +425,20 @@ setup time means that the data may arrive after the clock edge at the pin.
      - Fast, max
      - Fast, min
    * - ``dac_word0`` to ``dac_word5``
-     - 2.45 to 2.87
-     - 2.22 to 2.59
-     - 1.07 to 1.22
-     - 0.97 to 1.10
+     - 2.57 to 2.98
+     - 2.33 to 2.70
+     - 1.12 to 1.27
+     - 1.02 to 1.15
    * - ``dac_valid``
-     - 2.67 to 2.70
-     - 2.41 to 2.44
-     - 1.10 to 1.11
-     - 1.00 to 1.01
+     - 2.89 to 2.94
+     - 2.61 to 2.66
+     - 1.17 to 1.19
+     - 1.06 to 1.07
    * - ``scan_out``
-     - 2.64 to 4.54
-     - 2.39 to 4.10
-     - 1.09 to 1.81
-     - 0.99 to 1.63
+     - 2.80 to 5.04
+     - 2.53 to 4.56
+     - 1.18 to 1.98
+     - 1.07 to 1.79
 
 The models are made from the mission-mode constraints, so ``scan_en`` and
 ``scan_mode`` have no arcs, and the scan ports' arcs are those of that mode.
@@ -370,8 +454,10 @@ Reset
 synchronizes it in two stages, and each tile retimes it once more, so assertion
 and release are both synchronous inside. The constraints bound its wire from the
 pin to the synchronizer to 3.70 ns in mission mode. In shift, where it reaches
-every register's clear through the bypasses, they bound it to 10.0 ns. It has
-no hold check.
+every register's clear through the bypasses, the tester changes it between 0 and
+8.0 ns after a ``clk`` edge, counted from the mean clock arrival, as it does
+``scan_en``, and recovery and removal are timed at every clear of both levels
+(section Scan).
 
 - The minimum reset is 4 cycles of ``clk`` with ``rst_n`` low.
 - With k the first edge at which ``rst_n`` is sampled high, the port word of the
@@ -436,18 +522,44 @@ In shift the constraints give the tester 8.0 ns of the 20.0 ns period on each
 side of the scan ports, counted from the mean clock arrival, with an
 ``sg13g2_buf_2`` driver and a 20 fF load. The ``shift`` constraints leave
 ``scan_en`` free, so they also time a capture at the shift clock and a change
-of ``scan_en`` within one shift period of a capture edge. The Keid-KDP
+of ``scan_en`` within one shift period of a capture edge. ``rst_n`` takes the
+scan inputs' input delay in shift. Its recovery and removal are timed at the
+top's clears by the top's sign-off, at each tile's clears by the tile's with
+14.5 ns outside the tile, and along the whole path from the pin by flat timing
+of both levels in the shift mode (``check-flat-timing-shift``). The Keid-KDP
 specification, section Scan, lists which mode times which path.
 
 
 Sign-off status
 ---------------
 
-``make signoff`` from a clean checkout, with the locked limits beside it and an
-empty build folder, rebuilt both levels to GDS and their hand-off views, gave
-SIGNOFF PASS on ``kdp_tile`` and on ``kdp_top``, and passed every project check
-and deck (run r12). The release run r13 repeated it with ``--release`` at both
-levels. There is no open item in ``signoff/pending``.
+``make signoff`` from a clean checkout of commit 8c2e199, with the locked limits
+beside it and an empty build folder, rebuilt both levels to the filled GDS and
+their hand-off views (run r15). The sign-off command gave SIGNOFF OPEN on
+``kdp_tile`` and on ``kdp_top``, with every failure on the pending list, and
+every project check and deck passed. The block is not signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Open item
+     - Reason
+   * - ``kdp_tile``: density minima of Metal5, TopMetal1 and TopMetal2
+     - The locked limits hold the tile's own GDS to the kit's density rules.
+       Over the tiles Metal5 is the top's routing and TopMetal1 and TopMetal2
+       the top's grid, so the tile draws none of them and reads 5.0%, 0 and 0
+       alone. With the top's fill they read 44.2%, 44.6% and 45.4% in the
+       top's GDS.
+   * - ``kdp_top``: lvs of the tile
+     - The command takes a hardened block as proven only from its own run
+       when that run passes, and the tile's stays open on the rows above. The
+       tile's run passes lvs on the same GDS.
+   * - ``kdp_top``: AFil.g2 and M1Fil.h to M5Fil.h
+     - A fault of the command's density deck (a 'tool:' row): it marks the
+       800 um windows that cross the notch's edges by their whole area, though
+       its own ratio inside the L meets the minimum in each. ``density-top``
+       reads those ratios and passes.
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +567,7 @@ levels. There is no open item in ``signoff/pending``.
 
    * - Check
      - Result
-     - Figures (run r12)
+     - Figures (run r15)
    * - ``check-scan-tile``, ``check-scan-top``
      - PASS
      - 3 and 21 chains shift, and capture with the reset bypass as expected
@@ -467,39 +579,49 @@ levels. There is no open item in ``signoff/pending``.
      - 109 registers at the SRAM inputs, all on the synchronized reset
    * - ``check-flat-timing``
      - PASS
-     - slow setup +0.633 ns, hold +0.352 ns, fast setup +2.608 ns, hold
-       +0.122 ns, one-cycle paths into the tiles setup +1.195 ns, hold
-       +0.389 ns
+     - slow setup +0.460 ns, hold +0.373 ns, fast setup +2.477 ns, hold
+       +0.119 ns, one-cycle paths into the tiles setup +0.460 ns, hold
+       +0.363 ns, with the fill
+   * - ``check-flat-timing-shift``
+     - PASS
+     - slow setup +0.350 ns (recovery of ``rst_n`` into tile 3), fast hold
+       +0.119 ns, with the fill
    * - ``check-clock-tile``, ``check-clock-top``, ``check-clock-flat``
      - PASS
-     - flat insertion 1.655 to 1.909 ns at the slow corner, skew 0.254 ns
+     - flat insertion 1.745 to 2.136 ns at the slow corner, skew 0.391 ns,
+       with the fill
    * - ``check-models``
      - PASS
-     - largest difference 5.2 ps over 2,612 figures
+     - largest difference 5.6 ps over 3,918 figures at three corners
    * - ``check-tm2``
      - PASS
      - no TopMetal2 line wider than 5 um
    * - ``check-ir``
      - PASS
-     - 0.578% on ``VDD`` and 0.470% on ``VSS`` over both levels, against 3%
+     - 0.561% on ``VDD`` and 0.447% on ``VSS`` over both levels, against 3%
    * - ``antenna-tile``, ``antenna-top``
      - PASS
-     - no marker of the stricter deck
+     - no marker of the stricter deck on the filled GDS
    * - ``density-tile``, ``density-top``
      - PASS
-     - nothing over a maximum; every minimum rule left to the chip's fill
+     - every density rule met, the tile's minima of Metal5, TopMetal1 and
+       TopMetal2 judged in the top's GDS
 
 
 Not checked
 -----------
 
-- Metal fill was not drawn, so the minimum density rules fail on the block
-  alone, and timing with fill was not measured.
+- tool: the sign-off command's timing and power leave the fill out, since its
+  extraction does not read the fill that the database holds (run r14). The
+  project's timing with the fill counts it as grounded metal, which overstates
+  the coupling of floating fill.
+- The tile's density minima of Metal5, TopMetal1 and TopMetal2 hold only in the
+  top's GDS, and the command does not sign the tile off without them.
 - The top's static drop rests on each tile entering it as a block that draws the
   power of the tile's own run, and on the feed at the strap ends. The chip's
   own drop up to the block's edge is not included.
 - The timing models were compared with flat timing at one input edge (0.1 ns)
-  and one load (20 fF), and the typical model not at all.
+  and one load (20 fF).
 - The stricter antenna deck holds every gate to the limits without a diode, so
   the kit's diode-dependent limits are not applied. The chip's wire into a pin
   is covered only through the abstract's antenna figures.

@@ -216,6 +216,24 @@ and area the placed standard-cell area.
      - 0
      - 0
      - 117,372 top, 207,324 tile
+   * - r14_threads_and_fill
+     - both
+     - two clean layout builds at eight threads
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 117,384 top, 207,324 tile
+   * - r15_filled_signoff
+     - both
+     - make signoff --record from a clean checkout, filled; SIGNOFF OPEN
+     - +1.104 top, +0.417 tile (shift), +0.460 flat with fill
+     - 0
+     - +0.125 top, +0.055 tile, +0.119 flat with fill
+     - 0
+     - 42 top, 3 tile (density rows in signoff/pending)
+     - 117,384 top, 207,324 tile
 
 Rows r06a to r06i are the top's earlier sign-off runs that the record of run r06
 sums up, in the order in which it lists their failures, with r06d and r06h the

@@ -11,57 +11,103 @@ two levels: six copies of the segment tile `kdp_tile`, and the L-shaped top leve
 
 ![kdp_top layout](doc/images/kdp_top.png)
 
-The picture shows the top's final layout from run r12, with the six tiles,
-the seven SRAMs and the empty notch.
+The picture shows the top's routed layout from run r15, with the six tiles,
+the seven SRAMs and the empty notch; the fill is left out of the picture.
 
-## Release 1.0
+## Status
 
-Release 1.0 is commit 10b344f. `make signoff` on a clean checkout of it,
-with an empty build folder and the locked limits beside it, ran the sign-off
-command with `--release` on `kdp_tile` and on `kdp_top` and gave SIGNOFF PASS at
-both levels, with every project check and deck passing (run r13 in
-[runs/](runs/runs.rst)). The figures below are from run r12, the recorded clean
-run of commit f0292a6, whose layouts r13 rebuilt unchanged. The RTL is frozen,
-and commits after the release change only the documents and run records.
+The layout of commit 8c2e199 is filled at both levels and was rebuilt and
+signed off from a clean checkout in run r15 (see [runs/](runs/runs.rst)), which
+recorded its figures in `runs/signoff.csv`. The sign-off command gives SIGNOFF
+OPEN at both levels: every check passes but for the rows in
+[signoff/pending](signoff/pending). Every project check and deck passes. The
+block is therefore not signed off, and release 1.1 is not cut.
 
-The hand-off files are built by `make handoff` into `build/top/views/`: the GDS
-with the tiles and SRAMs merged (`kdp_top.gds`), the abstract with antenna
-figures (`kdp_top.lef`), the netlists (`kdp_top.v`, `kdp_tile.v`), Liberty models
-and SPEF at the slow, typical and fast corners, and the constraints
-(`kdp_top.sdc`, `kdp_top.model.sdc`). The [integration notes](doc/integration.rst)
-tell how to place and time the block.
+- The locked limits hold the tile's own GDS to every density rule of the kit,
+  but over the tiles Metal5 carries the top's routing and TopMetal1 and
+  TopMetal2 the top's grid, so the tile alone misses the minima of these three
+  layers (5.0%, 0 and 0). In the top's GDS, with the top's fill over the tiles,
+  they read 44.2%, 44.6% and 45.4%. The tile stays open on these rows, and the
+  top's lvs, which takes the tile as proven only from a passing run, stays open
+  with it. The limit cannot be met without giving those layers over the tiles
+  to the tile, which means new tile positions and a new top grid.
+- The kit's density deck marks the 800 um windows of the top that cross the
+  notch's edges, though its own ratio inside the L meets the minimum in each
+  (rows beginning with 'tool:'). The project's `density-top` reads those ratios
+  and passes.
+
+Release 1.0 is commit 10b344f (run r13), an unfilled block that was signed off
+with `--release` at both levels, and it stays buildable from its commit.
+
+The hand-off files are built by `make handoff` into `build/top/views/`: the
+filled GDS with the tiles and SRAMs merged (`kdp_top.gds`), the abstract with
+antenna figures (`kdp_top.lef`), the netlists (`kdp_top.v`, `kdp_tile.v`),
+Liberty models and SPEF with the fill at the slow, typical and fast corners, and
+the constraints (`kdp_top.sdc`, `kdp_top.model.sdc`). The
+[integration notes](doc/integration.rst) tell how to place and time the block.
 
 ## Targets and results
 
+Figures are from run r15 on commit 8c2e199. The sign-off command's timing leaves
+the fill out, since its extraction does not read it (run r14); the flat timing
+and model rows are the project's own extraction with the fill.
+
 | Target | Limit | `kdp_tile` | `kdp_top` |
 | --- | --- | --- | --- |
-| clock (slow, 1.08 V, 125 C, 5% OCV, 220 ps) | 7.407 ns | setup slack +0.634 ns | setup slack +1.145 ns |
-| hold (slow and fast, 50 ps) | no negative slack | +0.173 / +0.055 ns | +0.352 / +0.131 ns |
-| flat timing across both levels | no negative slack | | setup +0.633 ns, hold +0.122 ns |
-| `hold_q`, taps and coefficient control into every tile | one cycle | | setup +1.19 ns, hold +0.39 ns (flat) |
+| clock (slow, 1.08 V, 125 C, 5% OCV, 220 ps) | 7.407 ns | setup slack +0.634 ns | setup slack +1.104 ns |
+| hold (slow and fast, 50 ps) | no negative slack | +0.173 / +0.055 ns | +0.382 / +0.125 ns |
+| scan shift and capture at the shift clock, recovery and removal of `rst_n` | 20.0 ns | setup +0.417 ns (recovery) | setup +5.246 ns, hold +0.125 ns |
+| flat timing across both levels, with fill | no negative slack | | setup +0.460 ns, hold +0.119 ns |
+| flat timing in the shift mode, with fill | no negative slack | | setup +0.350 ns (recovery of `rst_n` into tile 3) |
+| `hold_q`, taps and coefficient control into every tile | one cycle | | setup +0.460 ns, hold +0.363 ns (flat, with fill) |
 | slice input, control input, DAC output budgets | 2.96, 4.07, 2.59 ns | | met (sign-off `sdc`, `slack`) |
-| scan shift and capture at the shift clock | 20.0 ns | met | met |
 | outline (goal) | 384,900 to 385,100 um2; 7,773,000 to 7,775,700 um2 | 384,998 um2 | 7,774,357 um2 |
 | notch | 30% of the bounding rectangle | | 30.0000% |
-| static IR drop per rail, both levels | 3% (1.8% tile, 1.2% top) | VDD 0.107%, VSS 0.083% | VDD 0.471%, VSS 0.388%; total VDD 0.578% |
+| static IR drop per rail, both levels | 3% (1.8% tile, 1.2% top) | VDD 0.107%, VSS 0.083% | VDD 0.454%, VSS 0.364%; total VDD 0.561% |
 | latency, slice port to DAC port less D | at most 17 cycles | | 15 cycles (bench) |
 | samples per advancing cycle | 24 | | 24 (bench) |
-| DRC (kit deck), LVS, router violations | none | 0, pass, 0 | 0, pass, 0 |
-| stricter antenna deck, density maxima | no marker | 0, none over | 0, none over |
-| timing models against flat timing | 10 ps or 2% | | 5.2 ps worst of 2,612 |
+| DRC (kit deck, main and extra rules), LVS, router violations | none | density minima of Metal5, TopMetal1, TopMetal2 open; LVS pass; 0 | notch windows open; LVS open on the tile; 0 |
+| density, project deck | kit's minima and maxima | met but for the three layers left to the top | met |
+| stricter antenna deck | no marker | 0 | 0 |
+| timing models against flat timing, three corners | 10 ps or 2% | | 5.6 ps worst of 3,918 |
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 100% |
 | mutants caught, all and control | 85%, 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| clock insertion and skew (slow) | | 1.12 to 1.21 ns, 93 ps | 1.66 to 1.91 ns, 254 ps (flat) |
-| cells | planned 28,000 tile, 4,100 top | 13,671 synthesized, 14,784 placed | 2,036 synthesized, 6,817 placed |
+| clock insertion and skew (slow), with fill | | 1.17 to 1.26 ns, 88 ps | 1.75 to 2.14 ns, 391 ps (flat) |
+| cells | planned 28,000 tile, 4,100 top | 13,671 synthesized, 14,784 placed | 2,036 synthesized, 6,920 placed |
 
-The whole design has 84,062 synthesized cells (95,521 placed) at both levels.
 The planned sizes were set from the first synthesis, and nothing was added to
 reach them.
 
+Changes against release 1.0 (run r12 figures there):
+
+| Figure | Release 1.0 | Run r15 |
+| --- | --- | --- |
+| density, global, top with tiles | Activ 21.7%, Metal2 5.0%, TopMetal1 9.2% over the rectangle | Activ 40.5%, Metal1 to TopMetal2 44.0% to 45.4% over the L |
+| top's row cells | plain fill cells | decap cells, with fill cells in narrow gaps |
+| tile setup slack, sign-off | +0.634 ns (`func`) | +0.634 ns (`func`), +0.417 ns (`shift`, recovery of `rst_n`) |
+| top setup slack, sign-off | +1.145 ns | +1.104 ns |
+| top hold slack, slow / fast, sign-off | +0.352 / +0.131 ns | +0.382 / +0.125 ns |
+| flat setup / hold | +0.633 / +0.122 ns (sign-off parasitics) | +0.460 / +0.119 ns (with fill) |
+| one-cycle paths into the tiles, setup / hold | +1.19 / +0.39 ns | +0.460 / +0.363 ns (with fill) |
+| flat clock insertion and skew, slow | 1.66 to 1.91 ns, 254 ps | 1.75 to 2.14 ns, 391 ps (with fill) |
+| top static drop, VDD / VSS | 0.471% / 0.388% | 0.454% / 0.364% |
+| power at the workload, typical | 136.7 mW | 136.9 mW |
+| top placed cells | 6,817 | 6,920 |
+| timing models against flat timing | 5.2 ps of 2,612 (slow, fast) | 5.6 ps of 3,918 (slow, typical, fast) |
+
 Open and weak points:
 
-- No metal or active fill is drawn. Every minimum density rule is left to the
-  chip's fill step, and timing with fill was not measured.
+- The tile's density minima of Metal5, TopMetal1 and TopMetal2 and the top's
+  lvs of the tile are open, as above, so neither level is signed off.
+- tool: the sign-off command's extraction leaves the fill out, whatever the
+  database holds (run r14), so its timing and power figures are without fill.
+  The project's own extraction with the fill stands in for the flat timing, the
+  timing models and the hand-off SPEF; the command fails no item for it, so no
+  pending row is listed.
+- The project counts fill as grounded metal, which overstates its coupling.
+  Counted so, the fill moves the slow clock to output of `scan_out[12]` by
+  0.64 ns, the largest change of any port figure (`make fill-effect`). The fill
+  is drawn at the kit's minimum spacing of 0.42 um beside every wire.
 - The top's static drop counts each tile as a block drawing the power of its own
   run, with the supply fed at the strap ends on the L's outer edges.
 - The equivalence of the final netlists with the RTL rests on random cycles for
@@ -71,11 +117,11 @@ Open and weak points:
   property with the real products is checked in simulation for hold patterns of
   1 to 17 cycles (`make hold-compare`), not proved.
 - The stricter antenna deck finds no marker, but the worst gates read 198 to 199
-  of 200 in a probe with lowered limits.
+  of 200 in a probe with lowered limits on the layout of release 1.0.
 - At a release the tile's mutants count the top's testbench alone (28 of 30);
   its own testbench, which catches the other two, counts only in a normal run.
 - The sign-off command lists the test-mode reset bypass as a crossing taken on
-  its reason, not verified.
+  its reason, not verified; its recovery and removal are timed.
 - Two testbenches carry simulator workarounds for Verilator 5.046 (a handle for
   shared state, and inputs driven a fraction of a period after the edge).
 
@@ -97,20 +143,26 @@ It prints one line a step and `N passed, N failed` at the end.
 | Command | Result |
 | --- | --- |
 | `make sim`, `make sim-verilator` | the twelve bench runs in the simulator, or in Verilator |
-| `make place-tile`, `make layout-tile` | the tile through detailed placement, or through routing, GDS and views |
-| `make place-top`, `make layout-top` | the top through detailed placement, or through routing and GDS |
+| `make place-tile`, `make layout-tile` | the tile through detailed placement, or through routing, fill, GDS and views |
+| `make place-top`, `make layout-top` | the top through detailed placement, or through routing, fill and GDS |
+| `make fill-tile`, `make fill-top` | a level's fill stage alone: the filled GDS and the database with the metal fill |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists and SDC of the top |
 | `make sim-tile` | the tile's own testbench runs in the simulator |
 | `make proof` | the bounded hold proof (`make proof-fail` shows it failing on a broken variant) |
 | `make hold-compare` | DAC samples of two copies with and without hold patterns (`make hold-compare-fail`) |
 | `make checks` | the project's own checks on the final layouts |
-| `make decks` | the stricter antenna deck and the density rules on both GDS files |
+| `make fill-effect` | flat timing and the port figures with and without the fill, side by side |
+| `make decks` | the stricter antenna deck and the density rules on both filled GDS files |
 | `make test-checks` | each project check on a bad input on which it must fail |
 | `make doc-images` | the layout pictures in `doc/images`, scaled from the final layouts' pictures |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on the tile and then the top, the checks and the decks (`SIGNOFF_FLAGS=--record` or `--release` passes on to the command) |
 
 Every stage saves its database under `build/` and reruns only when the content
-of its inputs changes. `build/` can be a link to a cache folder.
+of its inputs changes. `build/` can be a link to a cache folder. Every job runs
+at `THREADS` threads, 8 unless make is given another count. Placement and
+routing repeat exactly only at the same count, so every layout stage takes that
+one count. Two clean builds at 8 gave byte-identical DEF files and filled GDS
+at both levels (run r14).
 
 Required tools: the `signoff` command, which is the project's sign-off; the
 synthesis, layout, simulation and equivalence programs named in
