@@ -9,10 +9,9 @@ DECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 DECK_TILE_GDS ?= $(BUILD)/tile/fill.gds
 DECK_TOP_GDS ?= $(BUILD)/top/fill.gds
 
-# the top routes and fills Metal5 over the tiles and runs its TopMetal grid
-# and fill across them, so the tile's minima of these layers are judged in
-# the top's GDS
-DECK_TILE_ABOVE := Metal5 TopMetal1 TopMetal2
+# each level is judged on every layer by itself; DECK_TILE_ABOVE may name
+# layers whose minima a block leaves to the level above
+DECK_TILE_ABOVE :=
 
 # the kit's decks and rule values, read where they lie
 DECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc

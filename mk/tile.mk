@@ -35,7 +35,8 @@ tile_inputs_detail_place := $(TILE_BUILD)/scan_stitch.odb $(TILE_SDC)
 tile_inputs_cts := $(TILE_BUILD)/detail_place.odb $(TILE_SDC)
 tile_inputs_global_route := $(TILE_BUILD)/cts.odb $(TILE_SDC)
 tile_inputs_final := $(TILE_BUILD)/global_route.odb $(TILE_SDC)
-tile_inputs_views := $(TILE_BUILD)/$(TILE_FINAL).odb $(TILE_BUILD)/$(TILE_FINAL).def $(TILE_BUILD)/fill.def $(TILE_SDC) \
+tile_inputs_views := $(TILE_BUILD)/$(TILE_FINAL).odb $(TILE_BUILD)/$(TILE_FINAL).def $(TILE_BUILD)/fill.def \
+  $(TILE_BUILD)/fill.obs $(TILE_SDC) \
   flow/tile/abstract.tcl flow/common/extract.tcl
 
 .PHONY: place-tile layout-tile report-tile views-tile gds-tile fill-tile image-tile eq-tile-placed \
@@ -145,17 +146,28 @@ $(TILE_BUILD)/final.gds: $(TILE_BUILD)/gds.inputs
 
 # fill: the script draws it into the GDS, and its metal shapes join the
 # database, so that extraction can see them
+# the tile fills every layer that the density rules count. The top's
+# TopMetal1 and TopMetal2 straps cross each tile in lanes 10 um wide (a 4 um
+# strap and the fill's 3 um spacing on each side), every 40.08 um upright
+# and every 28.35 um across, at these tile coordinates, and the top places
+# every tile on that phase. The top's Metal5 wires cross in a corridor
+# 10 um wide between each two of the tile's Metal5 straps. The tile's fill
+# keeps out of both, and its abstract closes the rest of these layers.
+TILE_TOP_LANES := TopMetal1:x:40.08:20.04:10.0 TopMetal2:y:28.35:14.175:10.0
+TILE_TOP_CORRIDORS := Metal5:10.0
 tile_fill_inputs := $(TILE_BUILD)/final.gds $(TILE_BUILD)/$(TILE_FINAL).def flow/common/fill.py
-tile_fill_words = -rd level=tile -rd top=kdp_tile -rd threads=$(THREADS)
+tile_fill_words = -rd level=tile -rd top=kdp_tile -rd threads=$(THREADS) \
+  -rd lanes="$(TILE_TOP_LANES)" -rd corridors="$(TILE_TOP_CORRIDORS)"
 
 $(TILE_BUILD)/fill.inputs: $(tile_fill_inputs) content-stamp-force
 	@$(call content_stamp,$@,$(tile_fill_inputs),$(tile_fill_words),$(KLAYOUT) -b)
 
-$(TILE_BUILD)/fill.gds $(TILE_BUILD)/fill.rects &: $(TILE_BUILD)/fill.inputs
+$(TILE_BUILD)/fill.gds $(TILE_BUILD)/fill.rects $(TILE_BUILD)/fill.obs &: $(TILE_BUILD)/fill.inputs
 	@mkdir -p $(TILE_BUILD)/logs
 	@echo "tile: fill"
 	@$(KLAYOUT) -b -zz -r flow/common/fill.py $(tile_fill_words) -rd input=$(TILE_BUILD)/final.gds \
 	  -rd def=$(TILE_BUILD)/$(TILE_FINAL).def -rd out_gds=$(TILE_BUILD)/fill.gds -rd fill_rects=$(TILE_BUILD)/fill.rects \
+	  -rd obs_out=$(TILE_BUILD)/fill.obs \
 	  >$(TILE_BUILD)/logs/fill.log 2>&1 || { tail -n 20 $(TILE_BUILD)/logs/fill.log; rm -f $(TILE_BUILD)/fill.gds; exit 1; }
 
 $(TILE_BUILD)/fill_db.inputs: $(TILE_BUILD)/fill.rects $(TILE_BUILD)/$(TILE_FINAL).odb flow/common/fill.tcl \

@@ -22,12 +22,31 @@ for name in ("input", "top", "level", "out_gds", "fill_rects"):
 if arguments["level"] not in ("tile", "top"):
     fail(f"fill: level {arguments['level']} is neither tile nor top")
 threads = int(settings.get("threads", 6))
-# the tile leaves Metal5 to the top, whose wires cross the tile between the
-# tile's own Metal5 straps
-default_layers = "Activ Metal1 Metal2 Metal3 Metal4"
-if arguments["level"] == "top":
-    default_layers = "Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2"
+default_layers = "Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2"
 wanted = settings.get("layers", default_layers).split()
+# a hardened block keeps lanes and corridors free of its fill for the level
+# above: lanes="LAYER:AXIS:PERIOD:FIRST:WIDTH ..." are bands WIDTH wide
+# centred at FIRST + k * PERIOD on AXIS (x: upright bands), in um from the
+# block's origin, where the top's straps run; corridors="LAYER:WIDTH ..." are
+# bands WIDTH wide centred between each two neighbouring straps drawn on that
+# layer, where the top's wires run. obs_out= then lists the rest of each such
+# layer, less its drawn shapes, as the block's obstructions.
+lane_words = settings.get("lanes", "").split()
+corridor_words = settings.get("corridors", "").split()
+lanes = []
+for word in lane_words:
+    fields = word.split(":")
+    if len(fields) != 5 or fields[1] not in ("x", "y"):
+        fail(f"fill: lane {word} is not LAYER:AXIS:PERIOD:FIRST:WIDTH")
+    lanes.append((fields[0], fields[1], float(fields[2]), float(fields[3]), float(fields[4])))
+corridors = []
+for word in corridor_words:
+    fields = word.split(":")
+    if len(fields) != 2:
+        fail(f"fill: corridor {word} is not LAYER:WIDTH")
+    corridors.append((fields[0], float(fields[1])))
+if (lanes or corridors) and "obs_out" not in settings:
+    fail("fill: lanes and corridors need -rd obs_out=")
 macro_lefs = settings.get("macro_lefs", "").split()
 started = time.time()
 
@@ -163,6 +182,49 @@ for layer in macro_keep:
 print(f"fill: macro keep-outs on {len(macro_keep)} layers from {len(macro_lefs)} LEF files")
 
 
+# the block's lanes and corridors, by layer, with the spacing that its fill
+# keeps to them: none to a lane, which already holds the strap's spacing, and
+# the fill's own spacing to a corridor, where wires may run at its edge
+def band(axis, low, high):
+    box = die.bbox()
+    if axis == "x":
+        return pya.Box(to_dbu(low), box.bottom, to_dbu(high), box.top)
+    return pya.Box(box.left, to_dbu(low), box.right, to_dbu(high))
+
+
+kept_free = {}
+for name, axis, period, first, width in lanes:
+    if name not in METALS:
+        fail(f"fill: lane on {name}, which is no metal")
+    extent = (die.bbox().right if axis == "x" else die.bbox().top) * dbu
+    region = pya.Region()
+    centre = first - period * math.ceil(first / period)
+    while centre - width / 2 < extent:
+        region.insert(band(axis, centre - width / 2, centre + width / 2))
+        centre += period
+    region = (region & die).merged()
+    kept_free.setdefault(name, []).append((region, 0.0))
+    print(f"fill: {name} lanes every {period} um from {first} um, {width} um wide, {region.count()} bands")
+for name, width in corridors:
+    if name not in METALS:
+        fail(f"fill: corridor on {name}, which is no metal")
+    index = layer_index((METALS[name], 0))
+    if index is None:
+        fail(f"fill: no drawn {name} to set corridors between")
+    straps = pya.Region(top_cell.begin_shapes_rec(index)).merged()
+    boxes = sorted((polygon.bbox() for polygon in straps.each()), key=lambda box: box.bottom)
+    for box in boxes:
+        if box.width() < 0.9 * die.bbox().width():
+            fail(f"fill: {name} shape {box.to_dtype(dbu)} is no strap across the block, so corridors can't be set")
+    region = pya.Region()
+    for lower, upper in zip(boxes, boxes[1:]):
+        centre = (lower.top + upper.bottom) / 2 * dbu
+        region.insert(band("y", centre - width / 2, centre + width / 2))
+    space = next(rule["space"] for rule in fill_layers if rule["name"] == name) if name in wanted else 0.0
+    kept_free.setdefault(name, []).append((region, space))
+    print(f"fill: {name} corridors {width} um wide between {len(boxes)} straps, {region.count()} bands")
+
+
 def shapes_of(pair, closed):
     index = layer_index(pair)
     if index is None:
@@ -182,6 +244,8 @@ def free_region(rule):
         extra += blocks[cell].sized(to_dbu(max(rule["edge"], rule["space"])))
     if rule["layer"] in macro_keep:
         extra += macro_keep[rule["layer"]].sized(to_dbu(rule["space"]))
+    for region, space in kept_free.get(rule["name"], []):
+        extra += region.sized(to_dbu(space))
     processor = pya.TilingProcessor()
     processor.dbu = dbu
     processor.threads = threads
@@ -360,6 +424,41 @@ for polygon in die.each():
 options = pya.SaveLayoutOptions()
 options.gds2_write_timestamps = False
 layout.write(arguments["out_gds"], options)
+
+# the block's obstructions on each layer with lanes or corridors: the die
+# but for those and the block's drawn shapes there, which are its pins, with
+# a gap of half the fill's spacing around the pins, so that no abstract
+# merges the two. On a layer without pins the obstructions stop at the
+# fill's edge distance, so that the pins' ends at the die's edges stay open
+# from above, where the level above lands its vias; on the pins' own layer
+# they reach the die's edges, so that the level above keeps its spacing to
+# the fill there too.
+if kept_free:
+    obstruction_lines = []
+    for name in sorted(kept_free):
+        index = layer_index((METALS[name], 0))
+        pins = pya.Region(top_cell.begin_shapes_rec(index)) if index is not None else pya.Region()
+        edge = 0.0 if not pins.is_empty() else \
+            next((rule["edge"] for rule in fill_layers if rule["name"] == name), 0.0)
+        closed_region = die.sized(-to_dbu(edge))
+        for region, space in kept_free[name]:
+            closed_region -= region
+        if not pins.is_empty():
+            gap = next((rule["space"] for rule in fill_layers if rule["name"] == name), 0.0) / 2
+            closed_region -= pins.sized(to_dbu(gap))
+        closed_region.merge()
+        filled = pya.Region([pya.Box(*box) for box in results.get(name, [])])
+        if not (filled - closed_region).is_empty():
+            fail(f"fill: {name} fill outside the obstructions that the block declares")
+        for polygon in closed_region.each():
+            pieces = [polygon.bbox()] if polygon.is_box() else \
+                [piece.bbox() for piece in polygon.decompose_trapezoids()]
+            for box in pieces:
+                obstruction_lines.append(f"{name} {box.left * dbu:.3f} {box.bottom * dbu:.3f} "
+                                         f"{box.right * dbu:.3f} {box.top * dbu:.3f}")
+        print(f"fill: {name} obstruction {closed_region.area() / die_area * 100:.2f}% of the die")
+    with open(settings["obs_out"], "w") as handle:
+        handle.write("\n".join(obstruction_lines) + "\n")
 
 names = {number: name for name, number in METALS.items()}
 lines = []
