@@ -119,7 +119,7 @@ CHECK_STEPS := check-scan-tile check-scan-top check-reset-rtl check-reset-netlis
 
 CHECK_TESTS := test-check-scan-broken test-check-scan-bypass test-check-reset test-check-sram-reset \
   test-check-flat-timing test-check-clock test-check-ir test-check-tm2 test-check-models \
-  test-antenna-deck test-density-deck test-sim-tile hold-compare-fail
+  test-antenna-deck test-density-deck test-sim-tile hold-compare-fail test-check-grid-lanes
 
 .PHONY: signoff checks test-checks signoff-tile signoff-top fill-effect $(CHECK_STEPS) $(CHECK_TESTS)
 
@@ -265,6 +265,16 @@ test-check-tm2:
 	@mkdir -p $(CHECK_CASES)
 	@$(call check_must_fail,tm2_spacing_case,$(call check_tm2,tests/cases/tm2_spacing/tm2_spacing.gds, \
 	  $(CHECK_CASES)/tm2_spacing_case.tsv),2 pairs closer than 5.0 um)
+
+# seen to fail: the grid stage on the placed tiles with the tiles' lanes
+# taken 5 um east of where the tile keeps them, so that the top's TopMetal1
+# straps run into the tile's fill; the stage runs in a folder of its own
+check_lanes_case := $(CHECK_CASES)/grid_lanes
+test-check-grid-lanes:
+	@rm -rf $(check_lanes_case) && mkdir -p $(check_lanes_case)
+	@cp $(BUILD)/top/macros.odb $(check_lanes_case)/
+	@$(call check_must_fail,grid_lanes_case,env $(top_env) TOP_BUILD=$(check_lanes_case) TOP_TILE_LANE_X=25.04 \
+	  $(PNR_RUN) flow/top/grid.tcl,TopMetal1 strap at .* enters the fill of u_tile)
 
 # seen to fail: models written from wires at the wrong scale, the slow and
 # fast ones from the nominal extraction and the typical one from the slow

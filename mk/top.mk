@@ -1,7 +1,10 @@
 TOP_BUILD := $(BUILD)/top
 TOP_NETLIST ?= $(BUILD)/synth/kdp_top/kdp_top.v
 TOP_SDC := constraints/kdp_top.func.sdc
-TOP_TILE_LEF ?= $(BUILD)/tile/views/kdp_tile.lef
+# the tile's abstract without its TopMetal obstructions, for the top's own
+# layout, and the full one, to which the grid stage holds the top's straps
+TOP_TILE_LEF ?= $(BUILD)/tile/views/kdp_tile.flow.lef
+TOP_TILE_FULL_LEF ?= $(BUILD)/tile/views/kdp_tile.lef
 TOP_TILE_LIB ?= $(BUILD)/tile/views/kdp_tile_slow_1p08V_125C.lib
 TOP_TILE_LIB_TYPICAL ?= $(BUILD)/tile/views/kdp_tile_typ_1p20V_25C.lib
 TOP_TILE_LIB_FAST ?= $(BUILD)/tile/views/kdp_tile_fast_1p32V_m40C.lib
@@ -12,7 +15,7 @@ OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
 top_env = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
-  TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_LIB_TYPICAL=$(TOP_TILE_LIB_TYPICAL) \
+  TILE_LEF=$(TOP_TILE_LEF) TILE_FULL_LEF=$(TOP_TILE_FULL_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_LIB_TYPICAL=$(TOP_TILE_LIB_TYPICAL) \
   TILE_LIB_FAST=$(TOP_TILE_LIB_FAST) THREADS=$(THREADS)
 
 # stages in order; each one reads the database of the one before
@@ -32,7 +35,7 @@ top_inputs_floorplan := $(TOP_NETLIST) $(TOP_SDC) $(TOP_TILE_LEF) flow/common/le
   $(TOP_KIT)/lef/sg13g2_tech.lef $(TOP_KIT)/lef/sg13g2_stdcell.lef \
   $(foreach sram,$(TOP_SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef)
 top_inputs_macros := $(TOP_BUILD)/floorplan.odb
-top_inputs_grid := $(TOP_BUILD)/macros.odb
+top_inputs_grid := $(TOP_BUILD)/macros.odb $(TOP_TILE_FULL_LEF)
 top_inputs_pins := $(TOP_BUILD)/grid.odb flow/common/pins.tcl
 top_inputs_scan := $(TOP_BUILD)/pins.odb flow/common/scan.tcl
 top_inputs_global := $(TOP_BUILD)/scan.odb $(TOP_SDC) flow/common/scan.tcl
@@ -59,7 +62,7 @@ $(addprefix top-,$(TOP_STAGES)): top-%: $(TOP_BUILD)/%.odb
 
 # the top waits for the top netlist and the tile's early views
 $(TOP_NETLIST): $(BUILD)/synth/kdp_top/synth.done ;
-$(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_LIB_TYPICAL) $(TOP_TILE_LIB_FAST): $(BUILD)/tile/views.done ;
+$(TOP_TILE_LEF) $(TOP_TILE_FULL_LEF) $(TOP_TILE_LIB) $(TOP_TILE_LIB_TYPICAL) $(TOP_TILE_LIB_FAST): $(BUILD)/tile/views.done ;
 
 # a stage reruns when the content of its inputs changes, not their dates
 .SECONDEXPANSION:

@@ -102,142 +102,112 @@ modes = ["shift"]
 input_ns = [0.0, 14.5]
 driver = "sg13g2_buf_2"
 
-# the top feeds the tile where its TopMetal1 straps (60 um pitch) cross the
-# tile's Metal5 straps, so those crossings are the feed points
+# the top feeds the tile where its TopMetal1 straps (80.16 um pitch, VDD and
+# VSS alternating in the tile's lanes) cross the tile's Metal5 straps, the
+# same 42 VDD and 56 VSS points in every tile, so those crossings are the
+# feed points
 [power]
 sources.VDD = [
-  ["Metal5", 49.92, 75.6],
-  ["Metal5", 109.92, 75.6],
-  ["Metal5", 169.92, 75.6],
-  ["Metal5", 229.92, 75.6],
-  ["Metal5", 289.92, 75.6],
-  ["Metal5", 349.92, 75.6],
-  ["Metal5", 409.92, 75.6],
-  ["Metal5", 469.92, 75.6],
-  ["Metal5", 529.92, 75.6],
-  ["Metal5", 589.92, 75.6],
-  ["Metal5", 49.92, 166.32],
-  ["Metal5", 109.92, 166.32],
-  ["Metal5", 169.92, 166.32],
-  ["Metal5", 229.92, 166.32],
-  ["Metal5", 289.92, 166.32],
-  ["Metal5", 349.92, 166.32],
-  ["Metal5", 409.92, 166.32],
-  ["Metal5", 469.92, 166.32],
-  ["Metal5", 529.92, 166.32],
-  ["Metal5", 589.92, 166.32],
-  ["Metal5", 49.92, 257.04],
-  ["Metal5", 109.92, 257.04],
-  ["Metal5", 169.92, 257.04],
-  ["Metal5", 229.92, 257.04],
-  ["Metal5", 289.92, 257.04],
-  ["Metal5", 349.92, 257.04],
-  ["Metal5", 409.92, 257.04],
-  ["Metal5", 469.92, 257.04],
-  ["Metal5", 529.92, 257.04],
-  ["Metal5", 589.92, 257.04],
-  ["Metal5", 49.92, 347.76],
-  ["Metal5", 109.92, 347.76],
-  ["Metal5", 169.92, 347.76],
-  ["Metal5", 229.92, 347.76],
-  ["Metal5", 289.92, 347.76],
-  ["Metal5", 349.92, 347.76],
-  ["Metal5", 409.92, 347.76],
-  ["Metal5", 469.92, 347.76],
-  ["Metal5", 529.92, 347.76],
-  ["Metal5", 589.92, 347.76],
-  ["Metal5", 49.92, 438.48],
-  ["Metal5", 109.92, 438.48],
-  ["Metal5", 169.92, 438.48],
-  ["Metal5", 229.92, 438.48],
-  ["Metal5", 289.92, 438.48],
-  ["Metal5", 349.92, 438.48],
-  ["Metal5", 409.92, 438.48],
-  ["Metal5", 469.92, 438.48],
-  ["Metal5", 529.92, 438.48],
-  ["Metal5", 589.92, 438.48],
-  ["Metal5", 49.92, 529.2],
-  ["Metal5", 109.92, 529.2],
-  ["Metal5", 169.92, 529.2],
-  ["Metal5", 229.92, 529.2],
-  ["Metal5", 289.92, 529.2],
-  ["Metal5", 349.92, 529.2],
-  ["Metal5", 409.92, 529.2],
-  ["Metal5", 469.92, 529.2],
-  ["Metal5", 529.92, 529.2],
-  ["Metal5", 589.92, 529.2],
+  ["Metal5", 60.12, 75.6],
+  ["Metal5", 60.12, 166.32],
+  ["Metal5", 60.12, 257.04],
+  ["Metal5", 60.12, 347.76],
+  ["Metal5", 60.12, 438.48],
+  ["Metal5", 60.12, 529.2],
+  ["Metal5", 140.28, 75.6],
+  ["Metal5", 140.28, 166.32],
+  ["Metal5", 140.28, 257.04],
+  ["Metal5", 140.28, 347.76],
+  ["Metal5", 140.28, 438.48],
+  ["Metal5", 140.28, 529.2],
+  ["Metal5", 220.44, 75.6],
+  ["Metal5", 220.44, 166.32],
+  ["Metal5", 220.44, 257.04],
+  ["Metal5", 220.44, 347.76],
+  ["Metal5", 220.44, 438.48],
+  ["Metal5", 220.44, 529.2],
+  ["Metal5", 300.6, 75.6],
+  ["Metal5", 300.6, 166.32],
+  ["Metal5", 300.6, 257.04],
+  ["Metal5", 300.6, 347.76],
+  ["Metal5", 300.6, 438.48],
+  ["Metal5", 300.6, 529.2],
+  ["Metal5", 380.76, 75.6],
+  ["Metal5", 380.76, 166.32],
+  ["Metal5", 380.76, 257.04],
+  ["Metal5", 380.76, 347.76],
+  ["Metal5", 380.76, 438.48],
+  ["Metal5", 380.76, 529.2],
+  ["Metal5", 460.92, 75.6],
+  ["Metal5", 460.92, 166.32],
+  ["Metal5", 460.92, 257.04],
+  ["Metal5", 460.92, 347.76],
+  ["Metal5", 460.92, 438.48],
+  ["Metal5", 460.92, 529.2],
+  ["Metal5", 541.08, 75.6],
+  ["Metal5", 541.08, 166.32],
+  ["Metal5", 541.08, 257.04],
+  ["Metal5", 541.08, 347.76],
+  ["Metal5", 541.08, 438.48],
+  ["Metal5", 541.08, 529.2],
 ]
 sources.VSS = [
-  ["Metal5", 20.36, 30.24],
-  ["Metal5", 80.36, 30.24],
-  ["Metal5", 140.36, 30.24],
-  ["Metal5", 200.36, 30.24],
-  ["Metal5", 260.36, 30.24],
-  ["Metal5", 320.36, 30.24],
-  ["Metal5", 380.36, 30.24],
-  ["Metal5", 440.36, 30.24],
-  ["Metal5", 500.36, 30.24],
-  ["Metal5", 560.36, 30.24],
-  ["Metal5", 20.36, 120.96],
-  ["Metal5", 80.36, 120.96],
-  ["Metal5", 140.36, 120.96],
-  ["Metal5", 200.36, 120.96],
-  ["Metal5", 260.36, 120.96],
-  ["Metal5", 320.36, 120.96],
-  ["Metal5", 380.36, 120.96],
-  ["Metal5", 440.36, 120.96],
-  ["Metal5", 500.36, 120.96],
-  ["Metal5", 560.36, 120.96],
-  ["Metal5", 20.36, 211.68],
-  ["Metal5", 80.36, 211.68],
-  ["Metal5", 140.36, 211.68],
-  ["Metal5", 200.36, 211.68],
-  ["Metal5", 260.36, 211.68],
-  ["Metal5", 320.36, 211.68],
-  ["Metal5", 380.36, 211.68],
-  ["Metal5", 440.36, 211.68],
-  ["Metal5", 500.36, 211.68],
-  ["Metal5", 560.36, 211.68],
-  ["Metal5", 20.36, 302.4],
-  ["Metal5", 80.36, 302.4],
-  ["Metal5", 140.36, 302.4],
-  ["Metal5", 200.36, 302.4],
-  ["Metal5", 260.36, 302.4],
-  ["Metal5", 320.36, 302.4],
-  ["Metal5", 380.36, 302.4],
-  ["Metal5", 440.36, 302.4],
-  ["Metal5", 500.36, 302.4],
-  ["Metal5", 560.36, 302.4],
-  ["Metal5", 20.36, 393.12],
-  ["Metal5", 80.36, 393.12],
-  ["Metal5", 140.36, 393.12],
-  ["Metal5", 200.36, 393.12],
-  ["Metal5", 260.36, 393.12],
-  ["Metal5", 320.36, 393.12],
-  ["Metal5", 380.36, 393.12],
-  ["Metal5", 440.36, 393.12],
-  ["Metal5", 500.36, 393.12],
-  ["Metal5", 560.36, 393.12],
-  ["Metal5", 20.36, 483.84],
-  ["Metal5", 80.36, 483.84],
-  ["Metal5", 140.36, 483.84],
-  ["Metal5", 200.36, 483.84],
-  ["Metal5", 260.36, 483.84],
-  ["Metal5", 320.36, 483.84],
-  ["Metal5", 380.36, 483.84],
-  ["Metal5", 440.36, 483.84],
-  ["Metal5", 500.36, 483.84],
-  ["Metal5", 560.36, 483.84],
-  ["Metal5", 20.36, 574.56],
-  ["Metal5", 80.36, 574.56],
-  ["Metal5", 140.36, 574.56],
-  ["Metal5", 200.36, 574.56],
-  ["Metal5", 260.36, 574.56],
-  ["Metal5", 320.36, 574.56],
-  ["Metal5", 380.36, 574.56],
-  ["Metal5", 440.36, 574.56],
-  ["Metal5", 500.36, 574.56],
-  ["Metal5", 560.36, 574.56],
+  ["Metal5", 20.04, 30.24],
+  ["Metal5", 20.04, 120.96],
+  ["Metal5", 20.04, 211.68],
+  ["Metal5", 20.04, 302.4],
+  ["Metal5", 20.04, 393.12],
+  ["Metal5", 20.04, 483.84],
+  ["Metal5", 20.04, 574.56],
+  ["Metal5", 100.2, 30.24],
+  ["Metal5", 100.2, 120.96],
+  ["Metal5", 100.2, 211.68],
+  ["Metal5", 100.2, 302.4],
+  ["Metal5", 100.2, 393.12],
+  ["Metal5", 100.2, 483.84],
+  ["Metal5", 100.2, 574.56],
+  ["Metal5", 180.36, 30.24],
+  ["Metal5", 180.36, 120.96],
+  ["Metal5", 180.36, 211.68],
+  ["Metal5", 180.36, 302.4],
+  ["Metal5", 180.36, 393.12],
+  ["Metal5", 180.36, 483.84],
+  ["Metal5", 180.36, 574.56],
+  ["Metal5", 260.52, 30.24],
+  ["Metal5", 260.52, 120.96],
+  ["Metal5", 260.52, 211.68],
+  ["Metal5", 260.52, 302.4],
+  ["Metal5", 260.52, 393.12],
+  ["Metal5", 260.52, 483.84],
+  ["Metal5", 260.52, 574.56],
+  ["Metal5", 340.68, 30.24],
+  ["Metal5", 340.68, 120.96],
+  ["Metal5", 340.68, 211.68],
+  ["Metal5", 340.68, 302.4],
+  ["Metal5", 340.68, 393.12],
+  ["Metal5", 340.68, 483.84],
+  ["Metal5", 340.68, 574.56],
+  ["Metal5", 420.84, 30.24],
+  ["Metal5", 420.84, 120.96],
+  ["Metal5", 420.84, 211.68],
+  ["Metal5", 420.84, 302.4],
+  ["Metal5", 420.84, 393.12],
+  ["Metal5", 420.84, 483.84],
+  ["Metal5", 420.84, 574.56],
+  ["Metal5", 501, 30.24],
+  ["Metal5", 501, 120.96],
+  ["Metal5", 501, 211.68],
+  ["Metal5", 501, 302.4],
+  ["Metal5", 501, 393.12],
+  ["Metal5", 501, 483.84],
+  ["Metal5", 501, 574.56],
+  ["Metal5", 581.16, 30.24],
+  ["Metal5", 581.16, 120.96],
+  ["Metal5", 581.16, 211.68],
+  ["Metal5", 581.16, 302.4],
+  ["Metal5", 581.16, 393.12],
+  ["Metal5", 581.16, 483.84],
+  ["Metal5", 581.16, 574.56],
 ]
 
 # the SRAMs stand in the rest of the RTL that the top's bench simulates

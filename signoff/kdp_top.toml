@@ -113,134 +113,141 @@ load_ff = 20
 # routed top's DEF
 [power]
 sources.VDD = [
-  ["TopMetal2", 12.08, 2691.34],
-  ["TopMetal2", 12.08, 2631.34],
-  ["TopMetal2", 12.08, 2571.34],
-  ["TopMetal2", 12.08, 2511.34],
-  ["TopMetal2", 12.08, 2451.34],
-  ["TopMetal2", 12.08, 2391.34],
-  ["TopMetal2", 12.08, 2331.34],
-  ["TopMetal2", 12.08, 2271.34],
-  ["TopMetal2", 12.08, 2211.34],
-  ["TopMetal2", 12.08, 2151.34],
-  ["TopMetal2", 12.08, 2091.34],
-  ["TopMetal2", 12.08, 2031.34],
-  ["TopMetal2", 12.08, 1971.34],
-  ["TopMetal2", 12.08, 1911.34],
-  ["TopMetal2", 12.08, 1851.34],
-  ["TopMetal2", 12.08, 1791.34],
-  ["TopMetal2", 12.08, 1731.34],
-  ["TopMetal2", 12.08, 1671.34],
-  ["TopMetal2", 12.08, 1611.34],
-  ["TopMetal2", 12.08, 1551.34],
-  ["TopMetal2", 12.08, 1491.34],
-  ["TopMetal2", 12.08, 1431.34],
-  ["TopMetal2", 12.08, 1371.34],
-  ["TopMetal2", 12.08, 1311.34],
-  ["TopMetal2", 12.08, 1251.34],
-  ["TopMetal2", 12.08, 1191.34],
-  ["TopMetal2", 12.08, 1131.34],
-  ["TopMetal2", 12.08, 1071.34],
-  ["TopMetal2", 2818.96, 1071.34],
-  ["TopMetal2", 12.08, 1011.34],
-  ["TopMetal2", 2818.96, 1011.34],
-  ["TopMetal2", 12.08, 951.34],
-  ["TopMetal2", 2818.96, 951.34],
-  ["TopMetal2", 12.08, 891.34],
-  ["TopMetal2", 2818.96, 891.34],
-  ["TopMetal2", 12.08, 831.34],
-  ["TopMetal2", 2818.96, 831.34],
-  ["TopMetal2", 12.08, 771.34],
-  ["TopMetal2", 2818.96, 771.34],
-  ["TopMetal2", 12.08, 711.34],
-  ["TopMetal2", 2818.96, 711.34],
-  ["TopMetal2", 12.08, 651.34],
-  ["TopMetal2", 2818.96, 651.34],
-  ["TopMetal2", 12.08, 591.34],
-  ["TopMetal2", 2818.96, 591.34],
-  ["TopMetal2", 12.08, 531.34],
-  ["TopMetal2", 2818.96, 531.34],
-  ["TopMetal2", 12.08, 471.34],
-  ["TopMetal2", 2818.96, 471.34],
-  ["TopMetal2", 12.08, 411.34],
-  ["TopMetal2", 2818.96, 411.34],
-  ["TopMetal2", 12.08, 351.34],
-  ["TopMetal2", 2818.96, 351.34],
-  ["TopMetal2", 12.08, 291.34],
-  ["TopMetal2", 2818.96, 291.34],
-  ["TopMetal2", 12.08, 231.34],
-  ["TopMetal2", 2818.96, 231.34],
-  ["TopMetal2", 12.08, 171.34],
-  ["TopMetal2", 2818.96, 171.34],
-  ["TopMetal2", 12.08, 111.34],
-  ["TopMetal2", 2818.96, 111.34],
-  ["TopMetal2", 12.08, 51.34],
-  ["TopMetal2", 2818.96, 51.34],
+  ["TopMetal2", 12.08, 2731.99],
+  ["TopMetal2", 12.08, 2675.3],
+  ["TopMetal2", 12.08, 2618.59],
+  ["TopMetal2", 12.08, 2561.89],
+  ["TopMetal2", 12.08, 2505.2],
+  ["TopMetal2", 12.08, 2448.49],
+  ["TopMetal2", 12.08, 2391.8],
+  ["TopMetal2", 12.08, 2335.09],
+  ["TopMetal2", 12.08, 2278.39],
+  ["TopMetal2", 12.08, 2221.7],
+  ["TopMetal2", 12.08, 2164.99],
+  ["TopMetal2", 12.08, 2108.3],
+  ["TopMetal2", 12.08, 2051.59],
+  ["TopMetal2", 12.08, 1994.89],
+  ["TopMetal2", 12.08, 1938.19],
+  ["TopMetal2", 12.08, 1881.49],
+  ["TopMetal2", 12.08, 1824.8],
+  ["TopMetal2", 12.08, 1768.1],
+  ["TopMetal2", 12.08, 1711.39],
+  ["TopMetal2", 12.08, 1654.69],
+  ["TopMetal2", 12.08, 1597.99],
+  ["TopMetal2", 12.08, 1541.3],
+  ["TopMetal2", 12.08, 1484.6],
+  ["TopMetal2", 12.08, 1427.89],
+  ["TopMetal2", 12.08, 1371.19],
+  ["TopMetal2", 12.08, 1314.49],
+  ["TopMetal2", 12.08, 1257.8],
+  ["TopMetal2", 12.08, 1201.1],
+  ["TopMetal2", 12.08, 1144.39],
+  ["TopMetal2", 12.08, 1087.69],
+  ["TopMetal2", 2818.96, 1087.69],
+  ["TopMetal2", 12.08, 1030.99],
+  ["TopMetal2", 2818.96, 1030.99],
+  ["TopMetal2", 12.08, 974.295],
+  ["TopMetal2", 2818.96, 974.295],
+  ["TopMetal2", 12.08, 917.595],
+  ["TopMetal2", 2818.96, 917.595],
+  ["TopMetal2", 12.08, 860.895],
+  ["TopMetal2", 2818.96, 860.895],
+  ["TopMetal2", 12.08, 804.195],
+  ["TopMetal2", 2818.96, 804.195],
+  ["TopMetal2", 12.08, 747.495],
+  ["TopMetal2", 2818.96, 747.495],
+  ["TopMetal2", 12.08, 690.795],
+  ["TopMetal2", 2818.96, 690.795],
+  ["TopMetal2", 12.08, 634.095],
+  ["TopMetal2", 2818.96, 634.095],
+  ["TopMetal2", 12.08, 577.395],
+  ["TopMetal2", 2818.96, 577.395],
+  ["TopMetal2", 12.08, 520.695],
+  ["TopMetal2", 2818.96, 520.695],
+  ["TopMetal2", 12.08, 463.995],
+  ["TopMetal2", 2818.96, 463.995],
+  ["TopMetal2", 12.08, 407.295],
+  ["TopMetal2", 2818.96, 407.295],
+  ["TopMetal2", 12.08, 350.595],
+  ["TopMetal2", 2818.96, 350.595],
+  ["TopMetal2", 12.08, 293.895],
+  ["TopMetal2", 2818.96, 293.895],
+  ["TopMetal2", 12.08, 237.195],
+  ["TopMetal2", 2818.96, 237.195],
+  ["TopMetal2", 12.08, 180.495],
+  ["TopMetal2", 2818.96, 180.495],
+  ["TopMetal2", 12.08, 123.795],
+  ["TopMetal2", 2818.96, 123.795],
+  ["TopMetal2", 12.08, 67.095],
+  ["TopMetal2", 2818.96, 67.095],
 ]
 sources.VSS = [
-  ["TopMetal2", 12.08, 2721.34],
-  ["TopMetal2", 12.08, 2661.34],
-  ["TopMetal2", 12.08, 2601.34],
-  ["TopMetal2", 12.08, 2541.34],
-  ["TopMetal2", 12.08, 2481.34],
-  ["TopMetal2", 12.08, 2421.34],
-  ["TopMetal2", 12.08, 2361.34],
-  ["TopMetal2", 12.08, 2301.34],
-  ["TopMetal2", 12.08, 2241.34],
-  ["TopMetal2", 12.08, 2181.34],
-  ["TopMetal2", 12.08, 2121.34],
-  ["TopMetal2", 12.08, 2061.34],
-  ["TopMetal2", 12.08, 2001.34],
-  ["TopMetal2", 12.08, 1941.34],
-  ["TopMetal2", 12.08, 1881.34],
-  ["TopMetal2", 12.08, 1821.34],
-  ["TopMetal2", 12.08, 1761.34],
-  ["TopMetal2", 12.08, 1701.34],
-  ["TopMetal2", 12.08, 1641.34],
-  ["TopMetal2", 12.08, 1581.34],
-  ["TopMetal2", 12.08, 1521.34],
-  ["TopMetal2", 12.08, 1461.34],
-  ["TopMetal2", 12.08, 1401.34],
-  ["TopMetal2", 12.08, 1341.34],
-  ["TopMetal2", 12.08, 1281.34],
-  ["TopMetal2", 12.08, 1221.34],
-  ["TopMetal2", 12.08, 1161.34],
-  ["TopMetal2", 12.08, 1101.34],
-  ["TopMetal2", 2818.96, 1101.34],
-  ["TopMetal2", 12.08, 1041.34],
-  ["TopMetal2", 2818.96, 1041.34],
-  ["TopMetal2", 12.08, 981.34],
-  ["TopMetal2", 2818.96, 981.34],
-  ["TopMetal2", 12.08, 921.34],
-  ["TopMetal2", 2818.96, 921.34],
-  ["TopMetal2", 12.08, 861.34],
-  ["TopMetal2", 2818.96, 861.34],
-  ["TopMetal2", 12.08, 801.34],
-  ["TopMetal2", 2818.96, 801.34],
-  ["TopMetal2", 12.08, 741.34],
-  ["TopMetal2", 2818.96, 741.34],
-  ["TopMetal2", 12.08, 681.34],
-  ["TopMetal2", 2818.96, 681.34],
-  ["TopMetal2", 12.08, 621.34],
-  ["TopMetal2", 2818.96, 621.34],
-  ["TopMetal2", 12.08, 561.34],
-  ["TopMetal2", 2818.96, 561.34],
-  ["TopMetal2", 12.08, 501.34],
-  ["TopMetal2", 2818.96, 501.34],
-  ["TopMetal2", 12.08, 441.34],
-  ["TopMetal2", 2818.96, 441.34],
-  ["TopMetal2", 12.08, 381.34],
-  ["TopMetal2", 2818.96, 381.34],
-  ["TopMetal2", 12.08, 321.34],
-  ["TopMetal2", 2818.96, 321.34],
-  ["TopMetal2", 12.08, 261.34],
-  ["TopMetal2", 2818.96, 261.34],
-  ["TopMetal2", 12.08, 201.34],
-  ["TopMetal2", 2818.96, 201.34],
-  ["TopMetal2", 12.08, 141.34],
-  ["TopMetal2", 2818.96, 141.34],
-  ["TopMetal2", 12.08, 81.34],
-  ["TopMetal2", 2818.96, 81.34],
-  ["TopMetal2", 12.08, 21.34],
-  ["TopMetal2", 2818.96, 21.34],
+  ["TopMetal2", 12.08, 2703.64],
+  ["TopMetal2", 12.08, 2646.95],
+  ["TopMetal2", 12.08, 2590.24],
+  ["TopMetal2", 12.08, 2533.55],
+  ["TopMetal2", 12.08, 2476.84],
+  ["TopMetal2", 12.08, 2420.14],
+  ["TopMetal2", 12.08, 2363.45],
+  ["TopMetal2", 12.08, 2306.74],
+  ["TopMetal2", 12.08, 2250.05],
+  ["TopMetal2", 12.08, 2193.34],
+  ["TopMetal2", 12.08, 2136.64],
+  ["TopMetal2", 12.08, 2079.95],
+  ["TopMetal2", 12.08, 2023.24],
+  ["TopMetal2", 12.08, 1966.55],
+  ["TopMetal2", 12.08, 1909.85],
+  ["TopMetal2", 12.08, 1853.14],
+  ["TopMetal2", 12.08, 1796.44],
+  ["TopMetal2", 12.08, 1739.74],
+  ["TopMetal2", 12.08, 1683.05],
+  ["TopMetal2", 12.08, 1626.35],
+  ["TopMetal2", 12.08, 1569.64],
+  ["TopMetal2", 12.08, 1512.94],
+  ["TopMetal2", 12.08, 1456.24],
+  ["TopMetal2", 12.08, 1399.55],
+  ["TopMetal2", 12.08, 1342.85],
+  ["TopMetal2", 12.08, 1286.14],
+  ["TopMetal2", 12.08, 1229.44],
+  ["TopMetal2", 12.08, 1172.74],
+  ["TopMetal2", 12.08, 1116.05],
+  ["TopMetal2", 2818.96, 1116.05],
+  ["TopMetal2", 12.08, 1059.35],
+  ["TopMetal2", 2818.96, 1059.35],
+  ["TopMetal2", 12.08, 1002.64],
+  ["TopMetal2", 2818.96, 1002.64],
+  ["TopMetal2", 12.08, 945.945],
+  ["TopMetal2", 2818.96, 945.945],
+  ["TopMetal2", 12.08, 889.245],
+  ["TopMetal2", 2818.96, 889.245],
+  ["TopMetal2", 12.08, 832.545],
+  ["TopMetal2", 2818.96, 832.545],
+  ["TopMetal2", 12.08, 775.845],
+  ["TopMetal2", 2818.96, 775.845],
+  ["TopMetal2", 12.08, 719.145],
+  ["TopMetal2", 2818.96, 719.145],
+  ["TopMetal2", 12.08, 662.445],
+  ["TopMetal2", 2818.96, 662.445],
+  ["TopMetal2", 12.08, 605.745],
+  ["TopMetal2", 2818.96, 605.745],
+  ["TopMetal2", 12.08, 549.045],
+  ["TopMetal2", 2818.96, 549.045],
+  ["TopMetal2", 12.08, 492.345],
+  ["TopMetal2", 2818.96, 492.345],
+  ["TopMetal2", 12.08, 435.645],
+  ["TopMetal2", 2818.96, 435.645],
+  ["TopMetal2", 12.08, 378.945],
+  ["TopMetal2", 2818.96, 378.945],
+  ["TopMetal2", 12.08, 322.245],
+  ["TopMetal2", 2818.96, 322.245],
+  ["TopMetal2", 12.08, 265.545],
+  ["TopMetal2", 2818.96, 265.545],
+  ["TopMetal2", 12.08, 208.845],
+  ["TopMetal2", 2818.96, 208.845],
+  ["TopMetal2", 12.08, 152.145],
+  ["TopMetal2", 2818.96, 152.145],
+  ["TopMetal2", 12.08, 95.445],
+  ["TopMetal2", 2818.96, 95.445],
+  ["TopMetal2", 12.08, 38.745],
+  ["TopMetal2", 2818.96, 38.745],
 ]

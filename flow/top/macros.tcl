@@ -54,11 +54,35 @@ set upper_row [snap [expr {$core_top - $height(tile)}] $site_height down]
 set lower_row [snap $notch_y $site_height up]
 set south_column [snap [expr {$notch_x + $arm_gap}] $site_width up]
 set south_row [snap [expr {$core_notch_y - $collector - $height(tile)}] $site_height down]
+set south_east_column [snap [expr {$south_column + $width(tile) + $channel}] $site_width down]
+
+# every tile on the phase of the top's TopMetal straps, whose lanes the
+# tile's fill keeps free: each column moved by whole sites until it lies a
+# whole number of pitches from the east column of the west arm, which stays
+# against the collector strip, and the upper row moved south by whole rows
+# until it lies a whole number of pitches from the lower row. A tile's
+# width and a channel make eight TopMetal1 pitches, so the west column stays
+# too and the south arm's columns move east. The outline is not changed.
+proc strap_phase {value reference period step direction} {
+  for {set moves 0} {$moves <= $period} {incr moves} {
+    set candidate [expr {$value + $direction * $moves * $step}]
+    if {($candidate - $reference) % $period == 0} {
+      return $candidate
+    }
+  }
+  error "macros: no place on the strap phase near [microns $value]"
+}
+set lane_x [units $tm1_pitch]
+set lane_y [units $tm2_pitch]
+set west_column [strap_phase $west_column $east_column $lane_x $site_width -1]
+set south_column [strap_phase $south_column $east_column $lane_x $site_width 1]
+set south_east_column [strap_phase $south_east_column $east_column $lane_x $site_width 1]
+set upper_row [strap_phase $upper_row $lower_row $lane_y $site_height -1]
+set south_row [strap_phase $south_row $lower_row $lane_y $site_height -1]
 set tile_place [dict create \
   u_tile4 [list $west_column $upper_row] u_tile5 [list $east_column $upper_row] \
   u_tile2 [list $west_column $lower_row] u_tile3 [list $east_column $lower_row] \
-  u_tile0 [list $south_column $south_row] \
-  u_tile1 [list [snap [expr {$south_column + $width(tile) + $channel}] $site_width down] $south_row]]
+  u_tile0 [list $south_column $south_row] u_tile1 [list $south_east_column $south_row]]
 foreach tile $tiles {
   lassign [dict get $tile_place $tile] x y
   place_macro -macro_name $tile -location [list [microns $x] [microns $y]] -orientation R0 -exact

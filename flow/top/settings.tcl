@@ -12,7 +12,8 @@ set design kdp_top
 set build [setting TOP_BUILD [file join $root build top]]
 set netlist [setting TOP_NETLIST [file join $root build synth kdp_top kdp_top.v]]
 set sdc [setting TOP_SDC [file join $root constraints kdp_top.func.sdc]]
-set tile_lef [setting TILE_LEF [file join $root build tile views kdp_tile.lef]]
+set tile_lef [setting TILE_LEF [file join $root build tile views kdp_tile.flow.lef]]
+set tile_full_lef [setting TILE_FULL_LEF [file join $root build tile views kdp_tile.lef]]
 set tile_lib [setting TILE_LIB [file join $root build tile views kdp_tile_slow_1p08V_125C.lib]]
 set tile_lib_fast [setting TILE_LIB_FAST [file join $root build tile views kdp_tile_fast_1p32V_m40C.lib]]
 set tile_lib_typical [setting TILE_LIB_TYPICAL [file join $root build tile views kdp_tile_typ_1p20V_25C.lib]]
@@ -90,13 +91,19 @@ set notch_blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 set power_net VDD
 set ground_net VSS
 set rail_width 0.44
+# TopMetal1 upright and TopMetal2 across, VDD and VSS alternating at half
+# the pitch. Each tile is filled on both layers but for lanes at these tile
+# coordinates and every half pitch (the tile's fill stage), so the tiles are
+# placed a whole number of pitches apart, each with the same strap on each
+# lane, and the grid takes its offsets from them.
 set tm1_width 4.0
-set tm1_pitch 60.0
-set tm1_offset 10.0
+set tm1_pitch 80.16
+# (TOP_TILE_LANE_X moves the lanes, for the grid check's bad case alone)
+set tile_lane_x [setting TOP_TILE_LANE_X 20.04]
 # TopMetal2 stays at or under 5 um wide, so the wide-line spacing rule never applies
 set tm2_width 4.0
-set tm2_pitch 60.0
-set tm2_offset 10.0
+set tm2_pitch 56.7
+set tile_lane_y 14.175
 set sram_m5_width 2.2
 set sram_m5_pitch 20.0
 set sram_m5_offset 6.0
