@@ -203,7 +203,27 @@ proc flatten_repeaters {root} {
 # scan enable gets a tree by place in place of the chains and the pair of
 # inverters that synthesis and placement strung on it
 set repeaters [flatten_repeaters [[$block findBTerm scan_en] getNet]]
-puts "global: [buffer_tree scan_en $tree_buffer $tree_fanout] scan enable buffers for $repeaters repeaters removed"
+puts "global: [buffer_tree scan_en $scan_tree_buffer $tree_fanout] scan enable buffers for $repeaters repeaters removed"
+
+# scan enable is held low in the mission mode, which is the mode that the
+# flow's repairs time, so they would size its tree down and string its
+# leaf buffers in series (the shift mode's flat timing, check-flat-timing-shift,
+# found a scan enable path 0.75 ns short at 50 MHz through six leaf buffers in
+# a row); the tree is kept whole against them
+set kept 0
+foreach net [$block getNets] {
+  if {[string match scan_en_tree_* [$net getName]] || [$net getName] eq "scan_en"} {
+    $net setDoNotTouch 1
+    incr kept
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match scan_en_tree_*_buffer [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "global: $kept scan enable nets and buffers kept whole"
 
 # the synchronized reset gets a tree by place as well, in place of the chain
 # that placement strung toward the far tiles; its root is the bypass's output

@@ -115,6 +115,9 @@ set capture_reach 50.0
 set port_buffer sg13g2_buf_4
 # buffer trees of scan enable and the synchronized reset, at the kit's fanout limit
 set tree_buffer sg13g2_buf_4
+# scan enable's tree is kept whole against the repairs, so it is built of
+# buffers that drive its longest branches alone
+set scan_tree_buffer sg13g2_buf_8
 set tree_fanout 8
 # reset synchronizer and its scan bypass, placed together
 set reset_sync_pattern {u_reset_sync.*}
