@@ -234,6 +234,16 @@ and area the placed standard-cell area.
      - 0
      - 42 top, 3 tile (density rows in signoff/pending)
      - 117,384 top, 207,324 tile
+   * - r16_tile_lanes
+     - both
+     - make signoff --record on the working build, tile filled on every
+       layer; stopped after check-flat-timing-shift failed
+     - +1.262 top, +0.417 tile (shift), -0.745 flat shift with fill
+     - -0.745 (flat shift)
+     - +0.104 top, +0.055 tile, +0.119 flat with fill
+     - 0
+     - 42 top (window rows in signoff/pending), 0 tile
+     - 105,729 top, 207,324 tile
 
 Rows r06a to r06i are the top's earlier sign-off runs that the record of run r06
 sums up, in the order in which it lists their failures, with r06d and r06h the
