@@ -26,9 +26,10 @@ Figures below name their source. The sources are these reports.
      - ``build/tile/logs/floorplan.log``
    * - top floorplan, top macros, top global, top detail, top clock, top route
      - the log of that stage of the top's flow, ``build/top/logs/STAGE.log``
-   * - top sign-off run
-     - the top's whole sign-off run on the present layout (SIGNOFF PASS,
-       ``build/signoff/kdp_top/report.json``)
+   * - run r17
+     - the record Run r17, both levels rebuilt from a clean checkout and
+       signed off (tile SIGNOFF PASS, top SIGNOFF OPEN on the rows of
+       ``signoff/pending``), ``build/signoff/*/report.json``
    * - top checks
      - the project's checks on the present layouts (``make check-tm2``,
        ``make check-clock-flat``)
@@ -72,9 +73,9 @@ outlines of the frozen design.
 
 The top's utilization is defined as the area of the top's own cells, the seven
 SRAMs and the six tiles over the L-shaped core. The sign-off command divides by
-the bounding core rectangle instead and reports 36.87% for the routed top (top
-sign-off run). Over the L core the routed top's 117,604 um2 of cells and the
-macros fill 53.06%.
+the bounding core rectangle instead and reports 36.74% for the routed top (run
+r17). Over the L core the routed top's 107,334 um2 of cells and the macros fill
+52.86%.
 
 
 Segment tile
@@ -162,11 +163,16 @@ of each scan chain lie under the third of the core that the chain covers.
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
-The tile routes signals on Metal1 to Metal4. Metal5 carries only the supply
-straps, which are the tile's supply pins. The abstract closes Metal1 to Metal4
-over the whole tile and Metal5 only under the straps, so about 95% of Metal5 over
-a tile is left to the top's horizontal routes. For the same reason the tile's
-fill stops at Metal4, and the top fills Metal5 over the tiles (section Fill).
+The tile routes signals on Metal1 to Metal4. Metal5 carries the supply straps,
+which are the tile's supply pins, and the tile's fill, which leaves a corridor
+10 um wide midway between each two straps for the top's horizontal routes (12
+corridors, about 23 tracks each). TopMetal1 and TopMetal2 hold only the tile's
+fill, which leaves lanes 10 um wide where the top's straps cross: upright lanes
+every 40.08 um from x = 20.04 um, and lanes across every 28.35 um from
+y = 14.175 um, in tile coordinates. A lane is a 4.0 um strap and the fill's
+3.0 um spacing on each side. The abstract closes Metal1 to Metal4 over the whole
+tile, Metal5 but for the corridors and the straps, and TopMetal1 and TopMetal2
+but for the lanes (section Fill).
 
 .. list-table::
    :header-rows: 1
@@ -196,10 +202,12 @@ fill stops at Metal4, and the top fills Metal5 over the tiles (section Fill).
 
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add. The tile takes 1.8% and the top 1.2%. The top's TopMetal1
-straps land on the Metal5 straps at 130 points of each tile (60 on ``VDD``, 70 on
-``VSS``), which are the tile's sources in its own drop analysis. At the workload
-(15.96 mW, typical corner) the tile drops 0.107% on ``VDD`` (1.28 mV) and 0.083%
-on ``VSS`` (0.99 mV) (run r04).
+straps, one in each upright lane with ``VSS`` in the first, land on the Metal5
+straps at the same 98 points of every tile (42 on ``VDD``, 56 on ``VSS``), which
+are the tile's sources in its own drop analysis. At the workload
+(15.96 mW, typical corner) the tile drops 0.117% on ``VDD`` (1.40 mV) and 0.084%
+on ``VSS`` (1.01 mV) (run r17; with the 130 points of the earlier 60 um grid it
+dropped 0.107% and 0.083%, run r04).
 
 Clock tree and scan
 ~~~~~~~~~~~~~~~~~~~
@@ -304,11 +312,11 @@ corner, with its pins facing the receiver and the broadcast register above it. A
      - Place
      - Its SRAM, lower-left corner (um)
    * - ``u_tile4``
-     - (80.16, 2,109.24)
+     - (80.16, 2,094.12)
      - west arm, upper row
      - ``u_feeder4``, (280.80, 1,784.16), over the lower row
    * - ``u_tile5``
-     - (721.44, 2,109.24)
+     - (721.44, 2,094.12)
      - west arm, upper row
      - ``u_feeder5``, (922.08, 1,784.16), over the lower row
    * - ``u_tile2``
@@ -320,13 +328,13 @@ corner, with its pins facing the receiver and the broadcast register above it. A
      - west arm, lower row
      - ``u_feeder3``, (922.08, 948.78), in the elbow
    * - ``u_tile0``
-     - (1,409.28, 449.82)
+     - (1,442.88, 449.82)
      - south arm
-     - ``u_feeder0``, (1,609.92, 11.34), on the south edge
+     - ``u_feeder0``, (1,643.52, 11.34), on the south edge
    * - ``u_tile1``
-     - (2,050.56, 449.82)
+     - (2,084.16, 449.82)
      - south arm
-     - ``u_feeder1``, (2,251.20, 11.34), on the south edge
+     - ``u_feeder1``, (2,284.80, 11.34), on the south edge
    * - ``u_turn_delay`` SRAM
      - (80.16, 11.34)
      - elbow, south-west corner
@@ -334,9 +342,17 @@ corner, with its pins facing the receiver and the broadcast register above it. A
 
 Source: top macros.
 
+Every tile lies a whole number of TopMetal1 pitches (80.16 um) east or west of
+every other and a whole number of TopMetal2 pitches (56.7 um) north or south,
+so that the top's straps run in the lanes that each tile's fill keeps, with the
+same strap in the same lane of every tile. The west arm's columns are 641.28 um,
+eight pitches, apart. The south arm's columns are moved 33.6 um east of their
+first place, 20 um from the elbow, and the upper row 15.12 um south of the
+north edge; the outline, the strips and the channels keep their sizes.
+
 The three plain channels, between ``u_tile4`` and ``u_tile5``, ``u_tile2`` and
 ``u_tile3``, and ``u_tile0`` and ``u_tile1``, are 24.00 um wide against the limit
-of 25 um. Their rows are removed, 500 in all, so that no rail or via stack takes
+of 25 um. Their rows are removed, 501 in all, so that no rail or via stack takes
 their vertical tracks.
 
 The strips around the tiles carry what the channels cannot.
@@ -469,30 +485,36 @@ TopMetal1 and TopMetal2.
      - straps over each SRAM, joined to its Metal4 supply pins and to TopMetal1
    * - TopMetal1
      - 4.0 um
-     - 60 um
-     - 10 um
-     - vertical straps down the L, joined to the rails, to the SRAMs' Metal5
-       straps and to the tiles' Metal5 straps
+     - 80.16 um
+     - 9.96 um
+     - vertical straps down the L, ``VSS`` first and ``VDD`` 40.08 um east of
+       each, joined to the rails, to the SRAMs' Metal5 straps and to the tiles'
+       Metal5 straps, in the tiles' upright lanes
    * - TopMetal2
      - 4.0 um
-     - 60 um
-     - 10 um
-     - horizontal straps across the L, the block's supply pins (45 shapes on
-       ``VDD``, 46 on ``VSS``)
+     - 56.7 um
+     - 27.405 um
+     - horizontal straps across the L, ``VSS`` first and ``VDD`` 28.35 um north
+       of each, in the tiles' lanes across them, the block's supply pins (48
+       shapes on ``VDD``, 48 on ``VSS``)
+
+The offsets count from the core's lower-left corner to a strap's centre, and
+the grid stage derives them from the tiles' places and lanes.
 
 The kit's rule TM2.bR asks for 5 um between TopMetal2 lines where one is wider
 than 5 um and they run side by side for over 50 um. The TopMetal2 straps are
 4.0 um wide, so the rule never applies, and a ``VDD`` and a ``VSS`` strap lie
-26 um apart. The check of the present layout found 91 TopMetal2 shapes, none with
+24.35 um apart. The check of the present layout found 96 TopMetal2 shapes, none with
 a part wider than 5.0 um, and no pair closer than 5.0 um over more than 50 um
 (top checks).
 
-The top's share of the static drop is 1.2%. With the supply at the TopMetal2
-pins and 136.5 mW at the workload (typical corner), the top drops 0.099% on
-``VDD`` (1.19 mV, over ``u_tile1``) and 0.080% on ``VSS`` (top sign-off run).
-This is an estimate, because each tile enters as a block drawing the 15.96 mW of
-its own sign-off run. Added to the tile's drop, the totals are 0.206% on ``VDD``
-and 0.163% on ``VSS`` against 3%.
+The top's share of the static drop is 1.2%. With the supply fed at the ends of
+the TopMetal2 straps on the L's outer edges (67 points on ``VDD``, 68 on
+``VSS``) and 136.1 mW at the workload (typical corner), the top drops 0.460% on
+``VDD`` (5.52 mV, in ``u_tile5``) and 0.382% on ``VSS`` (run r17). This is an
+estimate, because each tile enters as a block drawing the 15.96 mW of its own
+sign-off run. Added to the tile's drop, the totals are 0.577% on ``VDD`` and
+0.466% on ``VSS`` against 3%.
 
 Clocking
 ~~~~~~~~
@@ -504,7 +526,7 @@ three steps (``flow/top/clock.tcl``).
 
 1. The SRAM clock pins are taken off the clock net, and the tree is built for the
    registers and the tiles with clusters of eight sinks, the kit's fanout limit.
-   It has 290 buffers (top clock).
+   It has 308 buffers (top clock).
 2. Each SRAM clock pin gets a buffer of its own beside it, joined to the tree net
    that lands the pin nearest the mean arrival of that SRAM's capture registers,
    and buffers are added in front of an early pin until it is within 0.03 ns.
@@ -523,19 +545,19 @@ three steps (``flow/top/clock.tcl``).
      - Reached
    * - top's registers
      - 
-     - 1.875 to 2.064 ns, mean 1.937 ns
+     - 1.717 to 1.929 ns, mean 1.771 ns
    * - SRAM clock pins
-     - 1.897 to 1.929 ns
-     - 1.886 to 2.060 ns
+     - 1.731 to 1.775 ns
+     - 1.725 to 1.836 ns
    * - tiles' ``clk`` pins
-     - 0.894 to 0.901 ns
-     - 0.880 to 0.933 ns
+     - 0.657 to 0.660 ns
+     - 0.654 to 0.689 ns
    * - tiles' registers, estimate (tile Liberty view)
-     - 1.937 ns
-     - 1.912 to 1.964 ns
+     - 1.771 ns
+     - 1.768 to 1.804 ns
 
-The table above is measured on estimated wires after the clock tree. The routed
-and extracted top gives these figures (top sign-off run).
+The table above is measured on estimated wires after the clock tree (run r17).
+The routed and extracted top gives these figures (run r17, sign-off command).
 
 .. list-table::
    :header-rows: 1
@@ -546,16 +568,16 @@ and extracted top gives these figures (top sign-off run).
      - typical
      - fast
    * - insertion delay, mean clock arrival at the port registers
-     - 1.740 ns
-     - 1.101 ns
-     - 0.735 ns
+     - 1.608 ns
+     - 1.012 ns
+     - 0.680 ns
 
-At the slow corner the sign-off command reports a clock skew of 0.266 ns and a
-skew of 0.115 ns at the 290 port registers. The largest clock slew at a register
-is 58 ps at the typical corner (top sign-off run). Timed flat, with both
-netlists and their own parasitics, the 8,273 registers of the whole block are
-reached from 1.703 to 2.001 ns at the slow corner, a skew of 0.298 ns, and from
-0.729 to 0.843 ns at the fast corner (top checks).
+At the slow corner the sign-off command reports a clock skew of 0.329 ns and a
+skew of 0.229 ns at the port registers. The largest clock slew at a register
+is 54 ps at the typical corner (run r17). Timed flat, with both netlists and the
+project's parasitics with the fill, the 8,273 registers of the whole block are
+reached from 1.751 to 2.131 ns at the slow corner, a skew of 0.380 ns, and from
+0.734 to 0.859 ns at the fast corner (run r17, ``check-clock-flat``).
 
 Scan
 ~~~~
@@ -577,12 +599,26 @@ Both levels are filled after routing by the flow's fill stage
 (``flow/common/fill.py``). It draws rectangles on the kit's fill layers, with the
 kit's fill widths and spacings to every drawn shape, and adds a prBoundary equal
 to the die, so that the density rules take the L and not its bounding rectangle.
-The tile fills Activ and Metal1 to Metal4. Over the tiles, Metal5 is mostly the
-top's routing and TopMetal1 and TopMetal2 carry the top's grid, so the top fills
-those three layers across the whole L, tiles included, and Activ and Metal1 to
-Metal4 around the tiles. Over the SRAMs it keeps clear of their abstracts' pins
-and obstructions as well as of their own shapes. The metal fill also enters
-each level's database, so that the project's extraction counts it.
+Each level fills Activ and Metal1 to TopMetal2 in its own top cell, so that the
+tile's GDS meets the density rules by itself. The top fills around the tiles on
+every layer and keeps clear of them by the fill's spacing. Over the SRAMs it
+keeps clear of their abstracts' pins and obstructions as well as of their own
+shapes. The metal fill also enters each level's database, so that the project's
+extraction counts it.
+
+The tile's fill leaves its Metal5 corridors and TopMetal lanes to the top
+(section Layers and power grid of the tile), and the fill stage lists the rest
+of those three layers, less a gap of 0.21 um around the Metal5 straps, as the
+tile's obstructions. The tile's abstract takes them as they are, without
+merging. The top's own layout reads a copy of the abstract without the
+TopMetal obstructions, because its grid generator cuts a strap at a block's
+obstruction on the strap's layer even where the strap runs in a lane. The grid
+stage therefore holds every TopMetal strap that crosses a tile to the lanes of
+the full abstract, which is the tile's view for sign-off, and stops where a
+strap enters the tile's fill or a lane is left empty. On TopMetal1 and TopMetal2
+the obstructions stop 3.0 um inside the tile's edge, the fill's own edge
+distance, so that the ends of the Metal5 pins stay open from above, which the
+grid generator requires of a pin that it joins; on Metal5 they reach the edge.
 
 The top's rows are filled with decap cells (``sg13g2_decap_8`` and
 ``sg13g2_decap_4``, with ``sg13g2_fill_2`` and ``sg13g2_fill_1`` in the narrow

@@ -60,7 +60,7 @@ The models contain each tile as its own timing model, made in the same way from
 the tile's layout. ``make check-models`` times the slow, typical and fast models
 against flat timing of both final netlists with each corner's parasitics with the
 fill, at every port arc, and fails on a difference over 10 ps or 2%. The largest
-difference in the hand-off of run r15 is 5.6 ps, over 3,918 figures. Flat timing
+difference in the hand-off of run r17 is 9.6 ps, over 3,918 figures. Flat timing
 of both netlists is the project's check ``check-flat-timing``.
 
 
@@ -116,8 +116,8 @@ Supply
 The block has one supply, ``VDD`` and ``VSS``, at 1.2 V (1.08 V at the slow and
 1.32 V at the fast corner). The SRAMs' periphery and array supplies are joined to
 it inside. The supply pins are the top's TopMetal2 straps, 4.0 um wide and
-horizontal, one every 60 um for each net, with a ``VSS`` strap 30 um below each
-``VDD`` strap. There are 45 ``VDD`` and 46 ``VSS`` pin shapes. In the south arm
+horizontal, one every 56.7 um for each net, with a ``VSS`` strap 28.35 um below
+each ``VDD`` strap. There are 48 ``VDD`` and 48 ``VSS`` pin shapes. In the south arm
 they run from x = 10.08 um to 2,820.96 um, and in the west arm above the notch's
 south edge from x = 10.08 um to 1,386.92 um. TopMetal1 lies under them and has no pins.
 
@@ -129,20 +129,20 @@ one for more than 50 um, which then needs 5 um of space.
 
 The static drop inside the block is measured with the supply fed at each end of
 a strap that meets the L's outer edge, 2 um inside the edge: the west end of all
-91 straps and the east end of the 37 straps of the south arm. No feed is assumed
+96 straps and the east end of the 39 straps of the south arm. No feed is assumed
 on the notch's edges, which border the converter interface, or along TopMetal2
 inside the block, since the chip's grid meets the straps only at the block's
 edge. A chip that also feeds the straps at the notch or over the block sees less
 drop.
 
 The limit of 3% per rail is shared as 1.8% in a tile and 1.2% in the top. The
-measured drops on ``VDD`` are 0.107% in a tile and 0.454% in the top (run r15,
+measured drops on ``VDD`` are 0.117% in a tile and 0.460% in the top (run r17,
 an estimate for the top because each tile enters it as a block drawing
-15.96 mW), 0.561% in all. On ``VSS`` they are 0.083% and 0.364%. The worst point of the top
+15.96 mW), 0.577% in all. On ``VSS`` they are 0.084% and 0.382%. The worst point of the top
 is in tile 5, in the west arm next to the notch, which is farthest from a fed
 end. The chip's own drop up to the pins is not part of these figures.
 
-At the workload the block draws 136.9 mW at the typical corner (run r15), which
+At the workload the block draws 136.1 mW at the typical corner (run r17), which
 is 114 mA in ``VDD`` and in ``VSS`` at 1.2 V. The sign-off command's power leaves
 the fill out. The six tiles, each counted with
 the 15.96 mW of its own sign-off run, and the seven SRAMs take 121.4 mW of it.
@@ -157,7 +157,7 @@ chip's router can check its own wire into the block. Every gate behind an input
 pin has a diode beside it (``sg13g2_antennanp``), so every input pin states a
 diffusion area. Inside the block the kit's antenna deck and a stricter copy of
 it, which counts a gate without a diode as unprotected even where a higher
-metal joins its driver, find no marker at either level on the filled GDS (run r15).
+metal joins its driver, find no marker at either level on the filled GDS (run r17).
 
 
 Fill and density
@@ -166,10 +166,12 @@ Fill and density
 The block is delivered filled. Each level carries Activ and metal fill on the
 kit's fill layers (datatype 22) in its own top cell, and a prBoundary (189/0)
 equal to its die, so that the density rules take the L and not its bounding
-rectangle. The top fills Activ and Metal1 to Metal4 around the tiles and SRAMs,
-and Metal5, TopMetal1 and TopMetal2 across the whole L. Each tile brings its own
-Activ and Metal1 to Metal4 fill. The notch holds no shape. The kit's density rules
-give these global densities (run r15).
+rectangle. Each tile brings its own fill on Activ and Metal1 to TopMetal2, and
+the top fills the same layers around the tiles and SRAMs. In each tile the fill
+leaves a corridor 10 um wide between each two of the tile's Metal5 straps, where
+the top's Metal5 wires cross, and lanes 10 um wide on TopMetal1 and TopMetal2,
+where the top's straps cross. The notch holds no shape. The kit's density rules
+give these global densities (run r17).
 
 .. list-table::
    :header-rows: 1
@@ -182,47 +184,47 @@ give these global densities (run r15).
      - Maximum
    * - Activ
      - 37.27%
-     - 40.54%
+     - 40.68%
      - 35%
      - 55%
    * - GatPoly
      - 22.63%
-     - 28.57%
+     - 28.47%
      - 15%
      -
    * - Metal1
      - 43.80%
-     - 44.33%
+     - 44.39%
      - 35%
      - 60%
    * - Metal2
      - 38.02%
-     - 44.49%
+     - 44.35%
      - 35%
      - 60%
    * - Metal3
      - 37.87%
-     - 43.99%
+     - 44.26%
      - 35%
      - 60%
    * - Metal4
      - 44.06%
-     - 44.37%
+     - 44.12%
      - 35%
      - 60%
    * - Metal5
-     - 5.00%
-     - 44.22%
+     - 43.76%
+     - 44.15%
      - 35%
      - 60%
    * - TopMetal1
-     - 0
-     - 44.63%
+     - 38.25%
+     - 45.47%
      - 25%
      - 70%
    * - TopMetal2
-     - 0
-     - 45.42%
+     - 39.68%
+     - 42.89%
      - 25%
      - 70%
 
@@ -230,8 +232,7 @@ Every 800 um window of the top lies within the windowed limits of Activ
 (25% to 65%) and of each metal (25% to 75%), taken over the part of the window
 inside the L. The kit's deck still marks the windows that cross the notch's
 edges, because it measures them by their whole area. The tile is smaller than a
-window. Alone, the tile misses the minima of Metal5, TopMetal1 and TopMetal2,
-which over the tiles are the top's layers, and it meets every other rule.
+window, and alone it meets every density rule of the kit.
 
 The fill keeps these distances, and every fill shape is a rectangle on the
 5 nm grid that touches no other shape.
@@ -273,7 +274,7 @@ command's extraction does not read fill, so its timing and power figures are
 without it (run r14). The project's extraction counts each fill shape as
 grounded metal, which couples more than floating fill does, and the timing
 models, the SPEF files and the project's timing checks take those parasitics.
-``make fill-effect`` times the block flat with and without the fill (run r15).
+``make fill-effect`` times the block flat with and without the fill (run r17).
 
 The fill takes from the setup margin of long wires most, and changes hold
 little.
@@ -286,33 +287,33 @@ little.
      - With fill
      - Without fill
    * - setup slack, slow
-     - +0.460
+     - +0.551
      - +0.633
    * - hold slack, fast
      - +0.119
      - +0.122
    * - hold slack, slow
-     - +0.373
-     - +0.382
+     - +0.356
+     - +0.385
    * - one-cycle paths into the tiles, setup, slow
-     - +0.460
-     - +1.161
+     - +1.018
+     - +1.624
    * - one-cycle paths into the tiles, hold, fast
-     - +0.363
-     - +0.363
+     - +0.392
+     - +0.376
    * - largest clock to output of a port, slow
-     - 5.036
-     - 4.464
+     - 4.097
+     - 3.636
    * - largest clock to output of a port, fast
-     - 1.981
-     - 1.783
+     - 1.584
+     - 1.431
    * - largest input hold time of a port, fast
-     - 0.550
-     - 0.491
+     - 0.512
+     - 0.452
 
 The largest change of any port figure is the slow clock to output of
-``scan_out[12]``, 0.64 ns, which runs from tile 4, at the north end of the west
-arm, to the south edge. Every port figure of the models includes the fill.
+``scan_out[20]``, 0.62 ns, the last chain of the top's own registers, which
+runs to the south edge. Every port figure of the models includes the fill.
 
 Clock
 -----
@@ -324,7 +325,7 @@ domain.
 
 The block's tree reaches the top's registers, the SRAMs' clock pins and the
 tiles' registers near one mean arrival. Figures are from ``check-clock-top``,
-``check-clock-flat`` and the timing models of run r15, with the fill.
+``check-clock-flat`` and the timing models of run r17, with the fill.
 
 .. list-table::
    :header-rows: 1
@@ -335,21 +336,21 @@ tiles' registers near one mean arrival. Figures are from ``check-clock-top``,
      - typical
      - fast
    * - mean arrival at the top's registers
-     - 1.922 ns
+     - 1.885 ns
      -
-     - 0.818 ns
+     - 0.781 ns
    * - all registers of both levels, earliest to latest
-     - 1.745 to 2.136 ns
+     - 1.751 to 2.131 ns
      -
-     - 0.757 to 0.876 ns
+     - 0.734 to 0.859 ns
    * - skew over all registers of both levels
-     - 0.391 ns
+     - 0.380 ns
      -
-     - 0.119 ns
+     - 0.126 ns
    * - models' clock tree path, ideal edge at ``clk``
-     - 1.52 to 1.97 ns
-     - 0.98 to 1.22 ns
-     - 0.68 to 0.81 ns
+     - 1.53 to 1.97 ns
+     - 0.98 to 1.24 ns
+     - 0.67 to 0.81 ns
 
 The models give the insertion delay as a function of the edge rate at ``clk``
 (``min_clock_tree_path`` and ``max_clock_tree_path``).
@@ -358,10 +359,10 @@ The port budgets are listed in the Keid-KDP interface, section Port timing. They
 count from the mean clock arrival at the port registers, not from the ``clk``
 pin, so the chip's tree is expected to deliver ``clk`` early by the block's
 insertion delay, as it would for any block with an internal tree. Within that,
-the block's clock may lie up to 0.157 ns earlier or 0.157 ns later than the
+the block's clock may lie up to 0.188 ns earlier or 0.159 ns later than the
 clocks of the slice processor and the converter interface, which are the
 smallest margins of its port paths (fast-corner hold of the DAC outputs and of
-the slice inputs in flat timing with the fill, run r15). The timing models time
+the slice inputs in flat timing with the fill, run r17). The timing models time
 every arc from the ``clk`` pin and include the insertion delay, so timing the
 chip with them replaces this rule.
 
@@ -372,7 +373,7 @@ Port timing
 The tables give the port arcs as the timing models state them, from the ``clk``
 pin, at a 0.1 ns edge on the inputs and 20 fF on the outputs, in ns. A negative
 setup time means that the data may arrive after the clock edge at the pin.
-``check-models`` holds each figure to flat timing within 10 ps or 2% (run r15).
+``check-models`` holds each figure to flat timing within 10 ps or 2% (run r17).
 The figures include the fill.
 
 .. list-table::
@@ -385,34 +386,34 @@ The figures include the fill.
      - Setup, fast
      - Hold, fast
    * - ``slice_data``
-     - -0.97 to -0.51
-     - 0.86 to 1.27
-     - -0.42 to -0.24
-     - 0.40 to 0.55
+     - -0.91 to -0.47
+     - 0.80 to 1.21
+     - -0.39 to -0.25
+     - 0.38 to 0.51
    * - ``slice_tag``
-     - -0.83 to -0.64
-     - 0.98 to 1.16
-     - -0.38 to -0.32
-     - 0.45 to 0.51
+     - -0.72 to -0.55
+     - 0.88 to 1.06
+     - -0.33 to -0.27
+     - 0.41 to 0.46
    * - ``slice_valid``
-     - -0.55 to -0.53
-     - 0.90 to 0.91
-     - -0.26 to -0.25
-     - 0.40
+     - -0.62 to -0.61
+     - 0.93 to 0.95
+     - -0.29 to -0.28
+     - 0.42
    * - ``ctl_hold``, ``ctl_fb_enable``
-     - -0.88 to -0.07
-     - 0.44 to 1.20
-     - -0.40 to -0.15
-     - 0.30 to 0.53
+     - -0.84 to -0.62
+     - 0.97 to 1.14
+     - -0.34 to -0.30
+     - 0.44 to 0.47
    * - ``scan_in``
-     - -0.72 to 0.99
-     - -0.53 to 1.05
-     - -0.35 to 0.29
-     - -0.10 to 0.49
+     - -0.73 to 0.67
+     - -0.24 to 1.06
+     - -0.35 to 0.14
+     - 0.03 to 0.48
    * - ``rst_n``
-     - 0.30 to 0.40
+     - -0.05 to 0.04
      -
-     - 0.09 to 0.13
+     - -0.05 to -0.01
      -
 
 .. list-table::
@@ -425,20 +426,20 @@ The figures include the fill.
      - Fast, max
      - Fast, min
    * - ``dac_word0`` to ``dac_word5``
-     - 2.57 to 2.98
-     - 2.33 to 2.70
-     - 1.12 to 1.27
-     - 1.02 to 1.15
+     - 2.61 to 3.36
+     - 2.36 to 3.04
+     - 1.10 to 1.31
+     - 0.99 to 1.19
    * - ``dac_valid``
-     - 2.89 to 2.94
-     - 2.61 to 2.66
-     - 1.17 to 1.19
-     - 1.06 to 1.07
+     - 2.91 to 2.92
+     - 2.63 to 2.64
+     - 1.19 to 1.20
+     - 1.08
    * - ``scan_out``
-     - 2.80 to 5.04
-     - 2.53 to 4.56
-     - 1.18 to 1.98
-     - 1.07 to 1.79
+     - 2.78 to 4.10
+     - 2.51 to 3.70
+     - 1.15 to 1.58
+     - 1.03 to 1.43
 
 The models are made from the mission-mode constraints, so ``scan_en`` and
 ``scan_mode`` have no arcs, and the scan ports' arcs are those of that mode.
@@ -533,11 +534,12 @@ specification, section Scan, lists which mode times which path.
 Sign-off status
 ---------------
 
-``make signoff`` from a clean checkout of commit 8c2e199, with the locked limits
+``make signoff`` from a clean checkout of commit a361ee1, with the locked limits
 beside it and an empty build folder, rebuilt both levels to the filled GDS and
-their hand-off views (run r15). The sign-off command gave SIGNOFF OPEN on
-``kdp_tile`` and on ``kdp_top``, with every failure on the pending list, and
-every project check and deck passed. The block is not signed off.
+their hand-off views (run r17). The sign-off command gave SIGNOFF PASS on
+``kdp_tile``, also at the release bars, and SIGNOFF OPEN on ``kdp_top``, with
+every failure on the pending list. Every project check and deck passed. The
+top is not signed off, so the block is not.
 
 .. list-table::
    :header-rows: 1
@@ -545,21 +547,13 @@ every project check and deck passed. The block is not signed off.
 
    * - Open item
      - Reason
-   * - ``kdp_tile``: density minima of Metal5, TopMetal1 and TopMetal2
-     - The locked limits hold the tile's own GDS to the kit's density rules.
-       Over the tiles Metal5 is the top's routing and TopMetal1 and TopMetal2
-       the top's grid, so the tile draws none of them and reads 5.0%, 0 and 0
-       alone. With the top's fill they read 44.2%, 44.6% and 45.4% in the
-       top's GDS.
-   * - ``kdp_top``: lvs of the tile
-     - The command takes a hardened block as proven only from its own run
-       when that run passes, and the tile's stays open on the rows above. The
-       tile's run passes lvs on the same GDS.
    * - ``kdp_top``: AFil.g2 and M1Fil.h to M5Fil.h
      - A fault of the command's density deck (a 'tool:' row): it marks the
        800 um windows that cross the notch's edges by their whole area, though
        its own ratio inside the L meets the minimum in each. ``density-top``
-       reads those ratios and passes.
+       reads those ratios and passes. The rows can close only with shapes in
+       the notch, which the block leaves empty, so a release of the top
+       cannot pass while the deck measures windows so.
 
 .. list-table::
    :header-rows: 1
@@ -567,7 +561,7 @@ every project check and deck passed. The block is not signed off.
 
    * - Check
      - Result
-     - Figures (run r15)
+     - Figures (run r17)
    * - ``check-scan-tile``, ``check-scan-top``
      - PASS
      - 3 and 21 chains shift, and capture with the reset bypass as expected
@@ -579,33 +573,32 @@ every project check and deck passed. The block is not signed off.
      - 109 registers at the SRAM inputs, all on the synchronized reset
    * - ``check-flat-timing``
      - PASS
-     - slow setup +0.460 ns, hold +0.373 ns, fast setup +2.477 ns, hold
-       +0.119 ns, one-cycle paths into the tiles setup +0.460 ns, hold
-       +0.363 ns, with the fill
+     - slow setup +0.551 ns, hold +0.356 ns, fast setup +2.600 ns, hold
+       +0.119 ns, one-cycle paths into the tiles setup +1.018 ns, hold
+       +0.392 ns, with the fill
    * - ``check-flat-timing-shift``
      - PASS
-     - slow setup +0.350 ns (recovery of ``rst_n`` into tile 3), fast hold
-       +0.119 ns, with the fill
+     - slow setup +2.172 ns (recovery of ``rst_n`` into tile 4), scan enable
+       paths +2.258 ns, fast hold +0.119 ns, with the fill
    * - ``check-clock-tile``, ``check-clock-top``, ``check-clock-flat``
      - PASS
-     - flat insertion 1.745 to 2.136 ns at the slow corner, skew 0.391 ns,
+     - flat insertion 1.751 to 2.131 ns at the slow corner, skew 0.380 ns,
        with the fill
    * - ``check-models``
      - PASS
-     - largest difference 5.6 ps over 3,918 figures at three corners
+     - largest difference 9.6 ps over 3,918 figures at three corners
    * - ``check-tm2``
      - PASS
      - no TopMetal2 line wider than 5 um
    * - ``check-ir``
      - PASS
-     - 0.561% on ``VDD`` and 0.447% on ``VSS`` over both levels, against 3%
+     - 0.577% on ``VDD`` and 0.466% on ``VSS`` over both levels, against 3%
    * - ``antenna-tile``, ``antenna-top``
      - PASS
      - no marker of the stricter deck on the filled GDS
    * - ``density-tile``, ``density-top``
      - PASS
-     - every density rule met, the tile's minima of Metal5, TopMetal1 and
-       TopMetal2 judged in the top's GDS
+     - every density rule met, at each level on every layer
 
 
 Not checked
@@ -615,8 +608,12 @@ Not checked
   extraction does not read the fill that the database holds (run r14). The
   project's timing with the fill counts it as grounded metal, which overstates
   the coupling of floating fill.
-- The tile's density minima of Metal5, TopMetal1 and TopMetal2 hold only in the
-  top's GDS, and the command does not sign the tile off without them.
+- tool: the kit's density deck marks the top's 800 um windows that cross the
+  notch's edges, though its own ratio inside the L meets the minimum in each;
+  the project's ``density-top`` reads those ratios.
+- The flow's repairs time the mission mode alone; the shift mode across the
+  levels rests on ``check-flat-timing-shift``. The scan enable tree is kept
+  whole against the repairs for that reason.
 - The top's static drop rests on each tile entering it as a block that draws the
   power of the tile's own run, and on the feed at the strap ends. The chip's
   own drop up to the block's edge is not included.
