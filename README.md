@@ -11,33 +11,35 @@ two levels: six copies of the segment tile `kdp_tile`, and the L-shaped top leve
 
 ![kdp_top layout](doc/images/kdp_top.png)
 
-The picture shows the top's routed layout from run r15, with the six tiles,
-the seven SRAMs and the empty notch; the fill is left out of the picture.
+The picture shows the top's routed layout from run r17, with the six tiles,
+the seven SRAMs and the empty notch; the fill is left out of the picture, and the
+tiles show their obstructions on Metal5.
 
 ## Status
 
-The layout of commit 8c2e199 is filled at both levels and was rebuilt and
-signed off from a clean checkout in run r15 (see [runs/](runs/runs.rst)), which
-recorded its figures in `runs/signoff.csv`. The sign-off command gives SIGNOFF
-OPEN at both levels: every check passes but for the rows in
-[signoff/pending](signoff/pending). Every project check and deck passes. The
-block is therefore not signed off, and release 1.1 is not cut.
+The layout of commit a361ee1 was rebuilt from a clean checkout in run r17 (see
+[runs/](runs/runs.rst)), which recorded its figures in `runs/signoff.csv`. Each
+level is filled on every layer that the kit's density rules count: the tile
+now fills Metal5, TopMetal1 and TopMetal2 itself, leaving corridors and lanes in
+which the top's wires and straps cross it, and the top places its tiles on the
+phase of its TopMetal straps.
 
-- The locked limits hold the tile's own GDS to every density rule of the kit,
-  but over the tiles Metal5 carries the top's routing and TopMetal1 and
-  TopMetal2 the top's grid, so the tile alone misses the minima of these three
-  layers (5.0%, 0 and 0). In the top's GDS, with the top's fill over the tiles,
-  they read 44.2%, 44.6% and 45.4%. The tile stays open on these rows, and the
-  top's lvs, which takes the tile as proven only from a passing run, stays open
-  with it. The limit cannot be met without giving those layers over the tiles
-  to the tile, which means new tile positions and a new top grid.
-- The kit's density deck marks the 800 um windows of the top that cross the
-  notch's edges, though its own ratio inside the L meets the minimum in each
-  (rows beginning with 'tool:'). The project's `density-top` reads those ratios
-  and passes.
+- `kdp_tile`: SIGNOFF PASS in run r17, and SIGNOFF PASS at the release bars
+  (`--release`) on the same build.
+- `kdp_top`: SIGNOFF OPEN. Every check passes but six window rules of the
+  kit's density deck, which mark the 800 um windows that cross the notch's
+  edges by their whole area, though the deck's own ratio inside the L meets
+  the minimum in each (rows beginning with 'tool:' in
+  [signoff/pending](signoff/pending)). At the release bars the same six rows
+  fail and nothing else does.
+- Every project check and deck passes.
 
-Release 1.0 is commit 10b344f (run r13), an unfilled block that was signed off
-with `--release` at both levels, and it stays buildable from its commit.
+Release 1.1 is not cut. A release takes no open row, and the top's window rows
+can only close with shapes in the notch, which the block leaves empty for the
+converter interface, or with a deck that takes a window over the part inside
+the block's boundary. Release 1.0 is commit 10b344f (run r13), an unfilled block
+that was signed off with `--release` at both levels, and it stays buildable from
+its commit.
 
 The hand-off files are built by `make handoff` into `build/top/views/`: the
 filled GDS with the tiles and SRAMs merged (`kdp_top.gds`), the abstract with
@@ -48,66 +50,79 @@ the constraints (`kdp_top.sdc`, `kdp_top.model.sdc`). The
 
 ## Targets and results
 
-Figures are from run r15 on commit 8c2e199. The sign-off command's timing leaves
+Figures are from run r17 on commit a361ee1. The sign-off command's timing leaves
 the fill out, since its extraction does not read it (run r14); the flat timing
 and model rows are the project's own extraction with the fill.
 
 | Target | Limit | `kdp_tile` | `kdp_top` |
 | --- | --- | --- | --- |
-| clock (slow, 1.08 V, 125 C, 5% OCV, 220 ps) | 7.407 ns | setup slack +0.634 ns | setup slack +1.104 ns |
-| hold (slow and fast, 50 ps) | no negative slack | +0.173 / +0.055 ns | +0.382 / +0.125 ns |
-| scan shift and capture at the shift clock, recovery and removal of `rst_n` | 20.0 ns | setup +0.417 ns (recovery) | setup +5.246 ns, hold +0.125 ns |
-| flat timing across both levels, with fill | no negative slack | | setup +0.460 ns, hold +0.119 ns |
-| flat timing in the shift mode, with fill | no negative slack | | setup +0.350 ns (recovery of `rst_n` into tile 3) |
-| `hold_q`, taps and coefficient control into every tile | one cycle | | setup +0.460 ns, hold +0.363 ns (flat, with fill) |
+| clock (slow, 1.08 V, 125 C, 5% OCV, 220 ps) | 7.407 ns | setup slack +0.634 ns | setup slack +1.180 ns |
+| hold (slow and fast, 50 ps) | no negative slack | +0.173 / +0.055 ns | +0.396 / +0.126 ns |
+| scan shift and capture at the shift clock, recovery and removal of `rst_n` | 20.0 ns | setup +0.417 ns (recovery) | setup +6.378 ns, hold +0.126 ns |
+| flat timing across both levels, with fill | no negative slack | | setup +0.551 ns, hold +0.119 ns |
+| flat timing in the shift mode, with fill | no negative slack | | setup +2.172 ns (recovery of `rst_n` into tile 4), scan enable +2.258 ns |
+| `hold_q`, taps and coefficient control into every tile | one cycle | | setup +1.018 ns, hold +0.392 ns (flat, with fill) |
 | slice input, control input, DAC output budgets | 2.96, 4.07, 2.59 ns | | met (sign-off `sdc`, `slack`) |
 | outline (goal) | 384,900 to 385,100 um2; 7,773,000 to 7,775,700 um2 | 384,998 um2 | 7,774,357 um2 |
 | notch | 30% of the bounding rectangle | | 30.0000% |
-| static IR drop per rail, both levels | 3% (1.8% tile, 1.2% top) | VDD 0.107%, VSS 0.083% | VDD 0.454%, VSS 0.364%; total VDD 0.561% |
+| static IR drop per rail, both levels | 3% (1.8% tile, 1.2% top) | VDD 0.117%, VSS 0.084% | VDD 0.460%, VSS 0.382%; total VDD 0.577% |
 | latency, slice port to DAC port less D | at most 17 cycles | | 15 cycles (bench) |
 | samples per advancing cycle | 24 | | 24 (bench) |
-| DRC (kit deck, main and extra rules), LVS, router violations | none | density minima of Metal5, TopMetal1, TopMetal2 open; LVS pass; 0 | notch windows open; LVS open on the tile; 0 |
-| density, project deck | kit's minima and maxima | met but for the three layers left to the top | met |
+| DRC (kit deck, main and extra rules), LVS, router violations | none | none; LVS pass; 0 | six density window rows open ('tool:'); LVS pass; 0 |
+| density, project deck | kit's minima and maxima | met on every layer | met |
 | stricter antenna deck | no marker | 0 | 0 |
-| timing models against flat timing, three corners | 10 ps or 2% | | 5.6 ps worst of 3,918 |
+| timing models against flat timing, three corners | 10 ps or 2% | | 9.6 ps worst of 3,918 |
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 100% |
 | mutants caught, all and control | 85%, 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| clock insertion and skew (slow), with fill | | 1.17 to 1.26 ns, 88 ps | 1.75 to 2.14 ns, 391 ps (flat) |
-| cells | planned 28,000 tile, 4,100 top | 13,671 synthesized, 14,784 placed | 2,036 synthesized, 6,920 placed |
+| clock insertion and skew (slow), with fill | | 1.21 to 1.30 ns, 92 ps | 1.75 to 2.13 ns, 380 ps (flat) |
+| cells | planned 28,000 tile, 4,100 top | 13,671 synthesized, 14,784 placed | 2,036 synthesized, 6,316 placed |
 
 The planned sizes were set from the first synthesis, and nothing was added to
 reach them.
 
 Changes against release 1.0 (run r12 figures there):
 
-| Figure | Release 1.0 | Run r15 |
+| Figure | Release 1.0 | Run r17 |
 | --- | --- | --- |
-| density, global, top with tiles | Activ 21.7%, Metal2 5.0%, TopMetal1 9.2% over the rectangle | Activ 40.5%, Metal1 to TopMetal2 44.0% to 45.4% over the L |
+| density, global, tile alone | no fill | Activ 37.3%, Metal1 to Metal5 37.9% to 44.1%, TopMetal1 38.3%, TopMetal2 39.7% |
+| density, global, top with tiles | Activ 21.7%, Metal2 5.0%, TopMetal1 9.2% over the rectangle | Activ 40.7%, Metal1 to TopMetal2 42.9% to 45.5% over the L |
+| tiles' places | u_tile0 and u_tile1 at x = 1,409.28 and 2,050.56 um, the upper row at y = 2,109.24 um | 33.6 um east and 15.12 um south, on the phase of the top's straps |
+| top's TopMetal1 and TopMetal2 pitch | 60 um and 60 um | 80.16 um and 56.7 um, in the tiles' lanes |
+| feed points of a tile | 130 (60 ``VDD``, 70 ``VSS``) | 98 (42 ``VDD``, 56 ``VSS``) |
 | top's row cells | plain fill cells | decap cells, with fill cells in narrow gaps |
 | tile setup slack, sign-off | +0.634 ns (`func`) | +0.634 ns (`func`), +0.417 ns (`shift`, recovery of `rst_n`) |
-| top setup slack, sign-off | +1.145 ns | +1.104 ns |
-| top hold slack, slow / fast, sign-off | +0.352 / +0.131 ns | +0.382 / +0.125 ns |
-| flat setup / hold | +0.633 / +0.122 ns (sign-off parasitics) | +0.460 / +0.119 ns (with fill) |
-| one-cycle paths into the tiles, setup / hold | +1.19 / +0.39 ns | +0.460 / +0.363 ns (with fill) |
-| flat clock insertion and skew, slow | 1.66 to 1.91 ns, 254 ps | 1.75 to 2.14 ns, 391 ps (with fill) |
-| top static drop, VDD / VSS | 0.471% / 0.388% | 0.454% / 0.364% |
-| power at the workload, typical | 136.7 mW | 136.9 mW |
-| top placed cells | 6,817 | 6,920 |
-| timing models against flat timing | 5.2 ps of 2,612 (slow, fast) | 5.6 ps of 3,918 (slow, typical, fast) |
+| top setup slack, sign-off | +1.145 ns | +1.180 ns |
+| top hold slack, slow / fast, sign-off | +0.352 / +0.131 ns | +0.396 / +0.126 ns |
+| flat setup / hold | +0.633 / +0.122 ns (sign-off parasitics) | +0.551 / +0.119 ns (with fill) |
+| one-cycle paths into the tiles, setup / hold | +1.19 / +0.39 ns | +1.018 / +0.392 ns (with fill) |
+| flat clock insertion and skew, slow | 1.66 to 1.91 ns, 254 ps | 1.75 to 2.13 ns, 380 ps (with fill) |
+| static drop, tile / top, VDD | 0.107% / 0.471% | 0.117% / 0.460% |
+| power at the workload, typical | 136.7 mW | 136.1 mW |
+| top placed cells | 6,817 | 6,316 |
+| timing models against flat timing | 5.2 ps of 2,612 (slow, fast) | 9.6 ps of 3,918 (slow, typical, fast) |
 
 Open and weak points:
 
-- The tile's density minima of Metal5, TopMetal1 and TopMetal2 and the top's
-  lvs of the tile are open, as above, so neither level is signed off.
+- The top's six density window rows, as above ('tool:'), so the top is not
+  signed off and release 1.1 is not cut.
 - tool: the sign-off command's extraction leaves the fill out, whatever the
   database holds (run r14), so its timing and power figures are without fill.
   The project's own extraction with the fill stands in for the flat timing, the
   timing models and the hand-off SPEF; the command fails no item for it, so no
   pending row is listed.
 - The project counts fill as grounded metal, which overstates its coupling.
-  Counted so, the fill moves the slow clock to output of `scan_out[12]` by
-  0.64 ns, the largest change of any port figure (`make fill-effect`). The fill
-  is drawn at the kit's minimum spacing of 0.42 um beside every wire.
+  Counted so, the fill moves the slow clock to output of one scan output by
+  0.62 ns, the largest change of any port figure (`make fill-effect`).
+  The fill is drawn at the kit's minimum spacing of 0.42 um beside every wire.
+- The flow's repairs time the mission mode alone. The shift mode is judged by
+  the sign-off command at each level and, across the levels, by
+  `check-flat-timing-shift`, which found the scan enable tree reshaped by the
+  repairs in run r16; that tree is now kept whole, and no other net is.
+- The top's own layout reads the tile's abstract without its TopMetal
+  obstructions, since the grid generator cuts a strap at any obstruction on its
+  layer; the grid stage's own lane check holds the straps to the full abstract,
+  and the sign-off command's routing check reads the full one.
+- The top crosses a tile on Metal5 only in the tile's 12 corridors of 10 um.
 - The top's static drop counts each tile as a block drawing the power of its own
   run, with the supply fed at the strap ends on the L's outer edges.
 - The equivalence of the final netlists with the RTL rests on random cycles for
