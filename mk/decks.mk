@@ -28,6 +28,7 @@ DECK_DENSITY_HALF := $(DECK_CASES)/density_half.gds
 DECK_DENSITY_GAP := $(DECK_CASES)/density_gap.gds
 DECK_DENSITY_ALL := Activ,GatPoly,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2
 DECK_ANTENNA_REASON := ^FAIL antenna_case: .* by Ant\.b_Metal2;
+DECK_MARGIN_REASON := ^FAIL antenna_margin_case: [0-9]+ gate shapes at or over the limit, worst [0-9.]+ by Ant\.b_Metal2;
 DECK_DENSITY_REASON := ^FAIL density_case: [0-9]+ markers over a maximum density \(M2\.k M2Fil\.k\),
 DECK_DENSITY_GAP_REASON := ^FAIL density_gap: [0-9]+ markers under a minimum density \(M3\.j M3Fil\.h\);
 
@@ -46,6 +47,24 @@ deck_antenna = mkdir -p $(DECK_DIR); rm -f $(DECK_DIR)/$(1).lyrdb $(DECK_DIR)/$(
   status=$$?; echo "$(1): KLayout took $$(($$(date +%s) - start)) s"; \
   $(DECK_PYTHON) scripts/deck_summary.py antenna --name $(1) --report $(DECK_DIR)/$(1).lyrdb \
     --log $(DECK_DIR)/$(1).out --top $(3) --table $(DECK_DIR)/$(1).tsv --status $$status --limit $(DECK_SECONDS)
+
+# $(call deck_margin,NAME,GDS,TOP) runs the stricter deck again with the
+# no-diode limits lowered to DECK_MARGIN_FRACTION of the kit's, in a run-time
+# copy of the rule values, and reports how close the listed gates come to the
+# kit's limits; a gate at or over a limit fails it
+DECK_MARGIN_FRACTION ?= 0.25
+deck_margin = mkdir -p $(DECK_DIR); rm -f $(DECK_DIR)/$(1).lyrdb $(DECK_DIR)/$(1).log $(DECK_DIR)/$(1).json; \
+  if [ ! -f $(2) ]; then echo "FAIL $(1): no layout $(2)"; exit 1; fi; \
+  $(DECK_PYTHON) scripts/antenna_deck.py --rules $(DECK_RULES) --rules-out $(DECK_DIR)/$(1).json \
+    --fraction $(DECK_MARGIN_FRACTION) || { echo "FAIL $(1): no lowered rule values"; exit 1; }; \
+  start=$$(date +%s); \
+  timeout $(DECK_SECONDS) $(DECK_KLAYOUT) -b -r $(DECK_ANTENNA) -rd input=$(abspath $(2)) -rd topcell=$(3) \
+    -rd threads=$(THREADS) -rd report=$(DECK_DIR)/$(1).lyrdb -rd log=$(DECK_DIR)/$(1).log \
+    -rd drc_json_default=$(DECK_DIR)/$(1).json -rd drc_json=$(DECK_TECH_RULES) >$(DECK_DIR)/$(1).out 2>&1; \
+  status=$$?; echo "$(1): KLayout took $$(($$(date +%s) - start)) s"; \
+  $(DECK_PYTHON) scripts/deck_summary.py margin --name $(1) --report $(DECK_DIR)/$(1).lyrdb \
+    --log $(DECK_DIR)/$(1).out --top $(3) --table $(DECK_DIR)/$(1).tsv --status $$status --limit $(DECK_SECONDS) \
+    --rules $(DECK_RULES) --lowered $(DECK_DIR)/$(1).json
 
 # $(call deck_density,NAME,GDS,TOP,LAYERS) runs the kit's density rules in a folder of
 # their own, the minimum rules of LAYERS left to the level above; the runner
@@ -69,9 +88,9 @@ deck_must_fail = mkdir -p $(DECK_CASES); \
     cat $(DECK_CASES)/$(1).txt; echo "$(1): the check failed for another reason"; exit 1; fi; \
   grep -E '^FAIL ' $(DECK_CASES)/$(1).txt | tail -n 1; echo "$(1): fails as it must"
 
-DECK_STEPS := antenna-tile antenna-top density-tile density-top
+DECK_STEPS := antenna-tile antenna-top antenna-margin-tile antenna-margin-top density-tile density-top
 
-.PHONY: decks $(DECK_STEPS) test-antenna-deck test-density-deck
+.PHONY: decks $(DECK_STEPS) test-antenna-deck test-antenna-margin test-density-deck
 
 $(DECK_ANTENNA): scripts/antenna_deck.py $(DECK_KIT_ANTENNA)
 	@mkdir -p $(DECK_DIR)
@@ -82,6 +101,12 @@ antenna-tile: $(DECK_ANTENNA)
 
 antenna-top: $(DECK_ANTENNA)
 	@$(call deck_antenna,antenna_top,$(DECK_TOP_GDS),kdp_top,$(DECK_ANTENNA))
+
+antenna-margin-tile: $(DECK_ANTENNA)
+	@$(call deck_margin,antenna_margin_tile,$(DECK_TILE_GDS),kdp_tile)
+
+antenna-margin-top: $(DECK_ANTENNA)
+	@$(call deck_margin,antenna_margin_top,$(DECK_TOP_GDS),kdp_top)
 
 density-tile:
 	@$(call deck_density,density_tile,$(DECK_TILE_GDS),kdp_tile,$(DECK_TILE_ABOVE))
@@ -109,6 +134,13 @@ test-antenna-deck: $(DECK_ANTENNA)
 	@grep -E '^PASS ' $(DECK_CASES)/antenna_case_kit.txt
 	@$(call deck_must_fail,antenna_case,$(call deck_antenna,antenna_case,$(DECK_ANTENNA_CASE),antenna_case, \
 	  $(DECK_ANTENNA)),$(DECK_ANTENNA_REASON))
+
+# the same case must fail the margin run on Metal2, which then lists it
+test-antenna-margin: $(DECK_ANTENNA)
+	@mkdir -p $(DECK_CASES)
+	@$(DECK_PYTHON) scripts/deck_cases.py antenna --cells $(DECK_CELLS) --top antenna_case --out $(DECK_ANTENNA_CASE)
+	@$(call deck_must_fail,antenna_margin_case, \
+	  $(call deck_margin,antenna_margin_case,$(DECK_ANTENNA_CASE),antenna_case),$(DECK_MARGIN_REASON))
 
 # every layer at 45% passes; a Metal2 plate over the maximum must fail, and
 # so must the same layers with Metal3 left empty

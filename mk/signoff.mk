@@ -119,7 +119,7 @@ CHECK_STEPS := check-scan-tile check-scan-top check-reset-rtl check-reset-netlis
 
 CHECK_TESTS := test-check-scan-broken test-check-scan-bypass test-check-reset test-check-sram-reset \
   test-check-flat-timing test-check-clock test-check-ir test-check-tm2 test-check-models \
-  test-antenna-deck test-density-deck test-sim-tile hold-compare-fail test-check-grid-lanes
+  test-antenna-deck test-antenna-margin test-density-deck test-sim-tile hold-compare-fail test-check-grid-lanes
 
 .PHONY: signoff checks test-checks signoff-tile signoff-top fill-effect $(CHECK_STEPS) $(CHECK_TESTS)
 
@@ -317,7 +317,7 @@ signoff-top:
 # then the checks; each step runs to the end and the table lists them all.
 # An ECO adds its build and sign-off targets to SIGNOFF_ECO_STEPS.
 SIGNOFF_ECO_STEPS ?=
-SIGNOFF_DECK_STEPS := antenna-tile antenna-top density-tile density-top
+SIGNOFF_DECK_STEPS := antenna-tile antenna-top antenna-margin-tile antenna-margin-top density-tile density-top
 SIGNOFF_STEPS := $(SIGNOFF_TILE_TARGET) $(SIGNOFF_TOP_TARGET) signoff-tile signoff-top $(SIGNOFF_ECO_STEPS) \
   $(CHECK_STEPS) fill-effect $(SIGNOFF_DECK_STEPS)
 

@@ -169,6 +169,102 @@ def antenna(args):
     return "0 markers in the deck's %d antenna rules" % len(ANTENNA_RULES)
 
 
+# antenna margin: the same deck with the no-diode limits lowered lists every
+# gate shape (gate poly over Activ) above that share of a limit with its
+# per-layer ratios, which the deck computes per net; Ant.a and Ant.c
+# come from KLayout's own antenna check, whose markers carry no ratio
+MARGIN_SUMS = {"Ant.b": [name + "_ratio" for name in ["m1", "m2", "m3", "m4", "m5", "tm1", "tm2"]],
+               "Ant.d": [name + "_ratio" for name in ["v1", "v2", "v3", "v4", "tv1", "tv2"]]}
+MARGIN_LIMITS = {"Ant.a": "Ant_a", "Ant.b": "Ant_b", "Ant.c": "Ant_c", "Ant.d": "Ant_d"}
+
+
+def rule_values(path, names):
+    if not path or not os.path.isfile(path):
+        raise verdict.Miss("no rule values %s" % path)
+    with open(path) as handle:
+        values = json.load(handle).get("drc_rules", {})
+    missing = [name for name in names if name not in values]
+    if missing:
+        raise verdict.Miss("%s holds no %s" % (path, " ".join(missing)))
+    return dict((name, float(values[name])) for name in names)
+
+
+def margin(args):
+    tool_status(args)
+    limits = rule_values(args.rules, sorted(MARGIN_LIMITS.values()))
+    lowered = rule_values(args.lowered, sorted(MARGIN_LIMITS.values()))
+    for name in limits:
+        if not lowered[name] < limits[name]:
+            raise verdict.Miss("%s does not lower %s (%g, the kit's %g)" % (args.lowered, name, lowered[name],
+                                                                           limits[name]))
+    descriptions, markers = read_report(args.report, args.top)
+    missing = [rule for rule in ANTENNA_RULES if rule not in descriptions]
+    if missing:
+        raise verdict.Miss("report %s lacks %d of the deck's rules (%s), so the run did not finish"
+                           % (args.report, len(missing), " ".join(missing[:4])))
+
+    gates = {}
+    other = {}
+    for marker in markers:
+        family = marker["rule"].split("_")[0]
+        if family not in MARGIN_LIMITS:
+            other[marker["rule"]] = other.get(marker["rule"], 0) + 1
+            continue
+        ratio = None
+        if family in MARGIN_SUMS:
+            parts = [marker["values"][name] for name in MARGIN_SUMS[family] if name in marker["values"]]
+            if not parts or not all(isinstance(part, float) for part in parts):
+                raise verdict.Miss("a %s marker at %s carries no ratios" % (marker["rule"], marker["box"]))
+            ratio = sum(parts)
+        key = (family, marker["cell"], marker["box"])
+        gate = gates.setdefault(key, {"family": family, "cell": marker["cell"], "box": marker["box"],
+                                      "ratio": ratio, "rule": marker["rule"]})
+        if ratio is not None and ratio > gate["ratio"]:
+            gate["ratio"] = ratio
+            gate["rule"] = marker["rule"]
+    if other:
+        raise verdict.Miss("markers of rules that the run does not lower: %s" % " ".join(
+            "%s %d" % item for item in sorted(other.items())))
+
+    rows = sorted(gates.values(), key=lambda gate: (gate["family"], -(gate["ratio"] or 0.0)))
+    with open(args.table, "w") as handle:
+        handle.write("rule\tcell\tx_um\ty_um\tratio\tlimit\n")
+        for gate in rows:
+            x, y = center(gate["box"])
+            handle.write("%s\t%s\t%.2f\t%.2f\t%s\t%g\n" % (gate["rule"], gate["cell"], x, y,
+                                                            "-" if gate["ratio"] is None else "%.2f" % gate["ratio"],
+                                                            limits[MARGIN_LIMITS[gate["family"]]]))
+
+    text = []
+    over = []
+    for family in sorted(MARGIN_LIMITS):
+        limit = limits[MARGIN_LIMITS[family]]
+        floor = lowered[MARGIN_LIMITS[family]]
+        listed = [gate for gate in rows if gate["family"] == family]
+        if not listed:
+            text.append("%s no gate shape at %g or more of %g" % (family, floor, limit))
+            continue
+        if family not in MARGIN_SUMS:
+            text.append("%s %d gate shapes at %g or more of %g (the marker carries no ratio)"
+                        % (family, len(listed), floor, limit))
+            continue
+        worst = listed[0]
+        x, y = center(worst["box"])
+        near = sum(1 for gate in listed if gate["ratio"] >= 0.9 * limit)
+        text.append("%s worst %.1f of %g at (%.2f, %.2f) in %s by %s, %d gate shapes at %g or more, %d at 90%% or more"
+                    % (family, worst["ratio"], limit, x, y, worst["cell"], worst["rule"], len(listed), floor, near))
+        over.extend(gate for gate in listed if gate["ratio"] >= limit)
+        print("%s: the %d highest of %d gate shapes listed:" % (family, min(args.rows, len(listed)), len(listed)))
+        for gate in listed[:args.rows]:
+            gx, gy = center(gate["box"])
+            print("  %-18s %-12s %10.2f %10.2f %8.1f" % (gate["rule"], gate["cell"], gx, gy, gate["ratio"]))
+    if over:
+        worst = max(over, key=lambda gate: gate["ratio"])
+        raise verdict.Miss("%d gate shapes at or over the limit, worst %.1f by %s; %s; table in %s"
+                           % (len(over), worst["ratio"], worst["rule"], "; ".join(text), args.table))
+    return "; ".join(text)
+
+
 # density: the kit's deck says which rules are a minimum and which a maximum
 def density_rules(path):
     with open(path) as handle:
@@ -347,7 +443,7 @@ def density(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["antenna", "density"])
+    parser.add_argument("kind", choices=["antenna", "margin", "density"])
     parser.add_argument("--name", required=True)
     parser.add_argument("--report", required=True, help="marker database, or the density run folder")
     parser.add_argument("--log", required=True, help="KLayout's log, or the density run folder")
@@ -356,6 +452,7 @@ def main():
     parser.add_argument("--deck", help="the kit's density.drc")
     parser.add_argument("--above", nargs="*", default=[], help="layers that the level above fills over this one")
     parser.add_argument("--rules", help="the kit's rule values (sg13g2_tech_default.json)")
+    parser.add_argument("--lowered", help="with margin: the run-time copy of the rule values that the deck read")
     parser.add_argument("--status", type=int, default=0, help="KLayout's exit status")
     parser.add_argument("--ok-status", type=int, action="append", default=[0])
     parser.add_argument("--limit", default="?", help="the time limit, in s")
@@ -363,7 +460,9 @@ def main():
     args = parser.parse_args()
     if args.kind == "density" and not (args.deck and args.rules):
         parser.error("density needs --deck and --rules")
-    verdict.run(args.name, lambda: antenna(args) if args.kind == "antenna" else density(args))
+    if args.kind == "margin" and not (args.rules and args.lowered):
+        parser.error("margin needs --rules and --lowered")
+    verdict.run(args.name, lambda: {"antenna": antenna, "margin": margin, "density": density}[args.kind](args))
 
 
 if __name__ == "__main__":
