@@ -158,6 +158,10 @@ pin has a diode beside it (``sg13g2_antennanp``), so every input pin states a
 diffusion area. Inside the block the kit's antenna deck and a stricter copy of
 it, which counts a gate without a diode as unprotected even where a higher
 metal joins its driver, find no marker at either level on the filled GDS (run r17).
+The margin is small: run again with the limits lowered to a quarter, that
+deck puts the worst gate at a metal ratio of 197.8 of 200 in the tile and
+198.3 in the top, with 29 gate shapes of the top at 180 or more (run r18, on
+the layout of run r17); the worst ratios are reached on Metal3 and Metal4.
 
 
 Fill and density
@@ -596,6 +600,11 @@ top is not signed off, so the block is not.
    * - ``antenna-tile``, ``antenna-top``
      - PASS
      - no marker of the stricter deck on the filled GDS
+   * - ``antenna-margin-tile``, ``antenna-margin-top``
+     - PASS
+     - worst metal ratio 197.8 of 200 in the tile and 198.3 in the top, 6 and
+       29 gate shapes at 180 or more, every via ratio under 5 of 20 (run r18,
+       on the layout of run r17)
    * - ``density-tile``, ``density-top``
      - PASS
      - every density rule met, at each level on every layer

@@ -439,6 +439,14 @@ that cannot be read, a crash or a run past its time limit fails a check.
      - No marker.
      - A generated layout with a long Metal2 wire into a kit inverter whose
        driver joins only on Metal3, which the kit's own deck passes.
+   * - ``antenna-margin-tile``, ``antenna-margin-top``
+     - The same stricter deck with the limits of Ant.a to Ant.d lowered to a
+       quarter of the kit's, so that every gate shape over that share is
+       listed with its per-layer ratios; the step reports the worst metal and
+       via ratio against the kit's limit and how many gate shapes lie at 90%
+       or more of it. Ant.a and Ant.c markers carry no ratio and are counted.
+     - No gate shape at or over a limit of the kit.
+     - The generated antenna case, whose Metal2 ratio is 516.5 of 200.
    * - ``density-tile``, ``density-top``
      - The kit's density rules on both filled GDS files, every layer at each
        level. A window marker counts unless the deck's own ratio for the part

@@ -254,6 +254,16 @@ and area the placed standard-cell area.
      - 0
      - 42 top (window rows in signoff/pending), 0 tile
      - 107,334 top, 207,324 tile
+   * - r18_retry_and_antenna_margin
+     - both
+     - the top's drc group again on run r17's build, still open on the same
+       window rows; antenna margin of the stricter deck
+     - -
+     - -
+     - -
+     - -
+     - 42 top (window rows in signoff/pending)
+     - -
 
 Rows r06a to r06i are the top's earlier sign-off runs that the record of run r06
 sums up, in the order in which it lists their failures, with r06d and r06h the

@@ -71,6 +71,7 @@ and model rows are the project's own extraction with the fill.
 | DRC (kit deck, main and extra rules), LVS, router violations | none | none; LVS pass; 0 | six density window rows open ('tool:'); LVS pass; 0 |
 | density, project deck | kit's minima and maxima | met on every layer | met |
 | stricter antenna deck | no marker | 0 | 0 |
+| worst antenna ratio, stricter deck (run r18) | under 200 | 197.8 | 198.3 |
 | timing models against flat timing, three corners | 10 ps or 2% | | 9.6 ps worst of 3,918 |
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 100% |
 | mutants caught, all and control | 85%, 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
@@ -131,8 +132,11 @@ Open and weak points:
 - The hold proof treats the multipliers' outputs as free values; the hold
   property with the real products is checked in simulation for hold patterns of
   1 to 17 cycles (`make hold-compare`), not proved.
-- The stricter antenna deck finds no marker, but the worst gates read 198 to 199
-  of 200 in a probe with lowered limits on the layout of release 1.0.
+- The stricter antenna deck finds no marker, but its margin is small: run
+  again with the limits lowered to a quarter (`antenna-margin-tile`,
+  `antenna-margin-top`), it puts the worst gate at a metal ratio of 197.8 of
+  200 in the tile and 198.3 in the top, with 29 gate shapes of the top at 180 or
+  more (run r18, on the layout of run r17).
 - At a release the tile's mutants count the top's testbench alone (28 of 30);
   its own testbench, which catches the other two, counts only in a normal run.
 - The sign-off command lists the test-mode reset bypass as a crossing taken on
@@ -167,7 +171,7 @@ It prints one line a step and `N passed, N failed` at the end.
 | `make hold-compare` | DAC samples of two copies with and without hold patterns (`make hold-compare-fail`) |
 | `make checks` | the project's own checks on the final layouts |
 | `make fill-effect` | flat timing and the port figures with and without the fill, side by side |
-| `make decks` | the stricter antenna deck and the density rules on both filled GDS files |
+| `make decks` | the stricter antenna deck, its margin run with lowered limits, and the density rules on both filled GDS files |
 | `make test-checks` | each project check on a bad input on which it must fail |
 | `make doc-images` | the layout pictures in `doc/images`, scaled from the final layouts' pictures |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on the tile and then the top, the checks and the decks (`SIGNOFF_FLAGS=--record` or `--release` passes on to the command) |
