@@ -109,10 +109,15 @@ CHECK_TOP_VIEWS ?= $(BUILD)/top/views
 check_models = $(call check_timing_env,check_models kdp_top,kdp_top, \
   $(CHECK_TOP_SIGNOFF)/layout/final.v $(CHECK_TILE_SIGNOFF)/layout/final.v,$(1)/kdp_top.model.sdc,$(2), \
   check_macro_libs,check_flat_spef) $(foreach corner,$(CHECK_CORNERS),CHECK_MODEL_$(corner)=$(1)/kdp_top_$(corner).lib) \
+  CHECK_MODEL_POINTS="$(CHECK_MODEL_POINTS)" \
   $(PNR_RUN) scripts/check_models.tcl
 
 # the typical model is handed off too, so this check alone adds its corner
 check-models test-check-models: CHECK_CORNERS += typ_1p20V_25C
+
+# points of input edge (ns) and output load (pF) at which the models are
+# compared; fill-effect's table reads the one at 0.1/0.020
+CHECK_MODEL_POINTS ?= 0.03/0.005 0.1/0.020 0.4/0.080
 
 CHECK_STEPS := check-scan-tile check-scan-top check-reset-rtl check-reset-netlist check-flat-timing check-flat-timing-shift \
   check-clock-tile check-clock-top check-clock-flat check-ir check-tm2 check-sram-reset check-models

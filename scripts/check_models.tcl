@@ -9,9 +9,18 @@ if {$unannotated > 0 || $partial > 0} {
   fail "$unannotated loaded drivers have no parasitics (first $unannotated_first) and $partial only some"
 }
 
-# figures at one edge rate on the inputs and one load on the outputs
-set input_slew 0.1
-set output_load 0.020
+# figures at points of the models' tables, each an input edge in ns with an
+# output load in pF, written EDGE/LOAD
+set points {}
+foreach point [setting CHECK_MODEL_POINTS] {
+  if {![regexp {^([0-9]*\.?[0-9]+)/([0-9]*\.?[0-9]+)$} $point -> edge load] || $edge <= 0 || $load <= 0} {
+    fail "the point $point is not EDGE/LOAD with both above zero"
+  }
+  lappend points [list $edge $load]
+}
+if {[llength $points] == 0} {
+  fail "no point of input edge and load is given"
+}
 
 # a figure may differ by the larger of these
 set tolerance 0.010
@@ -40,8 +49,8 @@ proc worst_slack {args} {
 # inputs arrive and outputs are taken at the clock pin, without uncertainty
 # the reset's set_max_delay ignores the clock tree, which a model holds in
 # its arcs, so every input is compared on its plain setup check
-proc port_context {} {
-  global clock_name clock_port input_slew output_load
+proc port_context {input_slew output_load} {
+  global clock_name clock_port
   set inputs [lsearch -all -inline -not -exact [all_inputs] $clock_port]
   set_clock_uncertainty 0 [get_clocks $clock_name]
   unset_path_exceptions -setup -from $inputs
@@ -51,11 +60,11 @@ proc port_context {} {
   set_load $output_load [all_outputs]
 }
 
-# {corner port figure edge} -> ns; with the port delays at zero an input's
+# {corner port figure edge point} -> ns; with the port delays at zero an input's
 # setup is the period less its setup slack and its hold the negated hold
 # slack, and an output's clock to output is the period less its setup slack
 # (late) or its hold slack (early)
-proc port_figures {} {
+proc port_figures {point} {
   global corners period clock_port
   set figures [dict create]
   foreach corner $corners {
@@ -78,7 +87,7 @@ proc port_figures {} {
         }
         foreach {figure value} $pair {
           if {$value ne ""} {
-            dict set figures [list $corner $name $figure $edge] $value
+            dict set figures [list $corner $name $figure $edge $point] $value
           }
         }
       }
@@ -87,10 +96,20 @@ proc port_figures {} {
   return $figures
 }
 
+# each point's figures, one set for each side
+proc point_figures {} {
+  global points
+  set figures [dict create]
+  foreach point $points {
+    port_context {*}$point
+    set figures [dict merge $figures [port_figures [join $point /]]]
+  }
+  return $figures
+}
+
 # flat design
 set top_ports [get_ports *]
-port_context
-set flat [port_figures]
+set flat [point_figures]
 if {[dict size $flat] == 0} {
   fail "no port is timed in the flat design"
 }
@@ -152,17 +171,16 @@ link_design ${top}_wrapper
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 set clock_port [get_ports $clock_name]
-port_context
-set model [port_figures]
+set model [point_figures]
 
 # every figure of either side, and a figure that only one side has fails
-set row "%-16s %-16s %-20s %-4s %9s %9s %9s %8s  %s"
+set row "%-16s %-16s %-20s %-4s %-11s %9s %9s %9s %8s  %s"
 set lines {}
 set failures {}
 set worst [dict create]
 set keys [lsort -unique [concat [dict keys $flat] [dict keys $model]]]
 foreach key $keys {
-  lassign $key corner port figure edge
+  lassign $key corner port figure edge point
   set values {}
   foreach side [list $flat $model] {
     lappend values [expr {[dict exists $side $key] ? [dict get $side $key] : ""}]
@@ -170,8 +188,8 @@ foreach key $keys {
   lassign $values flat_value model_value
   if {$flat_value eq "" || $model_value eq ""} {
     set missing [expr {$flat_value eq "" ? "flat timing" : "the model"}]
-    lappend failures "$corner $port $figure $edge: $missing has no such arc"
-    lappend lines [format $row $corner $port $figure $edge \
+    lappend failures "$corner $port $figure $edge at $point: $missing has no such arc"
+    lappend lines [format $row $corner $port $figure $edge $point \
       [expr {$flat_value eq "" ? "-" : [format %.4f $flat_value]}] \
       [expr {$model_value eq "" ? "-" : [format %.4f $model_value]}] - - FAIL]
     continue
@@ -181,38 +199,38 @@ foreach key $keys {
   set result pass
   if {abs($difference) > $limit} {
     set result FAIL
-    lappend failures [format "%s %s %s %s: model %.4f, flat %.4f ns" $corner $port $figure $edge \
-      $model_value $flat_value]
+    lappend failures [format "%s %s %s %s at %s: model %.4f, flat %.4f ns" $corner $port $figure $edge \
+      $point $model_value $flat_value]
   }
-  lappend lines [format $row $corner $port $figure $edge [format %.4f $flat_value] \
+  lappend lines [format $row $corner $port $figure $edge $point [format %.4f $flat_value] \
     [format %.4f $model_value] [format %+.4f $difference] [format %.4f $limit] $result]
   set item [list $corner $figure]
   if {![dict exists $worst $item] || abs($difference) > abs([lindex [dict get $worst $item] 0])} {
-    dict set worst $item [list $difference $port $edge]
+    dict set worst $item [list $difference $port $edge $point]
   }
 }
 
-# the models' figures by port group, bits and edges together
+# the models' figures by port group and point, bits and edges together
 set groups [dict create]
 dict for {key value} $model {
-  lassign $key corner port figure edge
+  lassign $key corner port figure edge point
   regsub {\[[0-9]+\]$} $port {} group
-  dict lappend groups [list $corner $group $figure] $value
+  dict lappend groups [list $corner $group $figure $point] $value
 }
 
 set stream [open $report_file w]
-puts $stream "models against flat timing, input edge $input_slew ns, output load $output_load pF,\
-  limit $tolerance ns or [expr {round($tolerance_share * 100)}]%"
-puts $stream [format $row corner port figure edge flat_ns model_ns diff_ns limit_ns result]
+puts $stream "models against flat timing at [llength $points] points (input edge ns/output load pF:\
+  [join [lmap point $points {join $point /}] {, }]), limit $tolerance ns or [expr {round($tolerance_share * 100)}]%"
+puts $stream [format $row corner port figure edge point flat_ns model_ns diff_ns limit_ns result]
 puts $stream [join $lines \n]
 puts $stream "\nworst differences"
 dict for {item triple} $worst {
-  puts $stream [format "%-16s %-20s %+9.4f  %s %s" {*}$item {*}$triple]
+  puts $stream [format "%-16s %-20s %+9.4f  %s %s at %s" {*}$item {*}$triple]
 }
-puts $stream "\nmodel figures by port group, least and most over bits and edges"
+puts $stream "\nmodel figures by port group and point, least and most over bits and edges"
 foreach item [lsort [dict keys $groups]] {
   set values [dict get $groups $item]
-  puts $stream [format "%-16s %-16s %-20s %9.4f %9.4f" {*}$item \
+  puts $stream [format "%-16s %-16s %-20s %-11s %9.4f %9.4f" {*}$item \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 close $stream
@@ -221,7 +239,8 @@ set summary {}
 dict for {item triple} $worst {
   lappend summary [format "%s %s %+.4f" {*}$item [lindex $triple 0]]
 }
-set text "[llength $keys] figures, worst differences [join $summary {, }] ns"
+set text "[llength $keys] figures at [llength $points] points of input edge and load, worst differences\
+  [join $summary {, }] ns"
 if {[llength $failures] > 0} {
   fail "[llength $failures] of [llength $keys] figures off by more than $tolerance ns or\
     [expr {round($tolerance_share * 100)}]% (first [lindex $failures 0]); $text"

@@ -9,6 +9,10 @@ import verdict
 # the worse end of each port figure
 WORSE = {"setup": max, "hold": max, "clock_to_output_max": max, "clock_to_output_min": min}
 
+# the model check's point of input edge (ns) and output load (pF) that the
+# table gives; the largest change is taken over every point
+REFERENCE = "0.1/0.020"
+
 
 def read_flat(path):
     if not os.path.isfile(path):
@@ -40,9 +44,9 @@ def read_models(path):
     with open(path) as handle:
         for line in handle:
             fields = line.split()
-            if len(fields) == 9 and fields[1] != "port" and fields[2] in WORSE:
-                corner, port, figure, edge, flat = fields[:5]
-                figures[(corner, port, figure, edge)] = float(flat)
+            if len(fields) == 10 and fields[1] != "port" and fields[2] in WORSE:
+                corner, port, figure, edge, point, flat = fields[:6]
+                figures[(corner, port, figure, edge, point)] = float(flat)
     if not figures:
         raise verdict.Miss("no figures in %s" % path)
     return figures
@@ -64,20 +68,35 @@ def compare(args):
         print("%-16s %-32s %+9.4f %+9.4f %+9.4f %+9.4f" % (key[0], key[1], filled[0], plain[0], filled[1], plain[1]))
 
     print()
-    print("port arcs in flat timing, worst over the ports and the largest change, in ns")
+    points = sorted(set(key[4] for key in models_filled))
+    if REFERENCE not in points:
+        raise verdict.Miss("the model check has no figures at %s (it has %s)" % (REFERENCE, " ".join(points)))
+    print("port arcs in flat timing at an input edge of %s ns and a load of %s pF, worst over the ports and"
+          % tuple(REFERENCE.split("/")))
+    print("the largest change, in ns")
     print("%-16s %-20s %9s %9s %9s  %s" % ("corner", "figure", "worst", "no fill", "change", "at"))
-    groups = sorted(set((corner, figure) for corner, _, figure, _ in models_filled))
-    largest = 0.0
+    groups = sorted(set((key[0], key[2]) for key in models_filled))
     for corner, figure in groups:
-        keys = [key for key in models_filled if key[0] == corner and key[2] == figure]
+        keys = [key for key in models_filled if key[0] == corner and key[2] == figure and key[4] == REFERENCE]
         worse = WORSE[figure]
         change, place = max((abs(models_filled[key] - models_plain[key]), key) for key in keys)
-        largest = max(largest, change)
         print("%-16s %-20s %9.4f %9.4f %+9.4f  %s %s" % (
             corner, figure, worse(models_filled[key] for key in keys), worse(models_plain[key] for key in keys),
             models_filled[place] - models_plain[place], place[1], place[3]))
-    return "%d flat and %d port figures compared; the fill moves a port figure by at most %.1f ps" % (
-        2 * len(flat_filled), len(models_filled), 1000 * largest)
+
+    print()
+    print("largest change of a port figure at each point of input edge (ns) and load (pF)")
+    changes = {}
+    for point in points:
+        keys = [key for key in models_filled if key[4] == point]
+        change, place = max((abs(models_filled[key] - models_plain[key]), key) for key in keys)
+        changes[point] = change
+        print("%-12s %+9.4f  %s %s %s %s" % (point, models_filled[place] - models_plain[place], place[0], place[1],
+                                             place[2], place[3]))
+    largest = max(changes.values())
+    return ("%d flat and %d port figures compared; the fill moves a port figure by at most %.1f ps "
+            "(%.1f ps at %s)" % (2 * len(flat_filled), len(models_filled), 1000 * largest,
+                                 1000 * changes[REFERENCE], REFERENCE))
 
 
 def main():
