@@ -59,9 +59,13 @@ included, and ``make layout-top`` ends with it.
 The models contain each tile as its own timing model, made in the same way from
 the tile's layout. ``make check-models`` times the slow, typical and fast models
 against flat timing of both final netlists with each corner's parasitics with the
-fill, at every port arc, and fails on a difference over 10 ps or 2%. The largest
-difference in the hand-off of run r17 is 9.6 ps, over 3,918 figures. Flat timing
-of both netlists is the project's check ``check-flat-timing``.
+fill, at every port arc and at three pairs of input edge and output load (0.03 ns
+with 5 fF, 0.1 ns with 20 fF, 0.4 ns with 80 fF), and fails on a difference over
+10 ps or 2%. The hand-off of
+run r17 has 11,754 such figures. Two differ by more than 10 ps, both within
+2%: the slow setup times of ``ctl_fb_enable`` at 0.4 ns and 80 fF, 11.2 and 11.1
+ps on -0.846 and -0.854 ns (run r18). Flat timing of both netlists is the
+project's check ``check-flat-timing``.
 
 
 Outline and pins
@@ -377,7 +381,8 @@ Port timing
 The tables give the port arcs as the timing models state them, from the ``clk``
 pin, at a 0.1 ns edge on the inputs and 20 fF on the outputs, in ns. A negative
 setup time means that the data may arrive after the clock edge at the pin.
-``check-models`` holds each figure to flat timing within 10 ps or 2% (run r17).
+``check-models`` holds each figure to flat timing within 10 ps or 2% at this
+point and at 0.03 ns with 5 fF and 0.4 ns with 80 fF (run r18).
 The figures include the fill.
 
 .. list-table::
@@ -590,7 +595,9 @@ top is not signed off, so the block is not.
        with the fill
    * - ``check-models``
      - PASS
-     - largest difference 9.6 ps over 3,918 figures at three corners
+     - largest difference 11.2 ps (within 2%) over 11,754 figures at three
+       corners and three points of input edge and load (run r18, on the
+       build of run r17)
    * - ``check-tm2``
      - PASS
      - no TopMetal2 line wider than 5 um
@@ -626,8 +633,11 @@ Not checked
 - The top's static drop rests on each tile entering it as a block that draws the
   power of the tile's own run, and on the feed at the strap ends. The chip's
   own drop up to the block's edge is not included.
-- The timing models were compared with flat timing at one input edge (0.1 ns)
-  and one load (20 fF).
+- The timing models were compared with flat timing at input edges of 0.03 to
+  0.4 ns and loads of 5 to 80 fF. A probe at a 1.0 ns edge with 200 fF
+  (``make check-models CHECK_MODEL_POINTS=1.0/0.200``) found one of 3,918
+  figures 0.3 ps over the limit: the typical setup time of ``ctl_fb_enable``
+  (falling), -0.516 ns in the model against -0.506 ns flat (run r18).
 - The stricter antenna deck holds every gate to the limits without a diode, so
   the kit's diode-dependent limits are not applied. The chip's wire into a pin
   is covered only through the abstract's antenna figures.

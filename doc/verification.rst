@@ -425,10 +425,11 @@ that cannot be read, a crash or a run past its time limit fails a check.
        ``rst_n``.
    * - ``check-models``
      - The top's slow, typical and fast timing models against flat timing of
-       both final netlists with each corner's parasitics with the fill, at a
-       0.1 ns input edge and 20 fF: input setup and hold and clock to output,
-       rise and fall, at every port.
-     - Each of the 3,918 figures within 10 ps or 2% of flat timing, whichever
+       both final netlists with each corner's parasitics with the fill, at
+       three points of input edge and output load (0.03 ns with 5 fF, 0.1 ns
+       with 20 fF, 0.4 ns with 80 fF): input setup and hold and clock to
+       output, rise and fall, at every port.
+     - Each of the 11,754 figures within 10 ps or 2% of flat timing, whichever
        is larger.
      - Slow and fast models written from the nominal parasitics and a typical
        model from the slow corner's.

@@ -1,7 +1,7 @@
-Run r18: the density window rows tried again, and the antenna margin measured
-==============================================================================
+Run r18: the density window rows tried again, the antenna margin, and the models at three points
+================================================================================================
 
-Both parts ran on the layout of run r17 (commit a361ee1), whose filled GDS
+All three parts ran on the layout of run r17 (commit a361ee1), whose filled GDS
 files are byte-identical to those of the working build of commit 36b6869,
 which changed no layout input.
 
@@ -87,3 +87,35 @@ worst. The markers carry no net name.
   FAIL antenna_margin_case: 2 gate shapes at or over the limit, worst 516.5 by
        Ant.b_Metal2; ...
   antenna_margin_case: fails as it must
+
+Timing models at three points
+-----------------------------
+
+``make check-models`` and ``make fill-effect`` of commit 1231434 ran on the
+build of run r17 (``CHECK_TOP_SIGNOFF`` and ``CHECK_TILE_SIGNOFF`` set to that
+build's sign-off folders). The model check now compares every port arc at three
+pairs of input edge and output load::
+
+  PASS check_models kdp_top: 11754 figures at 3 points of input edge and load,
+       worst differences ... slow_1p08V_125C setup -0.0112, slow_1p08V_125C
+       clock_to_output_max +0.0093, ... typ_1p20V_25C setup -0.0099 ... ns
+  PASS fill_effect: 8 flat and 11754 port figures compared; the fill moves a
+       port figure by at most 635.0 ps (617.4 ps at 0.1/0.020)
+
+Two figures differ by more than 10 ps, both within 2% of their value: the slow
+setup times of ``ctl_fb_enable`` at 0.4 ns and 80 fF, falling -0.8349 ns flat
+against -0.8461 ns in the model and rising -0.8432 against -0.8543 ns. At 0.1
+ns and 20 fF every figure is the same as in run r17 (worst 9.6 ps). The fill's
+largest change of a port figure is the slow clock to output of
+``scan_out[20]``: 611.9, 617.4 and 635.0 ps at the three points.
+
+A probe at one more point, ``make check-models CHECK_MODEL_POINTS=1.0/0.200``
+into a folder of its own, fails on one figure::
+
+  FAIL check_models kdp_top: 1 of 3918 figures off by more than 0.010 ns or 2%
+       (first typ_1p20V_25C ctl_fb_enable setup fall at 1.0/0.200: model -0.5160,
+       flat -0.5057 ns)
+
+The point lies outside what the check holds the models to; the miss is listed
+in the README and the integration notes. A point written without its load
+(``CHECK_MODEL_POINTS=0.1``) fails the check before any timing.

@@ -257,7 +257,8 @@ and area the placed standard-cell area.
    * - r18_retry_and_antenna_margin
      - both
      - the top's drc group again on run r17's build, still open on the same
-       window rows; antenna margin of the stricter deck
+       window rows; antenna margin of the stricter deck; timing models at
+       three points of input edge and load
      - -
      - -
      - -

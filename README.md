@@ -72,7 +72,7 @@ and model rows are the project's own extraction with the fill.
 | density, project deck | kit's minima and maxima | met on every layer | met |
 | stricter antenna deck | no marker | 0 | 0 |
 | worst antenna ratio, stricter deck (run r18) | under 200 | 197.8 | 198.3 |
-| timing models against flat timing, three corners | 10 ps or 2% | | 9.6 ps worst of 3,918 |
+| timing models against flat timing, three corners, edges of 0.03 to 0.4 ns and loads of 5 to 80 fF (run r18) | 10 ps or 2% | | 11.2 ps worst (within 2%) of 11,754 |
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 100% |
 | mutants caught, all and control | 85%, 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | clock insertion and skew (slow), with fill | | 1.21 to 1.30 ns, 92 ps | 1.75 to 2.13 ns, 380 ps (flat) |
@@ -100,7 +100,7 @@ Changes against release 1.0 (run r12 figures there):
 | static drop, tile / top, VDD | 0.107% / 0.471% | 0.117% / 0.460% |
 | power at the workload, typical | 136.7 mW | 136.1 mW |
 | top placed cells | 6,817 | 6,316 |
-| timing models against flat timing | 5.2 ps of 2,612 (slow, fast) | 9.6 ps of 3,918 (slow, typical, fast) |
+| timing models against flat timing | 5.2 ps of 2,612 (slow, fast; 0.1 ns, 20 fF) | 11.2 ps of 11,754 (slow, typical, fast; three edges and loads; run r18) |
 
 Open and weak points:
 
@@ -132,6 +132,9 @@ Open and weak points:
 - The hold proof treats the multipliers' outputs as free values; the hold
   property with the real products is checked in simulation for hold patterns of
   1 to 17 cycles (`make hold-compare`), not proved.
+- The timing models match flat timing at input edges of 0.03 to 0.4 ns and
+  loads of 5 to 80 fF; at a 1.0 ns edge with 200 fF one of 3,918 figures is
+  0.3 ps over the limit of 10 ps or 2% (run r18).
 - The stricter antenna deck finds no marker, but its margin is small: run
   again with the limits lowered to a quarter (`antenna-margin-tile`,
   `antenna-margin-top`), it puts the worst gate at a metal ratio of 197.8 of
