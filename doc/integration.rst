@@ -543,12 +543,13 @@ specification, section Scan, lists which mode times which path.
 Sign-off status
 ---------------
 
-``make signoff`` from a clean checkout of commit a361ee1, with the locked limits
+The hand-off is release 1.1, commit d2a8ece. ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of it, with the locked limits
 beside it and an empty build folder, rebuilt both levels to the filled GDS and
-their hand-off views (run r17). The sign-off command gave SIGNOFF PASS on
-``kdp_tile``, also at the release bars, and SIGNOFF OPEN on ``kdp_top``, with
-every failure on the pending list. Every project check and deck passed. The
-top is not signed off, so the block is not.
+their hand-off views (run r19), byte for byte as in run r17, whose figures the
+tables quote. The sign-off command gave SIGNOFF PASS on ``kdp_tile`` and failed
+``kdp_top`` on the six rows below alone, which stand on the pending list. Every
+project check and deck passed. The top is not signed off, so the block is not.
 
 .. list-table::
    :header-rows: 1
@@ -560,9 +561,11 @@ top is not signed off, so the block is not.
      - A fault of the command's density deck (a 'tool:' row): it marks the
        800 um windows that cross the notch's edges by their whole area, though
        its own ratio inside the L meets the minimum in each. ``density-top``
-       reads those ratios and passes. The rows can close only with shapes in
-       the notch, which the block leaves empty, so a release of the top
-       cannot pass while the deck measures windows so.
+       reads those ratios and passes. The smallest of the seven windows has
+       23.6% of its area inside the L, under the 25% minimum at any density.
+       The rows can close only with shapes in the notch, which the block
+       leaves empty, so the top cannot pass the release bars while the deck
+       measures windows so.
 
 .. list-table::
    :header-rows: 1

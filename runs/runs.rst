@@ -265,6 +265,16 @@ and area the placed standard-cell area.
      - -
      - 42 top (window rows in signoff/pending)
      - -
+   * - r19_release
+     - both
+     - release 1.1, make signoff --release from a clean checkout; tile SIGNOFF
+       PASS, top SIGNOFF FAIL on the window rows alone
+     - +1.180 top, +0.417 tile (shift), +0.551 flat with fill
+     - 0
+     - +0.126 top, +0.055 tile, +0.119 flat with fill
+     - 0
+     - 42 top (window rows in signoff/pending), 0 tile
+     - 107,334 top, 207,324 tile
 
 Rows r06a to r06i are the top's earlier sign-off runs that the record of run r06
 sums up, in the order in which it lists their failures, with r06d and r06h the

@@ -17,29 +17,32 @@ tiles show their obstructions on Metal5.
 
 ## Status
 
-The layout of commit a361ee1 was rebuilt from a clean checkout in run r17 (see
-[runs/](runs/runs.rst)), which recorded its figures in `runs/signoff.csv`. Each
-level is filled on every layer that the kit's density rules count: the tile
-now fills Metal5, TopMetal1 and TopMetal2 itself, leaving corridors and lanes in
-which the top's wires and straps cross it, and the top places its tiles on the
-phase of its TopMetal straps.
+Release 1.1 is commit d2a8ece; the commits after it change only documents and
+run records. Run r19 rebuilt it from a clean checkout with an
+empty build folder and the locked limits beside it, by `make signoff
+SIGNOFF_FLAGS=--release` (see [runs/](runs/runs.rst)). Its DEF and GDS files at
+both levels are byte-identical to those of run r17, which recorded
+`runs/signoff.csv`, and the sign-off command's record check found every figure
+equal. Each level is filled on every layer that the kit's density rules count:
+the tile fills Metal5, TopMetal1 and TopMetal2 itself, leaving corridors and
+lanes in which the top's wires and straps cross it, and the top places its
+tiles on the phase of its TopMetal straps.
 
-- `kdp_tile`: SIGNOFF PASS in run r17, and SIGNOFF PASS at the release bars
-  (`--release`) on the same build.
-- `kdp_top`: SIGNOFF OPEN. Every check passes but six window rules of the
-  kit's density deck, which mark the 800 um windows that cross the notch's
-  edges by their whole area, though the deck's own ratio inside the L meets
-  the minimum in each (rows beginning with 'tool:' in
-  [signoff/pending](signoff/pending)). At the release bars the same six rows
-  fail and nothing else does.
-- Every project check and deck passes.
+- `kdp_tile`: SIGNOFF PASS at the release bars (run r19).
+- `kdp_top`: not signed off. At the release bars it fails on six window rules
+  of the kit's density deck and on nothing else (run r19). The deck counts each
+  800 um window that crosses the notch's edges by its whole area, though its own
+  ratio for the part inside the L meets the minimum in each, and the smallest
+  of those windows has only 23.6% of its area inside the L. The rows can close
+  only with shapes in the notch, which the block leaves empty for the converter
+  interface, or with a deck that takes a window over the part inside the
+  block's boundary; they stand in [signoff/pending](signoff/pending) with
+  reasons that begin with 'tool:'.
+- Every project check and deck passes (run r19).
 
-Release 1.1 is not cut. A release takes no open row, and the top's window rows
-can only close with shapes in the notch, which the block leaves empty for the
-converter interface, or with a deck that takes a window over the part inside
-the block's boundary. Release 1.0 is commit 10b344f (run r13), an unfilled block
-that was signed off with `--release` at both levels, and it stays buildable from
-its commit.
+Release 1.0 is commit 10b344f (run r13), an unfilled block that was signed off
+with `--release` at both levels. A clean checkout of it still builds both levels
+with `make layout-top` (run r19's record).
 
 The hand-off files are built by `make handoff` into `build/top/views/`: the
 filled GDS with the tiles and SRAMs merged (`kdp_top.gds`), the abstract with
@@ -50,9 +53,11 @@ the constraints (`kdp_top.sdc`, `kdp_top.model.sdc`). The
 
 ## Targets and results
 
-Figures are from run r17 on commit a361ee1. The sign-off command's timing leaves
-the fill out, since its extraction does not read it (run r14); the flat timing
-and model rows are the project's own extraction with the fill.
+Figures are from run r17 on commit a361ee1, whose layout release 1.1 rebuilt
+byte for byte in run r19, except where a row names run r18. The sign-off
+command's timing leaves the fill out, since its extraction does not read it (run
+r14); the flat timing and model rows are the project's own extraction with the
+fill.
 
 | Target | Limit | `kdp_tile` | `kdp_top` |
 | --- | --- | --- | --- |
@@ -83,7 +88,7 @@ reach them.
 
 Changes against release 1.0 (run r12 figures there):
 
-| Figure | Release 1.0 | Run r17 |
+| Figure | Release 1.0 | Release 1.1 (run r17) |
 | --- | --- | --- |
 | density, global, tile alone | no fill | Activ 37.3%, Metal1 to Metal5 37.9% to 44.1%, TopMetal1 38.3%, TopMetal2 39.7% |
 | density, global, top with tiles | Activ 21.7%, Metal2 5.0%, TopMetal1 9.2% over the rectangle | Activ 40.7%, Metal1 to TopMetal2 42.9% to 45.5% over the L |
@@ -105,7 +110,7 @@ Changes against release 1.0 (run r12 figures there):
 Open and weak points:
 
 - The top's six density window rows, as above ('tool:'), so the top is not
-  signed off and release 1.1 is not cut.
+  signed off.
 - tool: the sign-off command's extraction leaves the fill out, whatever the
   database holds (run r14), so its timing and power figures are without fill.
   The project's own extraction with the fill stands in for the flat timing, the
