@@ -22,7 +22,10 @@ set port_registers {
   hold_port {u_stream_rx.word u_stream_rx.address_write u_stream_rx.data_write u_stream_rx.tap_write
              u_stream_rx.offset_write u_stream_rx.ring_write u_pipe_ctrl.hold_q}
   fb_enable_q {u_collector.dac_word0 u_collector.dac_word1 u_collector.dac_word2 u_collector.dac_word3
-               u_collector.dac_word4 u_collector.dac_word5 u_collector.u_gate.u_cell.enable_latched}
+               u_collector.dac_word4 u_collector.dac_word5 u_collector.u_gate0.u_cell.enable_latched
+               u_collector.u_gate1.u_cell.enable_latched u_collector.u_gate2.u_cell.enable_latched
+               u_collector.u_gate3.u_cell.enable_latched u_collector.u_gate4.u_cell.enable_latched
+               u_collector.u_gate5.u_cell.enable_latched}
 }
 
 # elaborate and list

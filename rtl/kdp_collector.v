@@ -20,33 +20,92 @@ module kdp_collector (
   output reg         dac_valid
 );
 
-  wire output_clock;
-
+  // one gate per word, so that each word's enable can change on its own;
   // with feedback disabled the words load zeros at every edge, held or not
-  kdp_clock_gate u_gate (
+  wire [5:0] word_clock;
+
+  kdp_clock_gate u_gate0 (
     .clk     (clk),
     .enable  (~hold_q | ~fb_enable_q),
     .scan_en (scan_en),
-    .gclk    (output_clock)
+    .gclk    (word_clock[0])
   );
 
-  always @(posedge output_clock or negedge rst_n) begin
-    if (!rst_n) begin
+  kdp_clock_gate u_gate1 (
+    .clk     (clk),
+    .enable  (~hold_q | ~fb_enable_q),
+    .scan_en (scan_en),
+    .gclk    (word_clock[1])
+  );
+
+  kdp_clock_gate u_gate2 (
+    .clk     (clk),
+    .enable  (~hold_q | ~fb_enable_q),
+    .scan_en (scan_en),
+    .gclk    (word_clock[2])
+  );
+
+  kdp_clock_gate u_gate3 (
+    .clk     (clk),
+    .enable  (~hold_q | ~fb_enable_q),
+    .scan_en (scan_en),
+    .gclk    (word_clock[3])
+  );
+
+  kdp_clock_gate u_gate4 (
+    .clk     (clk),
+    .enable  (~hold_q | ~fb_enable_q),
+    .scan_en (scan_en),
+    .gclk    (word_clock[4])
+  );
+
+  kdp_clock_gate u_gate5 (
+    .clk     (clk),
+    .enable  (~hold_q | ~fb_enable_q),
+    .scan_en (scan_en),
+    .gclk    (word_clock[5])
+  );
+
+  always @(posedge word_clock[0] or negedge rst_n) begin
+    if (!rst_n)
       dac_word0 <= 40'd0;
-      dac_word1 <= 40'd0;
-      dac_word2 <= 40'd0;
-      dac_word3 <= 40'd0;
-      dac_word4 <= 40'd0;
-      dac_word5 <= 40'd0;
-    end
-    else begin
+    else
       dac_word0 <= fb_enable_q ? seg_data0 : 40'd0;
+  end
+
+  always @(posedge word_clock[1] or negedge rst_n) begin
+    if (!rst_n)
+      dac_word1 <= 40'd0;
+    else
       dac_word1 <= fb_enable_q ? seg_data1 : 40'd0;
+  end
+
+  always @(posedge word_clock[2] or negedge rst_n) begin
+    if (!rst_n)
+      dac_word2 <= 40'd0;
+    else
       dac_word2 <= fb_enable_q ? seg_data2 : 40'd0;
+  end
+
+  always @(posedge word_clock[3] or negedge rst_n) begin
+    if (!rst_n)
+      dac_word3 <= 40'd0;
+    else
       dac_word3 <= fb_enable_q ? seg_data3 : 40'd0;
+  end
+
+  always @(posedge word_clock[4] or negedge rst_n) begin
+    if (!rst_n)
+      dac_word4 <= 40'd0;
+    else
       dac_word4 <= fb_enable_q ? seg_data4 : 40'd0;
+  end
+
+  always @(posedge word_clock[5] or negedge rst_n) begin
+    if (!rst_n)
+      dac_word5 <= 40'd0;
+    else
       dac_word5 <= fb_enable_q ? seg_data5 : 40'd0;
-    end
   end
 
   // valid
