@@ -10,6 +10,7 @@ include mk/check.mk
 include mk/formal.mk
 include mk/signoff.mk
 include mk/decks.mk
+include mk/release.mk
 
 .PHONY: all test ci signoff clean
 

@@ -320,24 +320,42 @@ signoff-top:
 
 # every level from its sources to GDS, the sign-off command on each level,
 # then the checks; each step runs to the end and the table lists them all.
+# The decks read only the filled GDS files, so they run beside the sign-off
+# command and the checks, at SIGNOFF_DECK_THREADS, which changes no result.
 # An ECO adds its build and sign-off targets to SIGNOFF_ECO_STEPS.
 SIGNOFF_ECO_STEPS ?=
 SIGNOFF_DECK_STEPS := antenna-tile antenna-top antenna-margin-tile antenna-margin-top density-tile density-top
-SIGNOFF_STEPS := $(SIGNOFF_TILE_TARGET) $(SIGNOFF_TOP_TARGET) signoff-tile signoff-top $(SIGNOFF_ECO_STEPS) \
-  $(CHECK_STEPS) fill-effect $(SIGNOFF_DECK_STEPS)
+SIGNOFF_DECK_THREADS ?= 4
+SIGNOFF_LAYOUT_STEPS := $(SIGNOFF_TILE_TARGET) $(SIGNOFF_TOP_TARGET)
+SIGNOFF_MAIN_STEPS := signoff-tile signoff-top $(SIGNOFF_ECO_STEPS) $(CHECK_STEPS) fill-effect
+SIGNOFF_STEPS := $(SIGNOFF_LAYOUT_STEPS) $(SIGNOFF_MAIN_STEPS) $(SIGNOFF_DECK_STEPS)
+SIGNOFF_STEP_DIR := $(CHECK_DIR)/steps
+
+# $(call signoff_step,WORDS) defines a shell function that runs one step and
+# writes its line of the table
+signoff_step = step() { \
+    start=$$(date +%s); \
+    if $(CHECK_MAKE) $$1 $(1) >$(CHECK_LOGS)/make-$$1.log 2>&1; then result=pass; else result=FAIL; fi; \
+    line=$$(grep -E '^(SIGNOFF [A-Z]+|PASS |FAIL )' $(CHECK_LOGS)/make-$$1.log | tail -n 1); \
+    case "$$line" in "SIGNOFF PASS"*) ;; "SIGNOFF "*) result=$$(echo "$$line" | cut -d ' ' -f 2);; esac; \
+    printf '%-22s %-5s %6d s  %s\n' $$1 $$result $$(($$(date +%s) - start)) "$$line" >$(SIGNOFF_STEP_DIR)/$$1.txt; \
+    cat $(SIGNOFF_STEP_DIR)/$$1.txt; }
 
 signoff:
-	@mkdir -p $(CHECK_LOGS)
-	@rm -f $(CHECK_DIR)/signoff.txt
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(CHECK_MAKE) $$step >$(CHECK_LOGS)/make-$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
-	  line=$$(grep -E '^(SIGNOFF [A-Z]+|PASS |FAIL )' $(CHECK_LOGS)/make-$$step.log | tail -n 1); \
-	  case "$$line" in "SIGNOFF PASS"*) ;; "SIGNOFF "*) result=$$(echo "$$line" | cut -d ' ' -f 2);; esac; \
-	  if [ "$$result" != pass ] && [ "$$result" != PASS ]; then failed=$$((failed + 1)); fi; \
-	  printf '%-22s %-5s %6d s  %s\n' $$step $$result $$(($$(date +%s) - start)) "$$line" \
-	    | tee -a $(CHECK_DIR)/signoff.txt; \
+	@mkdir -p $(CHECK_LOGS) $(SIGNOFF_STEP_DIR)
+	@rm -f $(CHECK_DIR)/signoff.txt $(SIGNOFF_STEP_DIR)/*.txt
+	@$(call signoff_step,); \
+	for name in $(SIGNOFF_LAYOUT_STEPS); do step $$name; done; \
+	( for name in $(SIGNOFF_DECK_STEPS); do step $$name THREADS=$(SIGNOFF_DECK_THREADS); done ) & decks=$$!; \
+	for name in $(SIGNOFF_MAIN_STEPS); do step $$name; done; \
+	wait $$decks; \
+	failed=0; \
+	for name in $(SIGNOFF_STEPS); do \
+	  if [ ! -f $(SIGNOFF_STEP_DIR)/$$name.txt ]; then \
+	    printf '%-22s %-5s %6s    %s\n' $$name FAIL - "no result" >$(SIGNOFF_STEP_DIR)/$$name.txt; fi; \
+	  cat $(SIGNOFF_STEP_DIR)/$$name.txt >>$(CHECK_DIR)/signoff.txt; \
+	  case "$$(awk '{print $$2}' $(SIGNOFF_STEP_DIR)/$$name.txt)" in pass|PASS) ;; *) failed=$$((failed + 1));; esac; \
 	done; \
+	echo "signoff steps in order:"; cat $(CHECK_DIR)/signoff.txt; \
 	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps did not pass"; \
 	test $$failed -eq 0
