@@ -236,8 +236,8 @@ arrival that the top balances against. It has 281 buffers for 1,223 sinks.
 The clock skew over all registers is 0.089 ns at the slow corner, and the
 largest clock slew at a register is 54 ps at the typical corner (run r04).
 
-The tile has three scan chains of 407, 408 and 408 flip-flops, stitched by
-location after global placement. Each chain runs north through the west half of
+The tile has three scan chains of 416, 416 and 417 flip-flops, stitched by
+location after global placement, with the spare flip-flops among them. Each chain runs north through the west half of
 its third of the core and back south through its east half, so both of its ends
 lie near its ports on the south edge. A chain never ends on the reset retiming
 register, which takes ``rst_n`` straight from its port.
@@ -582,15 +582,109 @@ reached from 1.751 to 2.131 ns at the slow corner, a skew of 0.380 ns, and from
 Scan
 ~~~~
 
-The top's 935 flip-flops form three chains of 312, 311 and 312 flip-flops on
+The top's 935 flip-flops and its 34 spare flip-flops form three chains of 323
+flip-flops each on
 ``scan_in`` and ``scan_out`` bits 18 to 20 (top global). They are cut by place
 into three neighbourhoods and, as in the tile, each runs north through its west
 half and back south through its east half in bands of 30 um, so both ends lie
 near the south edge. No chain ends on the first stage of the reset synchronizer.
 The tiles' chains reach the top's ports directly, chain k of tile t on bit
 3t + k. ``scan_en`` and the synchronized reset each get a buffer tree by place,
-of 140 and 136 buffers, in place of the chains of repeaters that placement had
-strung on them (top global).
+of 145 and 141 buffers, in place of the chains of repeaters that placement had
+strung on them (top global). Each leaf of the reset tree drives at most seven
+loads, because the route stage adds a diode at each tile's reset pin and the
+kit's fanout limit is eight.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only change needs gates that are already placed, so both levels carry
+groups of spare cells. Every group holds the same mix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - register with reset and scan
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - clock gate
+   * - ``sg13g2_mux2_1``
+     - 2
+     - register hold, selection
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - logic
+   * - ``sg13g2_and2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - logic
+   * - ``sg13g2_buf_8``
+     - 2
+     - repeater on a long route
+   * - ``sg13g2_tielo``
+     - 4
+     - ties the group's unused inputs
+
+A group covers 333.8 um2. The groups are created after global placement, before
+the chains are stitched, and legalized with the other cells. They are spread by
+register density, not by area: the count is shared out over the regions below
+by each region's register count, and then over square bins inside each region
+(200 um at the top, 100 um in the tile), and each group is placed at the
+register nearest the middle of its bin's share. The top takes 5.6% of the cell
+area at global placement, which the clock tree and the repairs bring to about
+5% (5.34% at detailed placement), and the tile takes 2% (2.13%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Region
+     - Groups
+     - Share of the registers, in groups
+   * - top: collector strip along the notch's west edge
+     - 3
+     - 2.7
+   * - top: collector strip along the notch's south edge
+     - 1
+     - 1.3
+   * - top: elbow
+     - 7
+     - 6.8
+   * - top: west arm, outside the strips
+     - 3
+     - 3.2
+   * - top: south arm, outside the strips
+     - 3
+     - 3.0
+   * - top: west routing strip
+     - 0
+     - 0.0
+   * - tile: west, middle and east thirds of the core
+     - 4, 5, 4
+     - 3.9, 4.6, 4.5
+
+Spare flip-flops are sinks of the free-running ``clk``, never of a gated
+clock, take the synchronized reset (the bypass's output at the top, the
+retimed reset in the tile), and sit in the scan chains, so that a change later
+moves neither a tree nor a chain. Their D input and every input of the other
+spare cells, the clock gate's clock included, are tied low through the group's
+tie cells, and their outputs are left open. The spares other than the
+flip-flops are marked do-not-touch against the repairs; the flip-flops are
+left free, because the clock tree builder refuses a do-not-touch sink. The
+floorplan checks hold each spare flip-flop's clock to the ungated tree, its
+reset to the synchronized one and its scan pins to a chain, and every other
+spare input to a tie cell (``check-floorplan-top``, ``check-floorplan-tile``).
+
+``fb_enable_q`` reaches each DAC word through a buffer of its own
+(``fb_enable_word0_buffer`` to ``fb_enable_word5_buffer``), each driving the
+zeroing of that word's 40 bits, so that a change can act on one word alone.
+Only the collector's shared clock-gate enable and the next flip-flop of the
+chain stay on the register's own net.
 
 Fill
 ~~~~

@@ -30,7 +30,7 @@ tile_inputs_floorplan := $(TILE_NETLIST) flow/common/pins.tcl flow/common/tracks
 tile_inputs_scan_swap := $(TILE_BUILD)/floorplan.odb flow/common/scan.tcl
 tile_inputs_pdn := $(TILE_BUILD)/scan_swap.odb
 tile_inputs_global_place := $(TILE_BUILD)/pdn.odb $(TILE_SDC)
-tile_inputs_scan_stitch := $(TILE_BUILD)/global_place.odb flow/common/scan.tcl
+tile_inputs_scan_stitch := $(TILE_BUILD)/global_place.odb flow/common/scan.tcl flow/common/spares.tcl
 tile_inputs_detail_place := $(TILE_BUILD)/scan_stitch.odb $(TILE_SDC)
 tile_inputs_cts := $(TILE_BUILD)/detail_place.odb $(TILE_SDC)
 tile_inputs_global_route := $(TILE_BUILD)/cts.odb $(TILE_SDC)
@@ -216,20 +216,30 @@ check-layout-tile: $(TILE_BUILD)/scan_swap.def $(TILE_BUILD)/$(TILE_FINAL).def
 	$(call check_floorplan_tile,$(TILE_BUILD)/$(TILE_FINAL).def) >$$log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|note)|check_floorplan_tile' $$log; exit $$status
 
-# the check must fail on a tile whose seg_valid pin has moved to the west edge
+# the check must fail on a tile whose seg_valid pin has moved to the west
+# edge, and whose spares tests/cases/tile_floorplan_bad breaks, each item for
+# its own reason
+tile_bad_items := spares
+
 test-check-floorplan-tile: $(TILE_BUILD)/scan_swap.def $(TILE_BUILD)/$(TILE_PLACED).def
 	@mkdir -p $(TILE_BUILD)/cases $(TILE_BUILD)/logs
 	awk '/^PINS/ { pins = 1 } /^END PINS/ { pins = 0 } \
 	  pins && /^ *- seg_valid / { moved = 1 } \
 	  moved && /(FIXED|PLACED) \(/ { sub(/(FIXED|PLACED) \( [0-9]+ /, "FIXED ( 360 "); moved = 0 } \
 	  { print }' $(TILE_BUILD)/$(TILE_PLACED).def >$(TILE_BUILD)/cases/moved_pin.def
-	@log=$(TILE_BUILD)/logs/check_moved_pin.log; \
-	if $(call check_floorplan_tile,$(TILE_BUILD)/cases/moved_pin.def) >$$log 2>&1; then \
-	  echo "check_floorplan_tile passed a tile with seg_valid on the west edge"; exit 1; fi; \
+	@BAD_SOURCE_DEF=$(TILE_BUILD)/cases/moved_pin.def BAD_DEF=$(TILE_BUILD)/cases/bad.def \
+	  openroad -exit -no_init -no_splash tests/cases/tile_floorplan_bad/break_spares.tcl \
+	  >$(TILE_BUILD)/logs/break_spares.log 2>&1 || { tail -n 20 $(TILE_BUILD)/logs/break_spares.log; exit 1; }
+	@log=$(TILE_BUILD)/logs/check_bad.log; \
+	if $(call check_floorplan_tile,$(TILE_BUILD)/cases/bad.def) >$$log 2>&1; then \
+	  echo "check_floorplan_tile passed the bad tile"; exit 1; fi; \
 	grep -q '^FAIL pins: seg_valid: west' $$log || \
-	  { echo "check_floorplan_tile failed for another reason"; tail -n 20 $$log; exit 1; }; \
+	  { echo "check_floorplan_tile missed the moved pin"; tail -n 20 $$log; exit 1; }; \
+	for item in $(tile_bad_items); do \
+	  grep -q "^FAIL $$item:" $$log || { grep -E '^(PASS|FAIL)' $$log; echo "check_floorplan_tile missed the bad $$item"; exit 1; }; \
+	done; \
 	grep '^FAIL' $$log; \
-	echo "check_floorplan_tile fails on the moved pin, as it must"
+	echo "check_floorplan_tile fails on the bad tile, as it must"
 
 # constraints and taps on the placed tile
 early-tile: $(TILE_BUILD)/$(TILE_PLACED).def

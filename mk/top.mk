@@ -38,7 +38,7 @@ top_inputs_macros := $(TOP_BUILD)/floorplan.odb
 top_inputs_grid := $(TOP_BUILD)/macros.odb $(TOP_TILE_FULL_LEF)
 top_inputs_pins := $(TOP_BUILD)/grid.odb flow/common/pins.tcl
 top_inputs_scan := $(TOP_BUILD)/pins.odb flow/common/scan.tcl
-top_inputs_global := $(TOP_BUILD)/scan.odb $(TOP_SDC) flow/common/scan.tcl
+top_inputs_global := $(TOP_BUILD)/scan.odb $(TOP_SDC) flow/common/scan.tcl flow/common/spares.tcl
 top_inputs_detail := $(TOP_BUILD)/global.odb $(TOP_SDC)
 top_inputs_clock := $(TOP_BUILD)/detail.odb $(TOP_SDC) $(top_fast) flow/common/scan.tcl
 top_inputs_route := $(TOP_BUILD)/clock.odb $(TOP_SDC) $(top_fast) flow/common/checks.tcl
@@ -183,7 +183,7 @@ check-floorplan-top: $(TOP_BUILD)/detail.def
 # the check must fail on the small L in tests/cases, which breaks every
 # target, each for its own reason
 top_bad_case := tests/cases/top_floorplan_bad
-top_bad_items := settings outline notch utilization tiles srams channels pins layers capture
+top_bad_items := settings outline notch utilization tiles srams channels pins layers capture spares fb_enable
 
 test-check-floorplan-top:
 	@mkdir -p $(TOP_BUILD)/logs

@@ -20,6 +20,8 @@ set allowed_layers {Metal1 Metal2 Metal3 Metal4}
 set supply_layer Metal5
 set east_corner_fraction 0.25
 set supply_share_limit 0.10
+# spare cells, in percent of the other placed cells
+set spare_band {1.5 2.5}
 
 if {[catch {
   namespace eval flow {
@@ -229,7 +231,8 @@ set scan_flops {}
 set clock_gates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[master_has $master GATE] && [master_has $master SCE]} {
+  # a spare gate's scan enable is tied, like its other inputs
+  if {[master_has $master GATE] && [master_has $master SCE] && ![string match spare_* [$inst getName]]} {
     lappend clock_gates [$inst getName]
   }
   if {[master_has $master CLK] && [master_has $master D]} {
@@ -399,6 +402,169 @@ foreach name [concat $scan_flops $clock_gates] {
 }
 verdict [expr {$unreached == 0}] scan_enable \
   "$unreached of $total scan flops and [llength $clock_gates] clock gates without scan_en on SCE"
+
+# spare groups: area, share of each region by register count
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+proc is_tie {inst} {
+  return [regexp {^sg13g2_tie(lo|hi)$} [[$inst getMaster] getName]]
+}
+proc driver_of {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+# net reached back from a net through repeaters
+proc source_net {net} {
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      return $net
+    }
+    set next NULL
+    foreach pin [[$driver getInst] getITerms] {
+      if {[$pin isInputSignal]} {
+        set next [$pin getNet]
+      }
+    }
+    set net $next
+  }
+  return NULL
+}
+
+set spares {}
+set groups [dict create]
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
+    dict lappend groups [lindex [split [$inst getName] _] 1] $inst
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set other_area [expr {$placed_area - $spare_area}]
+set share [expr {100.0 * $spare_area / $other_area}]
+lassign $spare_band lowest highest
+verdict [expr {$spares ne {} && $share >= $lowest && $share <= $highest}] spares [format \
+  "%d groups, %.0f um2, %.2f%% of the other %.0f um2 of placed cells, band %.1f%% to %.1f%%" \
+  [dict size $groups] $spare_area $share $other_area $lowest $highest]
+
+set registers [dict create]
+set placed_groups [dict create]
+foreach region $flow::spare_regions {
+  dict set registers $region 0
+  dict set placed_groups $region 0
+}
+set reset_roots [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match spare_* [$inst getName]] || ![master_has $master CLK] || ![master_has $master D]} {
+    continue
+  }
+  dict incr registers [flow::spare_region_of {*}[centre $inst]]
+  set root [source_net [[$inst findITerm RESET_B] getNet]]
+  if {$root ne "NULL"} {
+    dict incr reset_roots [$root getName]
+  }
+}
+dict for {group members} $groups {
+  set x 0.0
+  set y 0.0
+  foreach inst $members {
+    lassign [centre $inst] member_x member_y
+    set x [expr {$x + $member_x / [llength $members]}]
+    set y [expr {$y + $member_y / [llength $members]}]
+  }
+  dict incr placed_groups [flow::spare_region_of $x $y]
+}
+set register_total [tcl::mathop::+ 0 {*}[dict values $registers]]
+set shares {}
+set uneven 0
+foreach region $flow::spare_regions {
+  set expected [expr {double([dict size $groups]) * [dict get $registers $region] / max(1, $register_total)}]
+  set count [dict get $placed_groups $region]
+  lappend shares [format "%s %d for %.1f" $region $count $expected]
+  if {abs($count - $expected) > max(1.0, 0.5 * $expected) || ($expected >= 1.0 && $count == 0)} {
+    verdict 0 spares [format "%s holds %d groups, where its %d of %d registers ask for %.1f" \
+      $region $count [dict get $registers $region] $register_total $expected]
+    incr uneven
+  }
+}
+verdict [expr {$register_total > 0 && $uneven == 0}] spares \
+  "groups by region, against the share of the registers: [join $shares {, }]"
+
+# spare flops on the free-running clock, the retimed reset, a tie and a chain
+set reset_name [lindex [lsort -integer -decreasing -stride 2 -index 1 $reset_roots] 0]
+set reset_root [$block findNet $reset_name]
+set faults {}
+set flops 0
+foreach inst $spares {
+  set name [$inst getName]
+  if {![master_has [$inst getMaster] SCD]} {
+    continue
+  }
+  incr flops
+  set clock [source_net [[$inst findITerm CLK] getNet]]
+  if {$clock eq "NULL" || [$block findBTerm clk] eq "NULL" || [[$block findBTerm clk] getNet] ne $clock} {
+    lappend faults "$name clocked from [expr {$clock eq {NULL} ? {nothing} : [$clock getName]}]"
+  }
+  set reset [source_net [[$inst findITerm RESET_B] getNet]]
+  if {$reset eq "NULL" || $reset ne $reset_root || [llength [$reset getBTerms]] > 0} {
+    lappend faults "$name reset from [expr {$reset eq {NULL} ? {nothing} : [$reset getName]}]"
+  }
+  set data [driver_of [[$inst findITerm D] getNet]]
+  if {$data eq "NULL" || ![is_tie [$data getInst]]} {
+    lappend faults "$name D not tied"
+  }
+  if {![dict exists $enable_loads $name]} {
+    lappend faults "$name SCE off scan_en"
+  }
+  if {![dict exists $on_chain $name]} {
+    lappend faults "$name on no chain"
+  }
+}
+verdict [expr {$flops > 0 && $reset_root ne "NULL" && [llength [$reset_root getBTerms]] == 0 && $faults eq {}}] spares \
+  [expr {$faults eq {} ? "$flops spare flops on clk, the reset $reset_name, tie cells and chains" : [join [lrange $faults 0 7] {; }]}]
+
+# every other input on a tie cell, every output open
+set faults {}
+set others 0
+foreach inst $spares {
+  if {[master_has [$inst getMaster] SCD] || [is_tie $inst]} {
+    continue
+  }
+  incr others
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm isInputSignal]} {
+      set driver [driver_of [$iterm getNet]]
+      if {$driver eq "NULL" || ![is_tie [$driver getInst]]} {
+        lappend faults "$pin not tied"
+      }
+    } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend faults "$pin drives a load"
+          break
+        }
+      }
+    }
+  }
+}
+verdict [expr {$faults eq {}}] spares [expr {$faults eq {} ? "$others other spare cells, inputs tied and outputs open" : \
+  [join [lrange $faults 0 7] {; }]}]
 
 if {$failures > 0} {
   puts "check_floorplan_tile: FAIL ($failures)"

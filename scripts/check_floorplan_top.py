@@ -18,6 +18,11 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 VERTICAL_LAYERS = ["Metal2", "Metal4"]
 TILES = ["u_tile%d" % index for index in range(6)]
 SRAM_PREFIX = "RM_IHPSG13_"
+# spare cells as a fraction of the other placed standard cells
+SPARE_BAND = (0.04, 0.06)
+WORDS = 6
+REPEATER = re.compile(r"sg13g2_(buf_\d+|inv_\d+|dlygate\w+)$")
+TIE = re.compile(r"sg13g2_tie(lo|hi)$")
 
 # port sides: first matching pattern wins
 PIN_SIDES = [
@@ -61,13 +66,15 @@ def read_lefs(paths):
         for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
             body = match.group(2)
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
-            kind = re.search(r"CLASS\s+(\w+)", body)
+            kind = re.search(r"CLASS\s+([^;]*?)\s*;", body)
             pins = {}
             for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
                 use = re.search(r"USE\s+(\w+)", pin.group(2))
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
                 rects = [tuple(float(value) for value in rect)
                          for rect in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2))]
-                pins[pin.group(1)] = {"use": use.group(1) if use else "SIGNAL", "rects": rects}
+                pins[pin.group(1)] = {"use": use.group(1) if use else "SIGNAL", "rects": rects,
+                                      "direction": direction.group(1) if direction else "INPUT"}
             macros[match.group(1)] = {
                 "size": (float(size.group(1)), float(size.group(2))),
                 "class": kind.group(1) if kind else "CORE",
@@ -109,10 +116,12 @@ def read_def(path):
     for item in statements(section("PINS")):
         name = re.match(r"-\s+(\S+)", item).group(1)
         use = re.search(r"\+\s+USE\s+(\w+)", item)
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", item)
         layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
         place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", item)
         pins[name] = {
             "use": use.group(1) if use else "SIGNAL",
+            "direction": direction.group(1) if direction else "INPUT",
             "layer": layer.group(1) if layer else None,
             "rect": tuple(int(value) for value in layer.groups()[1:]) if layer else None,
             "place": (int(place.group(2)), int(place.group(3)), place.group(4)) if place else None,
@@ -443,7 +452,278 @@ def main():
     verdict(count > 0 and farthest <= CAPTURE_REACH, "capture",
             "%d capture registers, farthest %.1f um from its SRAM's pin edge, limit %.0f um" % (
                 count, farthest, CAPTURE_REACH))
+
+    netlist = Netlist(components, macros, pins, nets)
+    check_spares(settings, sites, units, die, components, macros, boxes, netlist)
+    check_fb_enable(netlist)
     return finish()
+
+
+class Netlist:
+    """Drivers and loads of the placed netlist, by net and by pin."""
+
+    def __init__(self, components, macros, pins, nets):
+        self.components = components
+        self.macros = macros
+        self.net_of = {}
+        self.drivers = {}
+        self.loads = {}
+        for name, net in nets.items():
+            for instance, pin in net["connections"]:
+                if instance == "PIN":
+                    outward = pins.get(pin, {}).get("direction") == "INPUT"
+                else:
+                    self.net_of[(instance, pin)] = name
+                    outward = self.direction(instance, pin) == "OUTPUT"
+                (self.drivers if outward else self.loads).setdefault(name, []).append((instance, pin))
+
+    def master(self, instance):
+        component = self.components.get(instance)
+        return self.macros.get(component["master"]) if component else None
+
+    def direction(self, instance, pin):
+        master = self.master(instance)
+        if master is None or pin not in master["pins"]:
+            return None
+        return master["pins"][pin]["direction"]
+
+    def signal_pins(self, instance, direction):
+        master = self.master(instance)
+        return [pin for pin, data in master["pins"].items()
+                if data["use"] not in ("POWER", "GROUND") and data["direction"] == direction]
+
+    def is_repeater(self, instance):
+        return instance != "PIN" and bool(REPEATER.search(self.components[instance]["master"]))
+
+    def is_register(self, instance):
+        master = self.master(instance)
+        return master["class"] == "BLOCK" or "CLK" in master["pins"]
+
+    def driver(self, net):
+        drivers = self.drivers.get(net, [])
+        return drivers[0] if len(drivers) == 1 else None
+
+    def source(self, instance, pin):
+        """The driver reached back from a pin through buffers and inverters."""
+        net = self.net_of.get((instance, pin))
+        for _ in range(100):
+            if net is None:
+                return None
+            driver = self.driver(net)
+            if driver is None or not self.is_repeater(driver[0]):
+                return driver
+            net = self.net_of.get((driver[0], self.signal_pins(driver[0], "INPUT")[0]))
+        return None
+
+    def scan_loads(self, net):
+        """Scan inputs and scan output ports reached from a net through repeaters."""
+        found = []
+        frontier = [net]
+        seen = set()
+        while frontier:
+            net = frontier.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in self.loads.get(net, []):
+                if instance == "PIN":
+                    if pin.startswith("scan_out"):
+                        found.append(("port", pin))
+                elif pin == "SCD":
+                    found.append(("flop", instance))
+                elif self.is_repeater(instance):
+                    frontier.extend(self.net_of[(instance, output)] for output in self.signal_pins(instance, "OUTPUT")
+                                    if (instance, output) in self.net_of)
+        return found
+
+    def registers_reached(self, net):
+        """Registers and macros in the fan-out cone of a net."""
+        reached = set()
+        frontier = [net]
+        seen = set()
+        while frontier:
+            net = frontier.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in self.loads.get(net, []):
+                if instance == "PIN":
+                    reached.add("port " + pin)
+                elif self.is_register(instance):
+                    reached.add(instance)
+                else:
+                    frontier.extend(self.net_of[(instance, output)] for output in self.signal_pins(instance, "OUTPUT")
+                                    if (instance, output) in self.net_of)
+        return reached
+
+
+def snap(value, step, up):
+    return -(-value // step) * step if up else value // step * step
+
+
+def region_of(x, y, outline, settings, units):
+    """The region of the L at a point, as flow/top/settings.tcl names them."""
+    core_left, notch_x, notch_y = outline
+    strip = round(float(settings.get("collector_strip", "40.0")) * units)
+    if x >= notch_x - strip and y >= notch_y - strip:
+        return "collector_strip_west" if y >= notch_y else "collector_strip_south"
+    if x < core_left + round(float(settings.get("west_strip", "70.0")) * units):
+        return "west_strip"
+    if y >= notch_y:
+        return "west_arm"
+    return "elbow" if x < notch_x else "south_arm"
+
+
+def check_spares(settings, sites, units, die, components, macros, boxes, netlist):
+    def centre(name):
+        box = boxes[name]
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+    def area(name):
+        width, height = macros[components[name]["master"]]["size"]
+        return width * height
+
+    spares = sorted(name for name in components if name.startswith("spare_") and name in boxes)
+    if not spares:
+        verdict(False, "spares", "no spare cells")
+        return
+    groups = {}
+    for name in spares:
+        groups.setdefault(name.split("_")[1], []).append(name)
+
+    # area against the other placed standard cells
+    cells = [name for name in boxes if macros[components[name]["master"]]["class"].startswith("CORE")
+             and not re.search(r"_(fill|decap)", components[name]["master"])]
+    spare_area = sum(area(name) for name in spares)
+    other_area = sum(area(name) for name in cells) - spare_area
+    fraction = spare_area / other_area if other_area > 0 else float("inf")
+    verdict(SPARE_BAND[0] <= fraction <= SPARE_BAND[1], "spares",
+            "%d groups, %.0f um2, %.2f%% of the other %.0f um2 of placed cells, band %.0f%% to %.0f%%" % (
+                len(groups), spare_area, 100 * fraction, other_area, 100 * SPARE_BAND[0], 100 * SPARE_BAND[1]))
+
+    # groups per region against the region's share of the registers
+    site_width, site_height = sites.get(settings.get("site", "CoreSite"), (1.0 / units, 1.0 / units))
+    site_width, site_height = round(site_width * units), round(site_height * units)
+    margin = round(float(settings.get("core_margin", "0")) * units)
+    xs = sorted({x for x, _ in die})
+    ys = sorted({y for _, y in die})
+    outline = (snap(margin, site_width, True), snap(xs[1] - margin, site_width, False),
+               snap(ys[1] - margin, site_height, False))
+    regions = settings.get("spare_regions", "").split()
+    registers = {region: 0 for region in regions}
+    for name in boxes:
+        if name.startswith("spare_") or not netlist.is_register(name) or "D" not in netlist.master(name)["pins"]:
+            continue
+        region = region_of(*centre(name), outline, settings, units)
+        registers[region] = registers.get(region, 0) + 1
+    placed = {region: 0 for region in registers}
+    for members in groups.values():
+        x = sum(centre(name)[0] for name in members) / len(members)
+        y = sum(centre(name)[1] for name in members) / len(members)
+        region = region_of(x, y, outline, settings, units)
+        placed[region] = placed.get(region, 0) + 1
+    total = sum(registers.values())
+    shares = []
+    uneven = 0
+    for region in placed:
+        expected = len(groups) * registers.get(region, 0) / total if total else 0.0
+        shares.append("%s %d for %.1f" % (region, placed[region], expected))
+        if abs(placed[region] - expected) > max(1.0, 0.5 * expected) or (expected >= 1.0 and not placed[region]):
+            verdict(False, "spares", "%s holds %d groups, where its %d of %d registers ask for %.1f" % (
+                region, placed[region], registers.get(region, 0), total, expected))
+            uneven += 1
+    verdict(regions and total > 0 and not uneven and set(placed) == set(regions), "spares",
+            "groups by region, against the share of the registers: " + ", ".join(shares)
+            if regions else "no spare regions in the settings")
+
+    # flops: free-running clock, synchronized reset, tied data, scan
+    reset_root = netlist.source(TILES[0], "rst_n")
+    chains = [int(chain) for chain in settings.get("top_chains", "").split()]
+    on_chain = {}
+    lengths = []
+    for chain in chains:
+        net = next((name for name, drivers in netlist.drivers.items()
+                    if ("PIN", "scan_in[%d]" % chain) in drivers), None)
+        length = 0
+        while net is not None:
+            loads = netlist.scan_loads(net)
+            if len(loads) != 1 or loads[0][0] == "port" or loads[0][1] in on_chain:
+                break
+            on_chain[loads[0][1]] = chain
+            length += 1
+            net = netlist.net_of.get((loads[0][1], "Q"))
+        lengths.append(length)
+    faults = []
+    flops = [name for name in spares if "SCD" in netlist.master(name)["pins"]]
+    for name in flops:
+        clock = netlist.net_of.get((name, "CLK"))
+        for _ in range(100):
+            driver = netlist.driver(clock) if clock else None
+            if driver is None or not netlist.is_repeater(driver[0]):
+                break
+            clock = netlist.net_of.get((driver[0], netlist.signal_pins(driver[0], "INPUT")[0]))
+        if driver != ("PIN", "clk"):
+            faults.append("%s clocked from %s" % (name, "/".join(driver) if driver else "nothing"))
+        reset = netlist.source(name, "RESET_B")
+        if reset is None or reset != reset_root or reset[0] == "PIN":
+            faults.append("%s reset from %s" % (name, "/".join(reset) if reset else "nothing"))
+        data = netlist.driver(netlist.net_of.get((name, "D")))
+        if data is None or data[0] == "PIN" or not TIE.search(components[data[0]]["master"]):
+            faults.append("%s D not tied" % name)
+        if netlist.source(name, "SCE") != ("PIN", "scan_en"):
+            faults.append("%s SCE off scan_en" % name)
+        if name not in on_chain:
+            faults.append("%s on no chain" % name)
+    verdict(reset_root is not None and reset_root[0] != "PIN" and not faults, "spares",
+            "%d spare flops on clk, the reset from %s, tie cells and chains %s of %s flops" % (
+                len(flops), "/".join(reset_root) if reset_root else "nothing",
+                " ".join(str(chain) for chain in chains), " ".join(str(length) for length in lengths))
+            if not faults else "; ".join(faults[:8]))
+
+    # every other input on a tie cell, every output open
+    faults = []
+    for name in spares:
+        if name in flops or TIE.search(components[name]["master"]):
+            continue
+        for pin in netlist.signal_pins(name, "INPUT"):
+            driver = netlist.driver(netlist.net_of.get((name, pin)))
+            if driver is None or driver[0] == "PIN" or not TIE.search(components[driver[0]]["master"]):
+                faults.append("%s/%s not tied" % (name, pin))
+        for pin in netlist.signal_pins(name, "OUTPUT"):
+            if netlist.loads.get(netlist.net_of.get((name, pin)), []):
+                faults.append("%s/%s drives a load" % (name, pin))
+    verdict(not faults, "spares", "%d other spare cells, inputs tied and outputs open" % (len(spares) - len(flops))
+            if not faults else "; ".join(faults[:8]))
+
+
+def check_fb_enable(netlist):
+    words = {}
+    for name in netlist.components:
+        match = re.match(r"u_collector\.dac_word(\d)\W", name)
+        if match and netlist.is_register(name):
+            words.setdefault(int(match.group(1)), set()).add(name)
+    register = [name for name in netlist.components if name.startswith("u_stream_rx.fb_enable_q")]
+    counts = []
+    for word in range(WORDS):
+        net = "fb_enable_word%d" % word
+        driver = netlist.driver(net)
+        buffer = "fb_enable_word%d_buffer" % word
+        if driver is None or driver[0] != buffer:
+            verdict(False, "fb_enable", "%s is not driven by %s" % (net, buffer))
+            continue
+        root = netlist.source(buffer, "A")
+        if root is None or root[0] not in register:
+            verdict(False, "fb_enable", "%s takes %s, not fb_enable_q" % (buffer, "/".join(root) if root else "nothing"))
+        reached = netlist.registers_reached(net)
+        stray = sorted(reached - words.get(word, set()))
+        missed = len(words.get(word, set()) - reached)
+        if stray or missed or not reached:
+            verdict(False, "fb_enable", "%s reaches %d registers, %d of dac_word%d missed%s" % (
+                net, len(reached), missed, word, ", and " + " ".join(stray[:4]) if stray else ""))
+        counts.append("%d" % len(reached))
+    verdict(len(register) == 1 and len(counts) == WORDS, "fb_enable",
+            "fb_enable_word0 to fb_enable_word%d reach %s registers of their own DAC word" % (
+                WORDS - 1, " ".join(counts)))
 
 
 def finish():

@@ -1,6 +1,7 @@
 source flow/tile/settings.tcl
 source flow/common/kit.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/common/checks.tcl
 set_thread_count $threads
 
@@ -15,6 +16,40 @@ foreach port $asynchronous_inputs {
     }
   }
 }
+
+# the retimed reset: the net behind buffers that most RESET_B pins share
+set block [ord::get_db_block]
+set reset_roots [dict create]
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    continue
+  }
+  set net [$pin getNet]
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match {*_buf_*} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  dict incr reset_roots [$net getName]
+}
+set reset_name [lindex [lsort -integer -decreasing -stride 2 -index 1 $reset_roots] 0]
+set reset_net [$block findNet $reset_name]
+if {[llength [$reset_net getBTerms]] > 0} {
+  error "scan_stitch: the registers' reset comes straight from a port"
+}
+puts "spares: reset [$reset_net getName], shared by [dict get $reset_roots $reset_name] registers"
+
+# spare groups, ahead of the chains, which then take their flops
+insert_spares $spare_fraction $spare_bin 0.0 $spare_regions spare_region_of [[$block findBTerm clk] getNet] \
+  $reset_net [[$block findBTerm scan_en] getNet]
 
 set lengths [scan_stitch $scan_chains scan_in scan_out $scan_band $first_stages]
 puts "scan chains: $lengths flops"

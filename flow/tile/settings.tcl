@@ -40,6 +40,11 @@ set asynchronous_inputs {rst_n}
 
 # placement
 set place_density 0.62
+# spare groups for about 2% of the placed cell area, shared out by register
+# count over the thirds of the core, west to east, and over square bins
+set spare_fraction 0.02
+set spare_bin 100.0
+set spare_regions {west middle east}
 
 # clock tree
 # the kit's fanout limit of 8 binds the clock nets too, so leaf clusters stay
@@ -66,3 +71,12 @@ set view_capacitance_scale {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m4
 
 # picture, in microns a pixel
 set image_resolution 0.8
+
+# third of the core that a point in microns lies in
+proc spare_region_of {x y} {
+  variable spare_regions
+  set core [[ord::get_db_block] getCoreArea]
+  set third [expr {[ord::dbu_to_microns [$core dx]] / 3.0}]
+  set column [expr {int(floor(($x - [ord::dbu_to_microns [$core xMin]]) / $third))}]
+  return [lindex $spare_regions [expr {max(0, min(2, $column))}]]
+}

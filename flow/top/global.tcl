@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join $common scan.tcl]
+source [file join $common spares.tcl]
 open_stage scan
 
 set block [ord::get_db_block]
@@ -88,6 +89,19 @@ $hold_register setPlacementStatus PLACED
 foreach inst $reset_cells {
   $inst setPlacementStatus PLACED
 }
+
+# the synchronized reset's root is the bypass's output, behind the repeaters
+# that synthesis and placement strung toward the tiles
+set driver [driver_of [[$block findInst [lindex $tiles 0]] findITerm rst_n]]
+while {[regexp {_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+  set driver [driver_of [[$driver getInst] findITerm A]]
+}
+set reset_net [$driver getNet]
+
+# spare groups, ahead of the chains and the scan enable and reset trees,
+# which then take their flops
+insert_spares $spare_fraction $spare_bin $macro_halo $spare_regions spare_region_of \
+  [[$block findBTerm clk] getNet] $reset_net [[$block findBTerm scan_en] getNet]
 
 # top chains by place: the flops are cut into neighbourhoods, one a chain,
 # each taken north through its west half and back south through its east
@@ -226,14 +240,10 @@ foreach inst [$block getInsts] {
 puts "global: $kept scan enable nets and buffers kept whole"
 
 # the synchronized reset gets a tree by place as well, in place of the chain
-# that placement strung toward the far tiles; its root is the bypass's output
-set driver [driver_of [[$block findInst [lindex $tiles 0]] findITerm rst_n]]
-while {[regexp {_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
-  set driver [driver_of [[$driver getInst] findITerm A]]
-}
-set reset_net [$driver getNet]
+# that placement strung toward the far tiles; every leaf keeps one load to
+# spare, because the route stage puts a diode on each tile's reset pin
 set repeaters [flatten_repeaters $reset_net]
-puts "global: [buffer_tree [$reset_net getName] $tree_buffer $tree_fanout] reset buffers from\
+puts "global: [buffer_tree [$reset_net getName] $tree_buffer [expr {$tree_fanout - 1}]] reset buffers from\
   [[$driver getInst] getName] for $repeaters repeaters removed"
 
 
@@ -266,6 +276,153 @@ foreach tile $tiles {
   }
 }
 puts "global: $kept tile output nets kept whole"
+
+# DAC words that a pin's cone reaches, from the words' register names
+proc words_reached {iterm} {
+  set words {}
+  set pins [list $iterm]
+  set seen [dict create]
+  while {$pins ne {}} {
+    set pin [lindex $pins 0]
+    set pins [lrange $pins 1 end]
+    set inst [$pin getInst]
+    if {[dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$master findMTerm CLK] ne "NULL"} {
+      if {[regexp {^u_collector\.dac_word(\d)\W} [$inst getName] -> word]} {
+        lappend words $word
+      }
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend pins $load
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $words]
+}
+
+# centre of a list of pins' instances, in database units
+proc centre_of {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [place_of [$iterm getInst]] load_x load_y
+    set x [expr {$x + $load_x / [llength $iterms]}]
+    set y [expr {$y + $load_y / [llength $iterms]}]
+  }
+  return [list [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]
+}
+
+# fb_enable_q reaches each DAC word through a buffer of its own, so that a
+# later change can act on one word alone; the buffers that synthesis and
+# placement strung on it go first, a load that reaches one word moves to
+# that word's buffer, and the rest (the clock gates' shared enable and the
+# next flop of the chain) stays on the register
+set registers {}
+foreach inst [$block getInsts] {
+  if {[string match {u_stream_rx.fb_enable_q*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend registers $inst
+  }
+}
+if {[llength $registers] != 1} {
+  error "global: [llength $registers] registers match u_stream_rx.fb_enable_q"
+}
+set enable_register [lindex $registers 0]
+set buffers [buffers_on [[$enable_register findITerm Q] getNet]]
+foreach iterm [[[$enable_register findITerm Q] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [string match {*_inv_*} [[[$iterm getInst] getMaster] getName]]} {
+    lappend buffers {*}[buffers_on [[[$iterm getInst] findITerm Y] getNet]]
+  }
+}
+if {$buffers ne {}} {
+  remove_buffers {*}$buffers
+}
+set enable_net [[$enable_register findITerm Q] getNet]
+
+# an inverter that serves several words is copied for each, so that every
+# word's zeroing lies behind its own buffer
+set word_loads [dict create]
+set inverters 0
+foreach iterm [$enable_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set words [words_reached $iterm]
+  set inst [$iterm getInst]
+  if {[llength $words] == 1} {
+    dict lappend word_loads [lindex $words 0] $iterm
+    continue
+  }
+  if {[llength $words] < 2 || ![string match {*_inv_*} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set split [dict create]
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal]} {
+      set load_words [words_reached $load]
+      dict lappend split [expr {[llength $load_words] == 1 ? [lindex $load_words 0] : "shared"}] $load
+    }
+  }
+  if {[dict exists $split shared]} {
+    continue
+  }
+  foreach word [dict keys $split] {
+    set copy [odb::dbInst_create $block [$inst getMaster] "fb_enable_word${word}_inverter_$inverters"]
+    set net [odb::dbNet_create $block "fb_enable_word${word}_inverted_$inverters"]
+    foreach load [dict get $split $word] {
+      $load disconnect
+      $load connect $net
+    }
+    [$copy findITerm Y] connect $net
+    lassign [centre_of [dict get $split $word]] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    dict lappend word_loads $word [$copy findITerm A]
+  }
+  $iterm disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr inverters
+}
+if {[dict size $word_loads] != 6} {
+  error "global: fb_enable_q reaches [dict size $word_loads] DAC words alone, not 6"
+}
+
+set master [[ord::get_db] findMaster $word_enable_buffer]
+foreach word [lsort -integer [dict keys $word_loads]] {
+  set loads [dict get $word_loads $word]
+  set buffer [odb::dbInst_create $block $master "fb_enable_word${word}_buffer"]
+  set net [odb::dbNet_create $block "fb_enable_word$word"]
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  [$buffer findITerm A] connect $enable_net
+  [$buffer findITerm X] connect $net
+  lassign [centre_of $loads] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  puts "global: fb_enable_word$word drives [llength $loads] loads"
+}
+set shared {}
+foreach iterm [$enable_net getITerms] {
+  if {[$iterm isInputSignal] && ![string match fb_enable_word* [[$iterm getInst] getName]]} {
+    lappend shared [[$iterm getInst] getName]
+  }
+}
+puts "global: fb_enable_q split by word after [llength $buffers] buffers removed and $inverters inverters copied;\
+  shared loads left on it: $shared"
 
 # every switching port meets one buffer, which takes the outside wire and
 # load off the logic behind it

@@ -121,6 +121,15 @@ set scan_tree_buffer sg13g2_buf_8
 set tree_fanout 8
 # reset synchronizer and its scan bypass, placed together
 set reset_sync_pattern {u_reset_sync.*}
+# spare groups for about 5% of the placed cell area, shared out by register
+# count over these regions of the L and over square bins within each; they
+# are counted after global placement, and the clock tree and the repairs add
+# about a tenth to the cell area after that
+set spare_fraction 0.056
+set spare_bin 200.0
+set spare_regions {west_strip collector_strip_west collector_strip_south elbow west_arm south_arm}
+# each DAC word's own buffer on fb_enable_q
+set word_enable_buffer sg13g2_buf_4
 
 # clock tree, under the kit's fanout limit of 8 at every level
 set clock_fanout 8
@@ -312,4 +321,26 @@ proc microns {value} {
 
 proc units {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# region of the L that a point in microns lies in: the collector strips
+# along the notch's west and south edges (their corner goes with the south
+# one), the west routing strip, the elbow under the west arm's lower row, and
+# the rest of each arm
+proc spare_region_of {x y} {
+  if {![info exists ::region_outline]} {
+    set ::region_outline [outline]
+  }
+  set notch_x [microns [dict get $::region_outline core_notch_x]]
+  set notch_y [microns [dict get $::region_outline core_notch_y]]
+  if {$x >= $notch_x - $::collector_strip && $y >= $notch_y - $::collector_strip} {
+    return [expr {$y >= $notch_y ? "collector_strip_west" : "collector_strip_south"}]
+  }
+  if {$x < [microns [dict get $::region_outline core_left]] + $::west_strip} {
+    return west_strip
+  }
+  if {$y >= $notch_y} {
+    return west_arm
+  }
+  return [expr {$x < $notch_x ? "elbow" : "south_arm"}]
 }
