@@ -189,3 +189,91 @@ are ``tb/kdp_tb.sv`` with ``+test=NAME``, and each compares every DAC sample and
        zeroed DAC words and the next two buckets against values worked out by
        the bench. It fails at the first change when an offset word does not
        restart the realignment.
+
+
+Spare cells and the segment enable
+----------------------------------
+
+The plan for release 1.2's spare cells and release 1.3's segment enable
+(tag 0x42, changed in metal from spare cells) was reviewed in the same way,
+against the plan and the implemented top. E1 to E4 are serious and E5 is
+moderate. Runs of release 1.3's bench are made on the patched copy of the
+sources (``make eco-sim``, ``make eco-bench``). The ECO stage and release
+1.2's sign-off run named for E3 to E5 have not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 32
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - 835 of the top's 935 registers sit behind clock gates, so the spare
+       flip-flop nearest the collector is almost always on a gated leaf. The
+       0x42 write lands at edge 3, a held edge. On a ``~hold_q`` leaf it is
+       never taken, and on the collector's leaf only while feedback is
+       disabled, so a bench that writes 0x42 with feedback off passes. Moving
+       the clock pin to another leaf fails the ``frozen`` comparison of the
+       clock tree.
+     - serious
+     - Spare flip-flops are sinks of the free-running ``clk``, never of a
+       gated net, and each spare group holds a clock gate. The enable
+       register is on ``clk`` with its hold written as a multiplexer.
+     - A netlist query in the floorplan check that every spare flip-flop is
+       clocked from the ungated tree. ``+test=segment_flow``, which writes
+       0x42 words between data words with feedback enabled and fails on a
+       copy with the register on word 0's gated clock
+       (``eco/broken/gated_register.patch``).
+   * - E2
+     - With one collector gate, a 0x42 word that disables segment 2 followed
+       by a reload of all six feeders (1,544 held edges) leaves
+       ``dac_word2`` at its last non-zero value for 11.4 us.
+     - serious
+     - Each DAC word has its own clock gate in release 1.2. In release 1.3
+       the gate of word s is enabled by ``~hold_q | ~fb_enable_q |
+       segment_off[s]``, and a disabled word loads zeros at every edge, held
+       or not.
+     - ``+test=segment_hold``, which disables a segment before a hold of 400
+       cycles and again before a reload of every coefficient, and asserts its
+       word zero from cycle c + 4 and the other five unchanged over the 401
+       and 1,544 held edges. It fails on a copy whose gates lack the enable
+       (``eco/broken/gate_without_enable.patch``).
+   * - E3
+     - 2% of the top's 107,334 um2 of cells is about nine spare groups. The
+       change needs a strobe, a decode, six enable registers with their
+       multiplexers, a gate enable per word at the root of 40 loads with a
+       fanout limit of 8, and repeaters on 2.8 to 3.7 mm routes from the
+       elbow to the DAC strips. The collector strips hold 240 of the 935
+       registers in 4.7% of the row area and get less than one group.
+     - serious
+     - Spares are spread by register density, at about 5% of the cell area in
+       the top and 2% in the tile, with two multiplexers, a clock gate and two
+       strong buffers in every group. ``fb_enable_q`` has its own buffers for
+       each DAC word.
+     - The ECO stage's netlist edit, made with spare cells only, and the
+       electrical check on it. The floorplan document gives the spare count
+       of each region.
+   * - E4
+     - A rebuild at another thread count or with another tool version places
+       release 1.2 afresh. The ECO edits that base, ``frozen`` and the mask
+       comparison both pass against it, and release 1.3 then differs from
+       release 1.2's masks on Activ and GatPoly.
+     - serious
+     - The digests of release 1.2's DEF and GDS files are committed, the ECO
+       stage stops unless the rebuilt base matches them byte for byte, and
+       the masks are compared with that base.
+     - The ECO stage refusing a changed base, and the list of changed masks
+       in release 1.3's run record.
+   * - E5
+     - The locked top limits set the kit's density deck, whose windows across
+       the notch's edges count the notch as empty and fail at any fill inside
+       the L (run r19), so release 1.2 cannot be signed off.
+     - moderate
+     - The top is judged as a partition without the kit's density deck. Its
+       own density run judges the L, the windows across the notch's edges
+       are the chip's, and each tile keeps the kit's density rules.
+     - Release 1.2's sign-off run at both levels, and the project's density
+       run on the top.

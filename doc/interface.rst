@@ -272,6 +272,15 @@ verified through the DAC words.
      - 8
      - 0
      - tag 0x41, and incremented by each advancing word
+   * - segment enable (release 1.3)
+     - one
+     - 6
+     - all six segments enabled
+     - tag 0x42, bit s of ``data[5:0]`` for segment s
+
+The segment enable is kept inverted in the collector, as ``segment_off[5:0]``
+with a reset value of zero, and bit s low in a 0x42 word sets
+``segment_off[s]``.
 
 
 Requests on one resource
@@ -340,6 +349,18 @@ resource.
        zeros at every edge. ``dac_valid`` stays low while held. After
        ``ctl_fb_enable`` rises in cycle c, the DAC words stay zero until the
        first advancing edge at or after edge c + 2.
+   * - segment enable word and the DAC words (release 1.3)
+     - DAC output registers
+     - With an enable word taken in cycle c, a segment that it disables has a
+       zero DAC word from cycle c + 4, at held and advancing edges alike, and
+       the other words keep their values at held edges. A segment that it
+       enables loads its output again from the first advancing edge at or after
+       edge c + 4. ``dac_valid`` is the same as with every segment enabled.
+   * - segment enable word with ``ctl_fb_enable`` low (release 1.3)
+     - segment enable, DAC output registers
+     - The enables are written as at any other time. Every DAC word stays zero
+       while feedback is disabled, and once it is enabled only the enabled
+       segments load their outputs.
    * - tap write to a tap index at or above ``EQ_TAPS``
      - tap bank
      - The write is ignored. With ``EQ_TAPS`` = 4 no tap number is out of range.

@@ -163,6 +163,10 @@ A configuration word selects its target by its tag.
    * - 0x41
      - ring position
      - the next advancing word is written at position ``data[7:0]``
+   * - 0x42
+     - segment enable (release 1.3)
+     - ``data[5:0]`` enable segments 5 to 0 (see `Segment enable`_).
+       Release 1.2 ignores the tag.
    * - others
      - none
      - no effect, but the datapath holds for the cycle
@@ -193,6 +197,8 @@ at a fixed point of the advancing stream, the same for every hold pattern:
        realignment
    * - coefficient address
      - the next coefficient data word of that feeder
+   * - segment enable (release 1.3)
+     - every DAC word loaded at the edge after the write and later
 
 Configuration that arrives with feedback enabled is legal.
 
@@ -261,6 +267,46 @@ the cycle after a held edge. Disabling feedback does not change it.
 If ``ctl_fb_enable`` is low in port cycle c, the DAC words are zero from cycle
 c + 2 on. After it rises in cycle c, the DAC words load segment outputs again from
 the first advancing edge at or after edge c + 2.
+
+
+Segment enable
+--------------
+
+Release 1.3 adds an enable for each segment, so that one kicker segment can be
+switched off while feedback goes on in the others. It is written by a
+configuration word with tag 0x42.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Payload bits
+     - Field
+     - Effect
+   * - ``data[5:0]``
+     - segment enables
+     - bit s high enables segment s, low disables it
+   * - ``data[31:6]``
+     - none
+     - ignored
+
+The word holds the datapath for its cycle like every configuration word. Its
+strobe is registered at edge 2 and the enable register is written at edge 3, a
+held edge. Reset enables all six segments. The collector keeps the register
+inverted, as the per-segment disables ``segment_off[5:0]``, which reset to zero.
+
+A disabled segment's DAC word loads zeros at every edge, held or not, as all six
+words do while feedback is disabled. The clock gate of word s is enabled by
+``~hold_q | ~fb_enable_q | segment_off[s]``, and the word loads the segment's
+output only while ``fb_enable_q`` is high and ``segment_off[s]`` is low. The
+segment's feeder and tile keep running while it is disabled.
+
+If an enable word is taken in port cycle c, a segment that it disables has a
+zero DAC word from cycle c + 4 on, through holds and coefficient reloads alike.
+A segment that it enables loads its output again from the first advancing edge
+at or after edge c + 4, with feedback enabled. While feedback is disabled every
+DAC word stays zero whatever the enables, and enables written in that time apply
+once feedback is enabled again. ``dac_valid`` does not depend on the enables.
+Ports, latency and all other behaviour are those of release 1.2.
 
 
 Pipeline and latency
@@ -352,7 +398,8 @@ into the tiles.
      - all pipeline, history, shadow and active registers zero; tap 0 = 256
        (unity), taps 1 to 3 zero
    * - collector
-     - DAC words zero, ``dac_valid`` low
+     - DAC words zero, ``dac_valid`` low, and in release 1.3 all six segments
+       enabled
 
 While ``scan_mode`` is high the synchronizer and the tiles' retiming registers are
 bypassed and ``rst_n`` acts directly. Every register of the top and the tiles

@@ -283,6 +283,166 @@ from ``signoff run signoff/kdp_tile.toml --only bench,coverage,mutants``. At a
 release the command counts only the bench that the tile's design file names,
 which is the top's, and that bench catches 28 of 30, above the bar of 85%.
 
+Segment enable runs (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's changes to the RTL, the model and the testbench are the patch
+``eco/segment_enable.patch`` on release 1.2's sources, which stay as they are.
+``make eco-src`` copies the sources that ``design.json`` names into
+``$(BUILD)/eco``, applies the patch there, stops if a hunk fails or needs an
+offset or fuzz, and writes the patched copy's design file
+``$(BUILD)/eco/design.json``. ``signoff/kdp_top_eco.toml`` finds it through its
+``build`` variable, which make sets.
+
+The patched testbench keeps the twelve runs of release 1.2 and adds six. The
+sign-off command takes at most twelve runs from a design file, so the patched
+design file lists ``workload``, ``holds``, ``config``, ``feedback``, ``reset``,
+``random`` and the six new runs, and the configuration runs ``offset``,
+``taps``, ``tags``, ``directed`` and ``random`` with seeds 2 and 3 as an extra
+bench. The extra bench counts for coverage and mutants but is not run by the
+bench check. ``make eco-sim`` runs all eighteen in the four-state simulator,
+``make eco-bench`` runs the command's lock, design and bench checks on the
+patched copy, and ``make eco-function``, a step of ``make ci``, adds coverage
+and mutants. The twelve runs of release 1.2 print the same signatures on the
+patched design as on release 1.2, and each new run prints the same signature in
+both simulators.
+
+Besides the comparison with the model, the new runs check the enables against
+the bench's own record of the 0x42 words that it sent. A segment disabled by a
+word taken in cycle c must have a zero DAC word from cycle c + 4 until four
+cycles after a word enables it again. Where a run names them, the other words
+must not change at a held edge, ``dac_valid`` must follow the advancing edges,
+and every enabled segment must show a non-zero word. The payload bits above the
+enables carry random values. Cycles are from ``make eco-sim``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 10 10 10
+
+   * - Run
+     - Exercises
+     - Cycles
+     - Advancing
+     - Held
+   * - ``segment_flow``
+     - 0x42 words between data words with feedback enabled and about 2% idle
+       words (review E1): each segment disabled alone, twelve random sets of
+       enables, two words one data word apart, then all six enabled.
+     - 2,563
+     - 961
+     - 1,603
+   * - ``segment_hold``
+     - A segment disabled just before a hold of 400 cycles, and another just
+       before a reload of all 1,542 coefficient words and a ring position word
+       (review E2). The disabled word is zero from cycle c + 4 and the other
+       five keep their values over the 401 and 1,544 held edges.
+     - 4,122
+     - 595
+     - 3,528
+   * - ``segment_burst``
+     - Eight packets of coefficient rows, a tap, a turn offset and a ring
+       position with four 0x42 words inside, two of them back to back, beside
+       words with tags 0x43, 0x46, 0x4a, 0x52, 0x62, 0xc2 and 0x02 whose
+       payload would switch every segment, and holds at 15% of the words in
+       every other packet.
+     - 3,074
+     - 1,066
+     - 2,009
+   * - ``segment_reset``
+     - Resets of the minimum 4 cycles in mid-traffic with segments disabled,
+       after which all six show samples again, a 0x42 word in the first cycle
+       taken and in each of the last three cycles before ``rst_n`` falls, then
+       with ``scan_mode`` high a 2-cycle reset and five resets within a cycle
+       with a data, tap, ring position, idle or 0x42 word first.
+     - 3,178
+     - 1,526
+     - 1,653
+   * - ``segment_feedback``
+     - A segment disabled while feedback is disabled stays zero when feedback
+       returns, all six are enabled again under feedback disabled, feedback is
+       toggled inside three holds of 60 to 120 cycles, and at random with ten
+       random sets of enables.
+     - 3,158
+     - 1,336
+     - 1,823
+   * - ``segment_masks``
+     - Enables 0x00 (payload 0xffffffc0) for about 380 cycles with a 30-cycle
+       hold, ``dac_valid`` checked at every edge, then 0x3f (0x5a5a5a7f), 0x00
+       and 0x3f around a hold, 0x00 written under feedback disabled
+       (0x00000040) and 0x3f again (0x8000003f).
+     - 2,541
+     - 905
+     - 1,637
+
+Each new run was seen to fail on broken copies of the patched RTL. ``make
+eco-sim-broken`` applies each patch in ``eco/broken`` on top of the patched
+copy, runs the six new runs in the four-state simulator, and fails if a run
+that the patch names passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 20 24
+
+   * - Broken copy
+     - Change
+     - Runs that fail
+     - First failure
+   * - ``late_write``
+     - The enables are loaded from a second register stage, one edge late.
+     - all six
+     - ``segment_flow`` at cycle 1803, ``segment 0 is disabled, but its DAC
+       word is 1705006033``
+   * - ``gate_without_enable``
+     - Each word's clock gate is enabled by ``~hold_q | ~fb_enable_q`` alone.
+     - ``segment_hold``, ``segment_burst``, ``segment_masks``
+     - ``segment_hold`` at cycle 1803, the first edge of the hold at which the
+       word should be zero. ``segment_flow`` passes, because there the edge
+       after each write advances.
+   * - ``gated_register``
+     - The enable register is clocked by word 0's gated clock.
+     - all six
+     - ``segment_flow`` at cycle 1803. ``segment_feedback`` passes its writes
+       under feedback disabled and fails at the first write with feedback
+       enabled (cycle 2105).
+   * - ``loose_decode``
+     - The strobe decodes ``tag[7:4]`` = 4 and ``tag[1]`` alone.
+     - ``segment_burst``
+     - Cycle 1771, four cycles after the first 0x43 word, which zeroed
+       segment 0.
+   * - ``synchronous_reset``
+     - The enable register is reset synchronously.
+     - ``segment_reset``
+     - Cycle 2604, after the first reset within a cycle, which left segment 1
+       disabled.
+   * - ``write_needs_feedback``
+     - The enables are written only while feedback is enabled.
+     - ``segment_feedback``, ``segment_masks``
+     - ``segment_feedback`` at cycle 1762, when feedback returns with the
+       segment still enabled.
+   * - ``valid_on_enables``
+     - ``dac_valid`` is held low while every segment is disabled.
+     - ``segment_masks``
+     - Cycle 1703, ``dac_valid is 0 after an edge that advanced``.
+
+The command's coverage and mutants on the patched design (``make
+eco-function``) are below. The twelve runs of the patched design file reach
+them alone, as a release requires, so the extra bench adds nothing to them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 24 24
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants caught (bar 85%)
+     - Control mutants caught (bar 70%)
+   * - ``kdp_top``, release 1.3
+     - 100%, 237 of 237
+     - 100%, 121 of 121
+     - 100%, 30 of 30, and one more proved equivalent
+     - 100%, 20 of 20
+
 Scan shift and reset simulations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
