@@ -12,8 +12,9 @@ SIGNOFF_TOP_TARGET ?= layout-top
 
 # final netlists and layouts, and each level's sign-off run
 CHECK_TILE_NETLIST ?= $(BUILD)/tile/final.v
-CHECK_TOP_NETLIST ?= $(BUILD)/top/final.v
-CHECK_TOP_GDS ?= $(BUILD)/top/fill.gds
+CHECK_TOP_BUILD ?= $(BUILD)/top
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_BUILD)/final.v
+CHECK_TOP_GDS ?= $(CHECK_TOP_BUILD)/fill.gds
 CHECK_TILE_SIGNOFF ?= $(SIGNOFF_DIR)/kdp_tile
 CHECK_TOP_SIGNOFF ?= $(SIGNOFF_DIR)/kdp_top
 CHECK_TILES := u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5
@@ -40,7 +41,7 @@ check_top_libs = $(call check_macro_libs,$(1)) $(BUILD)/tile/views/kdp_tile_$(1)
 # leaves it out; nofill holds the same extraction without it
 CHECK_PARASITICS ?= views
 check_tile_spef = $(BUILD)/tile/$(CHECK_PARASITICS)/kdp_tile_$(1).spef
-check_top_spef = $(BUILD)/top/$(CHECK_PARASITICS)/kdp_top_$(1).spef
+check_top_spef = $(CHECK_TOP_BUILD)/$(CHECK_PARASITICS)/kdp_top_$(1).spef
 check_no_spef = none
 check_flat_spef = $(foreach tile,$(CHECK_TILES),$(tile)=$(call check_tile_spef,$(1))) $(call check_top_spef,$(1))
 
@@ -105,7 +106,7 @@ check_clock = $(call check_timing_env,clock_tree $(1),$(2),$(3),$(4),$(5),$(6),$
 
 # the top's timing models in $(1) against flat timing, report $(2); the
 # models are timed under the constraints that they were written from
-CHECK_TOP_VIEWS ?= $(BUILD)/top/views
+CHECK_TOP_VIEWS ?= $(CHECK_TOP_BUILD)/views
 check_models = $(call check_timing_env,check_models kdp_top,kdp_top, \
   $(CHECK_TOP_SIGNOFF)/layout/final.v $(CHECK_TILE_SIGNOFF)/layout/final.v,$(1)/kdp_top.model.sdc,$(2), \
   check_macro_libs,check_flat_spef) $(foreach corner,$(CHECK_CORNERS),CHECK_MODEL_$(corner)=$(1)/kdp_top_$(corner).lib) \
@@ -322,13 +323,15 @@ signoff-top:
 # then the checks; each step runs to the end and the table lists them all.
 # The decks read only the filled GDS files, so they run beside the sign-off
 # command and the checks, at SIGNOFF_DECK_THREADS, which changes no result.
-# An ECO adds its build and sign-off targets to SIGNOFF_ECO_STEPS.
+# An ECO adds its layout to SIGNOFF_ECO_LAYOUT, and its sign-off and
+# checks to SIGNOFF_ECO_STEPS.
+SIGNOFF_ECO_LAYOUT ?=
 SIGNOFF_ECO_STEPS ?=
 SIGNOFF_DECK_STEPS := antenna-tile antenna-top antenna-margin-tile antenna-margin-top density-tile density-top
 SIGNOFF_DECK_THREADS ?= 4
-SIGNOFF_LAYOUT_STEPS := $(SIGNOFF_TILE_TARGET) $(SIGNOFF_TOP_TARGET)
-SIGNOFF_MAIN_STEPS := signoff-tile signoff-top $(SIGNOFF_ECO_STEPS) $(CHECK_STEPS) fill-effect
-SIGNOFF_STEPS := $(SIGNOFF_LAYOUT_STEPS) $(SIGNOFF_MAIN_STEPS) $(SIGNOFF_DECK_STEPS)
+SIGNOFF_LAYOUT_STEPS = $(SIGNOFF_TILE_TARGET) $(SIGNOFF_TOP_TARGET) $(SIGNOFF_ECO_LAYOUT)
+SIGNOFF_MAIN_STEPS = signoff-tile signoff-top $(SIGNOFF_ECO_STEPS) $(CHECK_STEPS) fill-effect
+SIGNOFF_STEPS = $(SIGNOFF_LAYOUT_STEPS) $(SIGNOFF_MAIN_STEPS) $(SIGNOFF_DECK_STEPS)
 SIGNOFF_STEP_DIR := $(CHECK_DIR)/steps
 
 # $(call signoff_step,WORDS) defines a shell function that runs one step and

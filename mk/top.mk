@@ -108,10 +108,14 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs
 
 # fill: the script draws it into the merged GDS around the tiles and SRAMs,
 # and its metal shapes join the database, so that extraction can see them
-top_fill_inputs := $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def flow/common/fill.py \
+# TOP_FILL_KEEP names the filled GDS of the base of a metal change, whose
+# fill is kept where the change's wires leave room
+TOP_FILL_KEEP ?=
+top_fill_inputs := $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def flow/common/fill.py $(TOP_FILL_KEEP) \
   $(foreach sram,$(TOP_SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef)
 top_fill_words = -rd level=top -rd top=kdp_top -rd threads=$(THREADS) \
-  -rd macro_lefs="$(foreach sram,$(TOP_SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef)"
+  -rd macro_lefs="$(foreach sram,$(TOP_SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef)" \
+  $(if $(TOP_FILL_KEEP),-rd keep_from=$(abspath $(TOP_FILL_KEEP)))
 
 $(TOP_BUILD)/fill.inputs: $(top_fill_inputs) content-stamp-force
 	@$(call content_stamp,$@,$(top_fill_inputs),$(top_fill_words),$(KLAYOUT) -b)

@@ -48,6 +48,10 @@ for word in corridor_words:
 if (lanes or corridors) and "obs_out" not in settings:
     fail("fill: lanes and corridors need -rd obs_out=")
 macro_lefs = settings.get("macro_lefs", "").split()
+# keep_from= names the filled GDS of the base of a metal change: its fill is
+# kept, less the rectangles that the change's wires need room for, and no
+# fill is drawn afresh, so the fill moves only where the new wires run
+keep_from = settings.get("keep_from", "")
 started = time.time()
 
 layout = pya.Layout()
@@ -376,16 +380,36 @@ def area_of(boxes):
 
 # per layer: free area, then the coverage that brings the layer to its target
 results = {}
+base_fill = None
+if keep_from:
+    base_fill = pya.Layout()
+    try:
+        base_fill.read(keep_from)
+    except RuntimeError as error:
+        fail(f"fill: can't read {keep_from}: {error}")
+    if base_fill.cell(arguments["top"]) is None:
+        fail(f"fill: no cell {arguments['top']} in {keep_from}")
+
 for rule in fill_layers:
     layer_started = time.time()
     used = used_area(rule)
     free = free_region(rule)
+    if base_fill is not None:
+        kept = pya.Region()
+        index = base_fill.find_layer(rule["layer"], 22)
+        if index is not None:
+            kept = pya.Region(base_fill.cell(arguments["top"]).shapes(index))
+        inside = kept.inside(free)
+        results[rule["name"]] = sorted((box.left, box.bottom, box.right, box.top)
+                                       for box in (polygon.bbox() for polygon in inside.each()))
+        print(f"fill: {rule['name']:9s} kept {inside.count()} of {kept.count()} rectangles of {keep_from}")
+        continue
     need = rule["target"] * die_area - used
     largest = rule["sizes"][0][0]
     densest = (largest / (largest + rule["space"])) ** 2
     coverage = densest
     boxes = place(free, rule, coverage) if need > 0 else []
-    chosen = coverage
+    chosen = coverage if need > 0 else None
     if need > 0 and area_of(boxes) > need:
         low, high = 0.05, densest
         best = boxes
@@ -408,7 +432,7 @@ for rule in fill_layers:
     results[rule["name"]] = boxes
     filled = area_of(boxes)
     print(f"fill: {rule['name']:9s} drawn {used / die_area * 100:5.2f}%  free {free.area() / die_area * 100:5.2f}%"
-          f"  coverage {chosen:.2f}  fill {len(boxes)} rectangles {filled * dbu * dbu:.0f} um2"
+          f"  coverage {chosen or 0:.2f}  fill {len(boxes)} rectangles {filled * dbu * dbu:.0f} um2"
           f"  density {(used + filled) / die_area * 100:5.2f}%  {time.time() - layer_started:.0f} s")
 
 # fill and prBoundary into the top cell
