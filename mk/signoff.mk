@@ -185,16 +185,16 @@ check-models:
 	@mkdir -p $(CHECK_DIR)
 	@$(call check_run,check_models,$(call check_models,$(CHECK_TOP_VIEWS),$(CHECK_DIR)/check_models.rpt))
 
-# flat timing and the port figures again on the extraction without the fill,
-# and a table of both; the model check there compares filled models with
-# plain wires, so only its flat figures are read
+# flat timing, the port figures and the flat clock tree again on the
+# extraction without the fill, and a table of both; the model check there
+# compares filled models with plain wires, so only its flat figures are read
 FILL_EFFECT_DIR := $(CHECK_DIR)/nofill
 
 fill-effect:
 	@mkdir -p $(FILL_EFFECT_DIR)
-	@$(CHECK_MAKE) check-flat-timing check-models CHECK_PARASITICS=nofill CHECK_DIR=$(FILL_EFFECT_DIR) \
-	  >$(FILL_EFFECT_DIR)/make.log 2>&1 || true
-	@$(CHECK_PYTHON) scripts/fill_effect.py --filled $(CHECK_DIR) --plain $(FILL_EFFECT_DIR) \
+	@$(CHECK_MAKE) check-flat-timing check-models check-clock-flat CHECK_PARASITICS=nofill \
+	  CHECK_DIR=$(FILL_EFFECT_DIR) >$(FILL_EFFECT_DIR)/make.log 2>&1 || true
+	@$(CHECK_PYTHON) scripts/fill_effect.py --filled $(CHECK_DIR) --plain $(FILL_EFFECT_DIR) --clock \
 	  >$(CHECK_DIR)/fill_effect.txt; status=$$?; tail -n 1 $(CHECK_DIR)/fill_effect.txt; exit $$status
 
 # every check, each run to the end, then a table of the results

@@ -52,6 +52,46 @@ def read_models(path):
     return figures
 
 
+def read_clock(path):
+    if not os.path.isfile(path):
+        raise verdict.Miss("no clock tree report %s" % path)
+    rows = {}
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    if not lines or not lines[0].startswith("corner"):
+        raise verdict.Miss("%s does not start with its table" % path)
+    for line in lines[1:]:
+        fields = line.split()
+        if len(fields) != 7 or not re.match(r"\d", fields[2]):
+            break
+        if fields[1] == "registers":
+            rows[fields[0]] = [float(value) for value in fields[3:]]
+    if not rows:
+        raise verdict.Miss("no register figures in %s" % path)
+    return rows
+
+
+def compare_clock(args):
+    filled = read_clock(os.path.join(args.filled, "clock_flat.rpt"))
+    plain = read_clock(os.path.join(args.plain, "clock_flat.rpt"))
+    if set(filled) != set(plain):
+        raise verdict.Miss("the clock reports with and without the fill do not cover the same corners")
+    print()
+    print("clock arrival at the registers in ns, with the fill and without it")
+    print("%-16s %-8s %9s %9s %9s" % ("corner", "figure", "fill", "no fill", "change"))
+    insertion = 0.0
+    skew = 0.0
+    for corner in sorted(filled):
+        for index, figure in enumerate(("min", "mean", "max", "skew")):
+            change = filled[corner][index] - plain[corner][index]
+            print("%-16s %-8s %9.4f %9.4f %+9.4f" % (corner, figure, filled[corner][index], plain[corner][index], change))
+            if figure == "skew":
+                skew = max(skew, abs(change))
+            else:
+                insertion = max(insertion, abs(change))
+    return "; clock insertion by at most %.1f ps and skew by at most %.1f ps" % (1000 * insertion, 1000 * skew)
+
+
 def compare(args):
     flat_filled = read_flat(os.path.join(args.filled, "flat_timing.rpt"))
     flat_plain = read_flat(os.path.join(args.plain, "flat_timing.rpt"))
@@ -94,15 +134,19 @@ def compare(args):
         print("%-12s %+9.4f  %s %s %s %s" % (point, models_filled[place] - models_plain[place], place[0], place[1],
                                              place[2], place[3]))
     largest = max(changes.values())
-    return ("%d flat and %d port figures compared; the fill moves a port figure by at most %.1f ps "
+    text = ("%d flat and %d port figures compared; the fill moves a port figure by at most %.1f ps "
             "(%.1f ps at %s)" % (2 * len(flat_filled), len(models_filled), 1000 * largest,
                                  1000 * changes[REFERENCE], REFERENCE))
+    if args.clock:
+        text += compare_clock(args)
+    return text
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--filled", required=True, help="check folder with the fill")
     parser.add_argument("--plain", required=True, help="check folder without the fill")
+    parser.add_argument("--clock", action="store_true", help="compare the flat clock tree reports too")
     args = parser.parse_args()
     verdict.run("fill_effect", lambda: compare(args))
 

@@ -101,13 +101,14 @@ METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
           "TopMetal1": 126, "TopMetal2": 134}
 
 # fill rules: spacing to each layer, spacing at the die edge, rectangle
-# sizes from large to small, and the density aimed at; the long thin
-# rectangles go into the channels between wires
+# sizes from large to small, the density aimed at, and the floor, 2 points
+# over the kit's minimum, under which the layer gives up the clock spacing;
+# the long thin rectangles go into the channels between wires
 SMALL_SIZES = [(5.0, 5.0), (3.0, 3.0), (5.0, 1.0), (1.0, 5.0), (2.0, 2.0), (1.0, 1.0)]
 TOP_METAL_SIZES = [(10.0, 10.0), (7.5, 7.5), (10.0, 5.0), (5.0, 10.0), (5.0, 5.0)]
 fill_layers = [{
     "name": "Activ", "layer": 1, "edge": 1.1, "space": 0.42, "sizes": SMALL_SIZES,
-    "target": 0.42, "keep": [(ACTIV, 0.42), ((1, 20), 0.42), (GATPOLY, 1.1), (CONT, 1.1),
+    "target": 0.42, "floor": 0.37, "keep": [(ACTIV, 0.42), ((1, 20), 0.42), (GATPOLY, 1.1), (CONT, 1.1),
                              (TRANS, 1.0), (PWELL_BLOCK, 1.5), (NSD_BLOCK, 1.0), (SALBLOCK, 1.0)],
     "wells": [NWELL, NBULAY], "well_space": 1.0,
 }]
@@ -115,16 +116,17 @@ for name in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
     number = METALS[name]
     fill_layers.append({
         "name": name, "layer": number, "edge": 0.42, "space": 0.42, "sizes": SMALL_SIZES,
-        "target": 0.44, "keep": [((number, 0), 0.42), ((number, 2), 0.42), ((number, 24), 0.42),
+        "target": 0.44, "floor": 0.37, "keep": [((number, 0), 0.42), ((number, 2), 0.42), ((number, 24), 0.42),
                                  (TRANS, 1.0), (NO_METAL_FILL, 0.0)],
     })
 for name in ("TopMetal1", "TopMetal2"):
     number = METALS[name]
     fill_layers.append({
         "name": name, "layer": number, "edge": 3.0, "space": 3.0, "sizes": TOP_METAL_SIZES,
-        "target": 0.45, "keep": [((number, 0), 3.0), ((number, 2), 3.0), ((number, 24), 3.0),
+        "target": 0.45, "floor": 0.27, "keep": [((number, 0), 3.0), ((number, 2), 3.0), ((number, 24), 3.0),
                                  (TRANS, 4.9), (NO_METAL_FILL, 0.0)],
     })
+spacing = {rule["name"]: rule["space"] for rule in fill_layers}
 unknown = set(wanted) - {rule["name"] for rule in fill_layers}
 if unknown:
     fail(f"fill: no fill rules for {' '.join(sorted(unknown))}")
@@ -186,6 +188,60 @@ for layer in macro_keep:
 print(f"fill: macro keep-outs on {len(macro_keep)} layers from {len(macro_lefs)} LEF files")
 
 
+# clock wires: the level's own drawn wires of the DEF's nets with USE CLOCK,
+# picked out of the layout by the centre lines of their routed segments.
+# Fill keeps clock_space times the fill spacing of a clock wire's layer away
+# from the wire, on that layer and on clock_levels layers above and below.
+# At the normal spacing the grounded fill moved the flat clock insertion by
+# up to 0.20 ns at the slow corner, and at four times it moves it by 0.06 ns.
+clock_space = float(settings.get("clock_space", 4.0))
+clock_levels = int(settings.get("clock_levels", 1))
+clock_wires = {}
+if clock_space > 1.0:
+    if "def" not in settings:
+        fail("fill: the clock spacing needs -rd def= for the clock nets")
+    nets = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    markers = {}
+    clock_nets = 0
+    for entry in nets.split(";\n"):
+        if not re.search(r"\+\s*USE\s+CLOCK\b", entry):
+            continue
+        clock_nets += 1
+        for statement in re.split(r"\+\s*(?:ROUTED|FIXED|COVER)\s|\bNEW\s", entry)[1:]:
+            words = statement.split()
+            if not words or words[0] not in METALS:
+                continue
+            marker = markers.setdefault(words[0], pya.Region())
+            if "RECT" in words:
+                x, y = re.search(r"\(\s*(-?\d+)\s+(-?\d+)", statement).groups()
+                offsets = re.search(r"RECT\s*\(\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*\)", statement).groups()
+                x1, y1, x2, y2 = (to_dbu((float(base) + float(offset)) / units)
+                                  for base, offset in zip((x, y, x, y), offsets))
+                marker.insert(pya.Box(x1, y1, x2, y2))
+                continue
+            points = []
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", statement):
+                last = points[-1] if points else (None, None)
+                points.append((last[0] if x == "*" else to_dbu(float(x) / units),
+                               last[1] if y == "*" else to_dbu(float(y) / units)))
+            for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                marker.insert(pya.Box(min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)).enlarged(1, 1))
+    for name, marker in markers.items():
+        index = layer_index((METALS[name], 0))
+        if index is None:
+            continue
+        iterator = top_cell.begin_shapes_rec(index)
+        iterator.max_depth = 0
+        wires = pya.Region(iterator).merged().interacting(marker)
+        if not wires.is_empty():
+            clock_wires[name] = wires
+    if not clock_wires:
+        fail(f"fill: no drawn wire of the {clock_nets} clock nets in the DEF, so the clock spacing keeps nothing")
+    length = sum(region.edges().length() for region in clock_wires.values()) / 2 * dbu
+    print(f"fill: {clock_nets} clock nets, {length:.0f} um of wire on {' '.join(sorted(clock_wires))},"
+          f" {clock_space:g} times the spacing on {clock_levels} layers above and below")
+
+
 # the block's lanes and corridors, by layer, with the spacing that its fill
 # keeps to them: none to a lane, which already holds the strap's spacing, and
 # the fill's own spacing to a corridor, where wires may run at its edge
@@ -239,8 +295,20 @@ def shapes_of(pair, closed):
     return iterator
 
 
+# clock wires that keep fill off one layer, with their distances, from those
+# up to reach - 1 layers away
+def clock_keep(rule, reach):
+    pairs = []
+    if rule["name"] in METALS:
+        order = list(METALS)
+        for name in sorted(clock_wires):
+            if abs(order.index(name) - order.index(rule["name"])) < reach:
+                pairs.append((name, clock_space * spacing[name]))
+    return pairs
+
+
 # free area of one layer, tile by tile on several threads
-def free_region(rule):
+def free_region(rule, reach):
     closed = closed_cells[rule["name"]]
     area = die.sized(-to_dbu(rule["edge"]))
     extra = pya.Region()
@@ -250,6 +318,8 @@ def free_region(rule):
         extra += macro_keep[rule["layer"]].sized(to_dbu(rule["space"]))
     for region, space in kept_free.get(rule["name"], []):
         extra += region.sized(to_dbu(space))
+    for name, distance in clock_keep(rule, reach):
+        extra += clock_wires[name].sized(to_dbu(distance))
     processor = pya.TilingProcessor()
     processor.dbu = dbu
     processor.threads = threads
@@ -378,32 +448,8 @@ def area_of(boxes):
     return sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in boxes)
 
 
-# per layer: free area, then the coverage that brings the layer to its target
-results = {}
-base_fill = None
-if keep_from:
-    base_fill = pya.Layout()
-    try:
-        base_fill.read(keep_from)
-    except RuntimeError as error:
-        fail(f"fill: can't read {keep_from}: {error}")
-    if base_fill.cell(arguments["top"]) is None:
-        fail(f"fill: no cell {arguments['top']} in {keep_from}")
-
-for rule in fill_layers:
-    layer_started = time.time()
-    used = used_area(rule)
-    free = free_region(rule)
-    if base_fill is not None:
-        kept = pya.Region()
-        index = base_fill.find_layer(rule["layer"], 22)
-        if index is not None:
-            kept = pya.Region(base_fill.cell(arguments["top"]).shapes(index))
-        inside = kept.inside(free)
-        results[rule["name"]] = sorted((box.left, box.bottom, box.right, box.top)
-                                       for box in (polygon.bbox() for polygon in inside.each()))
-        print(f"fill: {rule['name']:9s} kept {inside.count()} of {kept.count()} rectangles of {keep_from}")
-        continue
+# the coverage that brings one layer to its target in its free area
+def fill_layer(rule, free, used):
     need = rule["target"] * die_area - used
     largest = rule["sizes"][0][0]
     densest = (largest / (largest + rule["space"])) ** 2
@@ -428,6 +474,53 @@ for rule in fill_layers:
             if abs(area_of(boxes) - need) < 0.005 * die_area:
                 break
         boxes = best
+    return boxes, chosen
+
+
+# per layer: free area, then the coverage that brings the layer to its
+# target; a layer that the clock spacing would leave under its floor keeps
+# it from fewer layers, its own last
+results = {}
+base_fill = None
+if keep_from:
+    base_fill = pya.Layout()
+    try:
+        base_fill.read(keep_from)
+    except RuntimeError as error:
+        fail(f"fill: can't read {keep_from}: {error}")
+    if base_fill.cell(arguments["top"]) is None:
+        fail(f"fill: no cell {arguments['top']} in {keep_from}")
+
+for rule in fill_layers:
+    layer_started = time.time()
+    used = used_area(rule)
+
+    # a metal change keeps its base's fill wherever the normal spacing
+    # allows, so that no base fill moves for a clock wire left in place
+    if base_fill is not None:
+        free = free_region(rule, 0)
+        kept = pya.Region()
+        index = base_fill.find_layer(rule["layer"], 22)
+        if index is not None:
+            kept = pya.Region(base_fill.cell(arguments["top"]).shapes(index))
+        inside = kept.inside(free)
+        results[rule["name"]] = sorted((box.left, box.bottom, box.right, box.top)
+                                       for box in (polygon.bbox() for polygon in inside.each()))
+        print(f"fill: {rule['name']:9s} kept {inside.count()} of {kept.count()} rectangles of {keep_from}")
+        continue
+
+    reaches = [reach for reach in range(clock_levels + 1, 0, -1) if clock_keep(rule, reach)]
+    for reach in reaches + [0]:
+        if 0 < reach <= clock_levels and clock_keep(rule, reach) == clock_keep(rule, reach + 1):
+            continue
+        free = free_region(rule, reach)
+        boxes, chosen = fill_layer(rule, free, used)
+        density = (used + area_of(boxes)) / die_area
+        if reach == 0 or density >= rule["floor"]:
+            break
+        print(f"fill: {rule['name']} would reach {density * 100:.2f}% with the clock spacing from"
+              f" {' '.join(name for name, _ in clock_keep(rule, reach))}, under its floor of"
+              f" {rule['floor'] * 100:.0f}%")
     boxes.sort()
     results[rule["name"]] = boxes
     filled = area_of(boxes)
