@@ -700,6 +700,16 @@ keeps clear of their abstracts' pins and obstructions as well as of their own
 shapes. The metal fill also enters each level's database, so that the project's
 extraction counts it.
 
+Fill keeps four times its spacing (1.68 um on Metal1 to Metal5) from the
+level's clock wires, the nets that the DEF marks ``USE CLOCK``, on the wire's
+own layer and on the layers just above and below. The extraction grounds the
+fill, and at the normal spacing the fill added 30% to the top's clock wire
+capacitance and moved the flat clock insertion by up to 0.20 ns at the slow
+corner. At the wider spacing it adds 7% and moves the insertion by 0.06 ns and
+the skew by 0.02 ns. A layer that this spacing would leave under 37%, 2 points
+over the kit's minimum density, keeps it from fewer layers, its own last. In the
+tile Metal2 and Metal3, whose fill is already at its densest, give it up.
+
 The tile's fill leaves its Metal5 corridors and TopMetal lanes to the top
 (section Layers and power grid of the tile), and the fill stage lists the rest
 of those three layers, less a gap of 0.21 um around the Metal5 straps, as the

@@ -223,3 +223,41 @@ proc buffer_tree {name master_name fanout} {
   }
   return $count
 }
+
+# every load behind buffers and pairs of inverters on a net joins the net
+# itself, and the repeaters go, so that one tree can serve all the loads;
+# returns the count of repeaters removed
+proc flatten_repeaters {root} {
+  set block [ord::get_db_block]
+  set nets [list [list $root 0]]
+  set moved {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    lassign [lindex $nets $index] net inverted
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
+        set output [lindex [lsearch -all -inline -not [lmap pin [$inst getITerms] \
+          {expr {[$pin isOutputSignal] ? [$pin getNet] : {}}}] {}] 0]
+        lappend nets [list $output [expr {$kind eq "inv" ? !$inverted : $inverted}]]
+      } elseif {$inverted} {
+        error "flatten_repeaters: [$inst getName] takes [$root getName] inverted"
+      } elseif {$index > 0} {
+        lappend moved $iterm
+      }
+    }
+  }
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  foreach name [lreverse [lmap item [lrange $nets 1 end] {[lindex $item 0] getName}]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      remove_dangling $net
+    }
+  }
+  return [expr {[llength $nets] - 1}]
+}

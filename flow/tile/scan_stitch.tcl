@@ -58,6 +58,27 @@ puts "scan chains: $lengths flops"
 # its loads get a tree by place
 set buffers [buffer_tree scan_en $scan_buffer $scan_fanout]
 puts "scan enable tree: $buffers buffers"
+
+# the retimed reset gets a tree by place too, kept whole against repair: the
+# mission mode's repairs strung a chain of ten 1x buffers on it, which the
+# shift mode's recovery from rst_n missed by 0.08 ns; each leaf keeps one
+# load to spare for a diode
+set repeaters [flatten_repeaters $reset_net]
+set buffers [buffer_tree [$reset_net getName] $scan_buffer [expr {$scan_fanout - 1}]]
+set kept 0
+set prefix [regsub -all {[^A-Za-z0-9_]} [$reset_net getName] _]
+foreach net [$block getNets] {
+  if {[string match ${prefix}_tree_* [$net getName]] || $net eq $reset_net} {
+    $net setDoNotTouch 1
+    incr kept
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match ${prefix}_tree_*_buffer [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+puts "reset tree: $buffers buffers for $repeaters repeaters removed, $kept nets kept whole"
 global_connect
 check_supply_pins
 

@@ -176,44 +176,6 @@ proc buffers_on {net} {
   return $buffers
 }
 
-# every load behind buffers and pairs of inverters on a net joins the net
-# itself, and the repeaters go, so that one tree can serve all the loads;
-# returns the count of repeaters removed
-proc flatten_repeaters {root} {
-  set block [ord::get_db_block]
-  set nets [list [list $root 0]]
-  set moved {}
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    lassign [lindex $nets $index] net inverted
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[regexp {_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
-        set output [lindex [lsearch -all -inline -not [lmap pin [$inst getITerms] \
-          {expr {[$pin isOutputSignal] ? [$pin getNet] : {}}}] {}] 0]
-        lappend nets [list $output [expr {$kind eq "inv" ? !$inverted : $inverted}]]
-      } elseif {$inverted} {
-        error "global: [$inst getName] takes [$root getName] inverted"
-      } elseif {$index > 0} {
-        lappend moved $iterm
-      }
-    }
-  }
-  foreach iterm $moved {
-    $iterm disconnect
-    $iterm connect $root
-  }
-  foreach name [lreverse [lmap item [lrange $nets 1 end] {[lindex $item 0] getName}]] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      remove_dangling $net
-    }
-  }
-  return [expr {[llength $nets] - 1}]
-}
-
 # scan enable gets a tree by place in place of the chains and the pair of
 # inverters that synthesis and placement strung on it
 set repeaters [flatten_repeaters [[$block findBTerm scan_en] getNet]]
@@ -427,7 +389,29 @@ puts "global: fb_enable_q split by word after [llength $buffers] buffers removed
 # every switching port meets one buffer, which takes the outside wire and
 # load off the logic behind it
 set master [[ord::get_db] findMaster $port_buffer]
+set far_master [[ord::get_db] findMaster $far_port_buffer]
 set added 0
+set far_added 0
+
+# a port's buffer sits at the port, but an output's sits beside its driver
+# where that lies farther than port_reach away, so that a small cell such as
+# a chain's last flop or a tile's output never drives the long wire alone
+proc buffer_place {bterm net} {
+  global port_reach
+  lassign [place_of $bterm] x y
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [place_of $iterm] driver_x driver_y
+        if {abs($driver_x - $x) + abs($driver_y - $y) > $port_reach} {
+          return [list 1 $driver_x $driver_y]
+        }
+      }
+    }
+  }
+  return [list 0 $x $y]
+}
+
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   set bterm [$block findBTerm [get_full_name $port]]
   set net [$bterm getNet]
@@ -443,15 +427,20 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     $net rename "${name}_shared"
     foreach shared [$net getBTerms] {
       set shared_name [$shared getName]
-      set buffer [odb::dbInst_create $block $master "[regsub -all {[^A-Za-z0-9_]} $shared_name _]_port_buffer"]
+      lassign [buffer_place $shared $net] far x y
+      set buffer [odb::dbInst_create $block [expr {$far ? $far_master : $master}] \
+        "[regsub -all {[^A-Za-z0-9_]} $shared_name _]_port_buffer"]
       set own [odb::dbNet_create $block $shared_name]
       $shared disconnect
       $shared connect $own
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $own
-      lassign [place_of $shared] x y
       $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
       $buffer setPlacementStatus PLACED
+      if {$far} {
+        $buffer setDoNotTouch 1
+        incr far_added
+      }
       incr added
     }
     continue
@@ -461,7 +450,8 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   if {[llength $cells] == 1 && [string match {*_buf_*} [lindex $cells 0]]} {
     continue
   }
-  set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+  lassign [buffer_place $bterm $net] far x y
+  set buffer [odb::dbInst_create $block [expr {$far ? $far_master : $master}] "${name}_buffer"]
   set inner [odb::dbNet_create $block $name]
   # the port keeps the net of its own name, and the logic moves to the
   # inner one, so that no net is named like a port that it does not reach
@@ -476,12 +466,15 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     [$buffer findITerm A] connect $inner
     [$buffer findITerm X] connect $net
   }
-  lassign [place_of $bterm] x y
   $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $buffer setPlacementStatus PLACED
+  if {$far} {
+    $buffer setDoNotTouch 1
+    incr far_added
+  }
   incr added
 }
-puts "global: $added port buffers added"
+puts "global: $added port buffers added, $far_added of them beside a far driver"
 
 
 # capture registers: every flop fed straight from an SRAM output sits just

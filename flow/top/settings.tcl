@@ -111,8 +111,11 @@ set sram_m5_offset 6.0
 # placement
 set place_density 0.60
 set capture_reach 50.0
-# one buffer at each switching port
+# one buffer at each switching port; an output driven from farther than
+# port_reach (um) gets the stronger one, beside its driver
 set port_buffer sg13g2_buf_4
+set far_port_buffer sg13g2_buf_8
+set port_reach 200.0
 # buffer trees of scan enable and the synchronized reset, at the kit's fanout limit
 set tree_buffer sg13g2_buf_4
 # scan enable's tree is kept whole against the repairs, so it is built of
