@@ -617,8 +617,46 @@ that cannot be read, a crash or a run past its time limit fails a check.
        plate over the maximum fails, and so does the square with Metal3 left
        empty.
 
+   * - ``check-floorplan-tile``, ``check-floorplan-top`` (spare items)
+     - Spare groups: their area against the placed cells, their count by
+       region against the regions' register counts, every spare flip-flop's
+       clock traced to ``clk`` through buffers and inverters alone, its reset
+       to the synchronized reset, its scan pins to a chain, every other spare
+       input to a tie cell and every spare output open; at the top, each
+       ``fb_enable_word`` buffer reaching only its own word's 40 registers.
+     - Area 4% to 6% of the other placed cells at the top and 1.5% to 2.5% in
+       the tile; every rule above.
+     - The bad floorplans in ``tests/cases``, with a spare flip-flop on a
+       gated clock, a reset from ``rst_n``, a flip-flop off its chain, untied
+       inputs and a driven output, too few groups, and a word buffer that
+       reaches another word.
+   * - ``check-base`` (the ECO stage's first step)
+     - SHA-256 digests of both levels' final DEF and GDS files against
+       ``eco/release_1.2.sha256``.
+     - Every file present and equal byte for byte.
+     - A copy of the base with one byte added to the top's DEF
+       (``test-check-base``).
+   * - ``eco-masks``
+     - The layers on which the ECO's filled top GDS differs from release
+       1.2's, cell by cell and shape by shape.
+     - Only Metal1 to TopMetal2 and their vias, datatypes 0 and 22, may differ,
+       and something must differ.
+     - Release 1.1's routed GDS against its filled one, which differ on Activ
+       fill and the prBoundary.
+   * - ``eco-src`` (applying the patch)
+     - ``eco/segment_enable.patch`` applied to a copy of release 1.2's
+       sources.
+     - It applies with no offset and no fuzz.
+     - The patch with its first hunk moved up two lines (``test-eco-src``).
+
 The latency and the samples per cycle are the bench's ``FIGURE`` lines, which
 the sign-off configuration of the top holds to their goals.
+
+The ECO's top is judged by the same checks and decks as the base's, on its own
+folders (``eco-check-*``, ``eco-antenna-top``, ``eco-antenna-margin-top``,
+``eco-density-top``), beside the sign-off command's run of
+``signoff/kdp_top_eco.toml``, which adds a ``[frozen]`` table against release
+1.2's top.
 
 ``make fill-effect`` is a report, not a check. It repeats flat timing and the
 model check on the extraction without the fill and lists the worst slacks and

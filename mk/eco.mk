@@ -199,3 +199,19 @@ SIGNOFF_ECO_LAYOUT := layout-eco
 SIGNOFF_ECO_STEPS := signoff-top-eco eco-masks $(ECO_CHECK_STEPS)
 SIGNOFF_DECK_STEPS += $(ECO_DECK_STEPS)
 endif
+
+# the mask list must fail where a base layer differs: the top's routed GDS
+# against its filled one differs on the Activ fill and the prBoundary
+ECO_MASK_CASE := $(BUILD)/checks/cases/eco_masks
+
+.PHONY: test-eco-masks
+
+test-eco-masks: $(TOP_BUILD)/final.gds $(TOP_BUILD)/fill.gds
+	@mkdir -p $(ECO_MASK_CASE)
+	@if $(PYTHON_EXE) scripts/mask_diff.py --before $(TOP_BUILD)/final.gds --after $(TOP_BUILD)/fill.gds \
+	  --top kdp_top --table $(ECO_MASK_CASE)/masks.tsv --name eco-masks >$(ECO_MASK_CASE)/check.log 2>&1; then \
+	  cat $(ECO_MASK_CASE)/check.log; echo "eco-masks passed a change of the Activ fill"; exit 1; fi
+	@grep -q '^FAIL eco-masks: .* below the wiring: Activ 1/22' $(ECO_MASK_CASE)/check.log || \
+	  { cat $(ECO_MASK_CASE)/check.log; echo "eco-masks failed for another reason"; exit 1; }
+	@grep '^FAIL' $(ECO_MASK_CASE)/check.log
+	@echo "eco-masks fails on a change below the wiring, as it must"
