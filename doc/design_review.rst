@@ -198,8 +198,8 @@ The plan for release 1.2's spare cells and release 1.3's segment enable
 (tag 0x42, changed in metal from spare cells) was reviewed in the same way,
 against the plan and the implemented top. E1 to E4 are serious and E5 is
 moderate. Runs of release 1.3's bench are made on the patched copy of the
-sources (``make eco-sim``, ``make eco-bench``). The ECO stage and release
-1.2's sign-off run named for E3 to E5 have not been run yet.
+sources (``make eco-sim``, ``make eco-bench``). The ECO stage, its refusal of a
+changed base and release 1.2's sign-off are recorded in runs r20 and r21.
 
 .. list-table::
    :header-rows: 1
@@ -253,9 +253,10 @@ sources (``make eco-sim``, ``make eco-bench``). The ECO stage and release
        the top and 2% in the tile, with two multiplexers, a clock gate and two
        strong buffers in every group. ``fb_enable_q`` has its own buffers for
        each DAC word.
-     - The ECO stage's netlist edit, made with spare cells only, and the
-       electrical check on it. The floorplan document gives the spare count
-       of each region.
+     - The ECO stage's netlist edit, made with 67 spare cells of 13 groups and
+       no added cell, and the ``electrical`` check of
+       ``signoff/kdp_top_eco.toml`` on it (run r20). The floorplan document
+       gives the spare count of each region.
    * - E4
      - A rebuild at another thread count or with another tool version places
        release 1.2 afresh. The ECO edits that base, ``frozen`` and the mask
@@ -265,8 +266,9 @@ sources (``make eco-sim``, ``make eco-bench``). The ECO stage and release
      - The digests of release 1.2's DEF and GDS files are committed, the ECO
        stage stops unless the rebuilt base matches them byte for byte, and
        the masks are compared with that base.
-     - The ECO stage refusing a changed base, and the list of changed masks
-       in release 1.3's run record.
+     - The ECO stage refusing a copy of the base with one byte added to the
+       top's DEF (run r20), ``test-check-base``, and the list of changed masks
+       (integration notes, section Masks of release 1.3).
    * - E5
      - The locked top limits set the kit's density deck, whose windows across
        the notch's edges count the notch as empty and fail at any fill inside
@@ -275,5 +277,5 @@ sources (``make eco-sim``, ``make eco-bench``). The ECO stage and release
      - The top is judged as a partition without the kit's density deck. Its
        own density run judges the L, the windows across the notch's edges
        are the chip's, and each tile keeps the kit's density rules.
-     - Release 1.2's sign-off run at both levels, and the project's density
-       run on the top.
+     - Release 1.2's sign-off at both levels (runs r20 and r21), and the
+       project's density run on the top (``density-top``, run r21).

@@ -236,11 +236,18 @@ give these global densities (run r17).
      - 25%
      - 70%
 
-Every 800 um window of the top lies within the windowed limits of Activ
-(25% to 65%) and of each metal (25% to 75%), taken over the part of the window
-inside the L. The kit's deck still marks the windows that cross the notch's
-edges, because it measures them by their whole area. The tile is smaller than a
-window, and alone it meets every density rule of the kit.
+The top is a partition of the chip, not a chip: its notch holds the converter
+interface. The kit's density deck counts a window's part in the notch as empty,
+so the 800 um windows that cross the notch's edges can only be judged on the
+assembled chip, with the converter interface in the notch (the smallest of
+them has 23.6% of its area inside the L, under the 25% minimum at any fill).
+The sign-off command therefore judges the tile's density, and not the top's.
+The top's own density run (``density-top``) judges every rule over the L, and
+every 800 um window of the top lies within the windowed limits of Activ (25% to
+65%) and of each metal (25% to 75%), taken over the part of the window inside
+the L. The tile is smaller than a window, and alone it meets every density rule
+of the kit, in the sign-off command's run and in ``density-tile``. The chip
+must judge the windows that cross the notch's edges with its own shapes there.
 
 The fill keeps these distances, and every fill shape is a rectangle on the
 5 nm grid that touches no other shape.
@@ -538,6 +545,66 @@ top's clears by the top's sign-off, at each tile's clears by the tile's with
 14.5 ns outside the tile, and along the whole path from the pin by flat timing
 of both levels in the shift mode (``check-flat-timing-shift``). The Keid-KDP
 specification, section Scan, lists which mode times which path.
+
+
+Masks of release 1.3
+--------------------
+
+Release 1.3 changes release 1.2 in metal alone (the ECO stage, ``make
+layout-eco``). The merged top GDS of release 1.3 differs from release 1.2's on
+the layers below and on no other, so these are the masks that the change makes
+again (``make eco-masks``, which fails on a change to any layer below Metal1,
+run r20). Activ, GatPoly and their fill, the contacts, the wells and implants,
+TopMetal1, TopMetal2 and their vias are unchanged, and so are the tiles and
+SRAMs. On the fill layers (datatype 22) the change only takes out the fill
+rectangles that its new wires need room for, and draws none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Layer
+     - Shapes added
+     - Shapes removed
+   * - Metal1 (8/0)
+     - 83
+     - 26
+   * - Metal2 (10/0)
+     - 838
+     - 495
+   * - Metal2 (10/22) fill
+     - 0
+     - 464
+   * - Via1 (19/0)
+     - 83
+     - 26
+   * - Via2 (29/0)
+     - 316
+     - 155
+   * - Metal3 (30/0)
+     - 881
+     - 337
+   * - Metal3 (30/22) fill
+     - 0
+     - 828
+   * - Via3 (49/0)
+     - 175
+     - 34
+   * - Metal4 (50/0)
+     - 578
+     - 103
+   * - Metal4 (50/22) fill
+     - 0
+     - 1,424
+   * - Via4 (66/0)
+     - 180
+     - 20
+   * - Metal5 (67/0)
+     - 367
+     - 44
+   * - Metal5 (67/22) fill
+     - 0
+     - 1,578
 
 
 Sign-off status

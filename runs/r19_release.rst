@@ -56,8 +56,9 @@ figures of run r17 stand for release 1.1.
 
 Release 1.0 stays buildable: ``make layout-top`` on a clean checkout of commit
 10b344f, run beside this one, built both levels and the hand-off views and
-exited 0 after 72 s. Its flow chose 4 threads from the machine's load, so its
-layout was not compared with that of run r13.
+exited 0 after 72 s. Its layout was not compared with that of run r13. (An
+earlier version of this record said that its flow chose 4 threads; its logs
+show the layout stages at 8 threads.)
 
 The hand-off files in ``build/top/views/`` of this run are ``kdp_top.gds``,
 ``kdp_top.lef``, ``kdp_top.v``, ``kdp_tile.v``, the Liberty models and SPEF

@@ -275,6 +275,17 @@ and area the placed standard-cell area.
      - 0
      - 42 top (window rows in signoff/pending), 0 tile
      - 107,334 top, 207,324 tile
+   * - r20_release_1_2_and_eco
+     - both, and the ECO's top
+     - release 1.2 (spares, a gate per DAC word, fill kept from clock wires)
+       recorded with --record; the segment enable edited onto 67 spares;
+       SIGNOFF PASS for kdp_tile, kdp_top and kdp_top_eco
+     - +0.540 tile, +0.979 top, +0.618 ECO
+     - 0
+     - +0.049 tile, +0.134 top, +0.137 ECO
+     - 0
+     - 0
+     - 124,938 top, 215,179 tile
 
 Rows r06a to r06i are the top's earlier sign-off runs that the record of run r06
 sums up, in the order in which it lists their failures, with r06d and r06h the
