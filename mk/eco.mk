@@ -187,7 +187,11 @@ ECO_CHECK_STEPS := $(addprefix eco-,check-scan-top check-reset-netlist check-fla
   check-clock-top check-clock-flat check-ir check-tm2 check-sram-reset check-models fill-effect)
 ECO_DECK_STEPS := $(addprefix eco-,antenna-top antenna-margin-top density-top)
 
-.PHONY: eco-masks $(ECO_CHECK_STEPS) $(ECO_DECK_STEPS)
+.PHONY: eco-masks eco-deck-rules $(ECO_CHECK_STEPS) $(ECO_DECK_STEPS)
+
+# the run-time antenna deck of the ECO's deck folder, made ahead of its steps
+eco-deck-rules:
+	@$(CHECK_MAKE) $(abspath $(BUILD)/decks_eco)/antenna_strict.drc DECK_DIR=$(abspath $(BUILD)/decks_eco)
 
 $(ECO_CHECK_STEPS) $(ECO_DECK_STEPS): eco-%:
 	@$(CHECK_MAKE) $* $(ECO_CHECK_WORDS)
@@ -197,7 +201,8 @@ $(ECO_CHECK_STEPS) $(ECO_DECK_STEPS): eco-%:
 ifneq ($(wildcard $(RELEASE_DIGESTS)),)
 SIGNOFF_ECO_LAYOUT := layout-eco
 SIGNOFF_ECO_STEPS := signoff-top-eco eco-masks $(ECO_CHECK_STEPS)
-SIGNOFF_DECK_STEPS += $(ECO_DECK_STEPS)
+SIGNOFF_ECO_DECK_STEPS := $(ECO_DECK_STEPS)
+SIGNOFF_DECK_RULES += eco-deck-rules
 endif
 
 # the mask list must fail where a base layer differs: the top's routed GDS
