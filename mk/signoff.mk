@@ -188,12 +188,13 @@ check-models:
 
 # flat timing, the port figures and the flat clock tree again on the
 # extraction without the fill, and a table of both; the model check there
-# compares filled models with plain wires, so only its flat figures are read
+# compares filled models with plain wires and fails, so make keeps going past
+# it, and only its flat figures are read
 FILL_EFFECT_DIR := $(CHECK_DIR)/nofill
 
 fill-effect:
 	@mkdir -p $(FILL_EFFECT_DIR)
-	@$(CHECK_MAKE) check-flat-timing check-models check-clock-flat CHECK_PARASITICS=nofill \
+	@$(CHECK_MAKE) -k check-flat-timing check-models check-clock-flat CHECK_PARASITICS=nofill \
 	  CHECK_DIR=$(FILL_EFFECT_DIR) >$(FILL_EFFECT_DIR)/make.log 2>&1 || true
 	@$(CHECK_PYTHON) scripts/fill_effect.py --filled $(CHECK_DIR) --plain $(FILL_EFFECT_DIR) --clock \
 	  >$(CHECK_DIR)/fill_effect.txt; status=$$?; tail -n 1 $(CHECK_DIR)/fill_effect.txt; exit $$status
