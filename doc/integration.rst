@@ -163,9 +163,9 @@ diffusion area. Inside the block the kit's antenna deck and a stricter copy of
 it, which counts a gate without a diode as unprotected even where a higher
 metal joins its driver, find no marker at either level on the filled GDS (run r17).
 The margin is small: run again with the limits lowered to a quarter, that
-deck puts the worst gate at a metal ratio of 197.8 of 200 in the tile and
-198.3 in the top, with 29 gate shapes of the top at 180 or more (run r18, on
-the layout of run r17); the worst ratios are reached on Metal3 and Metal4.
+deck puts the worst gate at a metal ratio of 199.8 of 200, on Metal3 in the
+tile, with 4 gate shapes of the tile and 29 of the top at 90% or more (run
+r21).
 
 
 Fill and density
@@ -179,7 +179,7 @@ the top fills the same layers around the tiles and SRAMs. In each tile the fill
 leaves a corridor 10 um wide between each two of the tile's Metal5 straps, where
 the top's Metal5 wires cross, and lanes 10 um wide on TopMetal1 and TopMetal2,
 where the top's straps cross. The notch holds no shape. The kit's density rules
-give these global densities (run r17).
+give these global densities (run r21, release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -191,43 +191,43 @@ give these global densities (run r17).
      - Minimum
      - Maximum
    * - Activ
-     - 37.27%
-     - 40.68%
+     - 37.70%
+     - 40.88%
      - 35%
      - 55%
    * - GatPoly
-     - 22.63%
-     - 28.47%
+     - 22.29%
+     - 28.25%
      - 15%
      -
    * - Metal1
-     - 43.80%
-     - 44.39%
+     - 43.08%
+     - 44.28%
      - 35%
      - 60%
    * - Metal2
-     - 38.02%
-     - 44.35%
+     - 37.51%
+     - 44.40%
      - 35%
      - 60%
    * - Metal3
-     - 37.87%
-     - 44.26%
+     - 37.41%
+     - 44.27%
      - 35%
      - 60%
    * - Metal4
-     - 44.06%
-     - 44.12%
+     - 44.23%
+     - 44.35%
      - 35%
      - 60%
    * - Metal5
-     - 43.76%
-     - 44.15%
+     - 42.99%
+     - 44.33%
      - 35%
      - 60%
    * - TopMetal1
      - 38.25%
-     - 45.47%
+     - 45.32%
      - 25%
      - 70%
    * - TopMetal2
@@ -610,29 +610,20 @@ rectangles that its new wires need room for, and draws none.
 Sign-off status
 ---------------
 
-The hand-off is release 1.1, commit d2a8ece. ``make signoff
+The hand-off is release 1.3, commit 65336e9, which is release 1.2 (commit
+5fbf02c) with the segment enable made in metal. ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean checkout of it, with the locked limits
-beside it and an empty build folder, rebuilt both levels to the filled GDS and
-their hand-off views (run r19), byte for byte as in run r17, whose figures the
-tables quote. The sign-off command gave SIGNOFF PASS on ``kdp_tile`` and failed
-``kdp_top`` on the six rows below alone, which stand on the pending list. Every
-project check and deck passed. The top is not signed off, so the block is not.
+beside it and an empty build folder, rebuilt both levels of release 1.2, the
+ECO and every hand-off view (run r21). The sign-off command gave SIGNOFF PASS
+on ``kdp_tile``, ``kdp_top`` and ``kdp_top_eco`` at the release bars, and every
+project check and deck passed on both tops, except the ``fill-effect`` report,
+which failed on a fault of its recipe and passed when rerun on the run's build
+after the fix (commit fc3cbd1). The block is signed off at both releases.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 66
-
-   * - Open item
-     - Reason
-   * - ``kdp_top``: AFil.g2 and M1Fil.h to M5Fil.h
-     - A fault of the command's density deck (a 'tool:' row): it marks the
-       800 um windows that cross the notch's edges by their whole area, though
-       its own ratio inside the L meets the minimum in each. ``density-top``
-       reads those ratios and passes. The smallest of the seven windows has
-       23.6% of its area inside the L, under the 25% minimum at any density.
-       The rows can close only with shapes in the notch, which the block
-       leaves empty, so the top cannot pass the release bars while the deck
-       measures windows so.
+The views of release 1.2 are in ``build/top/views/`` and those of release 1.3
+in ``build/top_eco/views/``. Both tops have the same ports, outline, pins,
+placement and clock tree; the ECO's views differ only in the timing of the
+paths that the change touches.
 
 .. list-table::
    :header-rows: 1
@@ -640,52 +631,59 @@ project check and deck passed. The top is not signed off, so the block is not.
 
    * - Check
      - Result
-     - Figures (run r17)
+     - Figures (run r21; the ECO's top where they differ)
    * - ``check-scan-tile``, ``check-scan-top``
      - PASS
-     - 3 and 21 chains shift, and capture with the reset bypass as expected
+     - 3 and 21 chains shift, the spare flip-flops among them, and capture
+       with the reset bypass as expected, on both tops
    * - ``check-reset-rtl``, ``check-reset-netlist``
      - PASS
-     - 337 configuration and control bits known after reset
+     - configuration and control bits known after reset, on both tops
    * - ``check-sram-reset``
      - PASS
      - 109 registers at the SRAM inputs, all on the synchronized reset
    * - ``check-flat-timing``
      - PASS
-     - slow setup +0.551 ns, hold +0.356 ns, fast setup +2.600 ns, hold
-       +0.119 ns, one-cycle paths into the tiles setup +1.018 ns, hold
-       +0.392 ns, with the fill
+     - slow setup +0.452 ns, hold +0.304 ns, fast setup +2.207 ns, hold
+       +0.087 ns, one-cycle paths into the tiles setup +0.485 ns, hold
+       +0.419 ns, with the fill; the ECO's top slow setup +0.152 ns
    * - ``check-flat-timing-shift``
      - PASS
-     - slow setup +2.172 ns (recovery of ``rst_n`` into tile 4), scan enable
-       paths +2.258 ns, fast hold +0.119 ns, with the fill
+     - slow setup +0.405 ns, fast hold +0.087 ns, with the fill; the ECO's
+       top +0.393 ns
    * - ``check-clock-tile``, ``check-clock-top``, ``check-clock-flat``
      - PASS
-     - flat insertion 1.751 to 2.131 ns at the slow corner, skew 0.380 ns,
-       with the fill
+     - flat insertion 2.272 to 2.555 ns at the slow corner, skew 0.283 ns,
+       with the fill; the tile's own skew 78 ps
    * - ``check-models``
      - PASS
-     - largest difference 11.2 ps (within 2%) over 11,754 figures at three
-       corners and three points of input edge and load (run r18, on the
-       build of run r17)
+     - largest difference 5.9 ps over 11,754 figures at three corners and
+       three points of input edge and load, on both tops
    * - ``check-tm2``
      - PASS
      - no TopMetal2 line wider than 5 um
    * - ``check-ir``
      - PASS
-     - 0.577% on ``VDD`` and 0.466% on ``VSS`` over both levels, against 3%
+     - 0.620% on ``VDD`` and 0.497% on ``VSS`` over both levels, against 3%
    * - ``antenna-tile``, ``antenna-top``
      - PASS
-     - no marker of the stricter deck on the filled GDS
+     - no marker of the stricter deck on the filled GDS, on both tops
    * - ``antenna-margin-tile``, ``antenna-margin-top``
      - PASS
-     - worst metal ratio 197.8 of 200 in the tile and 198.3 in the top, 6 and
-       29 gate shapes at 180 or more, every via ratio under 5 of 20 (run r18,
-       on the layout of run r17)
+     - worst metal ratio 199.8 of 200, on Metal3 in the tile, 4 gate shapes
+       of the tile and 29 of the top at 90% or more, every via ratio under 5
+       of 20
    * - ``density-tile``, ``density-top``
      - PASS
-     - every density rule met, at each level on every layer
-
+     - every density rule met, at each level on every layer, on both tops
+   * - ``eco-masks``
+     - PASS
+     - only Metal1 to Metal5 and their vias differ, with the fill of Metal2
+       to Metal5
+   * - ``fill-effect``
+     - FAIL, then PASS
+     - failed on its recipe; rerun after the fix: the fill moves a port figure
+       by at most 348 ps and the flat insertion by at most 49 ps
 
 Not checked
 -----------
@@ -694,12 +692,13 @@ Not checked
   extraction does not read the fill that the database holds (run r14). The
   project's timing with the fill counts it as grounded metal, which overstates
   the coupling of floating fill.
-- tool: the kit's density deck marks the top's 800 um windows that cross the
-  notch's edges, though its own ratio inside the L meets the minimum in each;
-  the project's ``density-top`` reads those ratios.
+- The density windows that cross the notch's edges are the chip's to judge,
+  with the converter interface in the notch (section Fill and density).
+- The ECO's router moved the wires of 4 nets that the change did not touch,
+  beside the 121 nets whose pins changed (run r20).
 - The flow's repairs time the mission mode alone; the shift mode across the
-  levels rests on ``check-flat-timing-shift``. The scan enable tree is kept
-  whole against the repairs for that reason.
+  levels rests on ``check-flat-timing-shift``. The top's scan enable tree and
+  the tile's reset tree are kept whole against the repairs for that reason.
 - The top's static drop rests on each tile entering it as a block that draws the
   power of the tile's own run, and on the feed at the strap ends. The chip's
   own drop up to the block's edge is not included.

@@ -286,6 +286,17 @@ and area the placed standard-cell area.
      - 0
      - 0
      - 124,938 top, 215,179 tile
+   * - r21_release_1_3
+     - both, and the ECO's top
+     - releases 1.2 and 1.3, make signoff --release from a clean checkout;
+       SIGNOFF PASS for kdp_tile, kdp_top and kdp_top_eco; fill-effect failed
+       on its recipe and passed when rerun after the fix
+     - +0.540 tile, +0.979 top, +0.618 ECO, +0.452 flat with fill
+     - 0
+     - +0.049 tile, +0.134 top, +0.137 ECO, +0.087 flat with fill
+     - 0
+     - 0
+     - 124,938 top, 215,179 tile
 
 Rows r06a to r06i are the top's earlier sign-off runs that the record of run r06
 sums up, in the order in which it lists their failures, with r06d and r06h the
