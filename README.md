@@ -92,7 +92,7 @@ the flat timing and model rows are the project's own extraction with the fill.
 | flat timing in the shift mode, with fill | no negative slack | | setup +0.405 ns; ECO +0.393 ns |
 | `hold_q`, taps and coefficient control into every tile | one cycle | | setup +0.485 ns, hold +0.419 ns (flat, with fill); ECO +0.483 / +0.419 ns |
 | notch | 30% of the bounding rectangle | | 30.0000% |
-| density, project deck | kit's minima and maximum | met on every layer | met over the L, both tops |
+| density, project deck | kit's minima and maxima | met on every layer | met over the L, both tops |
 | stricter antenna deck | no marker | 0 | 0, both tops |
 | worst antenna ratio, stricter deck | under 200 | 199.8 | 199.8 (in a tile), both tops |
 | timing models against flat timing, three corners, edges of 0.03 to 0.4 ns and loads of 5 to 80 fF | 10 ps or 2% | | 5.9 ps worst of 11,754, both tops |
