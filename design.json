@@ -44,15 +44,15 @@
       "+test=workload",
       "+test=holds",
       "+test=config",
-      "+test=offset",
       "+test=feedback",
       "+test=reset",
-      "+test=taps",
-      "+test=tags",
-      "+test=directed",
       "+test=random",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=segment_flow",
+      "+test=segment_hold",
+      "+test=segment_burst",
+      "+test=segment_reset",
+      "+test=segment_feedback",
+      "+test=segment_masks"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,7 +13,8 @@ module kdp_stream_rx (
   output reg  [5:0]  data_write,
   output reg  [5:0]  tap_write,
   output reg         offset_write,
-  output reg         ring_write
+  output reg         ring_write,
+  output reg         enable_write
 );
 
   reg [31:0] data_port;
@@ -62,6 +63,7 @@ module kdp_stream_rx (
       tap_write <= 6'd0;
       offset_write <= 1'b0;
       ring_write <= 1'b0;
+      enable_write <= 1'b0;
     end
     else begin
       word <= valid_port ? data_port : 32'd0;
@@ -70,6 +72,7 @@ module kdp_stream_rx (
       tap_write <= (taken & (tag_port[7:4] == 4'h3)) ? target : 6'd0;
       offset_write <= taken & (tag_port == 8'h40);
       ring_write <= taken & (tag_port == 8'h41);
+      enable_write <= taken & (tag_port == 8'h42);
     end
   end
 

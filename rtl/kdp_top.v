@@ -28,6 +28,7 @@ module kdp_top (
   wire [5:0] tap_write;
   wire offset_write;
   wire ring_write;
+  wire enable_write;
   wire hold_q;
   wire read_valid;
   wire [7:0] feed_addr;
@@ -93,7 +94,8 @@ module kdp_top (
     .data_write    (data_write),
     .tap_write     (tap_write),
     .offset_write  (offset_write),
-    .ring_write    (ring_write)
+    .ring_write    (ring_write),
+    .enable_write  (enable_write)
   );
 
   kdp_pipe_ctrl u_pipe_ctrl (
@@ -358,25 +360,27 @@ module kdp_top (
 
   // output collector
   kdp_collector u_collector (
-    .clk         (clk),
-    .rst_n       (rst_sync_n),
-    .scan_en     (scan_en),
-    .hold_q      (hold_q),
-    .fb_enable_q (fb_enable_q),
-    .seg_data0   (seg_data0),
-    .seg_data1   (seg_data1),
-    .seg_data2   (seg_data2),
-    .seg_data3   (seg_data3),
-    .seg_data4   (seg_data4),
-    .seg_data5   (seg_data5),
-    .seg_valid   (seg_valid),
-    .dac_word0   (dac_word0),
-    .dac_word1   (dac_word1),
-    .dac_word2   (dac_word2),
-    .dac_word3   (dac_word3),
-    .dac_word4   (dac_word4),
-    .dac_word5   (dac_word5),
-    .dac_valid   (dac_valid)
+    .clk          (clk),
+    .rst_n        (rst_sync_n),
+    .scan_en      (scan_en),
+    .hold_q       (hold_q),
+    .fb_enable_q  (fb_enable_q),
+    .enable_write (enable_write),
+    .enable_data  (word[5:0]),
+    .seg_data0    (seg_data0),
+    .seg_data1    (seg_data1),
+    .seg_data2    (seg_data2),
+    .seg_data3    (seg_data3),
+    .seg_data4    (seg_data4),
+    .seg_data5    (seg_data5),
+    .seg_valid    (seg_valid),
+    .dac_word0    (dac_word0),
+    .dac_word1    (dac_word1),
+    .dac_word2    (dac_word2),
+    .dac_word3    (dac_word3),
+    .dac_word4    (dac_word4),
+    .dac_word5    (dac_word5),
+    .dac_valid    (dac_valid)
   );
 
   // the top's own chains are stitched after placement

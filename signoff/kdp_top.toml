@@ -27,6 +27,13 @@ lef = "build/tile/views/kdp_tile.lef"
 gds = "build/tile/fill.gds"
 lib = { slow = "build/tile/views/kdp_tile_slow_1p08V_125C.lib", typical = "build/tile/views/kdp_tile_typ_1p20V_25C.lib", fast = "build/tile/views/kdp_tile_fast_1p32V_m40C.lib" }
 
+# the base runs that the bench's twelve have no room for; the tile's design
+# file runs all twelve of them on the whole top at every sign-off
+[[extra_bench]]
+top = "kdp_tb"
+files = ["model/kdp_model.sv", "tb/kdp_tb.sv"]
+plusargs = ["+test=offset", "+test=taps", "+test=tags", "+test=directed", "+test=random +seed=2", "+test=random +seed=3"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
