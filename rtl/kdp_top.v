@@ -23,10 +23,13 @@ module kdp_top (
   wire advance;
   wire fb_enable_q;
   wire [31:0] word;
+  wire [31:0] delay_word;
+  wire [5:0] enable_word;
   wire [5:0] address_write;
   wire [5:0] data_write;
   wire [5:0] tap_write;
   wire offset_write;
+  wire offset_accept;
   wire ring_write;
   wire enable_write;
   wire hold_q;
@@ -90,10 +93,13 @@ module kdp_top (
     .advance       (advance),
     .fb_enable_q   (fb_enable_q),
     .word          (word),
+    .delay_word    (delay_word),
+    .enable_word   (enable_word),
     .address_write (address_write),
     .data_write    (data_write),
     .tap_write     (tap_write),
     .offset_write  (offset_write),
+    .offset_accept (offset_accept),
     .ring_write    (ring_write),
     .enable_write  (enable_write)
   );
@@ -113,8 +119,9 @@ module kdp_top (
     .scan_en       (scan_en),
     .hold_q        (hold_q),
     .read_valid    (read_valid),
-    .word          (word),
+    .word          (delay_word),
     .offset_write  (offset_write),
+    .offset_accept (offset_accept),
     .ring_write    (ring_write),
     .feed_addr     (feed_addr),
     .capture_data  (capture_data),
@@ -366,7 +373,7 @@ module kdp_top (
     .hold_q       (hold_q),
     .fb_enable_q  (fb_enable_q),
     .enable_write (enable_write),
-    .enable_data  (word[5:0]),
+    .enable_data  (enable_word),
     .seg_data0    (seg_data0),
     .seg_data1    (seg_data1),
     .seg_data2    (seg_data2),

@@ -6,6 +6,7 @@ module kdp_turn_delay (
   input  wire        read_valid,
   input  wire [31:0] word,
   input  wire        offset_write,
+  input  wire        offset_accept,
   input  wire        ring_write,
   output wire [7:0]  feed_addr,
   output reg  [31:0] capture_data,
@@ -24,7 +25,6 @@ module kdp_turn_delay (
 
   wire advance;
   wire sram_enable;
-  wire offset_accept;
   wire realign;
   wire pointer_enable;
   wire pointer_clock;
@@ -51,8 +51,8 @@ module kdp_turn_delay (
   );
 
   // pointers and offset
-  // D = 255 would read the address being written, so it is refused
-  assign offset_accept = offset_write & (word[7:0] != 8'hff);
+  // offset_accept is offset_write without D = 255, which would read the
+  // address being written
   assign realign = offset_write | ring_write;
   assign pointer_enable = advance | realign;
 
