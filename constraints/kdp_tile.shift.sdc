@@ -24,17 +24,17 @@ set outside [at_mean_arrival clk]
 
 # broadcast and coefficient rows, with their mission budgets
 set edge_inputs [get_ports {bcast_data* bcast_valid coef_data*}]
-set_input_delay {*}$outside -max 5.55 $edge_inputs
+set_input_delay {*}$outside -max 4.90 $edge_inputs
 set_input_delay {*}$outside -min 0.0 $edge_inputs
 
 # hold, coefficient control and taps, with their mission budgets
 set cycle_inputs [get_ports {hold coef_index* coef_load coef_swap tap_write tap_index* tap_data*}]
-set_input_delay {*}$outside -max 3.70 $cycle_inputs
+set_input_delay {*}$outside -max 2.80 $cycle_inputs
 set_input_delay {*}$outside -min 0.0 $cycle_inputs
 
 # segment samples, with their mission budgets
 set segment_outputs [get_ports {seg_data* seg_valid}]
-set_output_delay {*}$outside -max 5.55 $segment_outputs
+set_output_delay {*}$outside -max 4.40 $segment_outputs
 set_output_delay {*}$outside -min 0.0 $segment_outputs
 
 # reset

@@ -38,15 +38,15 @@ set_output_delay {*}$outside -min 0.0 $dac_outputs
 
 # reset
 # rst_n is asynchronous and enters the two-stage synchronizer, so only its wire
-# to the first stage is bounded, to half the period
-set_max_delay -ignore_clock_latency 3.70 -from [get_ports rst_n]
+# to the first stage is bounded, to half the 150 MHz period
+set_max_delay -ignore_clock_latency 3.33 -from [get_ports rst_n]
 # an asynchronous input keeps no hold check
 set_false_path -hold -from [get_ports rst_n]
 
-# scan chains, 40% of the period for the tester on each side; the scan
-# multiplexers cut off the chain inputs here
+# scan chains, 40% of the 150 MHz period for the tester on each side; the
+# scan multiplexers cut off the chain inputs here
 set test_inputs [get_ports {scan_en scan_mode scan_in*}]
-set_input_delay {*}$outside -max 2.96 $test_inputs
+set_input_delay {*}$outside -max 2.67 $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
-set_output_delay {*}$outside -max 2.96 [get_ports scan_out*]
+set_output_delay {*}$outside -max 2.67 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
