@@ -732,3 +732,128 @@ kit's minimum of 35%. A decap cell holds 42% Activ, against 29% in a fill cell.
 The tile keeps plain fill cells, with which it reaches 37.3%. The densities of
 both levels are listed in the Keid-KDP integration notes, section Fill and
 density.
+
+
+Port budgets
+------------
+
+The tile's port budgets are given in ns and derived once, for the 150 MHz
+grade. The tile's constraints carry the same values at 135 MHz, so that one
+tile layout meets both grades, and the 135 MHz grade leaves the tile 0.741 ns
+more on every path. The budgets at the top's own ports (slice 2.96 ns, control
+4.07 ns, DAC 2.59 ns) are the specification's and do not change with the
+period.
+
+A budget is the part of a path that lies outside the tile, counted from the
+mean clock arrival at the tile's registers. At 6.666 ns a path has 6.446 ns
+after the 220 ps setup uncertainty. The tile's part is what the tile's own
+timing uses of it, 6.446 ns less the budget and the slack. The top's part is
+what flat timing of both levels uses on the same path less the tile's part,
+on the worst of the six tiles. Both were measured at the slow corner with the
+fill's parasitics, on the routed tile and top of release 1.2 in run r21
+(release 1.3 changed only the top's metal), timed with the 150 MHz
+constraints. Each budget is
+placed so that the margins left to the top and to the tile are about equal.
+
+.. list-table:: Tile port budgets at 6.666 ns, slow corner, in ns
+   :header-rows: 1
+   :widths: 30 30 8 8 8 8 8
+
+   * - Ports
+     - Path
+     - Budget
+     - Top's part
+     - Tile's part
+     - Top's margin
+     - Tile's margin
+   * - ``bcast_data``, ``bcast_valid``
+     - broadcast register to the tile's input register
+     - 4.90
+     - 4.22
+     - 0.93
+     - 0.68
+     - 0.62
+   * - ``coef_data``
+     - feeder's capture register to the shadow rows
+     - 4.90
+     - 0.78
+     - 0.89
+     - 4.12
+     - 0.66
+   * - ``hold``, ``coef_index``, ``coef_load``, ``coef_swap``, ``tap_write``,
+       ``tap_index``, ``tap_data``
+     - the top's register beside the tile to the clock gates, the shadow rows
+       and the tap bank
+     - 2.80
+     - 1.53 (estimate)
+     - 2.46
+     - 1.27
+     - 1.19
+   * - ``rst_n`` (``func``)
+     - the top's reset register beside the tile to the retiming register
+     - 2.80
+     - 1.53 (estimate)
+     - 0.74
+     - 1.27
+     - 2.90
+   * - ``seg_data``, ``seg_valid``
+     - output register to the collector
+     - 4.40
+     - 3.08
+     - 0.87
+     - 1.32
+     - 1.17
+   * - ``scan_out`` (``func``)
+     - last register of a chain to the top's ``scan_out`` port
+     - 4.40
+     - 3.57
+     - 0.94
+     - 0.83
+     - 1.11
+   * - ``scan_in`` (``func``)
+     - the top's ``scan_in`` port to the first register of a chain
+     - 5.35
+     - 5.08
+     - 0.84
+     - 0.27
+     - 0.26
+
+The one-cycle inputs are driven from the top's copies of ``hold_q``, the tap
+fields and the tiles' reset, one copy placed beside each tile group and every
+copy loaded in the same cycle. The feeders' coefficient control registers
+already stand beside their tiles, and their paths (0.94 to 1.53 ns outside)
+stand in for the copies until the top is rebuilt, which is why that part is an
+estimate. From the single registers of release 1.2 the top's part was 3.16 ns
+for ``hold`` into ``u_tile4``, 4.77 ns for ``tap_data`` into ``u_tile1`` and
+3.95 ns for ``rst_n`` into ``u_tile1``, more than the budget allows. The
+tile's part of that row is the path from ``hold`` to the clock gate of a
+shadow row, whose clock arrives ahead of the registers' mean.
+
+The scan inputs keep the smallest margins. In mission mode the scan
+multiplexers cut the chains' inputs off, but their setup checks remain, and the
+top's part holds the port's own 2.67 ns and the wire from the south edge to the
+tiles of the short leg. In the shift mode the functional ports keep the
+budgets above, and the scan ports and ``rst_n`` keep their shift budgets.
+
+The bounds that the top gives the chip are derived for 150 MHz in the same way
+and hold in both grades.
+
+.. list-table:: Bounds at the top's ports, slow corner, in ns
+   :header-rows: 1
+   :widths: 40 12 12 18 18
+
+   * - Bound
+     - Release 1.3
+     - Both grades
+     - Used
+     - Margin at 6.666 ns
+   * - ``rst_n`` pin to the synchronizer's first stage, half the period
+     - 3.70
+     - 3.33
+     - 2.14
+     - 1.19
+   * - scan ports in ``func``, 40% of the period on each side
+     - 2.96
+     - 2.67
+     -
+     - ``scan_in`` 0.53, ``scan_out`` 1.94 (flat slack)
