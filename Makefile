@@ -3,6 +3,7 @@ THREADS ?= 8
 
 include tools/tools.mk
 include mk/sim.mk
+include mk/grades.mk
 include mk/synth.mk
 include mk/tile.mk
 include mk/top.mk

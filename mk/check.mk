@@ -48,6 +48,6 @@ function-top:
 function-tile:
 	signoff run signoff/kdp_tile.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_SIGNOFF)/kdp_tile.function
 
-# constraints of the top on its synthesized netlist
-early-top: $(BUILD)/synth/kdp_top/kdp_top.v
-	signoff run signoff/kdp_top.toml --early $< --out $(CI_SIGNOFF)/kdp_top.early
+# constraints of the top on its synthesized netlist, at the faster grade
+early-top: $(BUILD)/synth/kdp_top/kdp_top.v $(GRADE_TOP_DESIGN)
+	signoff run signoff/kdp_top_150.toml -D build=$(BUILD) --early $< --out $(CI_SIGNOFF)/kdp_top_150.early

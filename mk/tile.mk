@@ -241,6 +241,6 @@ test-check-floorplan-tile: $(TILE_BUILD)/scan_swap.def $(TILE_BUILD)/$(TILE_PLAC
 	grep '^FAIL' $$log; \
 	echo "check_floorplan_tile fails on the bad tile, as it must"
 
-# constraints and taps on the placed tile
-early-tile: $(TILE_BUILD)/$(TILE_PLACED).def
-	signoff run signoff/kdp_tile.toml --early $(TILE_BUILD)/$(TILE_PLACED).def --out $(TILE_EARLY)
+# constraints and taps on the placed tile, at the faster grade
+early-tile: $(TILE_BUILD)/$(TILE_PLACED).def $(GRADE_TILE_DESIGN)
+	signoff run signoff/kdp_tile_150.toml -D build=$(BUILD) --early $(TILE_BUILD)/$(TILE_PLACED).def --out $(TILE_EARLY)
