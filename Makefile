@@ -12,7 +12,6 @@ include mk/formal.mk
 include mk/signoff.mk
 include mk/decks.mk
 include mk/release.mk
-include mk/eco.mk
 
 .PHONY: all test ci signoff clean
 

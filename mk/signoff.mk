@@ -126,7 +126,7 @@ CHECK_STEPS := check-scan-tile check-scan-top check-reset-rtl check-reset-netlis
 CHECK_TESTS := test-check-scan-broken test-check-scan-bypass test-check-reset test-check-sram-reset \
   test-check-flat-timing test-check-clock test-check-ir test-check-tm2 test-check-models \
   test-antenna-deck test-antenna-margin test-density-deck test-sim-tile hold-compare-fail test-check-grid-lanes \
-  test-check-base test-eco-src test-eco-masks
+  test-check-release
 
 .PHONY: signoff checks test-checks signoff-tile signoff-top fill-effect $(CHECK_STEPS) $(CHECK_TESTS)
 
@@ -324,25 +324,16 @@ signoff-top:
 # every level from its sources to GDS, the sign-off command on each level,
 # then the checks; each step runs to the end and the table lists them all.
 # The decks read only the filled GDS files, so they run beside the sign-off
-# command and the checks, at SIGNOFF_DECK_THREADS, which changes no result;
-# the decks, the ECO's among them, are shared out over SIGNOFF_DECK_BRANCHES
-# branches, and the ECO's sign-off and checks run beside the top's once the
-# tile's is done, each at a share of the cores.
-# An ECO adds its layout to SIGNOFF_ECO_LAYOUT, and its sign-off and
-# checks to SIGNOFF_ECO_STEPS.
-SIGNOFF_ECO_LAYOUT ?=
-SIGNOFF_ECO_STEPS ?=
-SIGNOFF_ECO_DECK_STEPS ?=
+# command and the checks, shared out over SIGNOFF_DECK_BRANCHES branches at
+# SIGNOFF_DECK_THREADS, which changes no result.
 SIGNOFF_DECK_STEPS := antenna-tile antenna-top antenna-margin-tile antenna-margin-top density-tile density-top
 SIGNOFF_DECK_THREADS ?= 3
 SIGNOFF_DECK_BRANCHES ?= 3
 SIGNOFF_DECK_RULES = $(DECK_ANTENNA)
-SIGNOFF_ECO_THREADS ?= 3
 SIGNOFF_TOP_THREADS ?= 5
-SIGNOFF_LAYOUT_STEPS = $(SIGNOFF_TILE_TARGET) $(SIGNOFF_TOP_TARGET) $(SIGNOFF_ECO_LAYOUT)
+SIGNOFF_LAYOUT_STEPS = $(SIGNOFF_TILE_TARGET) $(SIGNOFF_TOP_TARGET) $(SIGNOFF_RELEASE_STEPS)
 SIGNOFF_MAIN_STEPS = signoff-top $(CHECK_STEPS) fill-effect
-SIGNOFF_STEPS = $(SIGNOFF_LAYOUT_STEPS) signoff-tile $(SIGNOFF_MAIN_STEPS) $(SIGNOFF_ECO_STEPS) $(SIGNOFF_DECK_STEPS) \
-  $(SIGNOFF_ECO_DECK_STEPS)
+SIGNOFF_STEPS = $(SIGNOFF_LAYOUT_STEPS) signoff-tile $(SIGNOFF_MAIN_STEPS) $(SIGNOFF_DECK_STEPS)
 SIGNOFF_STEP_DIR := $(CHECK_DIR)/steps
 
 # $(call signoff_step,WORDS) defines a shell function that runs one step and
@@ -362,7 +353,7 @@ signoff:
 	for name in $(SIGNOFF_LAYOUT_STEPS); do step $$name; done; \
 	$(CHECK_MAKE) $(SIGNOFF_DECK_RULES) >$(CHECK_LOGS)/make-deck-rules.log 2>&1; \
 	branches=""; index=0; \
-	for name in $(SIGNOFF_DECK_STEPS) $(SIGNOFF_ECO_DECK_STEPS); do \
+	for name in $(SIGNOFF_DECK_STEPS); do \
 	  eval "branch$$((index % $(SIGNOFF_DECK_BRANCHES)))=\"\$$branch$$((index % $(SIGNOFF_DECK_BRANCHES))) $$name\""; \
 	  index=$$((index + 1)); done; \
 	for number in $$(seq 0 $$(($(SIGNOFF_DECK_BRANCHES) - 1))); do \
@@ -370,10 +361,8 @@ signoff:
 	  ( for name in $$names; do step $$name THREADS=$(SIGNOFF_DECK_THREADS); done ) & branches="$$branches $$!"; \
 	done; \
 	step signoff-tile; \
-	( for name in $(SIGNOFF_ECO_STEPS); do step $$name THREADS=$(SIGNOFF_ECO_THREADS); done ) & eco=$$!; \
 	for name in $(SIGNOFF_MAIN_STEPS); do step $$name $$([ $$name = signoff-top ] && echo THREADS=$(SIGNOFF_TOP_THREADS)); done; \
 	for branch in $$branches; do wait $$branch; done; \
-	wait $$eco; \
 	failed=0; \
 	for name in $(SIGNOFF_STEPS); do \
 	  if [ ! -f $(SIGNOFF_STEP_DIR)/$$name.txt ]; then \
