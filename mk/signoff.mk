@@ -15,9 +15,18 @@ CHECK_TILE_NETLIST ?= $(BUILD)/tile/final.v
 CHECK_TOP_BUILD ?= $(BUILD)/top
 CHECK_TOP_NETLIST ?= $(CHECK_TOP_BUILD)/final.v
 CHECK_TOP_GDS ?= $(CHECK_TOP_BUILD)/fill.gds
-CHECK_TILE_SIGNOFF ?= $(SIGNOFF_DIR)/kdp_tile
-CHECK_TOP_SIGNOFF ?= $(SIGNOFF_DIR)/kdp_top
+CHECK_TILE_SIGNOFF ?= $(SIGNOFF_DIR)/kdp_tile_150
+CHECK_TOP_SIGNOFF ?= $(SIGNOFF_DIR)/kdp_top_150
 CHECK_TILES := u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5
+
+# the checks judge release 2.0's grade, with the functional SDC that each
+# level's sign-off configuration names; CHECK_FUNC_SDC may name the 135 MHz
+# file instead
+config_sdc = $(shell $(CHECK_PYTHON) -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
+  print(*[sdc for mode in config.get("mode", []) if mode["name"] == sys.argv[2] for sdc in mode["sdc"]])' $(1) $(2) 2>/dev/null)
+CHECK_FUNC_SDC ?= $(call config_sdc,signoff/kdp_top_150.toml,func)
+CHECK_TILE_FUNC_SDC ?= $(call config_sdc,signoff/kdp_tile_150.toml,func)
+CHECK_135_FUNC_SDC ?= $(call config_sdc,signoff/kdp_top.toml,func)
 
 # kit views, referenced where they lie
 CHECK_KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -96,7 +105,8 @@ check_sram_reset = $(CHECK_PYTHON) scripts/sram_reset.py --top kdp_top --netlist
 check_tm2 = $(CHECK_PYTHON) scripts/tm2_spacing.py --layout $(strip $(1)) --report $(strip $(2)) \
   --lef $(CHECK_KIT)/lef/sg13g2_tech.lef --map $(CHECK_LAYER_MAP)
 
-check_ir = $(CHECK_PYTHON) scripts/ir_total.py --level kdp_tile=$(strip $(1)) --level kdp_top=$(strip $(2))
+# $(1) and $(2) the tile's and the top's reports, each as NAME=PATH
+check_ir = $(CHECK_PYTHON) scripts/ir_total.py --level $(strip $(1)) --level $(strip $(2))
 
 check_flat = $(call check_timing_env,flat_timing$(3) kdp_top,kdp_top, \
   $(CHECK_TOP_SIGNOFF)/layout/final.v $(CHECK_TILE_SIGNOFF)/layout/final.v,$(1),$(2),check_macro_libs,check_flat_spef) \
@@ -120,15 +130,18 @@ check-models test-check-models: CHECK_CORNERS += typ_1p20V_25C
 # compared; fill-effect's table reads the one at 0.1/0.020
 CHECK_MODEL_POINTS ?= 0.03/0.005 0.1/0.020 0.4/0.080
 
+# steps that judge the 135 MHz grade, which read the kdp_tile and kdp_top runs
+CHECK_135_STEPS := check-flat-timing-135
+
 CHECK_STEPS := check-scan-tile check-scan-top check-reset-rtl check-reset-netlist check-flat-timing check-flat-timing-shift \
-  check-clock-tile check-clock-top check-clock-flat check-ir check-tm2 check-sram-reset check-models
+  check-clock-tile check-clock-top check-clock-flat check-ir check-tm2 check-sram-reset check-models $(CHECK_135_STEPS)
 
 CHECK_TESTS := test-check-scan-broken test-check-scan-bypass test-check-reset test-check-sram-reset \
   test-check-flat-timing test-check-clock test-check-ir test-check-tm2 test-check-models \
   test-antenna-deck test-antenna-margin test-density-deck test-sim-tile hold-compare-fail test-check-grid-lanes \
   test-check-release
 
-.PHONY: signoff checks test-checks signoff-tile signoff-top fill-effect $(CHECK_STEPS) $(CHECK_TESTS)
+.PHONY: signoff checks test-checks fill-effect $(CHECK_STEPS) $(CHECK_TESTS)
 
 # the project's own checks
 check-scan-tile:
@@ -147,7 +160,15 @@ check-reset-netlist:
 
 check-flat-timing:
 	@mkdir -p $(CHECK_DIR)
-	@$(call check_run,flat_timing,$(call check_flat,constraints/kdp_top.func.sdc,$(CHECK_DIR)/flat_timing.rpt))
+	@$(call check_run,flat_timing,$(call check_flat,$(CHECK_FUNC_SDC),$(CHECK_DIR)/flat_timing.rpt))
+
+# the same layouts at 135 MHz, on the netlists of the 135 MHz runs
+check-flat-timing-135: CHECK_TILE_SIGNOFF = $(SIGNOFF_DIR)/kdp_tile
+check-flat-timing-135: CHECK_TOP_SIGNOFF = $(SIGNOFF_DIR)/kdp_top
+
+check-flat-timing-135:
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_run,flat_timing_135,$(call check_flat,$(CHECK_135_FUNC_SDC),$(CHECK_DIR)/flat_timing_135.rpt,_135))
 
 # scan shift and capture across both levels, where rst_n reaches the tiles'
 # clears through the bypasses
@@ -159,21 +180,22 @@ check-flat-timing-shift:
 check-clock-tile:
 	@mkdir -p $(CHECK_DIR)
 	@$(call check_run,clock_tree_tile,$(call check_clock,kdp_tile,kdp_tile,$(CHECK_TILE_SIGNOFF)/layout/final.v, \
-	  constraints/kdp_tile.func.sdc,$(CHECK_DIR)/clock_tile.rpt,check_cell_libs,check_tile_spef))
+	  $(CHECK_TILE_FUNC_SDC),$(CHECK_DIR)/clock_tile.rpt,check_cell_libs,check_tile_spef))
 
 check-clock-top:
 	@mkdir -p $(CHECK_DIR)
 	@$(call check_run,clock_tree_top,$(call check_clock,kdp_top,kdp_top,$(CHECK_TOP_SIGNOFF)/layout/final.v, \
-	  constraints/kdp_top.func.sdc,$(CHECK_DIR)/clock_top.rpt,check_top_libs,check_top_spef))
+	  $(CHECK_FUNC_SDC),$(CHECK_DIR)/clock_top.rpt,check_top_libs,check_top_spef))
 
 check-clock-flat:
 	@mkdir -p $(CHECK_DIR)
 	@$(call check_run,clock_tree_flat,$(call check_clock,flat,kdp_top, \
-	  $(CHECK_TOP_SIGNOFF)/layout/final.v $(CHECK_TILE_SIGNOFF)/layout/final.v,constraints/kdp_top.func.sdc, \
+	  $(CHECK_TOP_SIGNOFF)/layout/final.v $(CHECK_TILE_SIGNOFF)/layout/final.v,$(CHECK_FUNC_SDC), \
 	  $(CHECK_DIR)/clock_flat.rpt,check_macro_libs,check_flat_spef))
 
 check-ir:
-	@$(call check_run,ir_total,$(call check_ir,$(CHECK_TILE_SIGNOFF)/report.json,$(CHECK_TOP_SIGNOFF)/report.json))
+	@$(call check_run,ir_total,$(call check_ir,$(notdir $(CHECK_TILE_SIGNOFF))=$(CHECK_TILE_SIGNOFF)/report.json, \
+	  $(notdir $(CHECK_TOP_SIGNOFF))=$(CHECK_TOP_SIGNOFF)/report.json))
 
 check-tm2:
 	@mkdir -p $(CHECK_DIR)
@@ -250,23 +272,31 @@ test-check-sram-reset:
 	  $(CHECK_CASES)/sram_direct),u_feeder0\.write_address\[0\].* is cleared from port:rst_n)
 
 # seen to fail: the top's constraints at twice the clock rate
+check_double_rate := $(CHECK_CASES)/kdp_top.double_rate.sdc
+
 test-check-flat-timing:
 	@mkdir -p $(CHECK_CASES)
-	@sed 's/-period 7.407/-period 3.7035/' constraints/kdp_top.func.sdc >$(CHECK_CASES)/kdp_top.double_rate.sdc
-	@$(call check_must_fail,flat_timing_double_rate,$(call check_flat,$(CHECK_CASES)/kdp_top.double_rate.sdc, \
+	@period=$$(awk '$$1 == "create_clock" { for (field = 2; field < NF; field++) if ($$field == "-period") print $$(field + 1) }' \
+	  $(CHECK_FUNC_SDC)); \
+	if [ $$(echo "$$period" | wc -w) -ne 1 ]; then echo "test-check-flat-timing: not one clock period in $(CHECK_FUNC_SDC)"; exit 1; fi; \
+	half=$$(awk -v period=$$period 'BEGIN { printf "%.4f", period / 2 }'); \
+	sed "s/-period $$period /-period $$half /" $(CHECK_FUNC_SDC) >$(check_double_rate); \
+	echo "test-check-flat-timing: period $$period ns made $$half ns"
+	@! cmp -s $(CHECK_FUNC_SDC) $(check_double_rate) || { echo "test-check-flat-timing: the edit matched nothing"; exit 1; }
+	@$(call check_must_fail,flat_timing_double_rate,$(call check_flat,$(check_double_rate), \
 	  $(CHECK_CASES)/flat_timing_double_rate.rpt),FAIL flat_timing kdp_top: negative slack)
 
 # seen to fail: the synthesized tile, which has no clock tree
 test-check-clock:
 	@mkdir -p $(CHECK_CASES)
 	@$(call check_must_fail,clock_tree_synthesized,$(call check_clock,synthesized,kdp_tile, \
-	  $(BUILD)/synth/kdp_tile/kdp_tile.v,constraints/kdp_tile.func.sdc,$(CHECK_CASES)/clock_synthesized.rpt, \
+	  $(BUILD)/synth/kdp_tile/kdp_tile.v,$(CHECK_TILE_FUNC_SDC),$(CHECK_CASES)/clock_synthesized.rpt, \
 	  check_cell_libs,check_no_spef),no clock tree)
 
 # seen to fail: drops that add up to more than the limit on VDD
 test-check-ir:
-	@$(call check_must_fail,ir_total_over,$(call check_ir,tests/cases/ir_total_over/kdp_tile.json, \
-	  tests/cases/ir_total_over/kdp_top.json),over the limit on VDD)
+	@$(call check_must_fail,ir_total_over,$(call check_ir,kdp_tile=tests/cases/ir_total_over/kdp_tile.json, \
+	  kdp_top=tests/cases/ir_total_over/kdp_top.json),over the limit on VDD)
 
 # seen to fail: the generated TopMetal2 pairs, two of which break the rule
 test-check-tm2:
@@ -311,18 +341,30 @@ test-checks:
 	echo "test-checks: $$failed of $(words $(CHECK_TESTS)) failed"; \
 	test $$failed -eq 0
 
-# sign-off of one level, into the folder that the top's levels check reads;
-# SIGNOFF_FLAGS takes --record or --release
+# sign-off of each level at both grades, each into the folder that its top's
+# levels check reads; the 150 MHz configurations take their design files and
+# the tile's run from the build folder. SIGNOFF_FLAGS takes --record or --release
 SIGNOFF_FLAGS ?=
+SIGNOFF_LEVEL_STEPS := signoff-tile signoff-tile-150 signoff-top signoff-top-150
 
-signoff-tile:
-	signoff run signoff/kdp_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(CHECK_TILE_SIGNOFF)
+.PHONY: $(SIGNOFF_LEVEL_STEPS)
 
-signoff-top:
-	signoff run signoff/kdp_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(CHECK_TOP_SIGNOFF)
+$(SIGNOFF_LEVEL_STEPS): signoff-%:
+	signoff run signoff/kdp_$(subst -,_,$*).toml $(SIGNOFF_DEFINES) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_DIR)/kdp_$(subst -,_,$*)
 
-# every level from its sources to GDS, the sign-off command on each level,
-# then the checks; each step runs to the end and the table lists them all.
+.SECONDEXPANSION:
+signoff-tile-150 signoff-top-150: SIGNOFF_DEFINES = -D build=$(BUILD)
+signoff-tile-150: $$(GRADE_TILE_DESIGN)
+signoff-top-150: $$(GRADE_TOP_DESIGN)
+
+# every level from its sources to GDS, then the sign-off command on each
+# level at both grades and the checks; each step runs to the end and the
+# table lists them all. After the layouts, the two grades run as branches of
+# their own, each its tile and then its top at SIGNOFF_TOP_THREADS, and the
+# 150 MHz branch then runs the checks. Two top runs fitted side by side in
+# the machine's memory in runs r20 and r21; with SIGNOFF_GRADES_TOGETHER=no
+# the 150 MHz branch waits for the other.
 # The decks read only the filled GDS files, so they run beside the sign-off
 # command and the checks, shared out over SIGNOFF_DECK_BRANCHES branches at
 # SIGNOFF_DECK_THREADS, which changes no result.
@@ -331,16 +373,23 @@ SIGNOFF_DECK_THREADS ?= 3
 SIGNOFF_DECK_BRANCHES ?= 3
 SIGNOFF_DECK_RULES = $(DECK_ANTENNA)
 SIGNOFF_TOP_THREADS ?= 5
+SIGNOFF_GRADES_TOGETHER ?= yes
 SIGNOFF_LAYOUT_STEPS = $(SIGNOFF_TILE_TARGET) $(SIGNOFF_TOP_TARGET) $(SIGNOFF_RELEASE_STEPS)
-SIGNOFF_MAIN_STEPS = signoff-top $(CHECK_STEPS) fill-effect
-SIGNOFF_STEPS = $(SIGNOFF_LAYOUT_STEPS) signoff-tile $(SIGNOFF_MAIN_STEPS) $(SIGNOFF_DECK_STEPS)
+SIGNOFF_135_STEPS = signoff-tile signoff-top $(CHECK_135_STEPS)
+SIGNOFF_150_STEPS = signoff-tile-150 signoff-top-150 $(filter-out $(CHECK_135_STEPS),$(CHECK_STEPS)) fill-effect
+SIGNOFF_STEPS = $(SIGNOFF_LAYOUT_STEPS) $(SIGNOFF_LEVEL_STEPS) $(CHECK_STEPS) fill-effect $(SIGNOFF_DECK_STEPS)
+
+# memory in use on the whole machine, other work included, sampled through
+# the run for the record
+SIGNOFF_MEMORY_SECONDS ?= 30
+
 SIGNOFF_STEP_DIR := $(CHECK_DIR)/steps
 
 # $(call signoff_step,WORDS) defines a shell function that runs one step and
 # writes its line of the table
 signoff_step = step() { \
     start=$$(date +%s); \
-    if $(CHECK_MAKE) $$1 $(1) >$(CHECK_LOGS)/make-$$1.log 2>&1; then result=pass; else result=FAIL; fi; \
+    if $(CHECK_MAKE) "$$@" $(1) >$(CHECK_LOGS)/make-$$1.log 2>&1; then result=pass; else result=FAIL; fi; \
     line=$$(grep -E '^(SIGNOFF [A-Z]+|PASS |FAIL )' $(CHECK_LOGS)/make-$$1.log | tail -n 1); \
     case "$$line" in "SIGNOFF PASS"*) ;; "SIGNOFF "*) result=$$(echo "$$line" | cut -d ' ' -f 2);; esac; \
     printf '%-22s %-5s %6d s  %s\n' $$1 $$result $$(($$(date +%s) - start)) "$$line" >$(SIGNOFF_STEP_DIR)/$$1.txt; \
@@ -349,7 +398,11 @@ signoff_step = step() { \
 signoff:
 	@mkdir -p $(CHECK_LOGS) $(SIGNOFF_STEP_DIR)
 	@rm -f $(CHECK_DIR)/signoff.txt $(SIGNOFF_STEP_DIR)/*.txt
-	@$(call signoff_step,); \
+	@( while :; do \
+	    awk -v time=$$(date +%s) '/^MemTotal:/ { total = $$2 } /^MemAvailable:/ { free = $$2 } \
+	      END { print time, total - free }' /proc/meminfo; sleep $(SIGNOFF_MEMORY_SECONDS); \
+	  done >$(CHECK_LOGS)/memory.log ) & sampler=$$!; \
+	$(call signoff_step,); \
 	for name in $(SIGNOFF_LAYOUT_STEPS); do step $$name; done; \
 	$(CHECK_MAKE) $(SIGNOFF_DECK_RULES) >$(CHECK_LOGS)/make-deck-rules.log 2>&1; \
 	branches=""; index=0; \
@@ -360,9 +413,12 @@ signoff:
 	  eval "names=\$$branch$$number"; \
 	  ( for name in $$names; do step $$name THREADS=$(SIGNOFF_DECK_THREADS); done ) & branches="$$branches $$!"; \
 	done; \
-	step signoff-tile; \
-	for name in $(SIGNOFF_MAIN_STEPS); do step $$name $$([ $$name = signoff-top ] && echo THREADS=$(SIGNOFF_TOP_THREADS)); done; \
+	( for name in $(SIGNOFF_135_STEPS); do step $$name THREADS=$(SIGNOFF_TOP_THREADS); done ) & grade_135=$$!; \
+	if [ "$(SIGNOFF_GRADES_TOGETHER)" != yes ]; then wait $$grade_135; fi; \
+	for name in $(SIGNOFF_150_STEPS); do step $$name THREADS=$(SIGNOFF_TOP_THREADS); done; \
+	wait $$grade_135; \
 	for branch in $$branches; do wait $$branch; done; \
+	kill $$sampler; \
 	failed=0; \
 	for name in $(SIGNOFF_STEPS); do \
 	  if [ ! -f $(SIGNOFF_STEP_DIR)/$$name.txt ]; then \
@@ -371,5 +427,7 @@ signoff:
 	  case "$$(awk '{print $$2}' $(SIGNOFF_STEP_DIR)/$$name.txt)" in pass|PASS) ;; *) failed=$$((failed + 1));; esac; \
 	done; \
 	echo "signoff steps in order:"; cat $(CHECK_DIR)/signoff.txt; \
+	awk '$$2 > peak { peak = $$2 } END { printf "signoff: at most %.1f GB of memory in use on the machine\n", peak / 1048576 }' \
+	  $(CHECK_LOGS)/memory.log; \
 	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps did not pass"; \
 	test $$failed -eq 0
