@@ -13,6 +13,11 @@ KIT_CELL_LEF := $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef
 SIGNOFF_SDC_DIR := /opt/signoff
 
 SYNTH_DIR := $(BUILD)/synth
+
+# synthesis, placement and the repairs aim at the 150 MHz grade, which
+# holds the 135 MHz one with room to spare
+SYNTH_TILE_SDC := constraints/kdp_tile.func150.sdc
+SYNTH_TOP_SDC := constraints/kdp_top.func150.sdc
 EQ_DIR := $(BUILD)/eq
 
 TILE_RTL := $(sort $(wildcard rtl/kdp_tile*.v)) rtl/kdp_clock_gate.v
@@ -34,10 +39,10 @@ content_stamp = mkdir -p $(dir $(1)) && \
 content-stamp-force:
 
 # tile, flat with its units named
-synth_tile_words = top=kdp_tile out=$(1) sdc=constraints/kdp_tile.func.sdc sdc_dir=$(SIGNOFF_SDC_DIR) \
+synth_tile_words = top=kdp_tile out=$(1) sdc=$(SYNTH_TILE_SDC) sdc_dir=$(SIGNOFF_SDC_DIR) \
   lib=$(KIT_CELL_LIB_SLOW) lef=$(KIT_TECH_LEF) lef=$(KIT_CELL_LEF) \
   $(addprefix keep=,$(TILE_UNITS)) $(addprefix rtl=,$(TILE_RTL)) $(2)
-synth_tile_inputs = $(TILE_RTL) constraints/kdp_tile.func.sdc $(TOOLS)/synth.tcl $(KIT_CELL_LIB_SLOW)
+synth_tile_inputs = $(TILE_RTL) $(SYNTH_TILE_SDC) $(TOOLS)/synth.tcl $(KIT_CELL_LIB_SLOW)
 
 synth-tile: $(SYNTH_DIR)/kdp_tile/synth.done
 
@@ -61,10 +66,10 @@ $(SYNTH_DIR)/kdp_tile_taps%/synth.done: $(SYNTH_DIR)/kdp_tile_taps%/inputs.sha25
 	touch $@
 
 # top, with the tiles as black boxes and the SRAMs as macros
-synth_top_words = top=kdp_top out=$(1) sdc=constraints/kdp_top.func.sdc sdc_dir=$(SIGNOFF_SDC_DIR) \
+synth_top_words = top=kdp_top out=$(1) sdc=$(SYNTH_TOP_SDC) sdc_dir=$(SIGNOFF_SDC_DIR) \
   lib=$(KIT_CELL_LIB_SLOW) $(addprefix lib=,$(KIT_SRAM_LIBS_SLOW)) lef=$(KIT_TECH_LEF) lef=$(KIT_CELL_LEF) \
   blackbox=kdp_tile $(addprefix keep=,$(TOP_UNITS)) $(addprefix rtl=,$(TOP_RTL))
-synth_top_inputs = $(TOP_RTL) constraints/kdp_top.func.sdc $(TOOLS)/synth.tcl $(KIT_CELL_LIB_SLOW) $(KIT_SRAM_LIBS_SLOW)
+synth_top_inputs = $(TOP_RTL) $(SYNTH_TOP_SDC) $(TOOLS)/synth.tcl $(KIT_CELL_LIB_SLOW) $(KIT_SRAM_LIBS_SLOW)
 
 synth-top: $(SYNTH_DIR)/kdp_top/synth.done
 

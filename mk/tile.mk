@@ -1,7 +1,8 @@
 TILE_BUILD := $(BUILD)/tile
 TILE_NETLIST ?= $(BUILD)/synth/kdp_tile/kdp_tile.v
-TILE_SDC := constraints/kdp_tile.func.sdc
-TILE_MODES := func shift
+TILE_SDC := constraints/kdp_tile.func150.sdc
+TILE_SHIFT_SDC := constraints/kdp_tile.shift.sdc
+TILE_MODES := func150 func shift
 TILE_KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
 TILE_EARLY := $(BUILD)/signoff_early_tile
 
@@ -18,12 +19,13 @@ TILE_VIEW_SCALES := slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88
 KLAYOUT ?= klayout
 OPENROAD ?= openroad
 
-tile_env = TILE_BUILD=$(TILE_BUILD) TILE_NETLIST=$(TILE_NETLIST) TILE_SDC=$(TILE_SDC) THREADS=$(THREADS)
+tile_env = TILE_BUILD=$(TILE_BUILD) TILE_NETLIST=$(TILE_NETLIST) TILE_SDC=$(TILE_SDC) TILE_SHIFT_SDC=$(TILE_SHIFT_SDC) \
+  THREADS=$(THREADS)
 tile_words = $(TILE_VIEW_CORNERS)
 tile_mode_sdcs := $(TILE_MODES:%=constraints/kdp_tile.%.sdc)
 
 tile_common := flow/tile/settings.tcl flow/common/lef.tcl flow/common/kit.tcl flow/common/rc.tcl \
-  flow/common/checks.tcl $(TILE_KIT)/lef/sg13g2_tech.lef $(TILE_KIT)/lef/sg13g2_stdcell.lef \
+  flow/common/checks.tcl flow/common/modes.tcl $(TILE_KIT)/lef/sg13g2_tech.lef $(TILE_KIT)/lef/sg13g2_stdcell.lef \
   $(TILE_VIEW_CORNERS:%=$(TILE_KIT)/lib/sg13g2_stdcell_%.lib) $(TILE_KIT)/setRC.tcl
 
 tile_inputs_floorplan := $(TILE_NETLIST) flow/common/pins.tcl flow/common/tracks.tcl
@@ -32,9 +34,9 @@ tile_inputs_pdn := $(TILE_BUILD)/scan_swap.odb
 tile_inputs_global_place := $(TILE_BUILD)/pdn.odb $(TILE_SDC)
 tile_inputs_scan_stitch := $(TILE_BUILD)/global_place.odb flow/common/scan.tcl flow/common/spares.tcl
 tile_inputs_detail_place := $(TILE_BUILD)/scan_stitch.odb $(TILE_SDC)
-tile_inputs_cts := $(TILE_BUILD)/detail_place.odb $(TILE_SDC)
-tile_inputs_global_route := $(TILE_BUILD)/cts.odb $(TILE_SDC)
-tile_inputs_final := $(TILE_BUILD)/global_route.odb $(TILE_SDC)
+tile_inputs_cts := $(TILE_BUILD)/detail_place.odb $(TILE_SDC) $(TILE_SHIFT_SDC)
+tile_inputs_global_route := $(TILE_BUILD)/cts.odb $(TILE_SDC) $(TILE_SHIFT_SDC)
+tile_inputs_final := $(TILE_BUILD)/global_route.odb $(TILE_SDC) $(TILE_SHIFT_SDC) flow/common/nets.tcl
 tile_inputs_views := $(TILE_BUILD)/$(TILE_FINAL).odb $(TILE_BUILD)/$(TILE_FINAL).def $(TILE_BUILD)/fill.def \
   $(TILE_BUILD)/fill.obs $(TILE_SDC) \
   flow/tile/abstract.tcl flow/common/extract.tcl
@@ -85,7 +87,7 @@ $(TILE_STAGES:%=$(TILE_BUILD)/%.def): $(TILE_BUILD)/%.def: $(TILE_BUILD)/%.odb
 $(TILE_BUILD)/placed.v: $(TILE_BUILD)/$(TILE_PLACED).odb
 	@test -f $@
 
-$(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef: $(TILE_BUILD)/$(TILE_FINAL).odb
+$(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef $(TILE_BUILD)/one_cycle.nets: $(TILE_BUILD)/$(TILE_FINAL).odb
 	@test -f $@
 
 # timing at the slow corner in each mode
@@ -155,8 +157,9 @@ $(TILE_BUILD)/final.gds: $(TILE_BUILD)/gds.inputs
 # keeps out of both, and its abstract closes the rest of these layers.
 TILE_TOP_LANES := TopMetal1:x:40.08:20.04:10.0 TopMetal2:y:28.35:14.175:10.0
 TILE_TOP_CORRIDORS := Metal5:10.0
-tile_fill_inputs := $(TILE_BUILD)/final.gds $(TILE_BUILD)/$(TILE_FINAL).def flow/common/fill.py
-tile_fill_words = -rd level=tile -rd top=kdp_tile -rd threads=$(THREADS) \
+tile_fill_inputs := $(TILE_BUILD)/final.gds $(TILE_BUILD)/$(TILE_FINAL).def $(TILE_BUILD)/one_cycle.nets \
+  flow/common/fill.py
+tile_fill_words = -rd level=tile -rd top=kdp_tile -rd threads=$(THREADS) -rd keep_nets=$(TILE_BUILD)/one_cycle.nets \
   -rd lanes="$(TILE_TOP_LANES)" -rd corridors="$(TILE_TOP_CORRIDORS)"
 
 $(TILE_BUILD)/fill.inputs: $(tile_fill_inputs) content-stamp-force

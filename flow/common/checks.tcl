@@ -1,10 +1,13 @@
 # constraints that warn as they are read, such as a name that matches
-# nothing, stop the flow
+# nothing, stop the flow; they are read as the mode func, and the notes that
+# a mode has several scenes or none yet are no fault
 proc read_constraints {file} {
-  tee -quiet -variable text [list read_sdc $file]
-  if {[regexp -nocase {warning} $text]} {
-    puts $text
-    error "reading $file gave warnings"
+  tee -quiet -variable text [list read_sdc -mode func $file]
+  foreach line [split $text "\n"] {
+    if {[regexp -nocase {warning} $line] && ![regexp {STA-(3373|1556)} $line]} {
+      puts $text
+      error "reading $file gave warnings"
+    }
   }
 }
 

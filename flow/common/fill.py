@@ -48,10 +48,6 @@ for word in corridor_words:
 if (lanes or corridors) and "obs_out" not in settings:
     fail("fill: lanes and corridors need -rd obs_out=")
 macro_lefs = settings.get("macro_lefs", "").split()
-# keep_from= names the filled GDS of the base of a metal change: its fill is
-# kept, less the rectangles that the change's wires need room for, and no
-# fill is drawn afresh, so the fill moves only where the new wires run
-keep_from = settings.get("keep_from", "")
 started = time.time()
 
 layout = pya.Layout()
@@ -194,17 +190,30 @@ print(f"fill: macro keep-outs on {len(macro_keep)} layers from {len(macro_lefs)}
 # from the wire, on that layer and on clock_levels layers above and below.
 # At the normal spacing the grounded fill moved the flat clock insertion by
 # up to 0.20 ns at the slow corner, and at four times it moves it by 0.06 ns.
+# The nets that keep_nets= lists, one name a line (the one-cycle paths from
+# the top's registers into the tiles), keep the same spacing as clock wires.
 clock_space = float(settings.get("clock_space", 4.0))
 clock_levels = int(settings.get("clock_levels", 1))
 clock_wires = {}
+kept_names = set()
+if settings.get("keep_nets", ""):
+    with open(settings["keep_nets"]) as handle:
+        kept_names = {line.strip().replace("\\", "") for line in handle if line.strip()}
+    if not kept_names:
+        fail(f"fill: {settings['keep_nets']} lists no net")
 if clock_space > 1.0:
     if "def" not in settings:
         fail("fill: the clock spacing needs -rd def= for the clock nets")
     nets = text[text.index("\nNETS "):text.index("\nEND NETS")]
     markers = {}
     clock_nets = 0
+    kept_found = set()
     for entry in nets.split(";\n"):
-        if not re.search(r"\+\s*USE\s+CLOCK\b", entry):
+        name = re.match(r"\s*(?:NETS\s+\d+\s*;\s*)?-\s+(\S+)", entry)
+        name = name.group(1).replace("\\", "") if name else ""
+        if name in kept_names:
+            kept_found.add(name)
+        elif not re.search(r"\+\s*USE\s+CLOCK\b", entry):
             continue
         clock_nets += 1
         for statement in re.split(r"\+\s*(?:ROUTED|FIXED|COVER)\s|\bNEW\s", entry)[1:]:
@@ -237,6 +246,11 @@ if clock_space > 1.0:
             clock_wires[name] = wires
     if not clock_wires:
         fail(f"fill: no drawn wire of the {clock_nets} clock nets in the DEF, so the clock spacing keeps nothing")
+    if kept_names - kept_found:
+        missing = sorted(kept_names - kept_found)
+        fail(f"fill: {len(missing)} nets of keep_nets= are not in the DEF, such as {' '.join(missing[:3])}")
+    if kept_names:
+        print(f"fill: {len(kept_found)} nets of the one-cycle group spaced as clock wires")
     length = sum(region.edges().length() for region in clock_wires.values()) / 2 * dbu
     print(f"fill: {clock_nets} clock nets, {length:.0f} um of wire on {' '.join(sorted(clock_wires))},"
           f" {clock_space:g} times the spacing on {clock_levels} layers above and below")
@@ -481,33 +495,10 @@ def fill_layer(rule, free, used):
 # target; a layer that the clock spacing would leave under its floor keeps
 # it from fewer layers, its own last
 results = {}
-base_fill = None
-if keep_from:
-    base_fill = pya.Layout()
-    try:
-        base_fill.read(keep_from)
-    except RuntimeError as error:
-        fail(f"fill: can't read {keep_from}: {error}")
-    if base_fill.cell(arguments["top"]) is None:
-        fail(f"fill: no cell {arguments['top']} in {keep_from}")
 
 for rule in fill_layers:
     layer_started = time.time()
     used = used_area(rule)
-
-    # a metal change keeps its base's fill wherever the normal spacing
-    # allows, so that no base fill moves for a clock wire left in place
-    if base_fill is not None:
-        free = free_region(rule, 0)
-        kept = pya.Region()
-        index = base_fill.find_layer(rule["layer"], 22)
-        if index is not None:
-            kept = pya.Region(base_fill.cell(arguments["top"]).shapes(index))
-        inside = kept.inside(free)
-        results[rule["name"]] = sorted((box.left, box.bottom, box.right, box.top)
-                                       for box in (polygon.bbox() for polygon in inside.each()))
-        print(f"fill: {rule['name']:9s} kept {inside.count()} of {kept.count()} rectangles of {keep_from}")
-        continue
 
     reaches = [reach for reach in range(clock_levels + 1, 0, -1) if clock_keep(rule, reach)]
     for reach in reaches + [0]:

@@ -5,6 +5,7 @@ read_db $build_dir/detail_place.odb
 set corners $repair_corners
 source flow/common/kit.tcl
 source flow/common/checks.tcl
+source flow/common/modes.tcl
 read_constraints $sdc_file
 source flow/common/rc.tcl
 set_dont_use $dont_use_cells
@@ -20,8 +21,12 @@ foreach name $corners {
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints $sdc_file
+
+# scan shift at both corners, which the repairs take too
+set scenes [concat $corners [add_shift_mode $shift_sdc_file \
+  [concat {*}[lmap name $corners {list $name $platform_dir/lib/sg13g2_stdcell_$name.lib}]]]]
 estimate_parasitics -placement
-report_corner_slack tree $corners
+report_corner_slack tree $scenes
 
 # setup, then hold with some margin at both corners
 repair_design
@@ -33,7 +38,7 @@ global_connect
 check_supply_pins
 
 estimate_parasitics -placement
-report_corner_slack cts $corners
+report_corner_slack cts $scenes
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $build_dir/cts.odb

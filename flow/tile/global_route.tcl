@@ -5,8 +5,11 @@ read_db $build_dir/cts.odb
 set corners $repair_corners
 source flow/common/kit.tcl
 source flow/common/checks.tcl
+source flow/common/modes.tcl
 set ::clock_tree_built 1
 read_constraints $sdc_file
+set scenes [concat $corners [add_shift_mode $shift_sdc_file \
+  [concat {*}[lmap name $corners {list $name $platform_dir/lib/sg13g2_stdcell_$name.lib}]]]]
 source flow/common/rc.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
@@ -51,11 +54,11 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -verbose -congestion_report_file $build_dir/reports/global_route.congestion.rpt
 
 estimate_parasitics -global_routing
-report_corner_slack route $corners
+report_corner_slack route $scenes
 
 # repair only where the routes cost slack
-set setup [tcl::mathfunc::min {*}[lmap name $corners {worst_slack -max -corner $name}]]
-set hold [tcl::mathfunc::min {*}[lmap name $corners {worst_slack -min -corner $name}]]
+set setup [tcl::mathfunc::min {*}[lmap name $scenes {worst_slack -max -corner $name}]]
+set hold [tcl::mathfunc::min {*}[lmap name $scenes {worst_slack -min -corner $name}]]
 if {$setup < 0 || $hold < 0} {
   global_route -start_incremental
   repair_design
@@ -64,7 +67,7 @@ if {$setup < 0 || $hold < 0} {
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
-  report_corner_slack repaired $corners
+  report_corner_slack repaired $scenes
 }
 
 # antennas
@@ -75,7 +78,7 @@ global_connect
 check_supply_pins
 
 estimate_parasitics -global_routing
-report_corner_slack global_route $corners
+report_corner_slack global_route $scenes
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_guides $build_dir/global_route.guide

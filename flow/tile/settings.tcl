@@ -6,6 +6,7 @@ set threads $::env(THREADS)
 set build_dir $::env(TILE_BUILD)
 set netlist $::env(TILE_NETLIST)
 set sdc_file $::env(TILE_SDC)
+set shift_sdc_file $::env(TILE_SHIFT_SDC)
 
 # kit
 set site CoreSite
