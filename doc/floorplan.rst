@@ -832,7 +832,7 @@ shadow row, whose clock arrives ahead of the registers' mean.
 The scan inputs keep the smallest margins. In mission mode the scan
 multiplexers cut the chains' inputs off, but their setup checks remain, and the
 top's part holds the port's own 2.67 ns and the wire from the south edge to the
-tiles of the short leg. In the shift mode the functional ports keep the
+upper row of the west arm (``u_tile4`` and ``u_tile5``). In the shift mode the functional ports keep the
 budgets above, and the scan ports and ``rst_n`` keep their shift budgets.
 
 The bounds that the top gives the chip are derived for 150 MHz in the same way
