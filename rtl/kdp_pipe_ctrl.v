@@ -6,8 +6,9 @@ module kdp_pipe_ctrl (
   output reg  read_valid
 );
 
-  // hold_q is the one enable of the datapath, kept as a single register
-  // because the whole pipeline must freeze at the same edge
+  // hold_q is the enable of the datapath; each tile group has a copy of it
+  // that loads ~advance at the same edge, so the whole pipeline freezes
+  // together and every stage is one cycle from a top register
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_q <= 1'b1;

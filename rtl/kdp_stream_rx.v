@@ -7,13 +7,14 @@ module kdp_stream_rx (
   input  wire        ctl_hold,
   input  wire        ctl_fb_enable,
   output wire        advance,
+  output wire [31:0] word_next,
+  output wire [5:0]  tap_strobe,
   output reg         fb_enable_q,
   output reg  [31:0] word,
   output reg  [31:0] delay_word,
   output reg  [5:0]  enable_word,
   output reg  [5:0]  address_write,
   output reg  [5:0]  data_write,
-  output reg  [5:0]  tap_write,
   output reg         offset_write,
   output reg         offset_accept,
   output reg         ring_write,
@@ -27,7 +28,6 @@ module kdp_stream_rx (
 
   wire taken;
   wire [5:0] target;
-  wire [31:0] word_next;
 
   // port registers
   // hold_port resets high, so the reset contents are classified as a hold
@@ -56,7 +56,9 @@ module kdp_stream_rx (
   // feeder or tile number, 0 to 5
   assign target = (tag_port[3:0] < 4'd6) ? (6'b000001 << tag_port[2:0]) : 6'b000000;
 
+  // the tile groups register the tap strobes and payload themselves
   assign word_next = valid_port ? data_port : 32'd0;
+  assign tap_strobe = (taken & (tag_port[7:4] == 4'h3)) ? target : 6'd0;
 
   // classified word and configuration strobes
   // the word register also carries the configuration payload, because a
@@ -71,7 +73,6 @@ module kdp_stream_rx (
       enable_word <= 6'd0;
       address_write <= 6'd0;
       data_write <= 6'd0;
-      tap_write <= 6'd0;
       offset_write <= 1'b0;
       offset_accept <= 1'b0;
       ring_write <= 1'b0;
@@ -83,7 +84,6 @@ module kdp_stream_rx (
       enable_word <= word_next[5:0];
       address_write <= (taken & (tag_port[7:4] == 4'h1)) ? target : 6'd0;
       data_write <= (taken & (tag_port[7:4] == 4'h2)) ? target : 6'd0;
-      tap_write <= (taken & (tag_port[7:4] == 4'h3)) ? target : 6'd0;
       offset_write <= taken & (tag_port == 8'h40);
       offset_accept <= taken & (tag_port == 8'h40) & (data_port[7:0] != 8'hff);
       ring_write <= taken & (tag_port == 8'h41);

@@ -21,6 +21,8 @@ module kdp_top (
 
   wire rst_sync_n;
   wire advance;
+  wire [31:0] word_next;
+  wire [5:0] tap_strobe;
   wire fb_enable_q;
   wire [31:0] word;
   wire [31:0] delay_word;
@@ -72,6 +74,22 @@ module kdp_top (
   wire [39:0] seg_data5;
   wire [5:0] seg_valid;
   wire [2:0] unused_scan_in;
+  wire group0_rst_n;
+  wire group1_rst_n;
+  wire group2_rst_n;
+
+  reg group0_hold_q;
+  reg [1:0] group0_tap_write;
+  reg [1:0] group0_tap_index;
+  reg [9:0] group0_tap_data;
+  reg group1_hold_q;
+  reg [1:0] group1_tap_write;
+  reg [1:0] group1_tap_index;
+  reg [9:0] group1_tap_data;
+  reg group2_hold_q;
+  reg [1:0] group2_tap_write;
+  reg [1:0] group2_tap_index;
+  reg [9:0] group2_tap_data;
 
   // reset
   kdp_reset_sync u_reset_sync (
@@ -91,13 +109,14 @@ module kdp_top (
     .ctl_hold      (ctl_hold),
     .ctl_fb_enable (ctl_fb_enable),
     .advance       (advance),
+    .word_next     (word_next),
+    .tap_strobe    (tap_strobe),
     .fb_enable_q   (fb_enable_q),
     .word          (word),
     .delay_word    (delay_word),
     .enable_word   (enable_word),
     .address_write (address_write),
     .data_write    (data_write),
-    .tap_write     (tap_write),
     .offset_write  (offset_write),
     .offset_accept (offset_accept),
     .ring_write    (ring_write),
@@ -110,6 +129,71 @@ module kdp_top (
     .advance    (advance),
     .hold_q     (hold_q),
     .read_valid (read_valid)
+  );
+
+  // tile groups
+  // hold_q and the tap registers have one copy for each pair of tiles
+  // (group 0 tiles 0 and 1, group 1 tiles 2 and 3, group 2 tiles 4 and 5),
+  // loaded at the same edge from the same source as the originals, so that
+  // each copy is placed beside its tiles and feeders and the one-cycle paths
+  // into them stay short
+  always @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      group0_hold_q <= 1'b1;
+      group0_tap_write <= 2'd0;
+      group0_tap_index <= 2'd0;
+      group0_tap_data <= 10'd0;
+      group1_hold_q <= 1'b1;
+      group1_tap_write <= 2'd0;
+      group1_tap_index <= 2'd0;
+      group1_tap_data <= 10'd0;
+      group2_hold_q <= 1'b1;
+      group2_tap_write <= 2'd0;
+      group2_tap_index <= 2'd0;
+      group2_tap_data <= 10'd0;
+    end
+    else begin
+      group0_hold_q <= ~advance;
+      group0_tap_write <= tap_strobe[1:0];
+      group0_tap_index <= word_next[17:16];
+      group0_tap_data <= word_next[9:0];
+      group1_hold_q <= ~advance;
+      group1_tap_write <= tap_strobe[3:2];
+      group1_tap_index <= word_next[17:16];
+      group1_tap_data <= word_next[9:0];
+      group2_hold_q <= ~advance;
+      group2_tap_write <= tap_strobe[5:4];
+      group2_tap_index <= word_next[17:16];
+      group2_tap_data <= word_next[9:0];
+    end
+  end
+
+  assign tap_write = {group2_tap_write, group1_tap_write, group0_tap_write};
+
+  // each tile group has a reset synchronizer of its own beside it, since
+  // copies of the top's second stage would give its first stage more than
+  // one load. A group that resolves an edge of rst_n one cycle apart from the
+  // top changes nothing at the ports in mission mode, because the tile edge
+  // that it gains or loses always has hold_q set and the tap strobes low.
+  kdp_reset_sync u_group0_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (group0_rst_n)
+  );
+
+  kdp_reset_sync u_group1_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (group1_rst_n)
+  );
+
+  kdp_reset_sync u_group2_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (group2_rst_n)
   );
 
   // turn delay and broadcast
@@ -146,7 +230,7 @@ module kdp_top (
     .clk           (clk),
     .rst_n         (rst_sync_n),
     .scan_en       (scan_en),
-    .hold_q        (hold_q),
+    .hold_q        (group0_hold_q),
     .read_valid    (read_valid),
     .feed_addr     (feed_addr),
     .address_write (address_write[0]),
@@ -162,7 +246,7 @@ module kdp_top (
     .clk           (clk),
     .rst_n         (rst_sync_n),
     .scan_en       (scan_en),
-    .hold_q        (hold_q),
+    .hold_q        (group0_hold_q),
     .read_valid    (read_valid),
     .feed_addr     (feed_addr),
     .address_write (address_write[1]),
@@ -178,7 +262,7 @@ module kdp_top (
     .clk           (clk),
     .rst_n         (rst_sync_n),
     .scan_en       (scan_en),
-    .hold_q        (hold_q),
+    .hold_q        (group1_hold_q),
     .read_valid    (read_valid),
     .feed_addr     (feed_addr),
     .address_write (address_write[2]),
@@ -194,7 +278,7 @@ module kdp_top (
     .clk           (clk),
     .rst_n         (rst_sync_n),
     .scan_en       (scan_en),
-    .hold_q        (hold_q),
+    .hold_q        (group1_hold_q),
     .read_valid    (read_valid),
     .feed_addr     (feed_addr),
     .address_write (address_write[3]),
@@ -210,7 +294,7 @@ module kdp_top (
     .clk           (clk),
     .rst_n         (rst_sync_n),
     .scan_en       (scan_en),
-    .hold_q        (hold_q),
+    .hold_q        (group2_hold_q),
     .read_valid    (read_valid),
     .feed_addr     (feed_addr),
     .address_write (address_write[4]),
@@ -226,7 +310,7 @@ module kdp_top (
     .clk           (clk),
     .rst_n         (rst_sync_n),
     .scan_en       (scan_en),
-    .hold_q        (hold_q),
+    .hold_q        (group2_hold_q),
     .read_valid    (read_valid),
     .feed_addr     (feed_addr),
     .address_write (address_write[5]),
@@ -241,8 +325,8 @@ module kdp_top (
   // segment tiles
   kdp_tile u_tile0 (
     .clk         (clk),
-    .rst_n       (rst_sync_n),
-    .hold        (hold_q),
+    .rst_n       (group0_rst_n),
+    .hold        (group0_hold_q),
     .bcast_data  (bcast_data),
     .bcast_valid (bcast_valid),
     .coef_data   (coef_data0),
@@ -250,8 +334,8 @@ module kdp_top (
     .coef_load   (coef_load0),
     .coef_swap   (coef_swap0),
     .tap_write   (tap_write[0]),
-    .tap_index   (word[17:16]),
-    .tap_data    (word[9:0]),
+    .tap_index   (group0_tap_index),
+    .tap_data    (group0_tap_data),
     .seg_data    (seg_data0),
     .seg_valid   (seg_valid[0]),
     .scan_en     (scan_en),
@@ -262,8 +346,8 @@ module kdp_top (
 
   kdp_tile u_tile1 (
     .clk         (clk),
-    .rst_n       (rst_sync_n),
-    .hold        (hold_q),
+    .rst_n       (group0_rst_n),
+    .hold        (group0_hold_q),
     .bcast_data  (bcast_data),
     .bcast_valid (bcast_valid),
     .coef_data   (coef_data1),
@@ -271,8 +355,8 @@ module kdp_top (
     .coef_load   (coef_load1),
     .coef_swap   (coef_swap1),
     .tap_write   (tap_write[1]),
-    .tap_index   (word[17:16]),
-    .tap_data    (word[9:0]),
+    .tap_index   (group0_tap_index),
+    .tap_data    (group0_tap_data),
     .seg_data    (seg_data1),
     .seg_valid   (seg_valid[1]),
     .scan_en     (scan_en),
@@ -283,8 +367,8 @@ module kdp_top (
 
   kdp_tile u_tile2 (
     .clk         (clk),
-    .rst_n       (rst_sync_n),
-    .hold        (hold_q),
+    .rst_n       (group1_rst_n),
+    .hold        (group1_hold_q),
     .bcast_data  (bcast_data),
     .bcast_valid (bcast_valid),
     .coef_data   (coef_data2),
@@ -292,8 +376,8 @@ module kdp_top (
     .coef_load   (coef_load2),
     .coef_swap   (coef_swap2),
     .tap_write   (tap_write[2]),
-    .tap_index   (word[17:16]),
-    .tap_data    (word[9:0]),
+    .tap_index   (group1_tap_index),
+    .tap_data    (group1_tap_data),
     .seg_data    (seg_data2),
     .seg_valid   (seg_valid[2]),
     .scan_en     (scan_en),
@@ -304,8 +388,8 @@ module kdp_top (
 
   kdp_tile u_tile3 (
     .clk         (clk),
-    .rst_n       (rst_sync_n),
-    .hold        (hold_q),
+    .rst_n       (group1_rst_n),
+    .hold        (group1_hold_q),
     .bcast_data  (bcast_data),
     .bcast_valid (bcast_valid),
     .coef_data   (coef_data3),
@@ -313,8 +397,8 @@ module kdp_top (
     .coef_load   (coef_load3),
     .coef_swap   (coef_swap3),
     .tap_write   (tap_write[3]),
-    .tap_index   (word[17:16]),
-    .tap_data    (word[9:0]),
+    .tap_index   (group1_tap_index),
+    .tap_data    (group1_tap_data),
     .seg_data    (seg_data3),
     .seg_valid   (seg_valid[3]),
     .scan_en     (scan_en),
@@ -325,8 +409,8 @@ module kdp_top (
 
   kdp_tile u_tile4 (
     .clk         (clk),
-    .rst_n       (rst_sync_n),
-    .hold        (hold_q),
+    .rst_n       (group2_rst_n),
+    .hold        (group2_hold_q),
     .bcast_data  (bcast_data),
     .bcast_valid (bcast_valid),
     .coef_data   (coef_data4),
@@ -334,8 +418,8 @@ module kdp_top (
     .coef_load   (coef_load4),
     .coef_swap   (coef_swap4),
     .tap_write   (tap_write[4]),
-    .tap_index   (word[17:16]),
-    .tap_data    (word[9:0]),
+    .tap_index   (group2_tap_index),
+    .tap_data    (group2_tap_data),
     .seg_data    (seg_data4),
     .seg_valid   (seg_valid[4]),
     .scan_en     (scan_en),
@@ -346,8 +430,8 @@ module kdp_top (
 
   kdp_tile u_tile5 (
     .clk         (clk),
-    .rst_n       (rst_sync_n),
-    .hold        (hold_q),
+    .rst_n       (group2_rst_n),
+    .hold        (group2_hold_q),
     .bcast_data  (bcast_data),
     .bcast_valid (bcast_valid),
     .coef_data   (coef_data5),
@@ -355,8 +439,8 @@ module kdp_top (
     .coef_load   (coef_load5),
     .coef_swap   (coef_swap5),
     .tap_write   (tap_write[5]),
-    .tap_index   (word[17:16]),
-    .tap_data    (word[9:0]),
+    .tap_index   (group2_tap_index),
+    .tap_data    (group2_tap_data),
     .seg_data    (seg_data5),
     .seg_valid   (seg_valid[5]),
     .scan_en     (scan_en),
