@@ -5,6 +5,8 @@ CI_SIGNOFF := $(BUILD)/ci/signoff
 CI_STEPS := \
   function-top \
   function-tile \
+  function-top-150 \
+  function-tile-150 \
   place-tile \
   eq-tile-placed \
   early-tile \
@@ -20,7 +22,7 @@ CI_STEPS := \
   hold-compare-fail \
   test-sim-tile
 
-.PHONY: ci function-top function-tile early-top
+.PHONY: ci function-top function-tile function-top-150 function-tile-150 early-top
 
 ci:
 	@mkdir -p $(CI_LOGS)
@@ -47,6 +49,21 @@ function-top:
 
 function-tile:
 	signoff run signoff/kdp_tile.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_SIGNOFF)/kdp_tile.function
+
+# the 150 MHz grade's design and bench; coverage and mutants stay with the
+# 135 MHz configurations, which simulate the same RTL. These configurations
+# read the design files that make writes into the build folder
+CI_FUNCTION_150 := lock,design,bench
+
+function-top-150 function-tile-150: SIGNOFF_DEFINES = -D build=$(BUILD)
+
+function-top-150: $(GRADE_TOP_DESIGN)
+	signoff run signoff/kdp_top_150.toml $(SIGNOFF_DEFINES) --only $(CI_FUNCTION_150) -j $(THREADS) \
+	  --out $(CI_SIGNOFF)/kdp_top_150.function
+
+function-tile-150: $(GRADE_TILE_DESIGN)
+	signoff run signoff/kdp_tile_150.toml $(SIGNOFF_DEFINES) --only $(CI_FUNCTION_150) -j $(THREADS) \
+	  --out $(CI_SIGNOFF)/kdp_tile_150.function
 
 # constraints of the top on its synthesized netlist, at the faster grade
 early-top: $(BUILD)/synth/kdp_top/kdp_top.v $(GRADE_TOP_DESIGN)
