@@ -9,6 +9,7 @@ include mk/tile.mk
 include mk/top.mk
 include mk/check.mk
 include mk/formal.mk
+include mk/variants.mk
 include mk/signoff.mk
 include mk/decks.mk
 include mk/release.mk
