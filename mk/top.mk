@@ -1,6 +1,7 @@
 TOP_BUILD := $(BUILD)/top
 TOP_NETLIST ?= $(BUILD)/synth/kdp_top/kdp_top.v
-TOP_SDC := constraints/kdp_top.func.sdc
+TOP_SDC := constraints/kdp_top.func150.sdc
+TOP_SHIFT_SDC := constraints/kdp_top.shift.sdc
 # the tile's abstract without its TopMetal obstructions, for the top's own
 # layout, and the full one, to which the grid stage holds the top's straps
 TOP_TILE_LEF ?= $(BUILD)/tile/views/kdp_tile.flow.lef
@@ -14,7 +15,7 @@ TOP_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
-top_env = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
+top_env = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
   TILE_LEF=$(TOP_TILE_LEF) TILE_FULL_LEF=$(TOP_TILE_FULL_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_LIB_TYPICAL=$(TOP_TILE_LIB_TYPICAL) \
   TILE_LIB_FAST=$(TOP_TILE_LIB_FAST) THREADS=$(THREADS)
 
@@ -40,9 +41,12 @@ top_inputs_pins := $(TOP_BUILD)/grid.odb flow/common/pins.tcl
 top_inputs_scan := $(TOP_BUILD)/pins.odb flow/common/scan.tcl
 top_inputs_global := $(TOP_BUILD)/scan.odb $(TOP_SDC) flow/common/scan.tcl flow/common/spares.tcl
 top_inputs_detail := $(TOP_BUILD)/global.odb $(TOP_SDC)
-top_inputs_clock := $(TOP_BUILD)/detail.odb $(TOP_SDC) $(top_fast) flow/common/scan.tcl
-top_inputs_route := $(TOP_BUILD)/clock.odb $(TOP_SDC) $(top_fast) flow/common/checks.tcl
-top_inputs_final := $(TOP_BUILD)/route.odb $(TOP_SDC) $(top_fast) flow/common/checks.tcl $(TOP_KIT)/rcx_patterns.rules
+top_inputs_clock := $(TOP_BUILD)/detail.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(top_fast) flow/common/scan.tcl \
+  flow/common/modes.tcl
+top_inputs_route := $(TOP_BUILD)/clock.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(top_fast) flow/common/checks.tcl \
+  flow/common/modes.tcl
+top_inputs_final := $(TOP_BUILD)/route.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(top_fast) flow/common/checks.tcl \
+  flow/common/modes.tcl flow/common/nets.tcl $(TOP_KIT)/rcx_patterns.rules
 
 .PHONY: place-top layout-top gds-top fill-top handoff image-top check-floorplan-top test-check-floorplan-top \
   $(addprefix top-,$(TOP_STAGES))
@@ -107,15 +111,16 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs
 	  { tail -n 20 $(TOP_BUILD)/logs/gds.log; rm -f $@; exit 1; }
 
 # fill: the script draws it into the merged GDS around the tiles and SRAMs,
-# and its metal shapes join the database, so that extraction can see them
-# TOP_FILL_KEEP names the filled GDS of the base of a metal change, whose
-# fill is kept where the change's wires leave room
-TOP_FILL_KEEP ?=
-top_fill_inputs := $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def flow/common/fill.py $(TOP_FILL_KEEP) \
+# keeps the one-cycle nets spaced as clock wires, and its metal shapes join
+# the database, so that extraction can see them
+top_fill_inputs := $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/one_cycle.nets flow/common/fill.py \
   $(foreach sram,$(TOP_SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef)
 top_fill_words = -rd level=top -rd top=kdp_top -rd threads=$(THREADS) \
   -rd macro_lefs="$(foreach sram,$(TOP_SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef)" \
-  $(if $(TOP_FILL_KEEP),-rd keep_from=$(abspath $(TOP_FILL_KEEP)))
+  -rd keep_nets=$(TOP_BUILD)/one_cycle.nets
+
+$(TOP_BUILD)/one_cycle.nets: $(TOP_BUILD)/final.odb
+	@test -f $@
 
 $(TOP_BUILD)/fill.inputs: $(top_fill_inputs) content-stamp-force
 	@$(call content_stamp,$@,$(top_fill_inputs),$(top_fill_words),$(KLAYOUT) -b)
@@ -187,7 +192,7 @@ check-floorplan-top: $(TOP_BUILD)/detail.def
 # the check must fail on the small L in tests/cases, which breaks every
 # target, each for its own reason
 top_bad_case := tests/cases/top_floorplan_bad
-top_bad_items := settings outline notch utilization tiles srams channels pins layers capture spares fb_enable
+top_bad_items := settings outline notch utilization tiles srams channels pins layers capture spares
 
 test-check-floorplan-top:
 	@mkdir -p $(TOP_BUILD)/logs

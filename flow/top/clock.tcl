@@ -242,7 +242,8 @@ detailed_placement
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
-read_sdc $sdc
+read_sdc -mode func $sdc
+set timing_scenes [open_shift_mode]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

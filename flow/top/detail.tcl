@@ -37,21 +37,24 @@ foreach path [find_timing_paths -path_delay max -group_path_count 10 -sort_by_sl
     [get_full_name [$path startpoint]] [get_full_name [$path pin]]]
 }
 
-# the hold register's one-cycle paths to the tiles and the SRAM enables
-set hold_name [[hold_register] getName]
-set hold_ends [list]
+# one-cycle paths into each tile from the registers of its group, and from
+# hold to the SRAM enables
 foreach tile $tiles {
-  lappend hold_ends $tile [get_pins $tile/hold]
-}
-lappend hold_ends SRAM [get_pins -of_objects [get_cells -filter "ref_name == $feeder_sram || ref_name == $delay_sram"] -filter "name =~ *_MEN"]
-foreach {name ends} $hold_ends {
-  set paths [find_timing_paths -from [get_cells $hold_name] -to $ends -path_delay max -sort_by_slack]
-  if {$paths eq {}} {
-    error "detail: no path from $hold_name to $name"
+  set ends {}
+  foreach pin $one_cycle_pins {
+    lappend ends {*}[get_pins $tile/$pin]
   }
-  set path [lindex $paths 0]
-  puts [format "detail: hold_q to %-8s %8.3f ns at %s" $name [expr {[$path slack] * 1e9}] [get_full_name [$path pin]]]
+  set path [lindex [find_timing_paths -to $ends -path_delay max -sort_by_slack] 0]
+  if {$path eq {}} {
+    error "detail: no one-cycle path into $tile"
+  }
+  puts [format "detail: one-cycle into %-8s %8.3f ns at %s from %s" $tile [expr {[$path slack] * 1e9}] \
+    [get_full_name [$path pin]] [get_full_name [$path startpoint]]]
 }
+set path [lindex [find_timing_paths -to [get_pins -of_objects [get_cells -filter "ref_name == $feeder_sram || ref_name == $delay_sram"] \
+  -filter "name =~ *_MEN"] -path_delay max -sort_by_slack] 0]
+puts [format "detail: hold to the SRAM enables %8.3f ns at %s from %s" [expr {[$path slack] * 1e9}] \
+  [get_full_name [$path pin]] [get_full_name [$path startpoint]]]
 # the synchronized reset's one-cycle paths to the tiles
 foreach tile $tiles {
   set path [lindex [find_timing_paths -to [get_pins $tile/rst_n] -path_delay max -sort_by_slack] 0]
@@ -62,8 +65,8 @@ foreach master [list $delay_sram $feeder_sram] {
   set path [lindex [find_timing_paths -from [get_cells -filter "ref_name == $master" *] -path_delay max -sort_by_slack] 0]
   puts [format "detail: read of %s %8.3f ns at %s" $master [expr {[$path slack] * 1e9}] [get_full_name [$path pin]]]
 }
-report_checks -from [get_cells $hold_name] -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3 \
-  > [file join $reports detail_hold_q.rpt]
+report_checks -from [get_cells [dict keys [one_cycle_registers]]] -path_delay max -group_path_count 3 \
+  -fields {slew cap fanout} -digits 3 > [file join $reports detail_one_cycle.rpt]
 
 save_stage detail
 

@@ -3,6 +3,7 @@ source [file join $common checks.tcl]
 
 set ::clock_tree_built 1
 open_stage route $timing_corners
+set timing_scenes [open_shift_mode]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports [file join $build reports]
@@ -26,9 +27,9 @@ proc extract {spef} {
   read_spef $spef
 }
 extract $spef
-report_corner_slack extracted $timing_corners
+report_corner_slack extracted $timing_scenes
 for {set round 1} {$round <= $hold_rounds} {incr round} {
-  set hold [tcl::mathfunc::min {*}[lmap name $timing_corners {worst_slack -min -corner $name}]]
+  set hold [tcl::mathfunc::min {*}[lmap name $timing_scenes {worst_slack -min -corner $name}]]
   if {$hold >= $hold_margin} {
     break
   }
@@ -43,7 +44,7 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
   global_connect
   check_placement -verbose
   extract $spef
-  report_corner_slack "hold round $round" $timing_corners
+  report_corner_slack "hold round $round" $timing_scenes
 }
 check_antennas -report_file [file join $reports final_antenna.rpt]
 check_supply_pins
@@ -53,6 +54,21 @@ check_supply_pins
 save_stage final
 write_verilog -remove_cells $fill_cells [file join $build final.v]
 
+# nets of the one-cycle group, from their registers and the reset's last
+# logic cell into the tiles, for the fill
+source [file join $common nets.tcl]
+set block [ord::get_db_block]
+set nets {}
+foreach tile $tiles {
+  foreach iterm [[$block findInst $tile] getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm getNet] ne "NULL" && ([one_cycle_pin $pin] || $pin eq "rst_n")} {
+      lappend nets {*}[nets_back $iterm]
+    }
+  }
+}
+write_one_cycle_nets [file join $build one_cycle.nets] $nets
+
 extract $spef
-report_corner_slack final $timing_corners
+report_corner_slack final $timing_scenes
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports final_electrical.rpt]

@@ -27,75 +27,96 @@ proc clear_of_macros {x y} {
   return [list $x $y]
 }
 
-# the hold register starts at the centroid of the macro pins that it holds
-# (the tiles' hold pins and the SRAM enables), and stays there while the
-# cells are spread around it
-set hold_register [hold_register]
-set pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      if {[string match {hold} [[$iterm getMTerm] getName]] || [string match {?_MEN} [[$iterm getMTerm] getName]]} {
-        lappend pins $iterm
-      }
+# the registers of the one-cycle group start at the centroid of the macro
+# pins that each reaches (a tile group's hold, tap and coefficient control
+# pins, and the SRAM enables), and stay there while the cells are spread
+# around them
+set one_cycle [one_cycle_registers]
+set one_cycle_cells {}
+set one_cycle_offsets [dict create]
+dict for {name pins} $one_cycle {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [$pin getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
+  }
+  lassign [clear_of_macros $x $y] x y
+  # registers with the same centroid start side by side
+  set key [format "%.0f %.0f" $x $y]
+  set register [$block findInst $name]
+  if {[dict exists $one_cycle_offsets $key]} {
+    set x [expr {$x + [dict get $one_cycle_offsets $key]}]
+  }
+  dict incr one_cycle_offsets $key [[$register getMaster] getWidth]
+  $register setLocation [expr {round($x)}] [expr {round($y)}]
+  $register setPlacementStatus FIRM
+  lappend one_cycle_cells $register
+  puts [format "global: one-cycle register %s at %.1f %.1f um, centroid of %d macro pins" \
+    $name [microns $x] [microns $y] [llength $pins]]
+}
+
+# the top's reset synchronizer and its scan bypass start in the middle of
+# the tiles' reset pins, which keeps its tree over the whole L as short as
+# the L allows; each tile group's own synchronizer starts in the middle of
+# its two tiles' reset pins
+proc reset_pins_middle {tiles} {
+  set xs {}
+  set ys {}
+  foreach tile $tiles {
+    set box [[[[ord::get_db_block] findInst $tile] findITerm rst_n] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+}
+set reset_cells {}
+set reset_places [list $reset_sync_pattern $tiles]
+foreach {pattern group_tiles} $tile_groups {
+  lappend reset_places $pattern $group_tiles
+}
+foreach {pattern group_tiles} $reset_places {
+  lassign [clear_of_macros {*}[reset_pins_middle $group_tiles]] x y
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend cells $inst
     }
   }
-}
-set x 0.0
-set y 0.0
-foreach pin $pins {
-  set box [$pin getBBox]
-  set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
-  set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
-}
-
-lassign [clear_of_macros $x $y] x y
-$hold_register setLocation [expr {round($x)}] [expr {round($y)}]
-$hold_register setPlacementStatus FIRM
-puts [format "global: hold register %s at %.1f %.1f um, centroid of %d macro pins" \
-  [$hold_register getName] [microns $x] [microns $y] [llength $pins]]
-
-# the reset synchronizer and its scan bypass start in the middle of the
-# tiles' reset pins, which keeps the farthest of them as near as the L allows
-set xs {}
-set ys {}
-foreach tile $tiles {
-  set box [[[$block findInst $tile] findITerm rst_n] getBBox]
-  lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-  lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-lassign [clear_of_macros $x $y] x y
-set reset_cells {}
-foreach inst [$block getInsts] {
-  if {[string match $reset_sync_pattern [$inst getName]]} {
-    lappend reset_cells $inst
+  if {$cells eq {}} {
+    error "global: no cell matches $pattern"
   }
-}
-if {$reset_cells eq {}} {
-  error "global: no cell matches $reset_sync_pattern"
-}
-puts [format "global: %d reset synchronizer cells at %.1f %.1f um, middle of the tiles' reset pins" \
-  [llength $reset_cells] [microns $x] [microns $y]]
-foreach inst $reset_cells {
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus FIRM
-  set x [expr {$x + [[$inst getMaster] getWidth]}]
+  puts [format "global: %d cells of %s at %.1f %.1f um, middle of the reset pins of %s" \
+    [llength $cells] $pattern [microns $x] [microns $y] $group_tiles]
+  foreach inst $cells {
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+  lappend reset_cells {*}$cells
 }
 
 global_placement -timing_driven -density $place_density
-$hold_register setPlacementStatus PLACED
+foreach inst $one_cycle_cells {
+  $inst setPlacementStatus PLACED
+}
 foreach inst $reset_cells {
   $inst setPlacementStatus PLACED
 }
 
-# the synchronized reset's root is the bypass's output, behind the repeaters
-# that synthesis and placement strung toward the tiles
-set driver [driver_of [[$block findInst [lindex $tiles 0]] findITerm rst_n]]
-while {[regexp {_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
-  set driver [driver_of [[$driver getInst] findITerm A]]
+# the top's synchronized reset has its root at the bypass's output
+set bypass {}
+foreach inst $reset_cells {
+  if {[string match $reset_sync_pattern [$inst getName]] && [string match {*_mux2_*} [[$inst getMaster] getName]]} {
+    lappend bypass $inst
+  }
 }
+if {[llength $bypass] != 1} {
+  error "global: [llength $bypass] bypass multiplexers match $reset_sync_pattern"
+}
+set driver [[lindex $bypass 0] findITerm X]
 set reset_net [$driver getNet]
 
 # spare groups, ahead of the chains and the scan enable and reset trees,
@@ -201,9 +222,9 @@ foreach inst [$block getInsts] {
 }
 puts "global: $kept scan enable nets and buffers kept whole"
 
-# the synchronized reset gets a tree by place as well, in place of the chain
-# that placement strung toward the far tiles; every leaf keeps one load to
-# spare, because the route stage puts a diode on each tile's reset pin
+# the top's synchronized reset gets a tree by place as well, in place of the
+# chain that placement strung across the L; every leaf keeps one load to
+# spare for a diode
 set repeaters [flatten_repeaters $reset_net]
 puts "global: [buffer_tree [$reset_net getName] $tree_buffer [expr {$tree_fanout - 1}]] reset buffers from\
   [[$driver getInst] getName] for $repeaters repeaters removed"
@@ -238,153 +259,6 @@ foreach tile $tiles {
   }
 }
 puts "global: $kept tile output nets kept whole"
-
-# DAC words that a pin's cone reaches, from the words' register names
-proc words_reached {iterm} {
-  set words {}
-  set pins [list $iterm]
-  set seen [dict create]
-  while {$pins ne {}} {
-    set pin [lindex $pins 0]
-    set pins [lrange $pins 1 end]
-    set inst [$pin getInst]
-    if {[dict exists $seen [$inst getName]]} {
-      continue
-    }
-    dict set seen [$inst getName] 1
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isSequential] || [$master findMTerm CLK] ne "NULL"} {
-      if {[regexp {^u_collector\.dac_word(\d)\W} [$inst getName] -> word]} {
-        lappend words $word
-      }
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        foreach load [[$output getNet] getITerms] {
-          if {[$load isInputSignal]} {
-            lappend pins $load
-          }
-        }
-      }
-    }
-  }
-  return [lsort -unique $words]
-}
-
-# centre of a list of pins' instances, in database units
-proc centre_of {iterms} {
-  set x 0.0
-  set y 0.0
-  foreach iterm $iterms {
-    lassign [place_of [$iterm getInst]] load_x load_y
-    set x [expr {$x + $load_x / [llength $iterms]}]
-    set y [expr {$y + $load_y / [llength $iterms]}]
-  }
-  return [list [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]
-}
-
-# fb_enable_q reaches each DAC word through a buffer of its own, so that a
-# later change can act on one word alone; the buffers that synthesis and
-# placement strung on it go first, a load that reaches one word moves to
-# that word's buffer, and the rest (the clock gates' shared enable and the
-# next flop of the chain) stays on the register
-set registers {}
-foreach inst [$block getInsts] {
-  if {[string match {u_stream_rx.fb_enable_q*} [$inst getName]] && [[$inst getMaster] isSequential]} {
-    lappend registers $inst
-  }
-}
-if {[llength $registers] != 1} {
-  error "global: [llength $registers] registers match u_stream_rx.fb_enable_q"
-}
-set enable_register [lindex $registers 0]
-set buffers [buffers_on [[$enable_register findITerm Q] getNet]]
-foreach iterm [[[$enable_register findITerm Q] getNet] getITerms] {
-  if {[$iterm isInputSignal] && [string match {*_inv_*} [[[$iterm getInst] getMaster] getName]]} {
-    lappend buffers {*}[buffers_on [[[$iterm getInst] findITerm Y] getNet]]
-  }
-}
-if {$buffers ne {}} {
-  remove_buffers {*}$buffers
-}
-set enable_net [[$enable_register findITerm Q] getNet]
-
-# an inverter that serves several words is copied for each, so that every
-# word's zeroing lies behind its own buffer
-set word_loads [dict create]
-set inverters 0
-foreach iterm [$enable_net getITerms] {
-  if {![$iterm isInputSignal]} {
-    continue
-  }
-  set words [words_reached $iterm]
-  set inst [$iterm getInst]
-  if {[llength $words] == 1} {
-    dict lappend word_loads [lindex $words 0] $iterm
-    continue
-  }
-  if {[llength $words] < 2 || ![string match {*_inv_*} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set output [[$inst findITerm Y] getNet]
-  set split [dict create]
-  foreach load [$output getITerms] {
-    if {[$load isInputSignal]} {
-      set load_words [words_reached $load]
-      dict lappend split [expr {[llength $load_words] == 1 ? [lindex $load_words 0] : "shared"}] $load
-    }
-  }
-  if {[dict exists $split shared]} {
-    continue
-  }
-  foreach word [dict keys $split] {
-    set copy [odb::dbInst_create $block [$inst getMaster] "fb_enable_word${word}_inverter_$inverters"]
-    set net [odb::dbNet_create $block "fb_enable_word${word}_inverted_$inverters"]
-    foreach load [dict get $split $word] {
-      $load disconnect
-      $load connect $net
-    }
-    [$copy findITerm Y] connect $net
-    lassign [centre_of [dict get $split $word]] x y
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    dict lappend word_loads $word [$copy findITerm A]
-  }
-  $iterm disconnect
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  incr inverters
-}
-if {[dict size $word_loads] != 6} {
-  error "global: fb_enable_q reaches [dict size $word_loads] DAC words alone, not 6"
-}
-
-set master [[ord::get_db] findMaster $word_enable_buffer]
-foreach word [lsort -integer [dict keys $word_loads]] {
-  set loads [dict get $word_loads $word]
-  set buffer [odb::dbInst_create $block $master "fb_enable_word${word}_buffer"]
-  set net [odb::dbNet_create $block "fb_enable_word$word"]
-  foreach load $loads {
-    $load disconnect
-    $load connect $net
-  }
-  [$buffer findITerm A] connect $enable_net
-  [$buffer findITerm X] connect $net
-  lassign [centre_of $loads] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
-  puts "global: fb_enable_word$word drives [llength $loads] loads"
-}
-set shared {}
-foreach iterm [$enable_net getITerms] {
-  if {[$iterm isInputSignal] && ![string match fb_enable_word* [[$iterm getInst] getName]]} {
-    lappend shared [[$iterm getInst] getName]
-  }
-}
-puts "global: fb_enable_q split by word after [llength $buffers] buffers removed and $inverters inverters copied;\
-  shared loads left on it: $shared"
 
 # every switching port meets one buffer, which takes the outside wire and
 # load off the logic behind it

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join $common checks.tcl]
 set ::clock_tree_built 1
 open_stage clock $timing_corners
+set timing_scenes [open_shift_mode]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -93,11 +94,11 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -verbose -congestion_report_file [file join $reports route_congestion.rpt]
 
 estimate_parasitics -global_routing
-report_corner_slack route $timing_corners
+report_corner_slack route $timing_scenes
 
 # repair only where the routes cost slack or the hold margin
-set setup [tcl::mathfunc::min {*}[lmap name $timing_corners {worst_slack -max -corner $name}]]
-set hold [tcl::mathfunc::min {*}[lmap name $timing_corners {worst_slack -min -corner $name}]]
+set setup [tcl::mathfunc::min {*}[lmap name $timing_scenes {worst_slack -max -corner $name}]]
+set hold [tcl::mathfunc::min {*}[lmap name $timing_scenes {worst_slack -min -corner $name}]]
 if {$setup < 0 || $hold < $hold_margin} {
   global_route -start_incremental
   if {$setup < 0} {
@@ -107,7 +108,7 @@ if {$setup < 0 || $hold < $hold_margin} {
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
-  report_corner_slack repaired $timing_corners
+  report_corner_slack repaired $timing_scenes
 }
 
 # antennas by the technology's rules
@@ -118,7 +119,7 @@ global_connect
 check_supply_pins
 
 estimate_parasitics -global_routing
-report_corner_slack route $timing_corners
+report_corner_slack route $timing_scenes
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports route_electrical.rpt]
 
 write_guides [file join $build route.guide]

@@ -11,7 +11,8 @@ proc setting {name default} {
 set design kdp_top
 set build [setting TOP_BUILD [file join $root build top]]
 set netlist [setting TOP_NETLIST [file join $root build synth kdp_top kdp_top.v]]
-set sdc [setting TOP_SDC [file join $root constraints kdp_top.func.sdc]]
+set sdc [setting TOP_SDC [file join $root constraints kdp_top.func150.sdc]]
+set shift_sdc [setting TOP_SHIFT_SDC [file join $root constraints kdp_top.shift.sdc]]
 set tile_lef [setting TILE_LEF [file join $root build tile views kdp_tile.flow.lef]]
 set tile_full_lef [setting TILE_FULL_LEF [file join $root build tile views kdp_tile.lef]]
 set tile_lib [setting TILE_LIB [file join $root build tile views kdp_tile_slow_1p08V_125C.lib]]
@@ -110,6 +111,9 @@ set sram_m5_offset 6.0
 
 # placement
 set place_density 0.60
+# the tiles' pins of the one-cycle group; the registers behind them and
+# behind the SRAMs' enables start at the middle of the pins that they reach
+set one_cycle_pins {hold coef_index* coef_load coef_swap tap_write tap_index* tap_data*}
 set capture_reach 50.0
 # one buffer at each switching port; an output driven from farther than
 # port_reach (um) gets the stronger one, beside its driver
@@ -122,8 +126,10 @@ set tree_buffer sg13g2_buf_4
 # buffers that drive its longest branches alone
 set scan_tree_buffer sg13g2_buf_8
 set tree_fanout 8
-# reset synchronizer and its scan bypass, placed together
+# the top's reset synchronizer and its scan bypass, placed together, and
+# each tile group's own synchronizer with the tiles whose reset it drives
 set reset_sync_pattern {u_reset_sync.*}
+set tile_groups {u_group0_reset.* {u_tile0 u_tile1} u_group1_reset.* {u_tile2 u_tile3} u_group2_reset.* {u_tile4 u_tile5}}
 # spare groups for about 5% of the placed cell area, shared out by register
 # count over these regions of the L and over square bins within each; they
 # are counted after global placement, and the clock tree and the repairs add
@@ -131,8 +137,6 @@ set reset_sync_pattern {u_reset_sync.*}
 set spare_fraction 0.056
 set spare_bin 200.0
 set spare_regions {west_strip collector_strip_west collector_strip_south elbow west_arm south_arm}
-# each DAC word's own buffer on fb_enable_q
-set word_enable_buffer sg13g2_buf_4
 
 # clock tree, under the kit's fanout limit of 8 at every level
 set clock_fanout 8
@@ -186,9 +190,20 @@ proc open_stage {stage {corners {}}} {
     }
   }
   read_db [file join $::build $stage.odb]
-  read_sdc $::sdc
+  read_sdc -mode func $::sdc
   uplevel #0 [list source [file join $::common rc.tcl]]
   set_dont_use $::dont_use_cells
+}
+
+# the shift constraints at each timing corner, for the repairs after the
+# clock tree; gives the names of all scenes, the mission corners first
+proc open_shift_mode {} {
+  uplevel #0 [list source [file join $::common modes.tcl]]
+  set corner_libs {}
+  foreach corner $::timing_corners {
+    lappend corner_libs $corner [dict get $::corner_libs $corner]
+  }
+  return [concat $::timing_corners [add_shift_mode $::shift_sdc $corner_libs]]
 }
 
 proc save_stage {stage} {
@@ -245,10 +260,10 @@ proc driver_of {iterm} {
   return NULL
 }
 
-# the hold register, traced back from a tile's hold pin through buffers
-proc hold_register {} {
-  set block [ord::get_db_block]
-  set driver [driver_of [[$block findInst [lindex $::tiles 0]] findITerm hold]]
+# the register behind a pin, traced back through buffers and inverters;
+# NULL where the pin is driven through logic or from a port
+proc register_of {iterm} {
+  set driver [driver_of $iterm]
   while {$driver ne "NULL" && ![[[$driver getInst] getMaster] isSequential]} {
     set inputs {}
     foreach pin [[$driver getInst] getITerms] {
@@ -257,14 +272,60 @@ proc hold_register {} {
       }
     }
     if {[llength $inputs] != 1} {
-      error "the hold net passes a cell of [llength $inputs] inputs"
+      return NULL
     }
     set driver [driver_of [lindex $inputs 0]]
   }
   if {$driver eq "NULL"} {
-    error "no register drives the tiles' hold pins"
+    return NULL
   }
   return [$driver getInst]
+}
+
+# the hold register of the first tile's group
+proc hold_register {} {
+  set register [register_of [[[ord::get_db_block] findInst [lindex $::tiles 0]] findITerm hold]]
+  if {$register eq "NULL"} {
+    error "no register drives the hold pin of [lindex $::tiles 0]"
+  }
+  return $register
+}
+
+proc one_cycle_pin {name} {
+  foreach pattern $::one_cycle_pins {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# registers of the one-cycle group: those behind the tiles' one-cycle pins
+# and the SRAMs' enables, each with the macro pins that it reaches
+proc one_cycle_registers {} {
+  set registers [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$master eq $::tile_master} {
+        set wanted [expr {[one_cycle_pin $pin]}]
+      } else {
+        set wanted [string match {?_MEN} $pin]
+      }
+      if {!$wanted || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set register [register_of $iterm]
+      if {$register ne "NULL"} {
+        dict lappend registers [$register getName] $iterm
+      }
+    }
+  }
+  return $registers
 }
 
 # loads of a net, followed through buffers and inverters to the cells or
