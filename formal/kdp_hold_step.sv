@@ -59,8 +59,8 @@ module kdp_hold_step (
   end
 
   // held edge
-  // every register and memory word outside the receiver keeps its value,
-  // unless it is the target of the configuration strobe of that edge
+  // every register and memory word outside the front end keeps its value,
+  // unless a strobe of that edge targets it or it is a DAC word that is off
   `define KDP_TOP dut
 
   `define KDP_REGISTER(path) \
@@ -105,7 +105,9 @@ module kdp_hold_step (
 
   // receiver
   // the classification of a port cycle, from the specification's table, is
-  // registered two edges later and depends on that cycle alone
+  // registered two edges later and depends on that cycle alone; it is
+  // checked where each unit takes it, since the receiver and the tile
+  // groups keep several copies of the word, the strobes and hold_q
   reg [1:0][31:0] data_delayed;
   reg [1:0][7:0] tag_delayed;
   reg [1:0] valid_delayed;
@@ -138,19 +140,111 @@ module kdp_hold_step (
   assign port_advance = !port_hold && !port_config;
   assign port_target = (port_tag[3:0] <= 4'd5) ? (6'd1 << port_tag[3:0]) : 6'd0;
 
+  // what each unit takes
+  wire [5:0] feeder_hold;
+  wire [5:0] feeder_address_write;
+  wire [5:0] feeder_data_write;
+  wire [5:0][31:0] feeder_payload;
+  wire [5:0] tile_hold;
+  wire [5:0] tile_tap_write;
+  wire [5:0][1:0] tile_tap_index;
+  wire [5:0][9:0] tile_tap_data;
+  wire [2:0] unit_hold;
+
+  assign feeder_hold = {dut.u_feeder5.hold_q, dut.u_feeder4.hold_q, dut.u_feeder3.hold_q,
+                        dut.u_feeder2.hold_q, dut.u_feeder1.hold_q, dut.u_feeder0.hold_q};
+  assign feeder_address_write = {dut.u_feeder5.address_write, dut.u_feeder4.address_write, dut.u_feeder3.address_write,
+                                 dut.u_feeder2.address_write, dut.u_feeder1.address_write, dut.u_feeder0.address_write};
+  assign feeder_data_write = {dut.u_feeder5.data_write, dut.u_feeder4.data_write, dut.u_feeder3.data_write,
+                              dut.u_feeder2.data_write, dut.u_feeder1.data_write, dut.u_feeder0.data_write};
+  assign feeder_payload = {dut.u_feeder5.payload, dut.u_feeder4.payload, dut.u_feeder3.payload,
+                           dut.u_feeder2.payload, dut.u_feeder1.payload, dut.u_feeder0.payload};
+  assign tile_hold = {dut.u_tile5.hold, dut.u_tile4.hold, dut.u_tile3.hold,
+                      dut.u_tile2.hold, dut.u_tile1.hold, dut.u_tile0.hold};
+  assign tile_tap_write = {dut.u_tile5.tap_write, dut.u_tile4.tap_write, dut.u_tile3.tap_write,
+                           dut.u_tile2.tap_write, dut.u_tile1.tap_write, dut.u_tile0.tap_write};
+  assign tile_tap_index = {dut.u_tile5.tap_index, dut.u_tile4.tap_index, dut.u_tile3.tap_index,
+                           dut.u_tile2.tap_index, dut.u_tile1.tap_index, dut.u_tile0.tap_index};
+  assign tile_tap_data = {dut.u_tile5.tap_data, dut.u_tile4.tap_data, dut.u_tile3.tap_data,
+                          dut.u_tile2.tap_data, dut.u_tile1.tap_data, dut.u_tile0.tap_data};
+  assign unit_hold = {dut.u_turn_delay.hold_q, dut.u_bcast.hold_q, dut.u_collector.hold_q};
+
+  // copies of hold_q
+  // every unit's hold equals hold_q after each edge; the start state is
+  // taken to have them equal too, as every state after an edge has
+  always @(posedge clk) begin
+    if (edges != 2'd0) begin
+      assert (feeder_hold == {6{dut.hold_q}});
+      assert (tile_hold == {6{dut.hold_q}});
+      assert (unit_hold == {3{dut.hold_q}});
+    end
+  end
+
+  always @* begin
+    if (edges == 2'd0) begin
+      assume (feeder_hold == {6{dut.hold_q}});
+      assume (tile_hold == {6{dut.hold_q}});
+      assume (unit_hold == {3{dut.hold_q}});
+    end
+  end
+
   always @(posedge clk) begin
     if (edges == 2'd2) begin
       assert (dut.hold_q == !port_advance);
-      assert (dut.address_write == ((port_config && port_tag[7:4] == 4'h1) ? port_target : 6'd0));
-      assert (dut.data_write == ((port_config && port_tag[7:4] == 4'h2) ? port_target : 6'd0));
-      assert (dut.tap_write == ((port_config && port_tag[7:4] == 4'h3) ? port_target : 6'd0));
-      assert (dut.offset_write == (port_config && port_tag == 8'h40));
-      assert (dut.ring_write == (port_config && port_tag == 8'h41));
-      assert (dut.fb_enable_q == fb_enable_delayed);
+      assert (feeder_address_write == ((port_config && port_tag[7:4] == 4'h1) ? port_target : 6'd0));
+      assert (feeder_data_write == ((port_config && port_tag[7:4] == 4'h2) ? port_target : 6'd0));
+      assert (tile_tap_write == ((port_config && port_tag[7:4] == 4'h3) ? port_target : 6'd0));
+      assert (dut.u_turn_delay.offset_write == (port_config && port_tag == 8'h40));
+      assert (dut.u_turn_delay.offset_accept == (port_config && port_tag == 8'h40 && port_data[7:0] != 8'hff));
+      assert (dut.u_turn_delay.ring_write == (port_config && port_tag == 8'h41));
+      assert (dut.u_collector.enable_write == (port_config && port_tag == 8'h42));
+      assert (dut.u_collector.fb_enable_q == fb_enable_delayed);
       if (port_advance)
-        assert (dut.word == (port_valid ? port_data : 32'd0));
-      if (port_config)
-        assert (dut.word == port_data);
+        assert (dut.u_turn_delay.word == (port_valid ? port_data : 32'd0));
+      if (port_config) begin
+        assert (dut.u_turn_delay.word == port_data);
+        assert (feeder_payload == {6{port_data}});
+        assert (tile_tap_index == {6{port_data[17:16]}});
+        assert (tile_tap_data == {6{port_data[9:0]}});
+        assert (dut.u_collector.enable_data == port_data[5:0]);
+      end
+    end
+  end
+
+  // segment enable
+  // the enables are written at the edge after the strobe and kept otherwise
+  always @(posedge clk) begin
+    if (edges != 2'd0) begin
+      if ($past(dut.u_collector.enable_write))
+        assert (dut.u_collector.segment_off == ~$past(dut.u_collector.enable_data));
+      else
+        assert (dut.u_collector.segment_off == $past(dut.u_collector.segment_off));
+    end
+  end
+
+  // collector
+  // a word that is off loads zeros, held or not; one that is on keeps its
+  // value at a held edge and takes its segment's output at any other
+  wire [5:0][39:0] dac_words;
+  wire [5:0][39:0] segment_data;
+  wire [5:0] word_on;
+
+  assign dac_words = {dac_word5, dac_word4, dac_word3, dac_word2, dac_word1, dac_word0};
+  assign segment_data = {dut.seg_data5, dut.seg_data4, dut.seg_data3, dut.seg_data2, dut.seg_data1, dut.seg_data0};
+  assign word_on = {6{dut.u_collector.fb_enable_q}} & ~dut.u_collector.segment_off;
+
+  genvar segment;
+
+  for (segment = 0; segment < 6; segment = segment + 1) begin : collector
+    always @(posedge clk) begin
+      if (edges != 2'd0) begin
+        if (!$past(word_on[segment]))
+          assert (dac_words[segment] == 40'd0);
+        else if ($past(dut.hold_q))
+          assert (dac_words[segment] == $past(dac_words[segment]));
+        else
+          assert (dac_words[segment] == $past(segment_data[segment]));
+      end
     end
   end
 

@@ -12,21 +12,23 @@ set register_file [file join $folder registers.txt]
 set memory_file [file join $folder memories.txt]
 set latch_file [file join $folder latches.txt]
 
-# port registers and what each may reach through logic alone
-set port_registers {
-  data_port {u_stream_rx.word}
-  tag_port {u_stream_rx.word u_stream_rx.address_write u_stream_rx.data_write u_stream_rx.tap_write
-            u_stream_rx.offset_write u_stream_rx.ring_write u_pipe_ctrl.hold_q}
-  valid_port {u_stream_rx.word u_stream_rx.address_write u_stream_rx.data_write u_stream_rx.tap_write
-              u_stream_rx.offset_write u_stream_rx.ring_write u_pipe_ctrl.hold_q}
-  hold_port {u_stream_rx.word u_stream_rx.address_write u_stream_rx.data_write u_stream_rx.tap_write
-             u_stream_rx.offset_write u_stream_rx.ring_write u_pipe_ctrl.hold_q}
-  fb_enable_q {u_collector.dac_word0 u_collector.dac_word1 u_collector.dac_word2 u_collector.dac_word3
-               u_collector.dac_word4 u_collector.dac_word5 u_collector.u_gate0.u_cell.enable_latched
-               u_collector.u_gate1.u_cell.enable_latched u_collector.u_gate2.u_cell.enable_latched
-               u_collector.u_gate3.u_cell.enable_latched u_collector.u_gate4.u_cell.enable_latched
-               u_collector.u_gate5.u_cell.enable_latched}
-}
+# registers of the front end and what each may reach through logic alone,
+# as glob patterns; whatever the port registers reach is the classification,
+# which changes at held edges by design
+set payload {u_stream_rx.word u_stream_rx.delay_word u_stream_rx.enable_word u_stream_rx.offset_accept
+             group*_tap_index group*_tap_data}
+set classified [concat $payload {u_stream_rx.address_write u_stream_rx.data_write u_stream_rx.tap_write
+                                 u_stream_rx.offset_write u_stream_rx.ring_write u_stream_rx.enable_write
+                                 u_pipe_ctrl.hold_q group*_hold_q group*_tap_write}]
+set port_registers {u_stream_rx.data_port u_stream_rx.tag_port u_stream_rx.valid_port u_stream_rx.hold_port}
+set reach [list \
+  u_stream_rx.data_port $payload \
+  u_stream_rx.tag_port $classified \
+  u_stream_rx.valid_port $classified \
+  u_stream_rx.hold_port $classified \
+  u_stream_rx.fb_enable_q {u_collector.dac_word? u_collector.u_gate?.u_cell.enable_latched} \
+  u_stream_rx.enable_write {u_collector.segment_off} \
+  u_collector.segment_off {u_collector.segment_off u_collector.dac_word? u_collector.u_gate?.u_cell.enable_latched}]
 
 # elaborate and list
 set sequential {$aldff,$aldffe,$dff,$dffe,$adff,$adffe,$sdff,$sdffe,$dlatch,$memwr_v2,$memrd_v2,$mem_v2}
@@ -38,8 +40,8 @@ set commands [list \
   "opt_clean" \
   "select -write $register_file t:\$*dff* t:\$*ff %co:+\[Q\] w:* %i" \
   "select -write $latch_file t:\$*dlatch* %co:+\[Q\] w:* %i"]
-foreach {register allowed} $port_registers {
-  set cone "w:u_stream_rx.$register %co*:-$sequential %co1"
+foreach {register allowed} $reach {
+  set cone "w:$register %co*:-$sequential %co1"
   lappend commands "select -write [file join $folder reach_$register.txt] $cone t:\$*dff* t:\$*ff t:\$*dlatch* %u %u %i %co:+\[Q\] w:* %i"
   lappend commands "select -write [file join $folder memory_$register.txt] $cone t:\$mem* %i"
 }
@@ -61,19 +63,30 @@ proc read_names {path} {
 }
 
 # front end
-foreach {register allowed} $port_registers {
+set front $port_registers
+foreach {register allowed} $reach {
   set reached [read_names [file join $folder reach_$register.txt]]
   if {[llength $reached] == 0} {
-    puts stderr "error: port register $register reaches no register"
+    puts stderr "error: register $register reaches no register"
     exit 1
   }
   foreach name [concat $reached [read_names [file join $folder memory_$register.txt]]] {
-    if {$name ni $allowed} {
-      puts stderr "error: port register $register reaches $name"
+    set known 0
+    foreach pattern $allowed {
+      if {[string match $pattern $name]} {
+        set known 1
+      }
+    }
+    if {!$known} {
+      puts stderr "error: register $register reaches $name"
       exit 1
+    }
+    if {$register in $port_registers} {
+      lappend front $name
     }
   }
 }
+set front [lsort -unique $front]
 
 # latches may only be the enable latches of the clock gate model
 foreach latch [read_names $latch_file] {
@@ -83,26 +96,26 @@ foreach latch [read_names $latch_file] {
   }
 }
 
-# receiver stages, hold register and reset stages, which change at held
-# edges by design, and the valid flag, which tells a new sample from a held
-# one
+# the front end and the reset stages change at held edges by design,
+# fb_enable_q is a port register that reaches only the collector, and the
+# valid flag tells a new sample from a held one
 set excluded {
-  {^u_stream_rx\.(data_port|tag_port|valid_port|hold_port|fb_enable_q)$} FRONT
-  {^u_stream_rx\.(word|address_write|data_write|tap_write|offset_write|ring_write)$} FRONT
-  {^u_pipe_ctrl\.hold_q$} FRONT
-  {^u_reset_sync\.u_sync\.(first_stage|second_stage)$} FRONT
+  {^u_stream_rx\.fb_enable_q$} FRONT
+  {^(u_reset_sync|u_group[0-9]+_reset)\.u_sync\.(first_stage|second_stage)$} FRONT
   {^u_tile[0-5]\.reset_retimed_n$} FRONT
   {^u_collector\.dac_valid$} VALID
 }
 
-# registers that a configuration strobe or disabled feedback may change at a
-# held edge, with that condition in terms of the top's own signals
+# registers that a configuration strobe, disabled feedback or a disabled
+# segment may change at a held edge, with that condition on the ports of
+# the unit that holds them
 set targets {
-  {^u_tile([0-5])\.u_fir\.taps(\[[0-9]+:[0-9]+\])?$} {`KDP_TOP.tap_write[\1]}
-  {^u_feeder([0-5])\.write_address$} {(`KDP_TOP.address_write[\1] | `KDP_TOP.data_write[\1])}
-  {^u_feeder([0-5])\.u_sram\.u_macro$} {`KDP_TOP.data_write[\1]}
-  {^u_turn_delay\.(wpos|offset|rptr|feed_bucket|wcount|phase_seen|aligned)$} {(`KDP_TOP.offset_write | `KDP_TOP.ring_write)}
-  {^u_collector\.dac_word[0-5]$} {~`KDP_TOP.fb_enable_q}
+  {^u_tile([0-5])\.u_fir\.taps(\[[0-9]+:[0-9]+\])?$} {`KDP_TOP.u_tile\1.tap_write}
+  {^u_feeder([0-5])\.write_address$} {(`KDP_TOP.u_feeder\1.address_write | `KDP_TOP.u_feeder\1.data_write)}
+  {^u_feeder([0-5])\.u_sram\.u_macro$} {`KDP_TOP.u_feeder\1.data_write}
+  {^u_turn_delay\.(wpos|offset|rptr|feed_bucket|wcount|phase_seen|aligned)$} {(`KDP_TOP.u_turn_delay.offset_write | `KDP_TOP.u_turn_delay.ring_write)}
+  {^u_collector\.segment_off$} {`KDP_TOP.u_collector.enable_write}
+  {^u_collector\.dac_word([0-5])$} {(~`KDP_TOP.u_collector.fb_enable_q | `KDP_TOP.u_collector.segment_off[\1])}
 }
 
 set lines [list "// generated by formal/kdp_registers.tcl from the RTL, do not edit"]
@@ -110,7 +123,12 @@ set used {}
 set count 0
 
 proc classify {name kind} {
-  upvar excluded excluded targets targets used used lines lines count count
+  upvar front front excluded excluded targets targets used used lines lines count count
+  if {$name in $front} {
+    lappend lines "`KDP_FRONT_${kind}($name)"
+    incr count
+    return
+  }
   foreach {pattern class} $excluded {
     if {[regexp $pattern $name]} {
       dict incr used $pattern

@@ -1,41 +1,72 @@
 FORMAL_BUILD := $(BUILD)/formal
-FORMAL_RTL := $(sort $(wildcard rtl/*.v))
+FORMAL_RTL_DIR := rtl
+FORMAL_RTL := $(sort $(wildcard $(FORMAL_RTL_DIR)/*.v))
 FORMAL_MODELS := $(sort $(wildcard formal/models/*.v))
+FORMAL_LIST := $(FORMAL_BUILD)/step/kdp_registers.svh
+FORMAL_BROKEN := $(FORMAL_BUILD)/broken
 
-# hold_step.sby reads the register list and the broken equalizer from these
-# paths
-FORMAL_LIST := build/formal/step/kdp_registers.svh
-FORMAL_BROKEN := build/formal/broken
+# $(call formal_run,TASK,FOLDER,LIST,RTL_FOLDER) runs one task of
+# hold_step.sby on the RTL of a folder; sby runs in formal/, so every path
+# it is given is absolute
+formal_run = cd formal && KDP_FORMAL_LIST=$(abspath $(3)) \
+  KDP_FORMAL_SOURCES="$(addprefix $(abspath $(4))/,$(notdir $(FORMAL_RTL))) $(abspath $(FORMAL_MODELS))" \
+  sby -f -d $(abspath $(2)) hold_step.sby $(1)
+
+# $(call formal_list,LIST,RTL_FOLDER)
+formal_list = rm -rf $(dir $(1)) && tclsh formal/kdp_registers.tcl $(1) \
+  $(addprefix $(2)/,$(notdir $(FORMAL_RTL))) $(FORMAL_MODELS)
+
+# $(call formal_copy,FOLDER) copies rtl/ for a broken variant
+formal_copy = rm -rf $(1) && mkdir -p $(1)/rtl && cp $(FORMAL_RTL) $(1)/rtl/
+
+# the broken variants' edits, each checked to have matched
+FORMAL_TURN_DELAY_EDIT := /kdp_turn_delay u_turn_delay/,/);/s/(hold_q)/(~advance)/
+FORMAL_PRODUCT_GATE_EDIT := /kdp_clock_gate u_product_gate/,/);/s/(~hold)/(~hold | tap_write)/
+FORMAL_WORD_GATE_EDIT := /kdp_clock_gate u_gate2/,/);/s/(~hold_q | ~word_on\[2\])/(~hold_q)/
+
+# the line of the property that a word that is off loads zeros, which the
+# word-gate variant must fail
+FORMAL_OFF_WORD_LINE = $(shell grep -n 'assert (dac_words\[segment\] == 40.d0)' formal/kdp_hold_step.sv | cut -d: -f1)
 
 .PHONY: proof proof-fail formal-list
 
 formal-list:
-	tclsh formal/kdp_registers.tcl $(FORMAL_LIST) $(FORMAL_RTL) $(FORMAL_MODELS)
+	$(call formal_list,$(FORMAL_LIST),$(FORMAL_RTL_DIR))
 
 # passes only when the proof passes; a failure, time-out or error fails
 proof: formal-list
-	cd formal && sby -f -d ../$(FORMAL_BUILD)/hold_step_proof hold_step.sby proof
+	$(call formal_run,proof,$(FORMAL_BUILD)/hold_step_proof,$(FORMAL_LIST),$(FORMAL_RTL_DIR))
 	grep -q '^PASS' $(FORMAL_BUILD)/hold_step_proof/status
 	@echo "PROOF PASS"
 
 # broken variants: the turn delay takes its enable from the port stage
-# instead of hold_q, and the equalizer's product registers also load at the
-# held edge of a tap write; passes only when both checks are seen to fail
-proof-fail: formal-list
-	rm -rf $(FORMAL_BROKEN)
-	mkdir -p $(FORMAL_BROKEN)/rtl
-	cp $(FORMAL_RTL) $(FORMAL_BROKEN)/rtl/
-	sed -i '/kdp_turn_delay u_turn_delay/,/);/s/(hold_q)/(~advance)/' $(FORMAL_BROKEN)/rtl/kdp_top.v
-	grep -q '(~advance)' $(FORMAL_BROKEN)/rtl/kdp_top.v
-	! tclsh formal/kdp_registers.tcl $(FORMAL_BROKEN)/list/kdp_registers.svh \
-	  $(FORMAL_BROKEN)/rtl/*.v $(FORMAL_MODELS) 2>$(FORMAL_BROKEN)/list.log
-	cat $(FORMAL_BROKEN)/list.log
-	grep -q 'reaches u_turn_delay' $(FORMAL_BROKEN)/list.log
-	sed '/kdp_clock_gate u_product_gate/,/);/s/(~hold)/(~hold | tap_write)/' rtl/kdp_tile_fir.v >$(FORMAL_BROKEN)/kdp_tile_fir.v
-	grep -q '(~hold | tap_write)' $(FORMAL_BROKEN)/kdp_tile_fir.v
-	cd formal && sby -f -d ../$(FORMAL_BUILD)/hold_step_broken hold_step.sby broken
-	grep -q '^FAIL' $(FORMAL_BUILD)/hold_step_broken/status
-	test -s $(FORMAL_BUILD)/hold_step_broken/engine_0/trace.vcd
+# instead of hold_q, the equalizer's product registers also load at the
+# held edge of a tap write, and DAC word 2's gate is enabled by ~hold_q
+# alone, so that a disabled segment keeps its word through a hold; passes
+# only when each check is seen to fail
+proof-fail:
+	$(call formal_copy,$(FORMAL_BROKEN)/turn_delay)
+	sed -i '$(FORMAL_TURN_DELAY_EDIT)' $(FORMAL_BROKEN)/turn_delay/rtl/kdp_top.v
+	grep -q '(~advance)' $(FORMAL_BROKEN)/turn_delay/rtl/kdp_top.v
+	if $(call formal_list,$(FORMAL_BROKEN)/turn_delay/list/kdp_registers.svh,$(FORMAL_BROKEN)/turn_delay/rtl) \
+	  2>$(FORMAL_BROKEN)/turn_delay/list.log; then echo "proof-fail: the register list passed"; exit 1; fi
+	cat $(FORMAL_BROKEN)/turn_delay/list.log
+	grep -q 'reaches u_turn_delay' $(FORMAL_BROKEN)/turn_delay/list.log
+	$(call formal_copy,$(FORMAL_BROKEN)/product_gate)
+	sed -i '$(FORMAL_PRODUCT_GATE_EDIT)' $(FORMAL_BROKEN)/product_gate/rtl/kdp_tile_fir.v
+	grep -q '(~hold | tap_write)' $(FORMAL_BROKEN)/product_gate/rtl/kdp_tile_fir.v
+	$(call formal_list,$(FORMAL_BROKEN)/product_gate/list/kdp_registers.svh,$(FORMAL_BROKEN)/product_gate/rtl)
+	$(call formal_run,broken,$(FORMAL_BROKEN)/product_gate/run,$(FORMAL_BROKEN)/product_gate/list/kdp_registers.svh,$(FORMAL_BROKEN)/product_gate/rtl)
+	grep -q '^FAIL' $(FORMAL_BROKEN)/product_gate/run/status
+	test -s $(FORMAL_BROKEN)/product_gate/run/engine_0/trace.vcd
+	$(call formal_copy,$(FORMAL_BROKEN)/word_gate)
+	sed -i '$(FORMAL_WORD_GATE_EDIT)' $(FORMAL_BROKEN)/word_gate/rtl/kdp_collector.v
+	grep -q 'enable  (~hold_q),' $(FORMAL_BROKEN)/word_gate/rtl/kdp_collector.v
+	$(call formal_list,$(FORMAL_BROKEN)/word_gate/list/kdp_registers.svh,$(FORMAL_BROKEN)/word_gate/rtl)
+	$(call formal_run,broken,$(FORMAL_BROKEN)/word_gate/run,$(FORMAL_BROKEN)/word_gate/list/kdp_registers.svh,$(FORMAL_BROKEN)/word_gate/rtl)
+	grep -q '^FAIL' $(FORMAL_BROKEN)/word_gate/run/status
+	test -s $(FORMAL_BROKEN)/word_gate/run/engine_0/trace.vcd
+	grep 'failed assertion' $(FORMAL_BROKEN)/word_gate/run/logfile.txt | grep 'kdp_hold_step.sv:$(FORMAL_OFF_WORD_LINE)\.'
 	@echo "PROOF FAIL SEEN"
 
 # two copies of kdp_top on one stream, one of them with hold patterns
@@ -75,7 +106,7 @@ hold-compare-fail:
 	@rm -rf $(HOLD_COMPARE_BROKEN)
 	@mkdir -p $(HOLD_COMPARE_BROKEN)/rtl
 	@cp $(FORMAL_RTL) $(HOLD_COMPARE_BROKEN)/rtl/
-	@sed -i '/kdp_turn_delay u_turn_delay/,/);/s/(hold_q)/(~advance)/' $(HOLD_COMPARE_BROKEN)/rtl/kdp_top.v
+	@sed -i '$(FORMAL_TURN_DELAY_EDIT)' $(HOLD_COMPARE_BROKEN)/rtl/kdp_top.v
 	@grep -q '(~advance)' $(HOLD_COMPARE_BROKEN)/rtl/kdp_top.v
 	@$(call hold_compare_list,$(HOLD_COMPARE_BROKEN),$(HOLD_COMPARE_BROKEN)/rtl)
 	@status=0; \
