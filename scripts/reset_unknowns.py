@@ -6,8 +6,9 @@ import subprocess
 
 import verdict
 
-# configuration registers (the interface's programmable registers) and the
-# control registers that decide whether a word writes them
+# configuration registers (the interface's programmable registers), the
+# control registers that decide whether a word writes them, and each tile
+# group's copies of hold, the tap registers and the reset synchronizer
 REGISTERS = [
     ("coefficient write address", r"u_feeder\d\.write_address"),
     ("equalizer tap", r"u_tile\d\.u_fir\.taps"),
@@ -15,9 +16,15 @@ REGISTERS = [
     ("ring position", r"u_turn_delay\.wpos"),
     ("write count", r"u_turn_delay\.wcount"),
     ("realignment", r"u_turn_delay\.(aligned|phase_seen)"),
+    ("segment enable", r"u_collector\.segment_off"),
     ("hold", r"u_pipe_ctrl\.hold_q"),
+    ("group hold", r"group\d_hold_q"),
     ("feedback enable", r"u_stream_rx\.fb_enable_q"),
-    ("configuration strobes", r"u_stream_rx\.(address_write|data_write|tap_write|offset_write|ring_write)"),
+    ("word copies", r"u_stream_rx\.(delay_word|enable_word)"),
+    ("configuration strobes", r"u_stream_rx\.(address_write|data_write|offset_write|offset_accept|ring_write|enable_write)"
+     r"|group\d_tap_write"),
+    ("group tap payload", r"group\d_tap_(index|data)"),
+    ("reset synchronizers", r"u_(reset_sync|group\d_reset)\.u_sync\.(first_stage|second_stage)"),
 ]
 
 CELL_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
