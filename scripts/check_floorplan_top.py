@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 from fractions import Fraction
@@ -11,6 +12,10 @@ NOTCH_FRACTION = Fraction(3, 10)
 CHANNEL_LIMIT = 25.0
 CAPTURE_REACH = 50.0
 CLOCK_CORNER_REACH = 30.0
+# registers behind the tiles' one-cycle pins and rst_n, from the tile they
+# drive: a group's shared copy sits between its two tiles, 303 um from the
+# box of the farther one in the placed layout, and the limit leaves 47 um
+ONE_CYCLE_REACH = 350.0
 # notch pins stand off the notch by their layer's spacing, since the router
 # takes the notch for an obstruction
 NOTCH_PIN_STANDOFF = 0.21
@@ -20,7 +25,6 @@ TILES = ["u_tile%d" % index for index in range(6)]
 SRAM_PREFIX = "RM_IHPSG13_"
 # spare cells as a fraction of the other placed standard cells
 SPARE_BAND = (0.04, 0.06)
-WORDS = 6
 REPEATER = re.compile(r"sg13g2_(buf_\d+|inv_\d+|dlygate\w+)$")
 TIE = re.compile(r"sg13g2_tie(lo|hi)$")
 
@@ -455,7 +459,7 @@ def main():
 
     netlist = Netlist(components, macros, pins, nets)
     check_spares(settings, sites, units, die, components, macros, boxes, netlist)
-    check_fb_enable(netlist)
+    check_one_cycle(settings, units, boxes, netlist)
     return finish()
 
 
@@ -515,6 +519,24 @@ class Netlist:
             net = self.net_of.get((driver[0], self.signal_pins(driver[0], "INPUT")[0]))
         return None
 
+    def synchronizer(self, instance, most=4):
+        """A reset synchronizer behind its last cell: the cells reached back
+        through logic inputs and register data pins up to the ports, or None
+        where that takes more than most cells."""
+        cells = {instance}
+        frontier = [instance]
+        while frontier:
+            cell = frontier.pop()
+            inputs = ["D"] if self.is_register(cell) else self.signal_pins(cell, "INPUT")
+            for pin in inputs:
+                source = self.source(cell, pin)
+                if source is not None and source[0] != "PIN" and source[0] not in cells:
+                    cells.add(source[0])
+                    frontier.append(source[0])
+            if len(cells) > most:
+                return None
+        return sorted(cells)
+
     def scan_loads(self, net):
         """Scan inputs and scan output ports reached from a net through repeaters."""
         found = []
@@ -535,26 +557,6 @@ class Netlist:
                     frontier.extend(self.net_of[(instance, output)] for output in self.signal_pins(instance, "OUTPUT")
                                     if (instance, output) in self.net_of)
         return found
-
-    def registers_reached(self, net):
-        """Registers and macros in the fan-out cone of a net."""
-        reached = set()
-        frontier = [net]
-        seen = set()
-        while frontier:
-            net = frontier.pop()
-            if net in seen:
-                continue
-            seen.add(net)
-            for instance, pin in self.loads.get(net, []):
-                if instance == "PIN":
-                    reached.add("port " + pin)
-                elif self.is_register(instance):
-                    reached.add(instance)
-                else:
-                    frontier.extend(self.net_of[(instance, output)] for output in self.signal_pins(instance, "OUTPUT")
-                                    if (instance, output) in self.net_of)
-        return reached
 
 
 def snap(value, step, up):
@@ -637,7 +639,19 @@ def check_spares(settings, sites, units, die, components, macros, boxes, netlist
             if regions else "no spare regions in the settings")
 
     # flops: free-running clock, synchronized reset, tied data, scan
-    reset_root = netlist.source(TILES[0], "rst_n")
+    # the top's synchronized reset is the root that clears most registers,
+    # since each tile group's own synchronizer clears only its tiles
+    roots = {}
+    for name in boxes:
+        if not name.startswith("spare_") and "RESET_B" in (netlist.master(name) or {}).get("pins", {}):
+            root = netlist.source(name, "RESET_B")
+            if root is not None:
+                roots[root] = roots.get(root, 0) + 1
+    reset_root = max(roots, key=roots.get) if roots else None
+    if reset_root is not None and reset_root[0] != "PIN" and \
+            not fnmatch.fnmatchcase(reset_root[0], settings.get("reset_sync_pattern", "*")):
+        verdict(False, "spares", "the reset root %s is not the top's synchronizer %s" % (
+            "/".join(reset_root), settings.get("reset_sync_pattern")))
     chains = [int(chain) for chain in settings.get("top_chains", "").split()]
     on_chain = {}
     lengths = []
@@ -696,34 +710,58 @@ def check_spares(settings, sites, units, die, components, macros, boxes, netlist
             if not faults else "; ".join(faults[:8]))
 
 
-def check_fb_enable(netlist):
-    words = {}
-    for name in netlist.components:
-        match = re.match(r"u_collector\.dac_word(\d)\W", name)
-        if match and netlist.is_register(name):
-            words.setdefault(int(match.group(1)), set()).add(name)
-    register = [name for name in netlist.components if name.startswith("u_stream_rx.fb_enable_q")]
-    counts = []
-    for word in range(WORDS):
-        net = "fb_enable_word%d" % word
-        driver = netlist.driver(net)
-        buffer = "fb_enable_word%d_buffer" % word
-        if driver is None or driver[0] != buffer:
-            verdict(False, "fb_enable", "%s is not driven by %s" % (net, buffer))
+def check_one_cycle(settings, units, boxes, netlist):
+    patterns = settings.get("one_cycle_pins", "").split()
+    if not patterns:
+        verdict(False, "one_cycle", "no one_cycle_pins in the settings")
+        return
+
+    def gap(name, tile):
+        cell, block = boxes[name], boxes[tile]
+        dx = max(0, block[0] - cell[2], cell[0] - block[2])
+        dy = max(0, block[1] - cell[3], cell[1] - block[3])
+        return (dx + dy) / units
+
+    faults = []
+    pairs = {}
+    for tile in TILES:
+        if tile not in boxes:
             continue
-        root = netlist.source(buffer, "A")
-        if root is None or root[0] not in register:
-            verdict(False, "fb_enable", "%s takes %s, not fb_enable_q" % (buffer, "/".join(root) if root else "nothing"))
-        reached = netlist.registers_reached(net)
-        stray = sorted(reached - words.get(word, set()))
-        missed = len(words.get(word, set()) - reached)
-        if stray or missed or not reached:
-            verdict(False, "fb_enable", "%s reaches %d registers, %d of dac_word%d missed%s" % (
-                net, len(reached), missed, word, ", and " + " ".join(stray[:4]) if stray else ""))
-        counts.append("%d" % len(reached))
-    verdict(len(register) == 1 and len(counts) == WORDS, "fb_enable",
-            "fb_enable_word0 to fb_enable_word%d reach %s registers of their own DAC word" % (
-                WORDS - 1, " ".join(counts)))
+        for pin in netlist.signal_pins(tile, "INPUT"):
+            if pin != "rst_n" and not any(fnmatch.fnmatchcase(pin, pattern) for pattern in patterns):
+                continue
+            if (tile, pin) not in netlist.net_of:
+                continue
+            source = netlist.source(tile, pin)
+            if source is None or source[0] == "PIN":
+                faults.append("%s/%s driven from %s" % (tile, pin, "/".join(source) if source else "nothing"))
+                continue
+            if pin == "rst_n":
+                cells = netlist.synchronizer(source[0])
+                if cells is None:
+                    faults.append("%s/rst_n comes from %s through more than a synchronizer" % (tile, source[0]))
+                    continue
+            elif netlist.is_register(source[0]):
+                cells = [source[0]]
+            else:
+                faults.append("%s/%s comes from %s through logic" % (tile, pin, source[0]))
+                continue
+            for cell in cells:
+                if cell in boxes:
+                    pairs[(cell, tile)] = gap(cell, tile)
+                else:
+                    faults.append("%s is not placed" % cell)
+    far = sorted(((distance, cell, tile) for (cell, tile), distance in pairs.items()
+                  if distance > ONE_CYCLE_REACH), reverse=True)
+    faults += ["%s %.1f um from %s" % (cell, distance, tile) for distance, cell, tile in far]
+    if not pairs:
+        faults.append("no register behind a tile's one-cycle pins")
+    registers = {cell for cell, _ in pairs}
+    worst = max(pairs.items(), key=lambda item: item[1]) if pairs else None
+    verdict(not faults, "one_cycle",
+            "%d registers and reset cells behind the tiles' one-cycle pins, farthest %s %.1f um from %s, "
+            "limit %.0f um" % (len(registers), worst[0][0], worst[1], worst[0][1], ONE_CYCLE_REACH)
+            if not faults else "%d faults, limit %.0f um: %s" % (len(faults), ONE_CYCLE_REACH, "; ".join(faults[:8])))
 
 
 def finish():

@@ -13,5 +13,13 @@ MACRO kdp_tile
         RECT 150 0 150.2 0.6 ;
     END
   END hold
+  PIN rst_n
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal2 ;
+        RECT 152 0 152.2 0.6 ;
+    END
+  END rst_n
 END kdp_tile
 END LIBRARY
