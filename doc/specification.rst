@@ -6,14 +6,49 @@ damper. It receives four 8-bit corrections per cycle from the slice processor,
 delays them by one revolution less the processing time, maps them through a
 per-bucket 4x4 matrix for each of six kicker segments, equalizes each segment with
 a short four-phase FIR, and drives six 40-bit DAC words into the converter
-interface. It runs on one 135 MHz clock (``clk``, 7.407 ns) on IHP SG13G2 and is
-hardened as two levels: six copies of the segment tile ``kdp_tile``
-(``u_tile0`` to ``u_tile5``), and the top level ``kdp_top``, which holds everything
-else, including all seven SRAMs.
+interface. It runs on one clock (``clk``) on IHP SG13G2 and is hardened as two
+levels: six copies of the segment tile ``kdp_tile`` (``u_tile0`` to
+``u_tile5``), and the top level ``kdp_top``, which holds everything else,
+including all seven SRAMs.
 
 The ports and programmable registers are listed in the Keid-KDP interface. This
 document gives the behaviour that the RTL, the reference model and the testbench
 share.
+
+
+Speed grades
+------------
+
+The block is built once and delivered in two speed grades, which differ only in
+the frequency of ``clk``. Both grades have the same RTL, the same layouts, the
+same ports and the same behaviour cycle for cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``
+     - Converter
+     - Revolution, 256 cycles
+     - Ring at beta 0.985
+   * - 135 MHz
+     - 7.407 ns
+     - 540 MS/s
+     - 1.896 us
+     - the 560 m ring
+   * - 150 MHz
+     - 6.666 ns
+     - 600 MS/s
+     - 1.707 us
+     - a ring of about 504 m
+
+A turn is 64 buckets of four cycles, 256 cycles, in both grades, and the ring
+position counts modulo 256. A grade can therefore serve only a ring whose
+revolution is exactly 256 cycles of its clock. At 150 MHz the 560 m ring would
+need at least 280 cycles a turn, so the buckets would slip against the ring on
+every turn, and that ring is served by the 135 MHz grade alone. The turn offset D
+and every other configuration value are programmed in the same way in both
+grades.
 
 
 Data formats
@@ -103,7 +138,7 @@ values.
    * - 1
      - any
      - any
-     - hold; the word is dropped
+     - hold, and the word is dropped
      - holds
 
 Every word on the port while ``ctl_hold`` is high is dropped, configuration words
@@ -120,16 +155,37 @@ is no bubble outside hold.
 Hold
 ----
 
-``hold_q`` in ``kdp_pipe_ctrl`` is set at edge 2 for a hold cycle, a configuration
-word, and while reset is active. It is the one enable of the datapath: every
-datapath register bank from the turn-delay write to the DAC register sits behind a
-clock gate enabled by ``~hold_q``, and the SRAM reads and data writes are enabled
-by the same signal in the next cycle. It is not pipelined, so the whole pipeline
-freezes together and bucket alignment is kept. A hold pattern changes only the
-timing of the DAC samples, never their values or their order.
+The datapath holds in a hold cycle, for a configuration word, and while reset is
+active. Hold is registered at edge 2 as ``~advance`` in ``hold_q`` of
+``kdp_pipe_ctrl`` and, at the same edge and from the same source, in one copy for
+each tile group (``group0_hold_q`` to ``group2_hold_q``). Every copy resets to
+one. Group g is tiles 2g and 2g + 1 with their feeders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Enables
+   * - ``hold_q``
+     - turn delay, broadcast register, collector
+   * - ``group0_hold_q``
+     - ``u_feeder0``, ``u_feeder1``, ``u_tile0``, ``u_tile1``
+   * - ``group1_hold_q``
+     - ``u_feeder2``, ``u_feeder3``, ``u_tile2``, ``u_tile3``
+   * - ``group2_hold_q``
+     - ``u_feeder4``, ``u_feeder5``, ``u_tile4``, ``u_tile5``
+
+These registers are the one enable of the datapath. Every datapath register bank
+from the turn-delay write to the DAC register sits behind a clock gate enabled by
+the inverse of one of them, and the SRAM reads and data writes are enabled by the
+same signal in the next cycle. Hold is not pipelined. Every stage is one cycle
+from a top register that holds ``~advance``, and each copy is such a register,
+so the whole pipeline freezes together and bucket alignment is kept. A hold
+pattern changes only the timing of the DAC samples, never their values or their
+order.
 
 While held, the DAC words keep their last value and ``dac_valid`` is low, unless
-feedback is disabled (see `Output collector`_).
+feedback or the word's segment is disabled (see `Output collector`_).
 
 
 Configuration
@@ -158,15 +214,14 @@ A configuration word selects its target by its tag.
      - ``data[9:0]`` is written to tap ``data[17:16]`` of tile s
    * - 0x40
      - turn offset
-     - the offset D is set to ``data[7:0]``; D = 255 is refused and D keeps its
-       value
+     - the offset D is set to ``data[7:0]``, except that D = 255 is refused
+       and D keeps its value
    * - 0x41
      - ring position
      - the next advancing word is written at position ``data[7:0]``
    * - 0x42
-     - segment enable (release 1.3)
-     - ``data[5:0]`` enable segments 5 to 0 (see `Segment enable`_).
-       Release 1.2 ignores the tag.
+     - segment enable
+     - ``data[5:0]`` enable segments 5 to 0 (see `Segment enable`_)
    * - others
      - none
      - no effect, but the datapath holds for the cycle
@@ -190,17 +245,72 @@ at a fixed point of the advancing stream, the same for every hold pattern:
    * - tap
      - every equalizer product formed at an advancing edge after the word
    * - turn offset
-     - every turn-delay read after the word; it starts a realignment, also when
-       D = 255 is refused
+     - every turn-delay read after the word, and it starts a realignment, also
+       when D = 255 is refused
    * - ring position
      - every turn-delay write and read after the word, and it starts a
        realignment
    * - coefficient address
      - the next coefficient data word of that feeder
-   * - segment enable (release 1.3)
+   * - segment enable
      - every DAC word loaded at the edge after the write and later
 
 Configuration that arrives with feedback enabled is legal.
+
+
+Configuration and control registers
+-----------------------------------
+
+The port registers are loaded at edge 1, and every register below is loaded at
+edge 2 from them, so all of them see the same port cycle. Several carry the same
+value. Each copy drives a part of the design of its own, so that it can be placed
+beside that part. None of them adds a pipeline stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Register
+     - Holds
+     - Drives
+   * - ``u_stream_rx.word``
+     - the word, zero for an idle cycle
+     - the feeders' write address and write data
+   * - ``u_stream_rx.delay_word``
+     - a copy of ``word``
+     - the turn-delay write data, the turn offset and the ring position
+   * - ``u_stream_rx.enable_word``
+     - a copy of ``word[5:0]``
+     - the segment enable register
+   * - ``u_stream_rx.address_write``, ``data_write``
+     - one strobe for each feeder
+     - the feeders' write address and SRAM write
+   * - ``u_stream_rx.offset_write``
+     - a taken 0x40 word
+     - the start of a realignment
+   * - ``u_stream_rx.offset_accept``
+     - a taken 0x40 word with ``data[7:0]`` other than 255
+     - the offset register
+   * - ``u_stream_rx.ring_write``, ``enable_write``
+     - a taken 0x41 or 0x42 word
+     - the ring position, the segment enable register
+   * - ``groupN_tap_write``
+     - one tap strobe for each tile of group N
+     - the tiles' ``tap_write``
+   * - ``groupN_tap_index``, ``groupN_tap_data``
+     - ``data[17:16]`` and ``data[9:0]`` of the word
+     - the tiles' ``tap_index`` and ``tap_data``
+   * - ``hold_q``, ``groupN_hold_q``
+     - ``~advance``
+     - see `Hold`_
+
+The refusal of D = 255 is thus decided at edge 2 from the port register, with the
+strobe, and the turn delay's read pointer starts from registers of its own.
+Every configuration write lands at edge 3, as above.
+
+The registers that drive a tile's ``coef_index``, ``coef_load`` and
+``coef_swap`` are output registers of its own feeder and are placed beside the
+tile. Like the hold and tap registers, they reach the tile in one cycle.
 
 
 Turn delay
@@ -232,7 +342,7 @@ Coefficient feeders and matrix swap
 In step with each turn-delay read, each feeder reads address ``raddr + 4``, the
 row with the same phase of the next bucket, and passes it to its tile with
 ``coef_index`` = phase. The tile writes it into its shadow matrix at that row.
-``coef_swap`` is sent with the row 0 word; at the edge where the tile takes it,
+``coef_swap`` is sent with the row 0 word. At the edge where the tile takes it,
 which is also the edge where phase 0 of the bucket enters the tile's input
 register, the shadow matrix is copied to the active matrix. The first products of
 a bucket therefore use that bucket's matrix, whose four rows were read during the
@@ -255,26 +365,26 @@ raised.
 Output collector
 ----------------
 
-The collector holds the six DAC output registers and ``dac_valid``. At an
-advancing edge with feedback enabled it loads each segment's output. While the
-registered ``ctl_fb_enable`` is low it loads zeros at every edge, held or not. Its
-clock gate is enabled by ``~hold_q | ~fb_enable_q``.
+The collector holds the six DAC output registers, ``dac_valid`` and the segment
+enable register. Each DAC word has its own clock gate, and the gate of word s is
+enabled by ``~hold_q | ~fb_enable_q | segment_off[s]``. At an advancing edge word
+s loads the output of segment s while the registered ``ctl_fb_enable`` is high and
+segment s is enabled. Otherwise it loads zeros, at every edge, held or not.
 
 ``dac_valid`` is loaded at every edge. It is high in the cycle after an advancing
 edge once the pipeline has filled after reset (12 advancing edges), and low in
-the cycle after a held edge. Disabling feedback does not change it.
+the cycle after a held edge. Neither feedback nor the segment enables change it.
 
 If ``ctl_fb_enable`` is low in port cycle c, the DAC words are zero from cycle
-c + 2 on. After it rises in cycle c, the DAC words load segment outputs again from
-the first advancing edge at or after edge c + 2.
+c + 2 on. After it rises in cycle c, the DAC words of the enabled segments load
+segment outputs again from the first advancing edge at or after edge c + 2.
 
 
 Segment enable
 --------------
 
-Release 1.3 adds an enable for each segment, so that one kicker segment can be
-switched off while feedback goes on in the others. It is written by a
-configuration word with tag 0x42.
+Each kicker segment can be switched off while feedback goes on in the others.
+The enables are written by a configuration word with tag 0x42.
 
 .. list-table::
    :header-rows: 1
@@ -293,27 +403,24 @@ The word holds the datapath for its cycle like every configuration word. Its
 strobe is registered at edge 2 and the enable register is written at edge 3, a
 held edge. Reset enables all six segments. The collector keeps the register
 inverted, as the per-segment disables ``segment_off[5:0]``, which reset to zero.
-
-A disabled segment's DAC word loads zeros at every edge, held or not, as all six
-words do while feedback is disabled. The clock gate of word s is enabled by
-``~hold_q | ~fb_enable_q | segment_off[s]``, and the word loads the segment's
-output only while ``fb_enable_q`` is high and ``segment_off[s]`` is low. The
-segment's feeder and tile keep running while it is disabled.
+The register is clocked by the free-running ``clk`` and keeps its value through
+a multiplexer, so a write lands at a held edge whatever the state of the word
+gates.
 
 If an enable word is taken in port cycle c, a segment that it disables has a
 zero DAC word from cycle c + 4 on, through holds and coefficient reloads alike.
 A segment that it enables loads its output again from the first advancing edge
 at or after edge c + 4, with feedback enabled. While feedback is disabled every
 DAC word stays zero whatever the enables, and enables written in that time apply
-once feedback is enabled again. ``dac_valid`` does not depend on the enables.
-Ports, latency and all other behaviour are those of release 1.2.
+once feedback is enabled again. A disabled segment's feeder and tile keep
+running.
 
 
 Pipeline and latency
 --------------------
 
 A word on the slice port in cycle 0 is captured at edge 1. Edges are counted in
-cycles without holds; D is the turn offset.
+cycles without holds, and D is the turn offset.
 
 .. list-table::
    :header-rows: 1
@@ -325,13 +432,14 @@ cycles without holds; D is the turn offset.
      - receiver
      - port registers
    * - 2
-     - receiver, pipeline control
-     - classified word, ``hold_q``, configuration write registers
+     - receiver, pipeline control, tile groups
+     - classified word and its copies, ``hold_q`` and its copies, configuration
+       strobes, the groups' tap registers
    * - 3
      - turn delay
      - SRAM write of an advancing word
    * - 3
-     - feeders, tiles, turn delay
+     - feeders, tiles, turn delay, collector
      - writes of a configuration word
    * - 4 + D
      - turn delay, feeders
@@ -367,21 +475,40 @@ Reset
 -----
 
 There is one clock domain, so this is the only reset. ``rst_n`` is active low and
-asynchronous at the port. The top's ``kdp_reset_sync`` samples it through two
-stages, so both assertion and release of the internal reset are synchronous to
-``clk``; each tile retimes it once more. No register therefore leaves or enters
-reset in the middle of a cycle, and no SRAM access is cut short.
+asynchronous at the port. It enters four synchronizers (``kdp_reset_sync``), each
+of two stages without a clear, so both assertion and release of every internal
+reset are synchronous to ``clk``. Each tile retimes its reset once more. No
+register therefore leaves or enters reset in the middle of a cycle, and no SRAM
+access is cut short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer
+     - Clears
+   * - ``u_reset_sync``
+     - every register of the top, the copies of hold and the tap registers
+       included
+   * - ``u_group0_reset``
+     - ``u_tile0``, ``u_tile1``
+   * - ``u_group1_reset``
+     - ``u_tile2``, ``u_tile3``
+   * - ``u_group2_reset``
+     - ``u_tile4``, ``u_tile5``
+
+Each tile group's synchronizer is placed between its two tiles, so that the reset
+reaches them in one cycle from a register beside them, like hold.
 
 ``clk`` must run while ``rst_n`` is low. The minimum reset length is 4 cycles of
 ``clk`` with ``rst_n`` low: two to reach the top's registers, one more to reach
-the tiles, and one to clear them. Let k be the first edge at which ``rst_n`` is
-sampled high. The port word of the cycle that ends at edge k + 2 is the first one
-that is taken; words before it are dropped and ``hold_q`` stays set. Let m be the
-first edge at which ``rst_n`` is sampled low. The port word of the cycle that ends
-at edge m - 1 is the last one whose write lands (a data word in the turn delay, a
-configuration word in its register or SRAM); later words are lost. Turn-delay
-and feeder reads in flight when the reset arrives are dropped and load no row
-into the tiles.
+the tiles, and one to clear them. Let k be the first edge at which the top's
+synchronizer samples ``rst_n`` high. The port word of the cycle that ends at edge
+k + 2 is the first one that is taken. Words before it are dropped and ``hold_q``
+stays set. Let m be the first edge at which it samples ``rst_n`` low. The port
+word of the cycle that ends at edge m - 1 is the last one whose write lands (a
+data word in the turn delay, a configuration word in its register or SRAM), and
+later words are lost. Turn-delay and feeder reads in flight when the reset
+arrives are dropped and load no row into the tiles.
 
 .. list-table::
    :header-rows: 1
@@ -389,20 +516,30 @@ into the tiles.
    * - Unit
      - After reset
    * - receiver, pipeline control
-     - no word held, ``hold_q`` set, fill count zero
+     - no word held, ``hold_q`` and its copies set, fill count zero
    * - turn delay
-     - ``wpos`` and ``wcount`` zero, D = 0, realignment started; SRAM kept
+     - ``wpos`` and ``wcount`` zero, D = 0, realignment started, SRAM kept
    * - feeders
-     - write addresses zero; SRAMs and coefficients kept
+     - write addresses zero, SRAMs and coefficients kept
    * - tiles
-     - all pipeline, history, shadow and active registers zero; tap 0 = 256
+     - all pipeline, history, shadow and active registers zero, tap 0 = 256
        (unity), taps 1 to 3 zero
    * - collector
-     - DAC words zero, ``dac_valid`` low, and in release 1.3 all six segments
-       enabled
+     - DAC words zero, ``dac_valid`` low, all six segments enabled
 
-While ``scan_mode`` is high the synchronizer and the tiles' retiming registers are
-bypassed and ``rst_n`` acts directly. Every register of the top and the tiles
+The four synchronizers sample ``rst_n`` independently. Where ``rst_n`` changes
+within the setup and hold window of a ``clk`` edge, a group's synchronizer can
+resolve the change one edge earlier or later than the top's. The tiles of that
+group then enter or leave reset one edge earlier or later than stated above,
+and than the tiles of the other groups. In mission mode this changes nothing at
+the ports. The tile edge that is gained or lost falls where the top's registers
+are in reset or have just left it, so ``hold_q``, its copies and the tap strobes
+still hold their reset values, and no tile register changes at that edge in any
+case. With ``scan_mode`` high the synchronizers are bypassed and the case cannot
+arise.
+
+While ``scan_mode`` is high the synchronizers and the tiles' retiming registers
+are bypassed and ``rst_n`` acts directly. Every register of the top and the tiles
 then clears as ``rst_n`` falls, even for part of a cycle, and is released as it
 rises. The tester changes ``rst_n`` between 0 and 8.0 ns after a ``clk`` edge,
 counted from the mean clock arrival at the registers, as it does ``scan_en``, so
@@ -416,10 +553,12 @@ advancing edges.
 The top's registers clear one edge before the tiles' do. If ``scan_mode`` rises
 with ``rst_n`` high in the cycle between, the top restarts from reset while the
 tiles keep their pipeline, matrices, taps and valid flags, and ``dac_valid``
-follows those flags. ``scan_mode`` stays high through the whole
-test, shift and capture, and only ``scan_en`` changes, so no scan flip-flop can
-drive a reset. ``rst_n`` is held high during capture unless the pattern tests the
-reset itself.
+follows those flags. This is the one case in which the independent
+synchronizers show at the ports: a group whose synchronizer took an edge-coincident fall of ``rst_n`` one
+edge early has its tiles cleared at the same edge as the top, so those tiles
+restart from reset as well. ``scan_mode`` stays high through the whole test, shift
+and capture, and only ``scan_en`` changes, so no scan flip-flop can drive a reset.
+``rst_n`` is held high during capture unless the pattern tests the reset itself.
 
 
 Scan
@@ -430,9 +569,9 @@ three of its own. Top port ``scan_in[3t+k]`` and ``scan_out[3t+k]`` carry chain 
 of tile t, and bits 18 to 20 the top's chains. Clock gates take ``scan_en`` on
 their test enable. SRAM enables are forced low while ``scan_en`` is high, so scan
 shift never writes a memory. In a capture cycle the enables follow the scanned-in
-state like any other logic, so a capture can write a memory; a test that must
-keep the coefficients loads ``hold_q`` high and the configuration
-strobes low before it captures.
+state like any other logic, so a capture can write a memory. A test that must
+keep the coefficients loads ``hold_q`` and its copies high and the
+configuration strobes low before it captures.
 
 .. list-table::
    :header-rows: 1
@@ -467,7 +606,7 @@ scan test. Capture runs at the shift clock (20.0 ns) with ``scan_mode`` high and
      - Paths timed
    * - ``func``
      - ``scan_mode`` = 0, ``scan_en`` = 0
-     - every mission path at 7.407 ns, among them every register-to-register,
+     - every mission path at the grade's period, among them every register-to-register,
        SRAM and clock-gate enable path that a capture edge uses, since capture
        differs from mission mode only in the reset bypass
    * - ``shift``
@@ -485,6 +624,6 @@ of the top, and each tile checks them at its own clears with 14.5 ns outside
 the tile, which covers the top's wire to the farthest tile. The top's own
 sign-off times that wire only against the tiles' timing models, which describe
 mission mode, so flat timing of both levels in the ``shift`` mode times the
-whole path from the port to every clear. The reset paths from the synchronizer
+whole path from the port to every clear. The reset paths from the synchronizers
 and the tiles' retiming registers to the clears are not selected in a capture,
 and are timed in ``func``.
