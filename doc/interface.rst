@@ -2,8 +2,9 @@ Keid-KDP interface
 ==================
 
 This document lists what is seen at the ports and registers of ``kdp_top`` and
-``kdp_tile``. Behaviour is given in the Keid-KDP specification. Times are for the
-``func`` mode at 135 MHz (7.407 ns).
+``kdp_tile``. Behaviour is given in the Keid-KDP specification. Both speed grades
+have the same ports and the same behaviour at them, and times are given for the
+``func`` mode of each grade.
 
 
 Top-level ports
@@ -21,7 +22,8 @@ Top-level ports
      - in
      - 1
      - notch, inner corner
-     - 135 MHz clock from the converter interface, 50 MHz in scan shift
+     - clock from the converter interface, 135 MHz or 150 MHz by grade, and
+       50 MHz in scan shift
    * - ``rst_n``
      - in
      - 1
@@ -108,12 +110,12 @@ ones marked is captured in a register at the tile's edge, and ``seg_data`` and
    * - ``rst_n``
      - in
      - 1
-     - reset from the top's synchronizer, retimed in the tile
+     - reset from its tile group's synchronizer, retimed in the tile
    * - ``hold``
      - in
      - 1
-     - freeze the tile's pipeline, a one-cycle path from ``hold_q`` to the tile's
-       clock gates, not registered
+     - freeze the tile's pipeline, a one-cycle path from its tile group's copy of
+       ``hold_q`` to the tile's clock gates, not registered
    * - ``bcast_data``
      - in
      - 32
@@ -178,7 +180,9 @@ ones marked is captured in a register at the tile's edge, and ``seg_data`` and
 
 ``hold``, ``rst_n``, ``scan_mode``, ``coef_load``, ``coef_index``, ``coef_swap``
 and the tap ports act at the edge after the top's register that drives them, so
-they are one-cycle paths across the floorplan.
+they are one-cycle paths. Except for ``scan_mode``, each is driven by a register
+of its own tile group or feeder, placed beside the tile (Keid-KDP specification,
+section Configuration and control registers).
 
 At an edge with ``hold`` high, no register of the tile changes except the tap
 bank and the reset retiming register, so ``coef_load`` and ``coef_swap`` act
@@ -194,9 +198,10 @@ Port timing
 
 The slice and control inputs are captured in the port registers at edge 1, and
 the DAC words and ``dac_valid`` leave from the collector's registers. Delays count
-from the mean clock arrival at the port registers. The time left inside the block
-is the period less the outside delay and the 220 ps setup uncertainty. Hold is
-checked against the minimum delays with a 50 ps uncertainty.
+from the mean clock arrival at the port registers and are the same in both
+grades. The time left inside the block is the period less the outside delay and
+the 220 ps setup uncertainty. Hold is checked against the minimum delays with a
+50 ps uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -206,29 +211,40 @@ checked against the minimum delays with a 50 ps uncertainty.
      - Delay, min
      - Delay, max
      - Driver or load
-     - Left inside
+     - Left inside, 135 MHz
+     - Left inside, 150 MHz
    * - ``slice_data``, ``slice_tag``, ``slice_valid``
      - in
      - 0 ns
      - 2.96 ns
      - ``sg13g2_buf_2``
-     - 4.23 ns to the port registers
+     - 4.23 ns
+     - 3.49 ns
    * - ``ctl_hold``, ``ctl_fb_enable``
      - in
      - 0 ns
      - 4.07 ns
      - ``sg13g2_buf_2``
-     - 3.12 ns to the port registers
+     - 3.12 ns
+     - 2.38 ns
    * - ``dac_word0`` to ``dac_word5``, ``dac_valid``
      - out
      - 0 ns
      - 2.59 ns
      - 20 fF
-     - 4.60 ns from the collector's registers
+     - 4.60 ns
+     - 3.86 ns
+
+The time left is to the port registers for the inputs and from the collector's
+registers for the outputs.
 
 The specification's limits set no budget for ``rst_n``, which is asynchronous and
-synchronized in the top, or for the scan ports, which run in the ``shift`` mode at
-20.0 ns.
+synchronized in the top, or for the scan ports. In both grades the constraints
+bound the wire from ``rst_n`` to the first stage of each synchronizer to 3.33 ns,
+and give the scan ports 2.67 ns outside the block in the ``func`` mode, where the
+scan multiplexers cut the chain inputs off. In the ``shift`` mode the scan ports
+run at 20.0 ns. The Keid-KDP floorplan and clocking, section Port budgets,
+derives these bounds.
 
 
 Programmable registers
@@ -272,7 +288,7 @@ verified through the DAC words.
      - 8
      - 0
      - tag 0x41, and incremented by each advancing word
-   * - segment enable (release 1.3)
+   * - segment enable
      - one
      - 6
      - all six segments enabled
@@ -349,14 +365,14 @@ resource.
        zeros at every edge. ``dac_valid`` stays low while held. After
        ``ctl_fb_enable`` rises in cycle c, the DAC words stay zero until the
        first advancing edge at or after edge c + 2.
-   * - segment enable word and the DAC words (release 1.3)
+   * - segment enable word and the DAC words
      - DAC output registers
      - With an enable word taken in cycle c, a segment that it disables has a
        zero DAC word from cycle c + 4, at held and advancing edges alike, and
        the other words keep their values at held edges. A segment that it
        enables loads its output again from the first advancing edge at or after
        edge c + 4. ``dac_valid`` is the same as with every segment enabled.
-   * - segment enable word with ``ctl_fb_enable`` low (release 1.3)
+   * - segment enable word with ``ctl_fb_enable`` low
      - segment enable, DAC output registers
      - The enables are written as at any other time. Every DAC word stays zero
        while feedback is disabled, and once it is enabled only the enabled
