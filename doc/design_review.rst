@@ -6,7 +6,8 @@ working concrete cases through it step by step (area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards). Findings R1 to R9 come from the plan as
 first written, and S1 to S5 from a second review of the plan after those fixes.
-The review eased no requirement. The last column names the testbench run, the
+Later changes of the architecture were reviewed in the same way, with findings E1
+to E5 and G1 to G5 in the sections below. No review eased a requirement. The last column names the testbench run, the
 proof, the project check or the layout run that covers each finding. Bench runs
 are ``tb/kdp_tb.sv`` with ``+test=NAME``, and each compares every DAC sample and
 ``dac_valid`` with the reference model at every edge.
@@ -58,7 +59,7 @@ are ``tb/kdp_tb.sv`` with ``+test=NAME``, and each compares every DAC sample and
        single tap writes with and without holds. The hold proof (``make
        proof``, see the Keid-KDP hold proof) shows that a held edge with a tap
        write changes only the tap bank, and its broken variant, which loads the
-       product stage at that edge, fails. It passes on the frozen RTL.
+       product stage at that edge, fails.
    * - R4
      - Configuration decoded without ``slice_valid``. A source that parks its
        last 0x2s word with ``slice_valid`` low writes it to 20 more addresses,
@@ -69,8 +70,8 @@ are ``tb/kdp_tb.sv`` with ``+test=NAME``, and each compares every DAC sample and
        registers are reset. Words under ``ctl_hold`` are handled as in S1.
      - ``tb/kdp_tb.sv`` ``+test=tags``, whose idle cycles carry tags 0x20 to
        0x25, random tags and unknown tags and data. ``make check-reset-rtl`` and
-       ``make check-reset-netlist`` find all 337 configuration and control
-       register bits known after a 4-cycle reset from an unknown state.
+       ``make check-reset-netlist`` find every configuration and control
+       register bit known after a 4-cycle reset from an unknown state.
    * - R5
      - A valid-low cycle taken as a hold gives a DAC cycle without samples
        outside hold.
@@ -89,8 +90,8 @@ are ``tb/kdp_tb.sv`` with ``+test=NAME``, and each compares every DAC sample and
        as the top's synchronizer is bypassed.
      - ``make check-scan-tile`` and ``make check-scan-top``, which shift zeros,
        ones, walking bits and alternating patterns through all 3 and 21 chains
-       with ``scan_mode`` high, through the reset registers (1 in the tile, 8 at
-       the top).
+       with ``scan_mode`` high, through every reset register (the stages of the
+       synchronizers and the tiles' retiming registers).
    * - R7
      - ``rst_n`` clears a register that drives a feeder SRAM at any point of
        the cycle, inside the macro's 0.3 to 1.4 ns setup and hold windows, and
@@ -98,8 +99,8 @@ are ``tb/kdp_tb.sv`` with ``+test=NAME``, and each compares every DAC sample and
      - serious
      - Reset assertion and release are synchronous to ``clk`` (see S3), and the
        feeder SRAMs keep their contents through reset.
-     - ``make check-sram-reset``, which finds the 109 registers that drive the
-       1,232 SRAM input pins all cleared by the synchronizer's second stage.
+     - ``make check-sram-reset``, which finds every register that drives an
+       SRAM input pin cleared by the second stage of the top's synchronizer.
        ``tb/kdp_tb.sv`` ``+test=reset`` resets in the middle of four coefficient
        bursts and then uses the kept coefficients through the DAC words.
    * - R8
@@ -110,19 +111,17 @@ are ``tb/kdp_tb.sv`` with ``+test=NAME``, and each compares every DAC sample and
      - Budget corrected. Capture registers are placed within about 50 um of
        the macro pins, and the clock slew at the SRAM pins is kept near
        0.2 ns.
-     - Slow-corner setup of all 224 SRAM read paths in the routed and
-       extracted top, with 5% OCV. The worst is +1.145 ns into
-       ``u_feeder4.capture_data`` after a 5.42 ns read, and the turn delay's
-       is +1.265 ns (the top's sign-off run, SIGNOFF PASS). The capture
-       registers lie at most 18.0 um from their SRAM's pin edge.
+     - Slow-corner setup of every SRAM read path in the routed and extracted
+       top with 5% OCV, in the sign-off of ``kdp_top`` and of ``kdp_top_150``.
+       ``make check-floorplan-top`` holds every capture register within 50 um
+       of its SRAM's pin edge.
    * - R9
      - About 110 vertical signals go up to the upper tile row, against 104 to
        118 tracks in a 25 um channel.
      - minor
      - A routing strip of about 70 um along the west edge of the west arm.
-     - The top's global route ends with no overflow on any layer, after
-       extra iterations that took it from 32 to 0 tracks, and the detailed
-       route ends with no violation (the top's route and final stages).
+     - The top's global route ends with no overflow on any layer, and the
+       detailed route with no violation (the top's route and final stages).
    * - S1
      - Configuration words are taken under ``ctl_hold``. The slice processor
        stops its stream while ``ctl_hold`` is high, so the port shows one word
@@ -194,12 +193,13 @@ are ``tb/kdp_tb.sv`` with ``+test=NAME``, and each compares every DAC sample and
 Spare cells and the segment enable
 ----------------------------------
 
-The plan for release 1.2's spare cells and release 1.3's segment enable
-(tag 0x42, changed in metal from spare cells) was reviewed in the same way,
-against the plan and the implemented top. E1 to E4 are serious and E5 is
-moderate. Runs of release 1.3's bench are made on the patched copy of the
-sources (``make eco-sim``, ``make eco-bench``). The ECO stage, its refusal of a
-changed base and release 1.2's sign-off are recorded in runs r20 and r21.
+The plan for release 1.2's spare cells and the segment enable (tag 0x42) was
+reviewed against the plan and the implemented top. Release 1.3 made the enable in
+metal on spare cells of release 1.2's top, and release 2.0 carries it in the RTL,
+so the last column names the tests on the present sources. E1 to E4 are serious
+and E5 is moderate. The broken variants named below are patches in
+``tests/cases/segment_enable``, which ``make sim-broken-segment`` applies to a
+copy of the RTL in CI, and each must fail the bench runs that it names.
 
 .. list-table::
    :header-rows: 1
@@ -215,67 +215,147 @@ changed base and release 1.2's sign-off are recorded in runs r20 and r21.
        flip-flop nearest the collector is almost always on a gated leaf. The
        0x42 write lands at edge 3, a held edge. On a ``~hold_q`` leaf it is
        never taken, and on the collector's leaf only while feedback is
-       disabled, so a bench that writes 0x42 with feedback off passes. Moving
-       the clock pin to another leaf fails the ``frozen`` comparison of the
-       clock tree.
+       disabled, so a bench that writes 0x42 with feedback off passes.
      - serious
-     - Spare flip-flops are sinks of the free-running ``clk``, never of a
-       gated net, and each spare group holds a clock gate. The enable
-       register is on ``clk`` with its hold written as a multiplexer.
-     - A netlist query in the floorplan check that every spare flip-flop is
-       clocked from the ungated tree. ``+test=segment_flow``, which writes
-       0x42 words between data words with feedback enabled and fails on a
-       copy with the register on word 0's gated clock
-       (``eco/broken/gated_register.patch``).
+     - The enable register is clocked by the free-running ``clk`` and keeps
+       its value through a multiplexer. Spare flip-flops are sinks of the
+       free-running ``clk``, never of a gated net, and each spare group holds
+       a clock gate.
+     - ``+test=segment_flow``, which writes 0x42 words between data words with
+       feedback enabled and fails on the variant with the register on word
+       0's gated clock (``gated_register``). The floorplan checks trace every
+       spare flip-flop's clock to the ungated tree (``check-floorplan-top``,
+       ``check-floorplan-tile``).
    * - E2
      - With one collector gate, a 0x42 word that disables segment 2 followed
        by a reload of all six feeders (1,544 held edges) leaves
        ``dac_word2`` at its last non-zero value for 11.4 us.
      - serious
-     - Each DAC word has its own clock gate in release 1.2. In release 1.3
-       the gate of word s is enabled by ``~hold_q | ~fb_enable_q |
-       segment_off[s]``, and a disabled word loads zeros at every edge, held
-       or not.
+     - Each DAC word has its own clock gate, enabled by ``~hold_q |
+       ~fb_enable_q | segment_off[s]``, and a disabled word loads zeros at
+       every edge, held or not.
      - ``+test=segment_hold``, which disables a segment before a hold of 400
        cycles and again before a reload of every coefficient, and asserts its
        word zero from cycle c + 4 and the other five unchanged over the 401
-       and 1,544 held edges. It fails on a copy whose gates lack the enable
-       (``eco/broken/gate_without_enable.patch``).
+       and 1,544 held edges. It fails on the variant whose gates lack the
+       enable (``gate_without_enable``).
    * - E3
-     - 2% of the top's 107,334 um2 of cells is about nine spare groups. The
-       change needs a strobe, a decode, six enable registers with their
-       multiplexers, a gate enable per word at the root of 40 loads with a
-       fanout limit of 8, and repeaters on 2.8 to 3.7 mm routes from the
+     - 2% of the top's 107,334 um2 of cells is about nine spare groups. A
+       change in metal needs a strobe, a decode, six enable registers with
+       their multiplexers, a gate enable per word at the root of 40 loads with
+       a fanout limit of 8, and repeaters on 2.8 to 3.7 mm routes from the
        elbow to the DAC strips. The collector strips hold 240 of the 935
        registers in 4.7% of the row area and get less than one group.
      - serious
      - Spares are spread by register density, at about 5% of the cell area in
        the top and 2% in the tile, with two multiplexers, a clock gate and two
-       strong buffers in every group. ``fb_enable_q`` has its own buffers for
-       each DAC word.
-     - The ECO stage's netlist edit, made with 67 spare cells of 13 groups and
-       no added cell, and the ``electrical`` check of
-       ``signoff/kdp_top_eco.toml`` on it (run r20). The floorplan document
-       gives the spare count of each region.
+       strong buffers in every group.
+     - Release 1.3's change, made on 67 spare cells of 13 groups with no cell
+       added (run r20). The floorplan checks hold the spare area of each level
+       and the groups of each region to its register count.
    * - E4
      - A rebuild at another thread count or with another tool version places
-       release 1.2 afresh. The ECO edits that base, ``frozen`` and the mask
-       comparison both pass against it, and release 1.3 then differs from
-       release 1.2's masks on Activ and GatPoly.
+       the design afresh. A change made on that rebuild passes every
+       comparison with it, yet differs from the released masks on Activ and
+       GatPoly.
      - serious
-     - The digests of release 1.2's DEF and GDS files are committed, the ECO
-       stage stops unless the rebuilt base matches them byte for byte, and
-       the masks are compared with that base.
-     - The ECO stage refusing a copy of the base with one byte added to the
-       top's DEF (run r20), ``test-check-base``, and the list of changed masks
-       (integration notes, section Masks of release 1.3).
+     - The digests of each release's DEF and GDS files at both levels are
+       committed, and a rebuild is held to them byte for byte.
+     - ``check-release`` in ``make signoff``, against the release's digests,
+       and ``make test-check-release``, which refuses a copy of the layouts
+       with one byte of the top's DEF changed.
    * - E5
      - The locked top limits set the kit's density deck, whose windows across
        the notch's edges count the notch as empty and fail at any fill inside
-       the L (run r19), so release 1.2 cannot be signed off.
+       the L (run r19), so the top cannot be signed off.
      - moderate
      - The top is judged as a partition without the kit's density deck. Its
        own density run judges the L, the windows across the notch's edges
        are the chip's, and each tile keeps the kit's density rules.
      - Release 1.2's sign-off at both levels (runs r20 and r21), and the
-       project's density run on the top (``density-top``, run r21).
+       project's density run on the top (``density-top``) in every ``make
+       signoff``.
+
+
+The 150 MHz speed grade
+-----------------------
+
+The plan for the 150 MHz speed grade was reviewed against the plan, the RTL and
+constraints of release 1.3, the SRAM models and the run records. G1 to G3 are
+serious, and G4 and G5 are moderate. The figures in the failing cases are those
+of releases 1.2 and 1.3, moved by the 0.741 ns cut in the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 32
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A turn of 64 buckets of four cycles is 256 cycles, 1.896 us at 135 MHz
+       but 1.707 us at 150 MHz, while light alone takes 1.868 us round the
+       560 m ring. The write position counts modulo 256, so at 150 MHz the
+       bucket labels slip by about 28 cycles a turn against that ring, and
+       every correction meets another bucket.
+     - serious
+     - The 150 MHz grade serves a ring whose revolution is 256 cycles of
+       150 MHz (about 504 m at beta 0.985), and the 560 m ring stays on the
+       135 MHz grade. Ports, turn structure and programming are unchanged.
+     - The Keid-KDP specification and the integration notes, each in section
+       Speed grades. The locked testbench runs the 256-cycle turn at both
+       grades, at 7.407 ns in ``function-top`` and at 6.666 ns in
+       ``function-top-150``, both steps of ``make ci``.
+   * - G2
+     - ``u_stream_rx.word[3]`` through the D = 255 check, the offset
+       multiplexer, ``wpos_next + ~offset_next`` and the bucket increment
+       into ``feed_bucket`` had +0.979 ns in release 1.2, +0.618 ns once the
+       word also fed the segment enable, and +0.152 ns flat with fill. At
+       6.666 ns that is -0.123 ns, and -0.589 ns flat.
+     - serious
+     - The D = 255 check is registered with the offset write at edge 2 from
+       the port register (``offset_accept``), and the turn delay and the
+       segment enable decode take their own copies of the word
+       (``delay_word``, ``enable_word``), so the pointer path starts at
+       registers beside the turn delay.
+     - Setup of that path at 6.666 ns in the sign-off of ``kdp_top_150``,
+       and flat with fill in ``check-flat-timing``, both in ``make signoff``.
+       The bench's ``offset`` run, which ``function-tile`` and
+       ``function-tile-150`` run on the whole top with the other base runs.
+   * - G3
+     - The plan clocked the collector early. That moves its 241 port
+       registers from the mean arrival, which the ``clocks`` check holds to
+       about 500 ps, and cuts the fast-corner hold of the DAC outputs
+       (0.188 ns) by about 0.21 ns for every 0.5 ns gained at the slow
+       corner, although the DAC outputs have about +2.4 ns at 6.666 ns
+       against the mean arrival.
+     - serious
+     - No early clock. The collector stays at the mean clock arrival.
+     - The ``clocks``, ``slack`` and ``sdc`` checks of ``kdp_top_150`` in
+       ``make signoff``.
+   * - G4
+     - Only ``hold_q`` was to be copied. The taps, the coefficient control and
+       the tiles' reset belong to the same one-cycle group into every tile,
+       with +0.344 ns without fill and -0.256 ns with fill at 6.666 ns.
+     - moderate
+     - ``hold_q``, the tap strobes and fields and a whole reset synchronizer
+       are copied for each tile group, each copy loaded from the same source
+       in the same cycle and placed between its two tiles. The coefficient
+       control registers are already one set per tile in the feeders, beside
+       the tile. The fill keeps from all of these nets as from clock wires.
+     - Flat timing of the one-cycle paths into the tiles with fill at
+       6.666 ns (``check-flat-timing`` in ``make signoff``).
+   * - G5
+     - With the tile's ``hold`` budget re-derived for 150 MHz (about 1.5 ns
+       outside, 4.95 ns inside) and the 135 MHz file left at 3.70 ns outside
+       (3.49 ns inside), a tile layout repaired against one grade fails the
+       other.
+     - moderate
+     - The tile's port budgets are derived once in ns, for 150 MHz, and both
+       grades' tile constraints use them. The bounds given to the chip (the
+       ``rst_n`` wire's 3.33 ns, the scan ports' 2.67 ns) are derived in the
+       same way and hold in both grades.
+     - SIGNOFF PASS of ``kdp_tile`` and ``kdp_tile_150`` on the same layout
+       in ``make signoff``.
