@@ -41,8 +41,8 @@ marked as estimates. The SRAMs are timed with the kit's slow and fast models.
 Outline at RTL freeze
 ---------------------
 
-The RTL is frozen. These outlines were derived from its synthesis and are the
-outlines of the frozen design.
+These outlines were derived from the synthesis of the RTL at its freeze, and
+every later release keeps them.
 
 .. list-table::
    :header-rows: 1
@@ -388,13 +388,29 @@ over the SRAM's pin edge, level with its pin, before detailed placement. The
 farthest lies 18.0 um from its SRAM's pin edge against the limit of 50 um (top
 detail).
 
-The hold register ``u_pipe_ctrl.hold_q`` starts at the centroid of the 14 macro
-pins that it drives (the six tiles' ``hold`` pins and the SRAM enables), at
-(1,089.4, 940.8) um, and is kept there while the other cells are spread (top
-global). Its worst one-cycle path at placement ends at ``u_tile4/hold`` with
-1.526 ns of slack, an estimate that rests on the tile's timing model (top
-detail). The reset synchronizer starts in the middle of the tiles' reset pins,
-at (1,370.2, 1,279.9) um.
+Hold, the taps, the coefficient control and the tiles' reset must reach every
+tile one cycle after the top's register that drives them, and the L is too large
+for one register to do that at 150 MHz. The RTL therefore gives each pair of
+tiles (``u_tile0`` and ``u_tile1``, ``u_tile2`` and ``u_tile3``, ``u_tile4`` and
+``u_tile5``) its own copies of ``hold_q`` and of the tap registers and its own
+reset synchronizer, and each feeder already holds its own tile's coefficient
+control registers. The flow places these registers before global placement and keeps them
+there while the other cells are spread (top global).
+
+- Every register behind a tile's ``hold``, tap or coefficient control pin, or
+  behind an SRAM enable, starts at the centroid of the macro pins that it
+  reaches. A copy that drives both tiles of its group starts between them, and
+  a register that drives one tile starts at that tile's pins.
+- Each group's reset synchronizer starts in the middle of its two tiles' reset
+  pins.
+- The top's own synchronizer, which clears the top's registers through a buffer
+  tree, starts in the middle of all six tiles' reset pins, where that tree over
+  the L is shortest.
+
+Where a starting point falls on a macro or its keep-out, it moves to the nearest
+point clear of both, and registers with one starting point are set side by side.
+The requirement that hold take one cycle from its top register to every stage
+holds for each copy, since each copy is such a register and none adds a stage.
 
 Pins
 ~~~~
@@ -582,24 +598,25 @@ reached from 1.751 to 2.131 ns at the slow corner, a skew of 0.380 ns, and from
 Scan
 ~~~~
 
-The top's 935 flip-flops and its 34 spare flip-flops form three chains of 323
-flip-flops each on
-``scan_in`` and ``scan_out`` bits 18 to 20 (top global). They are cut by place
+The top's flip-flops, the spare flip-flops among them, form three chains of
+about equal length on ``scan_in`` and ``scan_out`` bits 18 to 20 (top global).
+They are cut by place
 into three neighbourhoods and, as in the tile, each runs north through its west
 half and back south through its east half in bands of 30 um, so both ends lie
-near the south edge. No chain ends on the first stage of the reset synchronizer.
+near the south edge. No chain ends on the first stage of a reset synchronizer.
 The tiles' chains reach the top's ports directly, chain k of tile t on bit
-3t + k. ``scan_en`` and the synchronized reset each get a buffer tree by place,
-of 145 and 141 buffers, in place of the chains of repeaters that placement had
-strung on them (top global). Each leaf of the reset tree drives at most seven
-loads, because the route stage adds a diode at each tile's reset pin and the
-kit's fanout limit is eight.
+3t + k. ``scan_en`` and the top's synchronized reset each get a buffer tree by
+place, in place of the chains of repeaters that placement had strung on them
+(top global). Each leaf of the reset tree drives at most seven loads, one under
+the kit's fanout limit of eight, so that a diode can still be added. Each group's
+synchronizer drives the reset pins of its two tiles, where the route stage adds
+a diode just outside each tile as at every tile input.
 
 Spare cells
 ~~~~~~~~~~~
 
-A metal-only change needs gates that are already placed, so both levels carry
-groups of spare cells. Every group holds the same mix.
+Both levels carry groups of spare cells, placed and tied off, so that a later
+change can be made in the metal layers alone. Every group holds the same mix.
 
 .. list-table::
    :header-rows: 1
@@ -680,12 +697,6 @@ floorplan checks hold each spare flip-flop's clock to the ungated tree, its
 reset to the synchronized one and its scan pins to a chain, and every other
 spare input to a tie cell (``check-floorplan-top``, ``check-floorplan-tile``).
 
-``fb_enable_q`` reaches each DAC word through a buffer of its own
-(``fb_enable_word0_buffer`` to ``fb_enable_word5_buffer``), each driving the
-zeroing of that word's 40 bits, so that a change can act on one word alone.
-Only the collector's shared clock-gate enable and the next flip-flop of the
-chain stay on the register's own net.
-
 Fill
 ~~~~
 
@@ -710,6 +721,14 @@ the skew by 0.02 ns. A layer that this spacing would leave under 37%, 2 points
 over the kit's minimum density, keeps it from fewer layers, its own last. In the
 tile Metal2 and Metal3, whose fill is already at its densest, give it up.
 
+The one-cycle nets into the tiles keep the same distance from the fill as clock
+wires, because with the grounded fill those paths of release 1.2's layout would
+have had -0.256 ns at 6.666 ns. The final stage of each level lists them for the
+fill stage (``one_cycle.nets``). At the top they are the nets from the registers behind the
+tiles' ``hold``, tap and coefficient control pins and from the groups'
+synchronizers to the tiles' pins, through their buffers. In the tile they are the
+nets behind those same inputs and ``rst_n``.
+
 The tile's fill leaves its Metal5 corridors and TopMetal lanes to the top
 (section Layers and power grid of the tile), and the fill stage lists the rest
 of those three layers, less a gap of 0.21 um around the Metal5 straps, as the
@@ -722,7 +741,7 @@ the full abstract, which is the tile's view for sign-off, and stops where a
 strap enters the tile's fill or a lane is left empty. On TopMetal1 and TopMetal2
 the obstructions stop 3.0 um inside the tile's edge, the fill's own edge
 distance, so that the ends of the Metal5 pins stay open from above, which the
-grid generator requires of a pin that it joins; on Metal5 they reach the edge.
+grid generator requires of a pin that it joins. On Metal5 they reach the edge.
 
 The top's rows are filled with decap cells (``sg13g2_decap_8`` and
 ``sg13g2_decap_4``, with ``sg13g2_fill_2`` and ``sg13g2_fill_1`` in the narrow
@@ -732,6 +751,28 @@ kit's minimum of 35%. A decap cell holds 42% Activ, against 29% in a fill cell.
 The tile keeps plain fill cells, with which it reaches 37.3%. The densities of
 both levels are listed in the Keid-KDP integration notes, section Fill and
 density.
+
+
+Timing repairs
+--------------
+
+Synthesis and every repair of both levels aim at the 150 MHz grade, with the
+functional constraints ``constraints/kdp_tile.func150.sdc`` and
+``constraints/kdp_top.func150.sdc``. The 135 MHz constraints differ from them
+only in the clock period, so at 135 MHz every setup path has 0.741 ns more, and
+hold is the same in both grades.
+
+From the clock tree on, the stages also time the shift constraints, as a scene of
+their own at the slow and at the fast corner beside the mission ones, and repair
+both modes. These are the tile's clock tree, global route and final stages and
+the top's clock, route and final stages. The repairs thus see the chain and
+capture paths, ``scan_en`` and the reset bypasses at 20.0 ns. The top sees each
+tile through its timing model, which describes mission mode, so the shift paths
+across the levels rest on flat timing (``check-flat-timing-shift``). The top's
+scan enable tree and the tile's reset tree are kept whole against the repairs,
+because repairs in mission mode, where scan enable is held low, once strung their
+leaf buffers in series. The top's final stage repairs hold on the extracted wires
+in up to three rounds while any scene has less than 0.1 ns of hold margin.
 
 
 Port budgets
