@@ -1,8 +1,9 @@
 Keid-KDP verification
 =====================
 
-Keid-KDP is verified by its testbench and by the sign-off command at each level,
-and by a few checks of the project's own for what the command does not measure.
+Keid-KDP is verified by its testbench and by the sign-off command at each level
+and in both speed grades, and by a few checks of the project's own for what the
+command does not measure.
 
 
 Testbench
@@ -29,19 +30,50 @@ word after every reset, and writes every coefficient before it raises
 Random numbers come from the bench's own generator, so a seed gives the same
 stimulus in every simulator, and each run prints a signature of all driven values
 and DAC words. The bench drives ``scan_en`` low and ``scan_in`` to zero, and
-drives ``scan_mode`` only in the reset run.
+drives ``scan_mode`` only in the ``reset`` and ``segment_reset`` runs.
 
-``make sim`` runs the twelve runs in the four-state simulator and ``make
-sim-verilator`` in Verilator, which the sign-off command also uses. A run passes
-when its last line is ``BENCH PASS``. The run takes ``+test=NAME``, ``+seed=N``
-and ``+period_ns=T``.
+The bench has eighteen runs, twelve of the base function and six of the segment
+enable. The sign-off command takes at most twelve runs from a design file, so
+they are shared out as below.
 
-Runs
-~~~~
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
 
-Cycles are from ``make sim-verilator`` at commit ce3a6c1. A held
-edge is one with ``hold_q`` high, after a hold cycle, a configuration word or a
-reset.
+   * - Where
+     - Runs
+     - At a release
+   * - ``design.json``, the top's design file
+     - ``workload``, ``holds``, ``config``, ``feedback``, ``reset``,
+       ``random`` and the six segment runs
+     - counted by the bench check, coverage and mutants
+   * - the top's extra bench (``signoff/kdp_top.shared.toml``)
+     - ``offset``, ``taps``, ``tags``, ``directed``, ``random`` with seeds 2
+       and 3
+     - not counted, since the command counts an extra bench only outside a
+       release
+   * - ``designs/kdp_tile.json``, the tile's design file
+     - the twelve base runs, on the whole top
+     - counted by the tile's bench check
+
+Every run is thus part of a bench check that counts at a release, at one level
+or the other. The 150 MHz configurations read design files that make writes
+from these two with the period of 6.666 ns (``make designs-150``), so the bench
+runs at the clock of each grade, at 7.407 ns in ``function-top`` and
+``function-tile`` and at 6.666 ns in ``function-top-150`` and
+``function-tile-150``. The bench counts cycles, so a run gives the same cycles,
+figures and signature at either period.
+
+``make sim`` runs the design file's twelve runs in the four-state simulator and
+``make sim-verilator`` in Verilator, which the sign-off command also uses. A run
+passes when its last line is ``BENCH PASS``. The run takes ``+test=NAME``,
+``+seed=N`` and ``+period_ns=T``.
+
+Base runs
+~~~~~~~~~
+
+Cycles are from the four-state simulator at commit 7593a1c. A held edge is one
+with ``hold_q`` high, after a hold cycle, a configuration word or a reset.
 
 .. list-table::
    :header-rows: 1
@@ -124,9 +156,134 @@ reset.
      - 2,143, 2,357, 2,336
      - 3,122, 3,367, 4,273
 
-All twelve runs pass in Verilator and in the four-state simulator (``make
-sim``), and each run prints the same signature in both. The sign-off command's bench check of run r04
-gives the same extremes (``bench_cycles`` 8,999 and ``bench_min_cycles`` 2,955).
+All twelve pass in the four-state simulator. The six of the design file also
+pass in Verilator and print the same signatures there.
+
+Segment enable runs
+~~~~~~~~~~~~~~~~~~~
+
+Besides the comparison with the model, these runs check the enables against the
+bench's own record of the 0x42 words that it sent. A segment disabled by a word
+taken in cycle c must have a zero DAC word from cycle c + 4 until four cycles
+after a word enables it again. Where a run names them, the other words must not
+change at a held edge, ``dac_valid`` must follow the advancing edges, and every
+enabled segment must show a non-zero word. The payload bits above the enables
+carry random values. Cycles are from the four-state simulator at commit 7593a1c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 10 10 10
+
+   * - Run
+     - Exercises
+     - Cycles
+     - Advancing
+     - Held
+   * - ``segment_flow``
+     - 0x42 words between data words with feedback enabled and about 2% idle
+       words (review E1): each segment disabled alone, twelve random sets of
+       enables, two words one data word apart, then all six enabled.
+     - 2,563
+     - 961
+     - 1,603
+   * - ``segment_hold``
+     - A segment disabled just before a hold of 400 cycles, and another just
+       before a reload of all 1,542 coefficient words and a ring position word
+       (review E2). The disabled word is zero from cycle c + 4 and the other
+       five keep their values over the 401 and 1,544 held edges.
+     - 4,122
+     - 595
+     - 3,528
+   * - ``segment_burst``
+     - Eight packets of coefficient rows, a tap, a turn offset and a ring
+       position with four 0x42 words inside, two of them back to back, beside
+       words with tags 0x43, 0x46, 0x4a, 0x52, 0x62, 0xc2 and 0x02 whose
+       payload would switch every segment, and holds at 15% of the words in
+       every other packet.
+     - 3,074
+     - 1,066
+     - 2,009
+   * - ``segment_reset``
+     - Resets of the minimum 4 cycles in mid-traffic with segments disabled,
+       after which all six show samples again, a 0x42 word in the first cycle
+       taken and in each of the last three cycles before ``rst_n`` falls, then
+       with ``scan_mode`` high a 2-cycle reset and five resets within a cycle
+       with a data, tap, ring position, idle or 0x42 word first.
+     - 3,178
+     - 1,526
+     - 1,653
+   * - ``segment_feedback``
+     - A segment disabled while feedback is disabled stays zero when feedback
+       returns, all six are enabled again under feedback disabled, feedback is
+       toggled inside three holds of 60 to 120 cycles, and at random with ten
+       random sets of enables.
+     - 3,158
+     - 1,336
+     - 1,823
+   * - ``segment_masks``
+     - Enables 0x00 (payload 0xffffffc0) for about 380 cycles with a 30-cycle
+       hold, ``dac_valid`` checked at every edge, then 0x3f (0x5a5a5a7f), 0x00
+       and 0x3f around a hold, 0x00 written under feedback disabled
+       (0x00000040) and 0x3f again (0x8000003f).
+     - 2,541
+     - 905
+     - 1,637
+
+All six pass in the four-state simulator and in Verilator, with the same
+signature in both.
+
+Each run was seen to fail on broken variants of the RTL, which are patches in
+``tests/cases/segment_enable``. ``make sim-broken-segment``, a step of ``make
+ci``, applies each variant to a copy of ``rtl/``, stops if a hunk needs an offset
+or fuzz, runs the six segment runs in the four-state simulator, and fails unless
+every run that the variant's ``fails:`` line names ends in ``BENCH FAIL``. A
+crash, a time-out or the bench's watchdog counts as a miss. The first failure of
+each is below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 20 24
+
+   * - Variant
+     - Change
+     - Runs that fail
+     - First failure
+   * - ``late_write``
+     - The enables are loaded from a second register stage, one edge late.
+     - all six
+     - ``segment_flow`` at cycle 1803, ``segment 0 is disabled, but its DAC
+       word is 1705006033``
+   * - ``gate_without_enable``
+     - Each word's clock gate is enabled by ``~hold_q | ~fb_enable_q`` alone.
+     - ``segment_hold``, ``segment_burst``, ``segment_masks``
+     - ``segment_hold`` at cycle 1803, the first edge of the hold at which the
+       word should be zero. ``segment_flow`` passes, because there the edge
+       after each write advances.
+   * - ``gated_register``
+     - The enable register is clocked by word 0's gated clock.
+     - all six
+     - ``segment_flow`` at cycle 1803. ``segment_feedback`` passes its writes
+       under feedback disabled and fails at the first write with feedback
+       enabled (cycle 2105).
+   * - ``loose_decode``
+     - The strobe decodes ``tag[7:4]`` = 4 and ``tag[1]`` alone.
+     - ``segment_burst``
+     - Cycle 1771, four cycles after the first 0x43 word, which zeroed
+       segment 0.
+   * - ``synchronous_reset``
+     - The enable register is reset synchronously.
+     - ``segment_reset``
+     - Cycle 2604, after the first reset within a cycle, which left segment 1
+       disabled.
+   * - ``write_needs_feedback``
+     - The enables are written only while feedback is enabled.
+     - ``segment_feedback``, ``segment_masks``
+     - ``segment_feedback`` at cycle 1762, when feedback returns with the
+       segment still enabled.
+   * - ``valid_on_enables``
+     - ``dac_valid`` is held low while every segment is disabled.
+     - ``segment_masks``
+     - Cycle 1703, ``dac_valid is 0 after an edge that advanced``.
 
 Figures
 ~~~~~~~
@@ -225,34 +382,13 @@ counts for coverage and mutants. Each run prints the same signature in both.
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command measures line and branch coverage of the RTL over the
-twelve runs, at the tile together with the tile testbench's five, and runs
-mutants of the RTL against them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 18 18 24 24
-
-   * - Level
-     - Lines
-     - Branches
-     - Mutants caught (bar 85%)
-     - Control mutants caught (bar 70%)
-   * - ``kdp_tile`` (both testbenches)
-     - 100%, 89 of 89
-     - 100%, 43 of 43
-     - 100%, 30 of 30
-     - 100%, 20 of 20
-   * - ``kdp_top`` (top sign-off run)
-     - 100%, 222 of 222
-     - 100%, 107 of 107
-     - 100%, 30 of 30, and one more proved equivalent
-     - 100%, 20 of 20
-
-The figures are those of run r12 (SIGNOFF PASS at both levels).
-Before commit 495c437 three mutants of the top survived, both reset bypass
-selects and the reset of the turn delay's read flag. The reset run's resets with
-``scan_mode`` high now catch them.
+The sign-off command measures line and branch coverage of the RTL and runs
+mutants of it against the benches. At the top these are the twelve runs of the
+top's design file and the six of its extra bench, and at the tile the twelve base
+runs of the tile's design file and the five of the tile testbench. ``function-top`` and ``function-tile``, steps of ``make ci``, run both
+checks at every landing. The 150 MHz configurations simulate the same RTL and run
+the bench alone. At a release the command counts only the runs of the design
+file, which must reach the bars by themselves.
 
 With the top's testbench alone two mutants of the tile survived (run r04),
 both in the enable of a shadow row's clock gate in ``rtl/kdp_tile_coef.v``,
@@ -267,10 +403,10 @@ neither can change a DAC word.
   before the first valid read are (0, 0), and every later pair has
   ``coef_load`` high. A reset of the top alone, with ``scan_mode`` high, clears
   the same stages.
-- ``hold`` is the same ``hold_q`` that freezes the feeder's output registers. At
-  a held edge the feeder still presents the word that the tile loads at the next
-  advancing edge, so mutant 2 loads that word early into row 1, and no swap
-  comes in between.
+- ``hold`` is the tile group's copy of ``hold_q``, which also freezes the
+  feeder's output registers. At a held edge the feeder still presents the word
+  that the tile loads at the next advancing edge, so mutant 2 loads that word
+  early into row 1, and no swap comes in between.
 
 The tile's port table allows ``coef_load`` low with any ``coef_index`` and any
 row word at a held edge, so the tile testbench drives both, and each of its five
@@ -278,212 +414,18 @@ runs fails on either mutant. The ``rows`` run fails first, at the junk row with
 ``coef_load`` low (``coef_load low at row 1: sample 1 is 511, by hand 16`` for
 mutant 2, and the same at row 2 with 24 for mutant 19). A copy of the RTL with
 row 1's enable set to ``coef_load & row_select[row]``, without ``~hold``, fails
-in the ``rows`` run at the held junk row. The tile's figures in the table are
-from ``signoff run signoff/kdp_tile.toml --only bench,coverage,mutants``. At a
-release the command counts only the bench that the tile's design file names,
-which is the top's, and that bench catches 28 of 30, above the bar of 85%.
-
-Segment enable runs (release 1.3)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.3's changes to the RTL, the model and the testbench are the patch
-``eco/segment_enable.patch`` on release 1.2's sources, which stay as they are.
-``make eco-src`` copies the sources that ``design.json`` names into
-``$(BUILD)/eco``, applies the patch there, stops if a hunk fails or needs an
-offset or fuzz, and writes the patched copy's design file
-``$(BUILD)/eco/design.json``. ``signoff/kdp_top_eco.toml`` finds it through its
-``build`` variable, which make sets.
-
-The patched testbench keeps the twelve runs of release 1.2 and adds six. The
-sign-off command takes at most twelve runs from a design file, so the patched
-design file lists ``workload``, ``holds``, ``config``, ``feedback``, ``reset``,
-``random`` and the six new runs, and the configuration runs ``offset``,
-``taps``, ``tags``, ``directed`` and ``random`` with seeds 2 and 3 as an extra
-bench. The extra bench counts for coverage and mutants but is not run by the
-bench check. ``make eco-sim`` runs all eighteen in the four-state simulator,
-``make eco-bench`` runs the command's lock, design and bench checks on the
-patched copy, and ``make eco-function``, a step of ``make ci``, adds coverage
-and mutants. The twelve runs of release 1.2 print the same signatures on the
-patched design as on release 1.2, and each new run prints the same signature in
-both simulators.
-
-Besides the comparison with the model, the new runs check the enables against
-the bench's own record of the 0x42 words that it sent. A segment disabled by a
-word taken in cycle c must have a zero DAC word from cycle c + 4 until four
-cycles after a word enables it again. Where a run names them, the other words
-must not change at a held edge, ``dac_valid`` must follow the advancing edges,
-and every enabled segment must show a non-zero word. The payload bits above the
-enables carry random values. Cycles are from ``make eco-sim``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 54 10 10 10
-
-   * - Run
-     - Exercises
-     - Cycles
-     - Advancing
-     - Held
-   * - ``segment_flow``
-     - 0x42 words between data words with feedback enabled and about 2% idle
-       words (review E1): each segment disabled alone, twelve random sets of
-       enables, two words one data word apart, then all six enabled.
-     - 2,563
-     - 961
-     - 1,603
-   * - ``segment_hold``
-     - A segment disabled just before a hold of 400 cycles, and another just
-       before a reload of all 1,542 coefficient words and a ring position word
-       (review E2). The disabled word is zero from cycle c + 4 and the other
-       five keep their values over the 401 and 1,544 held edges.
-     - 4,122
-     - 595
-     - 3,528
-   * - ``segment_burst``
-     - Eight packets of coefficient rows, a tap, a turn offset and a ring
-       position with four 0x42 words inside, two of them back to back, beside
-       words with tags 0x43, 0x46, 0x4a, 0x52, 0x62, 0xc2 and 0x02 whose
-       payload would switch every segment, and holds at 15% of the words in
-       every other packet.
-     - 3,074
-     - 1,066
-     - 2,009
-   * - ``segment_reset``
-     - Resets of the minimum 4 cycles in mid-traffic with segments disabled,
-       after which all six show samples again, a 0x42 word in the first cycle
-       taken and in each of the last three cycles before ``rst_n`` falls, then
-       with ``scan_mode`` high a 2-cycle reset and five resets within a cycle
-       with a data, tap, ring position, idle or 0x42 word first.
-     - 3,178
-     - 1,526
-     - 1,653
-   * - ``segment_feedback``
-     - A segment disabled while feedback is disabled stays zero when feedback
-       returns, all six are enabled again under feedback disabled, feedback is
-       toggled inside three holds of 60 to 120 cycles, and at random with ten
-       random sets of enables.
-     - 3,158
-     - 1,336
-     - 1,823
-   * - ``segment_masks``
-     - Enables 0x00 (payload 0xffffffc0) for about 380 cycles with a 30-cycle
-       hold, ``dac_valid`` checked at every edge, then 0x3f (0x5a5a5a7f), 0x00
-       and 0x3f around a hold, 0x00 written under feedback disabled
-       (0x00000040) and 0x3f again (0x8000003f).
-     - 2,541
-     - 905
-     - 1,637
-
-Each new run was seen to fail on broken copies of the patched RTL. ``make
-eco-sim-broken`` applies each patch in ``eco/broken`` on top of the patched
-copy, runs the six new runs in the four-state simulator, and fails if a run
-that the patch names passes.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 34 20 24
-
-   * - Broken copy
-     - Change
-     - Runs that fail
-     - First failure
-   * - ``late_write``
-     - The enables are loaded from a second register stage, one edge late.
-     - all six
-     - ``segment_flow`` at cycle 1803, ``segment 0 is disabled, but its DAC
-       word is 1705006033``
-   * - ``gate_without_enable``
-     - Each word's clock gate is enabled by ``~hold_q | ~fb_enable_q`` alone.
-     - ``segment_hold``, ``segment_burst``, ``segment_masks``
-     - ``segment_hold`` at cycle 1803, the first edge of the hold at which the
-       word should be zero. ``segment_flow`` passes, because there the edge
-       after each write advances.
-   * - ``gated_register``
-     - The enable register is clocked by word 0's gated clock.
-     - all six
-     - ``segment_flow`` at cycle 1803. ``segment_feedback`` passes its writes
-       under feedback disabled and fails at the first write with feedback
-       enabled (cycle 2105).
-   * - ``loose_decode``
-     - The strobe decodes ``tag[7:4]`` = 4 and ``tag[1]`` alone.
-     - ``segment_burst``
-     - Cycle 1771, four cycles after the first 0x43 word, which zeroed
-       segment 0.
-   * - ``synchronous_reset``
-     - The enable register is reset synchronously.
-     - ``segment_reset``
-     - Cycle 2604, after the first reset within a cycle, which left segment 1
-       disabled.
-   * - ``write_needs_feedback``
-     - The enables are written only while feedback is enabled.
-     - ``segment_feedback``, ``segment_masks``
-     - ``segment_feedback`` at cycle 1762, when feedback returns with the
-       segment still enabled.
-   * - ``valid_on_enables``
-     - ``dac_valid`` is held low while every segment is disabled.
-     - ``segment_masks``
-     - Cycle 1703, ``dac_valid is 0 after an edge that advanced``.
-
-The command's coverage and mutants on the patched design (``make
-eco-function``) are below. The twelve runs of the patched design file reach
-them alone, as a release requires, so the extra bench adds nothing to them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 18 18 24 24
-
-   * - Level
-     - Lines
-     - Branches
-     - Mutants caught (bar 85%)
-     - Control mutants caught (bar 70%)
-   * - ``kdp_top``, release 1.3
-     - 100%, 237 of 237
-     - 100%, 121 of 121
-     - 100%, 30 of 30, and one more proved equivalent
-     - 100%, 20 of 20
-
-Scan shift and reset simulations
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-These checks are described under Project checks below. The results are those
-of run r12.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - Check
-     - Result
-   * - ``check-scan-tile``
-     - PASS. Three chains of 407, 408 and 408 flip-flops shift the six patterns,
-       and a capture with the one reset flip-flop low leaves the other 1,222 as
-       with it high.
-   * - ``check-scan-top``
-     - PASS. 21 chains, the tiles' 407, 408 and 408 flip-flops each and the
-       top's 312, 311 and 312, shift the six patterns, and a capture with the 8
-       reset flip-flops low leaves the other 8,265 as with them high.
-   * - ``check-reset-rtl``, ``check-reset-netlist``
-     - PASS. After a 4-cycle reset from all unknown, ``dac_valid``, the DAC
-       words (zero) and ``scan_out`` are known, and so are all 337
-       configuration and control register bits.
-   * - ``check-sram-reset``
-     - PASS. 109 registers drive the 1,232 SRAM input pins, all cleared by the
-       synchronizer's second stage.
-
-The results of the other checks on the same layouts are listed in the Keid-KDP
-integration notes, section Sign-off status.
+in the ``rows`` run at the held junk row. At a release the command counts only
+the bench that the tile's design file names, which is the top's.
 
 Hold proof
 ~~~~~~~~~~
 
 The bounded proof that a hold pattern changes no DAC sample, only its timing, is
-described in the Keid-KDP hold proof, with its bound, models and results. It
-passes with ``make proof`` on the frozen RTL. When the tap bank was
-written one tap per block, the register list first named the four slices of each
-tile's bank as registers that no strobe may change, and the proof failed at the
-held edge of a tap write; the list now takes each slice as a target of the tap
-strobe.
+described in the Keid-KDP hold proof, with its bound, models and results (``make
+proof``). When the tap bank was written one tap per block, the register list
+first named the four slices of each tile's bank as registers that no strobe may
+change, and the proof failed at the held edge of a tap write. The list now takes
+each slice as a target of the tap strobe.
 
 The property itself is checked in simulation by ``make hold-compare``: two
 copies of ``kdp_top`` take one stream, one of them with hold patterns of every
@@ -498,12 +440,15 @@ Project checks
 The sign-off command judges the bench on RTL and netlists, equivalence, timing
 and clocks at each level on its own, the layout, the power grid and its drop, DRC
 and LVS. The checks below cover the rest. ``make checks`` runs them on the final
-layouts and prints one result line for each, ``make test-checks`` runs each one
-on a bad input on which it must fail, and ``make signoff`` builds both levels,
-runs the command on the tile and then on the top, runs the checks and the
-decks, and writes
-the table of results to ``build/checks/signoff.txt``. A missing input, a line
-that cannot be read, a crash or a run past its time limit fails a check.
+layouts and prints one result line for each, and ``make test-checks`` runs each
+one on a bad input on which it must fail. ``make signoff`` builds both levels,
+holds them to the release's digests once those are committed, runs the command
+on ``kdp_tile`` and ``kdp_top`` at 135 MHz and on ``kdp_tile_150`` and
+``kdp_top_150`` at 150 MHz, each tile before its top, runs the checks and the
+decks, and writes the table of results to ``build/checks/signoff.txt``. The
+checks read the 150 MHz runs and constraints, except ``check-flat-timing-135``,
+which reads the 135 MHz ones. A missing input, a line that cannot be read, a
+crash or a run past its time limit fails a check.
 
 .. list-table::
    :header-rows: 1
@@ -518,8 +463,9 @@ that cannot be read, a crash or a run past its time limit fails a check.
        final netlists), then a four-state simulation of shift mode with
        ``scan_mode`` high: zeros, a walking one, ones, a walking zero,
        alternating bits and alternating pairs. Then one capture with
-       ``scan_mode`` still high, once with zeros in the reset flops (reset
-       synchronizer, tile retiming registers) and once with ones.
+       ``scan_mode`` still high, once with zeros in the reset flops (the
+       synchronizers' stages, the tiles' retiming registers) and once with
+       ones.
      - 3 chains in the tile and 21 at the top. ``scan_out`` is ``scan_in``
        delayed by the traced length, the measured length is the traced one,
        and no flop but a reset flop captures differently in the two runs
@@ -532,15 +478,18 @@ that cannot be read, a crash or a run past its time limit fails a check.
        for the minimum reset of 4 cycles and the data inputs unknown, then 40
        idle cycles. Registers are read from the simulator's dump.
      - After reset ``dac_valid`` and ``scan_out`` are known and the DAC words
-       zero. Every configuration and control register bit is known after
-       reset and after the idle cycles, and ``dac_valid`` is high after them
-       (review R4).
+       zero. Every configuration and control register bit, the tile groups'
+       copies and the synchronizers' stages included, is known after reset
+       and after the idle cycles, and ``dac_valid`` is high after them (review
+       R4).
      - An RTL copy in which the turn offset has no reset.
-   * - ``check-flat-timing``, ``check-flat-timing-shift``
+   * - ``check-flat-timing``, ``check-flat-timing-135``,
+       ``check-flat-timing-shift``
      - Both final netlists linked flat, with the tile's parasitics read for
-       each of ``u_tile0`` to ``u_tile5`` and then the top's, timed with the
-       top's ``func`` and ``shift`` constraints at the slow and fast corners.
-       The parasitics are the project's extraction with the fill.
+       each of ``u_tile0`` to ``u_tile5`` and then the top's, timed at the slow
+       and fast corners with the top's ``func`` constraints of 150 MHz and of
+       135 MHz and with its ``shift`` constraints. The parasitics are the
+       project's extraction with the fill.
      - No negative setup or hold slack over all paths (recovery and removal
        included) and through every tile's ``hold``, ``rst_n``,
        ``coef_index``, ``coef_load``, ``coef_swap`` and tap pins. No loaded
@@ -553,8 +502,8 @@ that cannot be read, a crash or a run past its time limit fails a check.
        an inverter, and every clock pin has an arrival.
      - The synthesized tile netlist, which has no clock tree.
    * - ``check-ir``
-     - Static drop of each rail in the tile plus that in the top, from each
-       level's sign-off report.
+     - Static drop of each rail in the tile plus that in the top, from the
+       sign-off reports of ``kdp_tile_150`` and ``kdp_top_150``.
      - 3% per rail. The shares of 1.8% and 1.2% are judged by the command.
      - ``tests/cases/ir_total_over``, with 3.2% on ``VDD``.
    * - ``check-tm2``
@@ -579,7 +528,7 @@ that cannot be read, a crash or a run past its time limit fails a check.
      - Registers whose outputs reach an ``A_*`` or ``B_*`` pin of the seven
        SRAMs in mission mode (``scan_mode`` and ``scan_en`` low), and the
        source of each one's asynchronous clear.
-     - Each is cleared by the second stage of the reset synchronizer or has
+     - Each is cleared by the second stage of the top's reset synchronizer or has
        no reset, never by ``rst_n`` directly (review R7).
      - A top netlist in which one feeder address register's reset pin is on
        ``rst_n``.
@@ -589,7 +538,7 @@ that cannot be read, a crash or a run past its time limit fails a check.
        three points of input edge and output load (0.03 ns with 5 fF, 0.1 ns
        with 20 fF, 0.4 ns with 80 fF): input setup and hold and clock to
        output, rise and fall, at every port.
-     - Each of the 11,754 figures within 10 ps or 2% of flat timing, whichever
+     - Each figure within 10 ps or 2% of flat timing, whichever
        is larger.
      - Slow and fast models written from the nominal parasitics and a typical
        model from the slow corner's.
@@ -621,42 +570,33 @@ that cannot be read, a crash or a run past its time limit fails a check.
      - Spare groups: their area against the placed cells, their count by
        region against the regions' register counts, every spare flip-flop's
        clock traced to ``clk`` through buffers and inverters alone, its reset
-       to the synchronized reset, its scan pins to a chain, every other spare
-       input to a tie cell and every spare output open; at the top, each
-       ``fb_enable_word`` buffer reaching only its own word's 40 registers.
+       to the top's synchronized reset, its scan pins to a chain, every other
+       spare input to a tie cell and every spare output open.
      - Area 4% to 6% of the other placed cells at the top and 1.5% to 2.5% in
-       the tile; every rule above.
+       the tile, and every rule above.
      - The bad floorplans in ``tests/cases``, with a spare flip-flop on a
        gated clock, a reset from ``rst_n``, a flip-flop off its chain, untied
-       inputs and a driven output, too few groups, and a word buffer that
-       reaches another word.
-   * - ``check-base`` (the ECO stage's first step)
+       inputs and a driven output, and too few groups.
+   * - ``check-floorplan-top`` (one-cycle item)
+     - Every tile's ``hold``, coefficient control, tap and ``rst_n`` pins,
+       traced back through repeaters to the register that drives them, or to
+       the whole group synchronizer behind ``rst_n``, and the distance of each
+       such cell from the tile that it drives.
+     - Every pin driven from a register or a synchronizer without logic
+       between, and every such cell within 350 um of its tile.
+     - The bad floorplan in ``tests/cases/top_floorplan_bad``, with a hold
+       register about 980 um from its tile and a synchronizer stage 383 um
+       from it.
+   * - ``check-release``
      - SHA-256 digests of both levels' final DEF and GDS files against
-       ``eco/release_1.2.sha256``.
+       ``runs/release_2.0.sha256``. ``make signoff`` runs it after the layouts
+       once that file is committed.
      - Every file present and equal byte for byte.
-     - A copy of the base with one byte added to the top's DEF
-       (``test-check-base``).
-   * - ``eco-masks``
-     - The layers on which the ECO's filled top GDS differs from release
-       1.2's, cell by cell and shape by shape.
-     - Only Metal1 to TopMetal2 and their vias, datatypes 0 and 22, may differ,
-       and something must differ.
-     - Release 1.1's routed GDS against its filled one, which differ on Activ
-       fill and the prBoundary.
-   * - ``eco-src`` (applying the patch)
-     - ``eco/segment_enable.patch`` applied to a copy of release 1.2's
-       sources.
-     - It applies with no offset and no fuzz.
-     - The patch with its first hunk moved up two lines (``test-eco-src``).
+     - A copy of the layouts with one byte of the top's DEF changed
+       (``test-check-release``).
 
 The latency and the samples per cycle are the bench's ``FIGURE`` lines, which
 the sign-off configuration of the top holds to their goals.
-
-The ECO's top is judged by the same checks and decks as the base's, on its own
-folders (``eco-check-*``, ``eco-antenna-top``, ``eco-antenna-margin-top``,
-``eco-density-top``), beside the sign-off command's run of
-``signoff/kdp_top_eco.toml``, which adds a ``[frozen]`` table against release
-1.2's top.
 
 ``make fill-effect`` is a report, not a check. It repeats flat timing and the
 model check on the extraction without the fill and lists the worst slacks and
