@@ -85,7 +85,7 @@ Size
 ~~~~
 
 The synthesized tile has 13,671 cells and 1,223 registers in 180,042 um2, with
-``EQ_TAPS`` = 4 (synthesis of the frozen RTL, ``build/synth/kdp_tile/results.txt``,
+``EQ_TAPS`` = 4 (synthesis at RTL freeze, ``build/synth/kdp_tile/results.txt``,
 and run r04). Every flip-flop is replaced by its scan twin
 (``sg13g2_sdfrbpq``) after the floorplan, so the floorplan counts each one at
 that size, which gives 197,860 um2 (tile floorplan). At 54% this needs a core of
@@ -411,6 +411,9 @@ Where a starting point falls on a macro or its keep-out, it moves to the nearest
 point clear of both, and registers with one starting point are set side by side.
 The requirement that hold take one cycle from its top register to every stage
 holds for each copy, since each copy is such a register and none adds a stage.
+The floorplan check of the placed top (``check-floorplan-top``) holds every
+register behind a tile's one-cycle pins, and every cell of the synchronizer
+behind its ``rst_n``, within 350 um of that tile.
 
 Pins
 ~~~~

@@ -80,7 +80,7 @@ no layer of release 1.3 is kept. What the chip sees changes as follows.
        release 1.3
      - ``build/top/views/``, from ``make handoff``
    * - layout digests
-     - release 1.2's, held by the metal change's stage
+     - release 1.2's
      - ``runs/release_2.0.sha256``, held by ``check-release``
 
 Ports, pins, outline, supply pins, latency (15 cycles) and programming stay as
