@@ -38,9 +38,9 @@ and times the block with that grade's constraints.
 The two files differ only in the clock period. Both grades share the shift
 constraints (``constraints/kdp_top.shift.sdc``). The port budgets are the same in
 ns in both, and so are the bounds that the block sets the chip, so the chip
-meets one set of bounds for both grades. The 560 m ring needs the
-135 MHz grade, because a turn is 256 cycles in both grades (Keid-KDP
-specification, section Speed grades).
+meets one set of bounds for both grades. The 560 m ring needs the 135 MHz grade,
+because a turn is 256 cycles in both grades (Keid-KDP specification, section
+Speed grades).
 
 The sign-off configurations ``kdp_tile`` and ``kdp_top`` judge the layouts at
 135 MHz, and ``kdp_tile_150`` and ``kdp_top_150`` judge the same layouts at
@@ -86,8 +86,8 @@ no layer of release 1.3 is kept. What the chip sees changes as follows.
 Ports, pins, outline, supply pins, latency (15 cycles) and programming stay as
 they were, cycle for cycle. The slice, control and DAC port budgets keep their
 values in ns. Inside the block the tiles' reset, hold and tap inputs now come
-from registers placed beside each pair of tiles, which the chip does not see
-except through the reset bound above.
+from registers placed beside each pair of tiles, which changes nothing at the
+block's ports.
 
 Releases 1.2 (commit 5fbf02c) and 1.3 (commit 48fcbbc, the segment enable made in
 metal on release 1.2's top) build from their own commits, and each was judged
