@@ -172,23 +172,22 @@ module kdp_hold_step (
   // copies of hold_q
   // every unit's hold equals hold_q after each edge; the start state is
   // taken to have them equal too, as every state after an edge has
-  always @(posedge clk) begin
-    if (edges != 2'd0) begin
-      assert (feeder_hold == {6{dut.hold_q}});
-      assert (tile_hold == {6{dut.hold_q}});
-      assert (unit_hold == {3{dut.hold_q}});
-    end
-  end
-
   always @* begin
     if (edges == 2'd0) begin
       assume (feeder_hold == {6{dut.hold_q}});
       assume (tile_hold == {6{dut.hold_q}});
       assume (unit_hold == {3{dut.hold_q}});
     end
+    else begin
+      assert (feeder_hold == {6{dut.hold_q}});
+      assert (tile_hold == {6{dut.hold_q}});
+      assert (unit_hold == {3{dut.hold_q}});
+    end
   end
 
-  always @(posedge clk) begin
+  // checked in the state itself, so that a bounded run of three steps
+  // reaches it
+  always @* begin
     if (edges == 2'd2) begin
       assert (dut.hold_q == !port_advance);
       assert (feeder_address_write == ((port_config && port_tag[7:4] == 4'h1) ? port_target : 6'd0));
