@@ -11,7 +11,8 @@ SIGNOFF_TILE_TARGET ?= layout-tile
 SIGNOFF_TOP_TARGET ?= layout-top
 
 # final netlists and layouts, and each level's sign-off run
-CHECK_TILE_NETLIST ?= $(BUILD)/tile/final.v
+CHECK_TILE_BUILD ?= $(BUILD)/tile
+CHECK_TILE_NETLIST ?= $(CHECK_TILE_BUILD)/final.v
 CHECK_TOP_BUILD ?= $(BUILD)/top
 CHECK_TOP_NETLIST ?= $(CHECK_TOP_BUILD)/final.v
 CHECK_TOP_GDS ?= $(CHECK_TOP_BUILD)/fill.gds
@@ -45,11 +46,11 @@ check_sram_corner = $(subst fast_1p32V_m40C,fast_1p32V_m55C,$(1))
 check_cell_libs = $(CHECK_KIT)/lib/sg13g2_stdcell_$(1).lib
 check_macro_libs = $(call check_cell_libs,$(1)) \
   $(foreach sram,$(CHECK_SRAMS),$(CHECK_KIT_REF)/sg13g2_sram/lib/$(sram)_$(call check_sram_corner,$(1)).lib)
-check_top_libs = $(call check_macro_libs,$(1)) $(BUILD)/tile/views/kdp_tile_$(1).lib
+check_top_libs = $(call check_macro_libs,$(1)) $(CHECK_TILE_BUILD)/views/kdp_tile_$(1).lib
 # the project's own parasitics with the fill, since sign-off's extraction
 # leaves it out; nofill holds the same extraction without it
 CHECK_PARASITICS ?= views
-check_tile_spef = $(BUILD)/tile/$(CHECK_PARASITICS)/kdp_tile_$(1).spef
+check_tile_spef = $(CHECK_TILE_BUILD)/$(CHECK_PARASITICS)/kdp_tile_$(1).spef
 check_top_spef = $(CHECK_TOP_BUILD)/$(CHECK_PARASITICS)/kdp_top_$(1).spef
 check_no_spef = none
 check_flat_spef = $(foreach tile,$(CHECK_TILES),$(tile)=$(call check_tile_spef,$(1))) $(call check_top_spef,$(1))
@@ -287,10 +288,12 @@ test-check-flat-timing:
 	  $(CHECK_CASES)/flat_timing_double_rate.rpt),FAIL flat_timing kdp_top: negative slack)
 
 # seen to fail: the synthesized tile, which has no clock tree
+CHECK_TILE_SYNTH ?= $(BUILD)/synth/kdp_tile/kdp_tile.v
+
 test-check-clock:
 	@mkdir -p $(CHECK_CASES)
 	@$(call check_must_fail,clock_tree_synthesized,$(call check_clock,synthesized,kdp_tile, \
-	  $(BUILD)/synth/kdp_tile/kdp_tile.v,$(CHECK_TILE_FUNC_SDC),$(CHECK_CASES)/clock_synthesized.rpt, \
+	  $(CHECK_TILE_SYNTH),$(CHECK_TILE_FUNC_SDC),$(CHECK_CASES)/clock_synthesized.rpt, \
 	  check_cell_libs,check_no_spef),no clock tree)
 
 # seen to fail: drops that add up to more than the limit on VDD
@@ -310,7 +313,7 @@ test-check-tm2:
 check_lanes_case := $(CHECK_CASES)/grid_lanes
 test-check-grid-lanes:
 	@rm -rf $(check_lanes_case) && mkdir -p $(check_lanes_case)
-	@cp $(BUILD)/top/macros.odb $(check_lanes_case)/
+	@cp $(CHECK_TOP_BUILD)/macros.odb $(check_lanes_case)/
 	@$(call check_must_fail,grid_lanes_case,env $(top_env) TOP_BUILD=$(check_lanes_case) TOP_TILE_LANE_X=25.04 \
 	  $(PNR_RUN) flow/top/grid.tcl,TopMetal1 strap at .* enters the fill of u_tile)
 
@@ -324,7 +327,7 @@ test-check-models:
 	@mkdir -p $(check_wire_views) $(CHECK_LOGS)
 	@for item in $(check_wire_scales); do \
 	  TOP_CORNER=$${item%=*} TOP_CAPACITANCE_SCALE=$${item#*=} TOP_VIEW_DIR=$(check_wire_views) $(top_env) \
-	    $(call pnr_run,flow/top/views.tcl,$(CHECK_LOGS)/wire_views_$${item%=*}.log); \
+	    TOP_BUILD=$(CHECK_TOP_BUILD) $(call pnr_run,flow/top/views.tcl,$(CHECK_LOGS)/wire_views_$${item%=*}.log); \
 	done
 	@$(call check_must_fail,check_models_wires,$(call check_models,$(check_wire_views), \
 	  $(CHECK_CASES)/check_models_wires.rpt),FAIL check_models kdp_top: [0-9]+ of)
