@@ -192,7 +192,7 @@ check-floorplan-top: $(TOP_BUILD)/detail.def
 # the check must fail on the small L in tests/cases, which breaks every
 # target, each for its own reason
 top_bad_case := tests/cases/top_floorplan_bad
-top_bad_items := settings outline notch utilization tiles srams channels pins layers capture spares
+top_bad_items := settings outline notch utilization tiles srams channels pins layers capture spares one_cycle
 
 test-check-floorplan-top:
 	@mkdir -p $(TOP_BUILD)/logs

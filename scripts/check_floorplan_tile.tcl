@@ -11,6 +11,8 @@ proc verdict {ok item text} {
 }
 
 # targets
+# the outline frozen at the RTL freeze, which the starting utilization sized
+set target_outline {617.28 623.70}
 set target_utilization 54.0
 set utilization_tolerance 1.0
 set target_chains 3
@@ -59,8 +61,7 @@ verdict [expr {$flow::signal_layers eq "[lindex $allowed_layers 0]-[lindex $allo
 verdict [expr {$flow::south_pin_layer in $allowed_layers && $flow::east_pin_layer in $allowed_layers}] \
   settings "pin layers $flow::south_pin_layer and $flow::east_pin_layer"
 verdict [expr {$flow::scan_chains == $target_chains}] settings "$flow::scan_chains scan chains"
-verdict [expr {abs($flow::utilization * 100 - $target_utilization) < 1e-6}] settings \
-  "utilization target [expr {$flow::utilization * 100}]%"
+verdict [expr {$flow::die_size eq $target_outline}] settings "outline $flow::die_size um"
 
 # starting utilization, from the cells after the scan swap
 set core_area 0.0
@@ -91,7 +92,8 @@ while {[gets $source line] >= 0} {
 }
 close $source
 set placed_die "( [$die xMin] [$die yMin] ) ( [$die xMax] [$die yMax] )"
-verdict [expr {$floorplan_die eq $placed_die}] outline "die $placed_die, as floorplanned"
+verdict [expr {$floorplan_die eq $placed_die && [microns [$die dx]] == [lindex $target_outline 0]
+  && [microns [$die dy]] == [lindex $target_outline 1]}] outline "die $placed_die, as floorplanned"
 set utilization [expr {100.0 * $cell_area / $core_area}]
 verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
   [format "%.2f%% after the scan swap (%.0f um2 in %.0f um2)" $utilization $cell_area $core_area]

@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $width * $height}]
 }
 
-# square core on the site grid
+# the outline frozen at the RTL freeze, and the core inside its margins
 foreach library [[ord::get_db] getLibs] {
   set site_object [$library findSite $site]
   if {$site_object ne "NULL"} {
@@ -28,11 +28,13 @@ foreach library [[ord::get_db] getLibs] {
 }
 set site_width [$site_object getWidth]
 set row_height [$site_object getHeight]
-set side [ord::microns_to_dbu [expr {sqrt($cell_area / $utilization)}]]
-set core_width [expr {int(ceil(double($side) / $site_width)) * $site_width}]
-set core_height [expr {int(ceil(double($side) / $row_height)) * $row_height}]
 set margin_x [expr {$core_margin_sites * $site_width}]
 set margin_y [expr {$core_margin_rows * $row_height}]
+set core_width [expr {[ord::microns_to_dbu [lindex $die_size 0]] - 2 * $margin_x}]
+set core_height [expr {[ord::microns_to_dbu [lindex $die_size 1]] - 2 * $margin_y}]
+if {$core_width % $site_width != 0 || $core_height % $row_height != 0} {
+  error "floorplan: the outline $die_size leaves a core off the site grid"
+}
 set die_box [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]]
 set core_box [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 

@@ -13,7 +13,9 @@ set site CoreSite
 set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
 
 # floorplan
-set utilization 0.54
+# the outline was sized at the RTL freeze for a starting utilization of 54%
+# and is frozen since, as the top places every tile on its strap phase
+set die_size {617.28 623.70}
 set core_margin_sites 12
 set core_margin_rows 2
 set signal_layers Metal1-Metal4
