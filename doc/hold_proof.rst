@@ -2,9 +2,10 @@ Keid-KDP hold proof
 ===================
 
 A hold pattern on ``ctl_hold`` must change no DAC sample, only the cycle in which
-it leaves, and this must hold with configuration words in the stream. The proof
-shows it on the RTL of ``kdp_top`` with all six ``kdp_tile`` instances at their
-set ``EQ_TAPS``. It is an interval property in the sense of SAT-Based
+it leaves. This must hold with configuration words in the stream, segment enable
+words (tag 0x42) among them, and for enabled and disabled segments alike. The
+proof shows it on the RTL of ``kdp_top`` with all six ``kdp_tile`` instances at
+their set ``EQ_TAPS``. It is an interval property in the sense of SAT-Based
 Model-Checking, section 7.2 (Interval Property Checking): the design is unrolled
 over a short interval from an unconstrained state, so what passes holds at every
 edge of every path from reset. ``make proof`` runs it and ``make proof-fail`` runs
@@ -16,9 +17,16 @@ simulation, on two copies of ``kdp_top`` of which one gets hold patterns, and
 What is proved
 --------------
 
-The datapath state is every register and SRAM word of ``kdp_top`` except the
-receiver's port and classification registers, ``hold_q``, the reset stages and
-``dac_valid``. A held edge is an edge with ``hold_q`` high.
+The front end is the receiver's port registers and every register that they
+reach through logic alone. These are the classified word and its copies for the
+turn delay (``delay_word``) and the segment enables (``enable_word``), the
+configuration strobes, the registered D = 255 check (``offset_accept``),
+``hold_q`` and the copies of ``hold_q``, the tap strobes and the tap payload in
+each tile group. The datapath state is every other register and SRAM word of
+``kdp_top``, except ``fb_enable_q``, the reset stages and ``dac_valid``. It
+includes the segment enables ``u_collector.segment_off``. A held edge is an edge
+with ``hold_q`` high, and DAC word s is on while ``fb_enable_q`` is high and
+``segment_off[s]`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -30,26 +38,50 @@ receiver's port and classification registers, ``hold_q``, the reset stages and
    * - Held edge
      - one edge
      - At a held edge every register and SRAM word of the datapath state keeps
-       its value, unless it is the target of the configuration strobe of that
-       edge (table below). The SRAM outputs keep their values too.
+       its value, unless a strobe of that edge targets it or it is a DAC word
+       that is off (table below). The SRAM outputs keep their values too.
+   * - Segment enable
+     - one edge
+     - After an edge at which the collector's ``enable_write`` is high,
+       ``segment_off`` is the inverse of the collector's ``enable_data``. After
+       any other edge it keeps its value.
+   * - DAC words
+     - one edge
+     - After an edge at which word s is off, the word is zero, held edge or not.
+       After a held edge at which it is on, it keeps its value, and after an
+       advancing edge at which it is on, it equals ``seg_data`` of segment s.
    * - Sample flag
      - one edge
      - After a held edge ``dac_valid`` is low. After any other edge it equals
        the AND of the six ``seg_valid`` flags.
+   * - Hold copies
+     - one edge
+     - After every edge the hold input of each feeder, each tile, the turn
+       delay, the broadcast stage and the collector equals ``hold_q``.
    * - Classification
      - two edges
-     - Two edges after a port cycle, ``hold_q``, the configuration strobes and
-       the classified word are what the specification's classification table
-       gives for that cycle alone. A held cycle leaves ``hold_q`` high with no
-       strobe, a configuration word leaves ``hold_q`` high with its strobe and
-       payload, and a data or idle word leaves ``hold_q`` low with the word or
-       four zero corrections.
+     - Two edges after a port cycle, ``hold_q`` and what each unit takes at its
+       inputs are what the specification's classification table gives for that
+       cycle alone: the feeders' address and data strobes and payload, the
+       tiles' tap strobe, tap index and tap data, the turn delay's word, offset
+       strobe, offset accept and ring strobe, and the collector's enable strobe,
+       enable payload and ``fb_enable_q``. A held cycle leaves ``hold_q`` high
+       with no strobe, a configuration word leaves ``hold_q`` high with its
+       strobe and payload, and a data or idle word leaves ``hold_q`` low with the
+       word or four zero corrections at the turn delay.
    * - Front end
      - netlist
-     - The port registers reach no register other than the classified word,
-       the strobes and ``hold_q``, and ``fb_enable_q`` reaches only the DAC
-       words and their clock gate. The register list generator checks this on
-       the elaborated netlist.
+     - Each port register reaches only what its list in the register list
+       generator names. The payload register reaches only the word copies, the
+       tap payload and ``offset_accept``. The tag, valid and hold registers
+       reach only these, the strobes, ``hold_q`` and its copies.
+       ``fb_enable_q`` reaches only the DAC words and their clock gates,
+       ``enable_write`` only ``segment_off``, and ``segment_off`` only itself,
+       the DAC words and their clock gates. The generator checks this on the
+       elaborated netlist.
+
+The classification and the hold copies are checked in the state itself, so the
+base case of the proof and the bounded runs of the broken variants see them.
 
 A strobe may change only its own target, at the held edge that follows it.
 
@@ -65,8 +97,10 @@ A strobe may change only its own target, at the held edge that follows it.
      - the write address of feeder s, and for data one word of its SRAM
    * - turn offset or ring position
      - the turn delay's pointers, offset, write count and realignment flags
-   * - ``fb_enable_q`` low (not a strobe)
-     - the DAC words, which load zeros at every edge while feedback is disabled
+   * - segment enable
+     - ``segment_off``
+   * - ``fb_enable_q`` low or ``segment_off[s]`` high (not a strobe)
+     - DAC word s, which loads zeros at every edge while it is off
 
 How these properties give the hold requirement is set out in `From the proof to
 the requirement`_.
@@ -75,7 +109,7 @@ the requirement`_.
 Bound
 -----
 
-The held-edge property spans one edge and the classification two, and they are
+The one-edge properties span one edge and the classification two, and they are
 checked from an unconstrained state by k-induction at depth 3. The hold
 requirement asks for any pattern within the 17-cycle latency window, through a
 pipeline of 15 + D edges with D up to 254. Neither figure enters the bound,
@@ -85,6 +119,11 @@ on its own, and the words in flight, in the turn delay's SRAM and in the tiles,
 are part of the state that each of them keeps. With the steps in `From the proof
 to the requirement`_ the proof therefore covers patterns of any length and every
 offset, not only the window.
+
+The start state is arbitrary except that reset has been released for at least
+three cycles and that every unit's hold equals ``hold_q``. The second condition
+holds after every edge by the hold-copies property, and at reset because every
+copy resets high.
 
 
 Models and engine
@@ -115,20 +154,33 @@ Models and engine
        black boxes). It keeps the run short, and the products do not enter any
        property.
    * - Register list
-     - ``formal/kdp_registers.tcl`` elaborates ``kdp_top`` and writes one
-       assertion call per register and SRAM, so a register added to the RTL is
-       checked without an edit. It fails if a listed target or excluded name
-       matches nothing, or if a latch other than a clock gate appears.
+     - ``formal/kdp_registers.tcl`` elaborates ``kdp_top``, takes the front end
+       from what the port registers reach, and writes one assertion call per
+       register and SRAM of the datapath state, so a register added to the RTL
+       is checked without an edit. It keeps by hand, as name patterns, what
+       each front-end register may reach and which strobe may change which
+       register. It fails if a target or excluded pattern matches nothing, if a
+       register reaches one that its list does not name, or if a latch other
+       than a clock gate appears.
+   * - Sources
+     - ``mk/formal.mk`` passes the RTL files of ``rtl/`` (or of a broken
+       variant's copy) and the register list to ``formal/hold_step.sby``, which
+       reads them from the environment, so every run stays in the build folder
+       that make is given.
    * - Engine
      - SymbiYosys, ``smtbmc z3``, ``mode prove``, depth 3, base case and
        induction as two solver processes. No sum in the design is wider than
-       22 bits. A time-out or an undecided result fails ``make proof``.
+       22 bits, and the installed Yices is not used, since it can pass a false
+       property over wide sums. A time-out or an undecided result fails
+       ``make proof``.
 
 
 Results
 -------
 
-Run on the frozen RTL (``EQ_TAPS`` = 4, the tap bank written one tap per block).
+``make proof`` on commit 4af2193 (the RTL of commit e4a2a37, ``EQ_TAPS`` = 4,
+with the receiver's word copies, the registered D = 255 check and the tile
+groups' copies of ``hold_q``, the tap registers and the reset).
 
 .. list-table::
    :header-rows: 1
@@ -139,28 +191,75 @@ Run on the frozen RTL (``EQ_TAPS`` = 4, the tap bank written one tap per block).
      - Wall time
      - Solver time
    * - ``make proof``
-     - PASS by k-induction, with every register of the list (the tap bank
-       whole and by tap) and the 7 SRAMs checked
-     - 82 s
-     - 122 s
+     - PASS by k-induction, with 545 registers and memories listed, the 7 SRAMs
+       among them. Of these, 41 (the front end, the reset stages and
+       ``fb_enable_q``) and ``dac_valid`` have no held-edge check
+     - 199 s
+     - 246 s
    * - ``make proof-fail``, front end
-     - the check fails with ``port register tag_port reaches
+     - the check fails with ``register u_stream_rx.tag_port reaches
        u_turn_delay.feed_bucket``
-     - 4 s
+     - 3 s
      - none
    * - ``make proof-fail``, held edge
-     - FAIL with a trace, as expected, in which ``u_tile0.u_fir.history``
-       changes at a held edge that carries a tap write
-     - 97 s
-     - 98 s
+     - FAIL with a trace, as expected, in which the product registers of tile
+       0's equalizer change at a held edge that carries a tap write (108
+       assertions fail)
+     - 129 s
+     - 129 s
+   * - ``make proof-fail``, DAC word gate
+     - FAIL with a trace, as expected, on the DAC-word property: segment 2 is
+       off and its word keeps a value other than zero at a held edge
+     - 54 s
+     - 55 s
+
+The whole of ``make proof-fail`` took 191 s. Release 1.3's proof, run again on
+release 1.2's RTL on the same machine for comparison, took 217 s, so covering the
+segment enable and the copies costs no run time. Times vary from run to run
+with the machine's load.
 
 The front-end variant feeds the turn delay's ``hold_q`` input from ``~advance``,
 the receiver's combinational classification, instead of the hold register. The
 held-edge variant widens the enable of the equalizer's product gate to
 ``~hold | tap_write``, so that bank loads at the held edge of a tap write, the
-case of review finding R3. Both are made by ``make proof-fail`` in
-``build/formal/broken`` from the RTL, and the target passes only when both
-checks fail.
+case of review finding R3. The DAC word gate variant enables the clock gate of
+DAC word 2 by ``~hold_q`` alone, so a disabled segment keeps its last word
+through a hold. ``make proof-fail`` makes each from a copy of ``rtl/`` in its
+build folder, greps that the edit matched, and passes only when each check fails,
+the last one on the DAC-word property.
+
+The seven broken variants of the segment enable in ``tests/cases/segment_enable``,
+which the main testbench catches (see the verification document), were also run
+through the bounded task of the proof once, to see which of them the proof sees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Variant
+     - Proof
+     - Time
+   * - ``gate_without_enable``
+     - FAIL, DAC-word property
+     - 107 s
+   * - ``gated_register``
+     - FAIL, segment-enable property
+     - 176 s
+   * - ``late_write``
+     - front end: ``enable_write`` reaches ``u_collector.late_write``
+     - 1 s
+   * - ``loose_decode``
+     - FAIL, classification of the enable strobe
+     - 207 s
+   * - ``synchronous_reset``
+     - no failure, because the proof does not cover reset
+     - 123 s
+   * - ``valid_on_enables``
+     - front end: ``segment_off`` reaches ``u_collector.dac_valid``
+     - 1 s
+   * - ``write_needs_feedback``
+     - front end: ``fb_enable_q`` reaches ``u_collector.segment_off``
+     - 1 s
 
 
 From the proof to the requirement
@@ -168,11 +267,12 @@ From the proof to the requirement
 
 Copy A of ``kdp_top`` takes a stream without holds and copy B the same stream
 with a hold pattern on ``ctl_hold``. Both start from the same reset, with scan off
-and with feedback enabled before the first hold and kept enabled. The steps below
-lead from the proved properties to the requirement that B gives the same DAC
-samples as A, in the same order, each later by the held cycles before it. Each
-step names what it rests on: a property of the proof, the comparison testbench
-(`Comparison testbench`_), the equivalence check, or an argument.
+and with feedback enabled before the first hold and kept enabled. Segment enable
+words may come anywhere in the stream. The steps below lead from the proved
+properties to the requirement that B gives the same DAC samples as A, in the same
+order, each later by the held cycles before it. Each step names what it rests on:
+a property of the proof, the comparison testbench (`Comparison testbench`_), the
+equivalence check, or an argument.
 
 .. list-table::
    :header-rows: 1
@@ -190,23 +290,26 @@ step names what it rests on: a property of the proof, the comparison testbench
        source follows.
    * - 2
      - At every edge the next datapath state depends only on the datapath state,
-       the classified word, the strobes, ``hold_q`` and ``fb_enable_q``.
+       what the units take from the front end (word copies, strobes, tap
+       registers and hold copies) and ``fb_enable_q``.
      - Proof, front end.
    * - 3
      - Every word that B takes, data, idle or configuration, puts the same
-       classified word, strobes and ``hold_q`` into B as into A. Every held cycle
-       of B gives a held edge with no strobe.
-     - Proof, classification.
+       inputs into every unit of B as into A. Every held cycle of B gives a held
+       edge with no strobe, and every unit sees it as held.
+     - Proof, classification and hold copies.
    * - 4
-     - A held edge without a strobe leaves B's datapath state as it was, and no
-       sample leaves at it.
-     - Proof, held edge and sample flag.
+     - A held edge without a strobe leaves B's datapath state as it was, except
+       that a DAC word that is off loads zero, and no sample leaves at it.
+     - Proof, held edge, DAC words and sample flag.
    * - 5
      - A configuration word is one held edge with its strobe in both copies. The
        strobe changes only its own target, and because the state and the payload
-       are the same in both copies (steps 2 and 3), it writes the same value.
-     - Proof, held edge (strobe table), for the target. Argument for the equal
-       value, checked by the comparison testbench.
+       are the same in both copies (steps 2 and 3), it writes the same value. An
+       enable word writes the inverse of its payload into ``segment_off``.
+     - Proof, held edge (strobe table) and segment enable, for the target and
+       the enables. Argument for the equal value of the other targets, checked
+       by the comparison testbench.
    * - 6
      - Steps 4 and 5 also hold with the real products, the kit's SRAM models and
        the clock-gate cell in place of the proof's free values and models.
@@ -217,15 +320,19 @@ step names what it rests on: a property of the proof, the comparison testbench
    * - 7
      - By induction over the taken words, B's datapath state after the edge that
        processes its n-th word equals A's after its n-th word. The held edges of
-       B between two taken words change nothing.
-     - Argument from steps 1 to 6, checked in bounded form by the comparison
-       testbench.
+       B between two taken words change nothing but DAC words that are off, and
+       those are zero in both copies after the next taken word, since a word that
+       is off loads zero at every edge.
+     - Argument from steps 1 to 6 and the DAC-word property, checked in bounded
+       form by the comparison testbench.
    * - 8
      - The DAC words are part of the datapath state and ``dac_valid`` is high only
-       after an advancing edge, so B's k-th sample set equals A's k-th and leaves
-       later by exactly the number of B's held cycles before it.
-     - Argument from steps 4 and 7, checked sample by sample and cycle by cycle
-       by the comparison testbench.
+       after an advancing edge, at which a word that is on takes its segment's
+       output and one that is off is zero. B's k-th sample set therefore equals
+       A's k-th, for enabled and disabled segments, and leaves later by exactly
+       the number of B's held cycles before it.
+     - Argument from steps 4 and 7 and the DAC-word property, checked sample by
+       sample and cycle by cycle by the comparison testbench.
    * - 9
      - No step depends on the length of the pattern or on D, so every pattern
        within the 17-cycle window is covered, and longer ones too.
@@ -273,6 +380,13 @@ or the refused 255), ring positions and tags with no target. A quarter of them e
 with a ring position word. Turn offsets stay below 64, so that most turn-delay
 reads return written words and few compared samples are zero.
 
+The testbench is locked with the release 1.2 stream. It sends tag 0x42 only as
+one of the tags from 0x42 to 0xFF that it counts as having no target, so enable
+words are rare in its runs. Seeds 1 to 4 give the same figures on the present RTL
+as on release 1.2's, so no segment was disabled in them. The segment enable under
+hold therefore rests on the proof and on the main testbench's segment runs against
+the reference model, not on this comparison.
+
 The testbench collects the six DAC words of each copy in every cycle with
 ``dac_valid`` high, and compares the sets in order. A run fails when
 
@@ -286,7 +400,8 @@ The testbench collects the six DAC words of each copy in every cycle with
 
 ``make hold-compare`` runs seeds 1 to 4 in the simulator with a limit of 120 s
 each, and passes only when every run ends with ``BENCH PASS``. A crash, a time-out
-or a missing verdict fails it. Its output is in ``build/formal/hold_compare``.
+or a missing verdict fails it. Its output is in the build folder's
+``formal/hold_compare``.
 
 .. list-table::
    :header-rows: 1
@@ -323,16 +438,16 @@ or a missing verdict fails it. Its output is in ``build/formal/hold_compare``.
      - 300,168
      - 231,860
 
-All four runs pass on the frozen RTL. Each takes under a second in the simulator,
-and the target about 2 s.
+All four runs pass on the RTL of commit e4a2a37. Each takes under a second in the
+simulator, and the target about 4 s.
 
 ``make hold-compare-fail`` builds the front-end variant of ``make proof-fail`` in
-``build/formal/hold_compare_broken``, the turn delay enabled from ``~advance``
-instead of ``hold_q``, and runs the same four seeds on it. It passes only when
-every run ends with ``BENCH FAIL`` on a sample set that differs between the
-copies. It does so in all four, early in each run (sample sets 169, 218, 184 and
-154, in cycles 1,770 to 1,844). In seed 1, sample 0 of segment 0 is 59 without
-holds and 2 with them.
+the build folder's ``formal/hold_compare_broken``, the turn delay enabled from
+``~advance`` instead of ``hold_q``, and runs the same four seeds on it. It passes
+only when every run ends with ``BENCH FAIL`` on a sample set that differs between
+the copies. It does so in all four, early in each run (sample sets 169, 218, 184
+and 154, in cycles 1,760 to 1,844). In seed 1, sample 0 of segment 0 is 59
+without holds and 2 with them.
 
 Open steps
 ~~~~~~~~~~
@@ -345,6 +460,10 @@ These rest on argument alone:
   patterns longer than 17 cycles, and turn offsets from 64 to 254. The main
   testbench covers those offsets and holds of 18 to 120 cycles against the
   reference model, not by a comparison of two copies.
+- Steps 7 and 8 for disabled segments, which the comparison testbench does not
+  reach (see above). The main testbench's ``segment_hold`` and ``segment_burst``
+  runs check disabled segments through holds and coefficient reloads against the
+  reference model.
 - Step 10 for the comparison. The comparison testbench runs on the RTL only, and
   the netlists rest on the equivalence check.
 
@@ -352,14 +471,19 @@ These rest on argument alone:
 What it leaves out
 ------------------
 
-* Reset. The start state has reset released for at least three cycles. What a
-  reset does is the testbench's.
-* Feedback disabled. The DAC words may then change at a held edge, because they
-  load zeros at every edge, as specified.
+* Reset. The start state has reset released for at least three cycles, and the
+  tile groups' reset synchronizers are not checked against the top's. What a
+  reset does is the testbench's, so the synchronous-reset variant of the segment
+  enable passes the proof.
+* Changes of feedback enable in the comparison. The DAC-word property covers
+  feedback disabled at any edge, but ``ctl_fb_enable`` takes effect at a cycle
+  and not at a point of the stream, so a hold moves its effect against the
+  samples, as specified.
 * Scan. ``scan_en`` and ``scan_mode`` are low.
-* Arithmetic and the values that configuration words write. Products are free
-  values, and the proof shows only where and when a write lands. The testbench
-  checks every sample bit-exact against the model.
+* Arithmetic and the values that configuration words write, apart from the
+  segment enables. Products are free values, and the proof shows only where and
+  when a write lands. The testbench checks every sample bit-exact against the
+  model.
 * The kit's cells. The SRAMs and the clock gate are replaced by the models above,
   written from the macro datasheet and the cell's function, so their timing and
   the BIST path are not covered.
