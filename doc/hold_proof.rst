@@ -253,7 +253,7 @@ through the bounded task of the proof once, to see which of them the proof sees.
      - 207 s
    * - ``synchronous_reset``
      - no failure, because the proof does not cover reset
-     - 123 s
+     - 107 s
    * - ``valid_on_enables``
      - front end: ``segment_off`` reaches ``u_collector.dac_valid``
      - 1 s
