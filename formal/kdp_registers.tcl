@@ -17,7 +17,7 @@ set latch_file [file join $folder latches.txt]
 # which changes at held edges by design
 set payload {u_stream_rx.word u_stream_rx.delay_word u_stream_rx.enable_word u_stream_rx.offset_accept
              group*_tap_index group*_tap_data}
-set classified [concat $payload {u_stream_rx.address_write u_stream_rx.data_write u_stream_rx.tap_write
+set classified [concat $payload {u_stream_rx.address_write u_stream_rx.data_write
                                  u_stream_rx.offset_write u_stream_rx.ring_write u_stream_rx.enable_write
                                  u_pipe_ctrl.hold_q group*_hold_q group*_tap_write}]
 set port_registers {u_stream_rx.data_port u_stream_rx.tag_port u_stream_rx.valid_port u_stream_rx.hold_port}
