@@ -2,6 +2,8 @@ TOP_BUILD := $(BUILD)/top
 TOP_NETLIST ?= $(BUILD)/synth/kdp_top/kdp_top.v
 TOP_SDC := constraints/kdp_top.func150.sdc
 TOP_SHIFT_SDC := constraints/kdp_top.shift.sdc
+# the 135 MHz grade's constraints, handed off beside the 150 MHz ones
+TOP_SDC_135 := constraints/kdp_top.func.sdc
 # the tile's abstract without its TopMetal obstructions, for the top's own
 # layout, and the full one, to which the grid stage holds the top's straps
 TOP_TILE_LEF ?= $(BUILD)/tile/views/kdp_tile.flow.lef
@@ -139,8 +141,8 @@ $(TOP_BUILD)/fill.odb $(TOP_BUILD)/fill.def &: $(TOP_BUILD)/fill_db.inputs
 	@FILL_DB=$(TOP_BUILD)/final.odb FILL_RECTS=$(TOP_BUILD)/fill.rects FILL_OUT=$(TOP_BUILD)/fill \
 	  $(call pnr_run,flow/common/fill.tcl,$(TOP_BUILD)/logs/fill_db.log)
 
-# hand-off views: abstract, netlist and constraints, then timing models and
-# parasitics one session a corner
+# hand-off views: abstract, netlist and constraints of both grades, then
+# timing models and parasitics one session a corner
 TOP_VIEWS := $(TOP_BUILD)/views
 
 handoff: $(TOP_BUILD)/views.done $(TOP_VIEWS)/kdp_top.gds $(TOP_VIEWS)/kdp_tile.v
@@ -155,7 +157,8 @@ $(TOP_VIEWS)/kdp_tile.v: $(BUILD)/tile/final.v
 	cp $< $@
 
 # each corner's parasitics are the nominal extraction scaled to that corner
-$(TOP_BUILD)/views.inputs: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/fill.def $(TOP_SDC) flow/top/views.tcl \
+$(TOP_BUILD)/views.inputs: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/fill.def $(TOP_SDC) $(TOP_SDC_135) \
+    flow/top/views.tcl flow/top/sdc_view.tcl \
     flow/top/abstract.tcl flow/top/antenna.tcl flow/common/extract.tcl $(TOP_TILE_LEF) $(top_common) $(top_fast) \
     $(TOP_TILE_LIB_TYPICAL) content-stamp-force
 	@$(call content_stamp,$@,$(filter-out content-stamp-force,$^),$(top_env) $(TOP_CORNERS),$(PNR))
@@ -176,6 +179,9 @@ $(TOP_BUILD)/views.done: $(TOP_BUILD)/views.inputs
 	  EXTRACT_SCALES="$(TILE_VIEW_SCALES)" $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit \
 	  flow/common/extract.tcl >$(TOP_BUILD)/logs/extract_nofill.log 2>&1 || \
 	  { tail -n 20 $(TOP_BUILD)/logs/extract_nofill.log; exit 1; }
+	@echo "top: constraints of the 135 MHz grade"
+	@$(top_env) TOP_SDC=$(TOP_SDC_135) TOP_VIEW_SDC=kdp_top_135.sdc \
+	  $(call pnr_run,flow/top/sdc_view.tcl,$(TOP_BUILD)/logs/sdc_view.log)
 	@for corner in $(TOP_CORNERS); do \
 	  echo "top: views at the $$corner corner"; \
 	  TOP_CORNER=$$corner $(top_env) $(call pnr_run,flow/top/views.tcl,$(TOP_BUILD)/logs/views_$$corner.log); \
