@@ -137,21 +137,25 @@ included, and ``make layout-top`` ends with it.
      - The 150 MHz grade's mission-mode constraints as the routed top holds
        them, with the clock propagated and the port budgets referred to the
        clock pin of a register at the mean arrival.
+   * - ``kdp_top_135.sdc``
+     - The 135 MHz grade's mission-mode constraints, in the same form.
    * - ``kdp_top.model.sdc``
      - The same constraints without the driving cells, from which the models
        are made.
 
 The models state setup and hold times and clock-to-output delays, which do not
-depend on the period, so the same models serve both grades. For the 135 MHz
-grade the chip takes the clock period of ``constraints/kdp_top.func.sdc``, which
-``make handoff`` does not copy into the views.
+depend on the period, so the same models serve both grades. ``kdp_top.sdc``
+holds the 150 MHz grade's constraints and ``kdp_top_135.sdc`` the 135 MHz
+grade's, each as the clock tree left them.
 
 The models contain each tile as its own timing model, made in the same way from
 the tile's layout. ``make check-models`` times the slow, typical and fast models
 against flat timing of both final netlists with each corner's parasitics with the
 fill, at every port arc and at three pairs of input edge and output load (0.03 ns
 with 5 fF, 0.1 ns with 20 fF, 0.4 ns with 80 fF), and fails on a difference over
-10 ps or 2%. Flat timing of both netlists is the project's check
+10 ps or 2%. The chip must therefore drive every input with an edge of 0.03 to
+0.4 ns and load every output with 5 to 80 fF. Outside that range the models
+were not compared. Flat timing of both netlists is the project's check
 ``check-flat-timing``.
 
 
