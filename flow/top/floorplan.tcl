@@ -64,61 +64,21 @@ if {$elbow > $south_arm} {
   set south_arm $elbow
 }
 
-# outline at a scale k of the notch: the notch takes notch_fraction of the
-# bounding rectangle, and the macros and cells take utilization of the L core
-proc outline_at {k} {
-  upvar west_arm west_arm notch_width notch_width notch_height notch_height
-  upvar notch_fraction fraction margin margin
-  lassign $fraction part whole
-  set width [expr {$west_arm + $k * $notch_width}]
-  set notch_area [expr {$k * $notch_width * $k * $notch_height}]
-  set height [expr {$notch_area * $whole / ($part * $width)}]
-  set core [expr {($width - 2 * $margin) * ($height - 2 * $margin) - $notch_area}]
-  return [list $width $height $core]
-}
-set low 0.5
-set high 4.0
-for {set step 0} {$step < 60} {incr step} {
-  set k [expr {($low + $high) / 2.0}]
-  lassign [outline_at $k] die_width die_height core_area
-  if {$total_area / $core_area > $utilization} {
-    set low $k
-  } else {
-    set high $k
-  }
-}
-
-# the notch width over the die width as a fraction p/q, so that with
-# W = q t, a = p t, H = whole p s and b = part q s the notch is exactly
-# part/whole of the die
-set ratio [expr {$k * $notch_width / $die_width}]
-set best_error 1.0
-# p/q is taken at or under the ratio, so the west arm keeps its width
-for {set q 2} {$q <= 100} {incr q} {
-  set p [expr {int(floor($ratio * $q))}]
-  set error [expr {abs($ratio - double($p) / $q)}]
-  if {$error < $best_error - 1e-9} {
-    set best_error $error
-    set best [list $p $q]
-  }
-}
-lassign $best p q
+# the outline frozen at the RTL freeze: the bounding rectangle and the
+# notch's south-west corner, sized then so that the notch takes exactly
+# notch_fraction of the rectangle and the macros and cells take the starting
+# utilization of the L core; it stays as the chip's partition holds it
+lassign $frozen_outline die_width die_height notch_west notch_south
+set W [units $die_width]
+set H [units $die_height]
+set notch_x [units $notch_west]
+set notch_y [units $notch_south]
+set notch_x_size [expr {$W - $notch_x}]
+set notch_y_size [expr {$H - $notch_y}]
 lassign $notch_fraction part whole
-# die edges on a 0.01 um step
-set grid 10
-# the west arm is never cut below its least width
-set t [expr {round([units $die_width] / double($q * $grid))}]
-set least_t [expr {int(ceil([units $west_arm] / double(($q - $p) * $grid)))}]
-if {$t < $least_t} {
-  set t $least_t
+if {$notch_x_size * $notch_y_size * $whole != $W * $H * $part} {
+  error "floorplan: the notch of $frozen_outline is not $part/$whole of the bounding rectangle"
 }
-set s [expr {round([units $die_height] / double($whole * $p * $grid))}]
-set W [expr {$q * $t * $grid}]
-set notch_x_size [expr {$p * $t * $grid}]
-set H [expr {$whole * $p * $s * $grid}]
-set notch_y_size [expr {$part * $q * $s * $grid}]
-set notch_x [expr {$W - $notch_x_size}]
-set notch_y [expr {$H - $notch_y_size}]
 
 # the arms must still hold their macros
 if {$notch_x < [units $west_arm] || $notch_y < [units $south_arm]} {

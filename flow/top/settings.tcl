@@ -58,7 +58,10 @@ set tile_master kdp_tile
 set feeder_pattern {u_feeder%d[./]}
 
 # floorplan targets
+# the starting utilization that sized the outline at the RTL freeze, and that
+# outline, frozen since: bounding rectangle and the notch's south-west corner
 set utilization 0.52
+set frozen_outline {2831.26 2745.90 1388.92 1128.87}
 # notch over bounding rectangle, as a fraction
 set notch_fraction {3 10}
 
