@@ -8,6 +8,9 @@ from fractions import Fraction
 # targets of the specification
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
+# the outline frozen at the RTL freeze: bounding rectangle, then the notch's
+# south-west corner, in um
+FROZEN_OUTLINE = (2831.26, 2745.90, 1388.92, 1128.87)
 NOTCH_FRACTION = Fraction(3, 10)
 CHANNEL_LIMIT = 25.0
 CAPTURE_REACH = 50.0
@@ -250,6 +253,11 @@ def main():
         return finish()
     notch = (notch_x, notch_y, width, height)
     notch_area = (width - notch_x) * (height - notch_y)
+    frozen = tuple(round(value * units) for value in FROZEN_OUTLINE)
+    verdict((width, height, notch_x, notch_y) == frozen, "outline",
+            "die %.2f x %.2f um with the notch from x %.2f y %.2f, frozen at %s" % (
+                microns(width), microns(height), microns(notch_x), microns(notch_y),
+                " ".join("%.2f" % value for value in FROZEN_OUTLINE)))
     verdict(Fraction(notch_area, width * height) == NOTCH_FRACTION, "outline",
             "die %.2f x %.2f um, notch %.2f x %.2f um from x %.2f y %.2f, %.6f of the bounding rectangle" % (
                 microns(width), microns(height), microns(width - notch_x), microns(height - notch_y),
