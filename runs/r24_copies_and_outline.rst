@@ -1,4 +1,4 @@
-Run r23: the copies placed, and the tile's outline
+Run r24: the copies placed, and the tile's outline
 ==================================================
 
 Commit 7593a1c, with the RTL of commits aafb676 and e4a2a37, was laid out from
@@ -20,7 +20,7 @@ What it decided
 
 - With the copies between their tiles, the one-cycle paths into the tiles
   gained 2.0 ns in flat timing with the fill (+2.080 ns against +0.073 ns in
-  run r22). The worst flat path is now inside a tile, from a tap register to a
+  run r23). The worst flat path is now inside a tile, from a tap register to a
   product register of the equalizer, at +0.285 ns.
 - The tile's floorplan sized its core from the cell area, and the 150 MHz
   synthesis, 2% smaller in cell area, shrank the die to 614.88 x 619.92 um.
@@ -30,4 +30,20 @@ What it decided
   35%. The floorplan now takes the frozen outline of 617.28 x 623.70 um
   (commit 39f2703); the fill then reaches 36.5% and 37.1%.
 
-The next run is ``make signoff`` on the corrected layouts.
+``make signoff SIGNOFF_FLAGS=--record`` was then started on the corrected tile,
+and stopped by hand once the top's runs had shown a fault of the same kind:
+
+::
+
+  signoff-tile           pass     398 s  SIGNOFF PASS kdp_tile: 28 passed; ...
+  signoff-tile-150       pass     362 s  SIGNOFF PASS kdp_tile_150: 28 passed; ...
+  ERROR ir           0 of 2 items passed, 352 s
+          error drop/VDD: power.sources: ['TopMetal2', 12.08, 2731.99] lies on no wire of VDD
+
+The top's floorplan too sized the L from the cell area, and the copies and the
+150 MHz synthesis, 8% more of the top's own cell area, grew the bounding
+rectangle to 2,833.05 x 2,750.80 um, over the outline goal. The tiles moved one
+row north with it, and the TopMetal2 straps 24.56 um south, off the feed points
+of the sign-off configuration. The top's floorplan now takes the frozen outline
+as well (commit 6080e93), and the straps are back on the feed points. The
+tile's two runs, on an unchanged tile, stand and were recorded.

@@ -1,5 +1,5 @@
-Run r22: release 1.3's design laid out at 6.666 ns
-=================================================
+Run r23: release 1.3's design laid out at 6.666 ns
+==================================================
 
 Before any change for speed, release 1.3's sources (commit f388bc5) were laid
 out with synthesis left at 7.407 ns and the tile's and top's stages reading
