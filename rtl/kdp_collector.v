@@ -23,8 +23,8 @@ module kdp_collector (
 );
 
   // segment enables, stored inverted so that reset enables every segment
-  // the hold is a mux on the free-running clock, because the register is
-  // built from spare flip-flops, which have no enable and no gated clock
+  // the register is on the free-running clock, because the 0x42 word is
+  // written at a held edge, which a clock gated by hold would skip
   reg [5:0] segment_off;
 
   always @(posedge clk or negedge rst_n) begin
