@@ -101,7 +101,7 @@ foreach latch [read_names $latch_file] {
 # valid flag tells a new sample from a held one
 set excluded {
   {^u_stream_rx\.fb_enable_q$} FRONT
-  {^(u_reset_sync|u_group[0-9]+_reset)\.u_sync\.(first_stage|second_stage)$} FRONT
+  {^u_reset_sync\.u_sync\.(first_stage|second_stage)$} FRONT
   {^u_tile[0-5]\.reset_retimed_n$} FRONT
   {^u_collector\.dac_valid$} VALID
 }
