@@ -475,33 +475,18 @@ Reset
 -----
 
 There is one clock domain, so this is the only reset. ``rst_n`` is active low and
-asynchronous at the port. It enters four synchronizers (``kdp_reset_sync``), each
-of two stages without a clear, so both assertion and release of every internal
-reset are synchronous to ``clk``. Each tile retimes its reset once more. No
-register therefore leaves or enters reset in the middle of a cycle, and no SRAM
-access is cut short.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Synchronizer
-     - Clears
-   * - ``u_reset_sync``
-     - every register of the top, the copies of hold and the tap registers
-       included
-   * - ``u_group0_reset``
-     - ``u_tile0``, ``u_tile1``
-   * - ``u_group1_reset``
-     - ``u_tile2``, ``u_tile3``
-   * - ``u_group2_reset``
-     - ``u_tile4``, ``u_tile5``
-
-Each tile group's synchronizer is placed between its two tiles, so that the reset
-reaches them in one cycle from a register beside them, like hold.
+asynchronous at the port. The top's reset synchronizer (``u_reset_sync``, a
+``kdp_reset_sync``) samples it through two stages without a clear, so both
+assertion and release of the internal reset are synchronous to ``clk``. Its
+output clears every register of the top, the copies of hold and the tap
+registers included, and drives the ``rst_n`` pin of every tile, where the tile's
+retiming register takes it once more before it clears the tile. No register
+therefore leaves or enters reset in the middle of a cycle, and no SRAM access is
+cut short.
 
 ``clk`` must run while ``rst_n`` is low. The minimum reset length is 4 cycles of
 ``clk`` with ``rst_n`` low: two to reach the top's registers, one more to reach
-the tiles, and one to clear them. Let k be the first edge at which the top's
+the tiles, and one to clear them. Let k be the first edge at which the
 synchronizer samples ``rst_n`` high. The port word of the cycle that ends at edge
 k + 2 is the first one that is taken. Words before it are dropped and ``hold_q``
 stays set. Let m be the first edge at which it samples ``rst_n`` low. The port
@@ -527,18 +512,7 @@ arrives are dropped and load no row into the tiles.
    * - collector
      - DAC words zero, ``dac_valid`` low, all six segments enabled
 
-The four synchronizers sample ``rst_n`` independently. Where ``rst_n`` changes
-within the setup and hold window of a ``clk`` edge, a group's synchronizer can
-resolve the change one edge earlier or later than the top's. The tiles of that
-group then enter or leave reset one edge earlier or later than stated above,
-and than the tiles of the other groups. In mission mode this changes nothing at
-the ports. The tile edge that is gained or lost falls where the top's registers
-are in reset or have just left it, so ``hold_q``, its copies and the tap strobes
-still hold their reset values, and no tile register changes at that edge in any
-case. With ``scan_mode`` high the synchronizers are bypassed and the case cannot
-arise.
-
-While ``scan_mode`` is high the synchronizers and the tiles' retiming registers
+While ``scan_mode`` is high the synchronizer and the tiles' retiming registers
 are bypassed and ``rst_n`` acts directly. Every register of the top and the tiles
 then clears as ``rst_n`` falls, even for part of a cycle, and is released as it
 rises. The tester changes ``rst_n`` between 0 and 8.0 ns after a ``clk`` edge,
@@ -553,11 +527,8 @@ advancing edges.
 The top's registers clear one edge before the tiles' do. If ``scan_mode`` rises
 with ``rst_n`` high in the cycle between, the top restarts from reset while the
 tiles keep their pipeline, matrices, taps and valid flags, and ``dac_valid``
-follows those flags. This is the one case in which the independent
-synchronizers show at the ports: a group whose synchronizer took an edge-coincident fall of ``rst_n`` one
-edge early has its tiles cleared at the same edge as the top, so those tiles
-restart from reset as well. ``scan_mode`` stays high through the whole test, shift
-and capture, and only ``scan_en`` changes, so no scan flip-flop can drive a reset.
+follows those flags. ``scan_mode`` stays high through the whole test, shift and
+capture, and only ``scan_en`` changes, so no scan flip-flop can drive a reset.
 ``rst_n`` is held high during capture unless the pattern tests the reset itself.
 
 
@@ -624,6 +595,6 @@ of the top, and each tile checks them at its own clears with 14.5 ns outside
 the tile, which covers the top's wire to the farthest tile. The top's own
 sign-off times that wire only against the tiles' timing models, which describe
 mission mode, so flat timing of both levels in the ``shift`` mode times the
-whole path from the port to every clear. The reset paths from the synchronizers
+whole path from the port to every clear. The reset paths from the synchronizer
 and the tiles' retiming registers to the clears are not selected in a capture,
 and are timed in ``func``.
