@@ -464,7 +464,7 @@ crash or a run past its time limit fails a check.
        ``scan_mode`` high: zeros, a walking one, ones, a walking zero,
        alternating bits and alternating pairs. Then one capture with
        ``scan_mode`` still high, once with zeros in the reset flops (the
-       synchronizers' stages, the tiles' retiming registers) and once with
+       synchronizer's stages, the tiles' retiming registers) and once with
        ones.
      - 3 chains in the tile and 21 at the top. ``scan_out`` is ``scan_in``
        delayed by the traced length, the measured length is the traced one,
@@ -479,7 +479,7 @@ crash or a run past its time limit fails a check.
        idle cycles. Registers are read from the simulator's dump.
      - After reset ``dac_valid`` and ``scan_out`` are known and the DAC words
        zero. Every configuration and control register bit, the tile groups'
-       copies and the synchronizers' stages included, is known after reset
+       copies and the synchronizer's stages included, is known after reset
        and after the idle cycles, and ``dac_valid`` is high after them (review
        R4).
      - An RTL copy in which the turn offset has no reset.
@@ -578,15 +578,15 @@ crash or a run past its time limit fails a check.
        gated clock, a reset from ``rst_n``, a flip-flop off its chain, untied
        inputs and a driven output, and too few groups.
    * - ``check-floorplan-top`` (one-cycle item)
-     - Every tile's ``hold``, coefficient control, tap and ``rst_n`` pins,
-       traced back through repeaters to the register that drives them, or to
-       the whole group synchronizer behind ``rst_n``, and the distance of each
-       such cell from the tile that it drives.
-     - Every pin driven from a register or a synchronizer without logic
-       between, and every such cell within 350 um of its tile.
+     - Every tile's ``hold``, coefficient control and tap pins, traced back
+       through repeaters to the register that drives them, and the distance
+       of each such register from the tile that it drives. ``rst_n`` is not
+       traced, because it comes from the top's one synchronizer through a
+       buffer tree, and flat timing covers it.
+     - Every pin driven from a register without logic between, and every
+       such register within 350 um of its tile.
      - The bad floorplan in ``tests/cases/top_floorplan_bad``, with a hold
-       register about 980 um from its tile and a synchronizer stage 383 um
-       from it.
+       register about 980 um from its tile.
    * - ``check-release``
      - SHA-256 digests of both levels' final DEF and GDS files against
        ``runs/release_2.0.sha256``. ``make signoff`` runs it after the layouts
