@@ -74,9 +74,6 @@ module kdp_top (
   wire [39:0] seg_data5;
   wire [5:0] seg_valid;
   wire [2:0] unused_scan_in;
-  wire group0_rst_n;
-  wire group1_rst_n;
-  wire group2_rst_n;
 
   reg group0_hold_q;
   reg [1:0] group0_tap_write;
@@ -169,32 +166,6 @@ module kdp_top (
   end
 
   assign tap_write = {group2_tap_write, group1_tap_write, group0_tap_write};
-
-  // each tile group has a reset synchronizer of its own beside it, since
-  // copies of the top's second stage would give its first stage more than
-  // one load. A group that resolves an edge of rst_n one cycle apart from the
-  // top changes nothing at the ports in mission mode, because the tile edge
-  // that it gains or loses always has hold_q set and the tap strobes low.
-  kdp_reset_sync u_group0_reset (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (group0_rst_n)
-  );
-
-  kdp_reset_sync u_group1_reset (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (group1_rst_n)
-  );
-
-  kdp_reset_sync u_group2_reset (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (group2_rst_n)
-  );
 
   // turn delay and broadcast
   kdp_turn_delay u_turn_delay (
@@ -325,7 +296,7 @@ module kdp_top (
   // segment tiles
   kdp_tile u_tile0 (
     .clk         (clk),
-    .rst_n       (group0_rst_n),
+    .rst_n       (rst_sync_n),
     .hold        (group0_hold_q),
     .bcast_data  (bcast_data),
     .bcast_valid (bcast_valid),
@@ -346,7 +317,7 @@ module kdp_top (
 
   kdp_tile u_tile1 (
     .clk         (clk),
-    .rst_n       (group0_rst_n),
+    .rst_n       (rst_sync_n),
     .hold        (group0_hold_q),
     .bcast_data  (bcast_data),
     .bcast_valid (bcast_valid),
@@ -367,7 +338,7 @@ module kdp_top (
 
   kdp_tile u_tile2 (
     .clk         (clk),
-    .rst_n       (group1_rst_n),
+    .rst_n       (rst_sync_n),
     .hold        (group1_hold_q),
     .bcast_data  (bcast_data),
     .bcast_valid (bcast_valid),
@@ -388,7 +359,7 @@ module kdp_top (
 
   kdp_tile u_tile3 (
     .clk         (clk),
-    .rst_n       (group1_rst_n),
+    .rst_n       (rst_sync_n),
     .hold        (group1_hold_q),
     .bcast_data  (bcast_data),
     .bcast_valid (bcast_valid),
@@ -409,7 +380,7 @@ module kdp_top (
 
   kdp_tile u_tile4 (
     .clk         (clk),
-    .rst_n       (group2_rst_n),
+    .rst_n       (rst_sync_n),
     .hold        (group2_hold_q),
     .bcast_data  (bcast_data),
     .bcast_valid (bcast_valid),
@@ -430,7 +401,7 @@ module kdp_top (
 
   kdp_tile u_tile5 (
     .clk         (clk),
-    .rst_n       (group2_rst_n),
+    .rst_n       (rst_sync_n),
     .hold        (group2_hold_q),
     .bcast_data  (bcast_data),
     .bcast_valid (bcast_valid),

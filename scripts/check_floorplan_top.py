@@ -15,8 +15,8 @@ NOTCH_FRACTION = Fraction(3, 10)
 CHANNEL_LIMIT = 25.0
 CAPTURE_REACH = 50.0
 CLOCK_CORNER_REACH = 30.0
-# registers behind the tiles' one-cycle pins and rst_n, from the tile they
-# drive: a group's shared copy sits between its two tiles, 303 um from the
+# registers behind the tiles' one-cycle pins, from the tile they drive: a
+# group's shared copy sits between its two tiles, 303 um from the
 # box of the farther one in the placed layout, and the limit leaves 47 um
 ONE_CYCLE_REACH = 350.0
 # notch pins stand off the notch by their layer's spacing, since the router
@@ -527,24 +527,6 @@ class Netlist:
             net = self.net_of.get((driver[0], self.signal_pins(driver[0], "INPUT")[0]))
         return None
 
-    def synchronizer(self, instance, most=4):
-        """A reset synchronizer behind its last cell: the cells reached back
-        through logic inputs and register data pins up to the ports, or None
-        where that takes more than most cells."""
-        cells = {instance}
-        frontier = [instance]
-        while frontier:
-            cell = frontier.pop()
-            inputs = ["D"] if self.is_register(cell) else self.signal_pins(cell, "INPUT")
-            for pin in inputs:
-                source = self.source(cell, pin)
-                if source is not None and source[0] != "PIN" and source[0] not in cells:
-                    cells.add(source[0])
-                    frontier.append(source[0])
-            if len(cells) > most:
-                return None
-        return sorted(cells)
-
     def scan_loads(self, net):
         """Scan inputs and scan output ports reached from a net through repeaters."""
         found = []
@@ -736,7 +718,7 @@ def check_one_cycle(settings, units, boxes, netlist):
         if tile not in boxes:
             continue
         for pin in netlist.signal_pins(tile, "INPUT"):
-            if pin != "rst_n" and not any(fnmatch.fnmatchcase(pin, pattern) for pattern in patterns):
+            if not any(fnmatch.fnmatchcase(pin, pattern) for pattern in patterns):
                 continue
             if (tile, pin) not in netlist.net_of:
                 continue
@@ -744,12 +726,7 @@ def check_one_cycle(settings, units, boxes, netlist):
             if source is None or source[0] == "PIN":
                 faults.append("%s/%s driven from %s" % (tile, pin, "/".join(source) if source else "nothing"))
                 continue
-            if pin == "rst_n":
-                cells = netlist.synchronizer(source[0])
-                if cells is None:
-                    faults.append("%s/rst_n comes from %s through more than a synchronizer" % (tile, source[0]))
-                    continue
-            elif netlist.is_register(source[0]):
+            if netlist.is_register(source[0]):
                 cells = [source[0]]
             else:
                 faults.append("%s/%s comes from %s through logic" % (tile, pin, source[0]))
@@ -767,7 +744,7 @@ def check_one_cycle(settings, units, boxes, netlist):
     registers = {cell for cell, _ in pairs}
     worst = max(pairs.items(), key=lambda item: item[1]) if pairs else None
     verdict(not faults, "one_cycle",
-            "%d registers and reset cells behind the tiles' one-cycle pins, farthest %s %.1f um from %s, "
+            "%d registers behind the tiles' one-cycle pins, farthest %s %.1f um from %s, "
             "limit %.0f um" % (len(registers), worst[0][0], worst[1], worst[0][1], ONE_CYCLE_REACH)
             if not faults else "%d faults, limit %.0f um: %s" % (len(faults), ONE_CYCLE_REACH, "; ".join(faults[:8])))
 

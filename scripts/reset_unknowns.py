@@ -8,7 +8,7 @@ import verdict
 
 # configuration registers (the interface's programmable registers), the
 # control registers that decide whether a word writes them, and each tile
-# group's copies of hold, the tap registers and the reset synchronizer
+# group's copies of hold and the tap registers
 REGISTERS = [
     ("coefficient write address", r"u_feeder\d\.write_address"),
     ("equalizer tap", r"u_tile\d\.u_fir\.taps"),
@@ -24,7 +24,7 @@ REGISTERS = [
     ("configuration strobes", r"u_stream_rx\.(address_write|data_write|offset_write|offset_accept|ring_write|enable_write)"
      r"|group\d_tap_write"),
     ("group tap payload", r"group\d_tap_(index|data)"),
-    ("reset synchronizers", r"u_(reset_sync|group\d_reset)\.u_sync\.(first_stage|second_stage)"),
+    ("reset synchronizer", r"u_reset_sync\.u_sync\.(first_stage|second_stage)"),
 ]
 
 CELL_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")

@@ -57,10 +57,8 @@ dict for {name pins} $one_cycle {
     $name [microns $x] [microns $y] [llength $pins]]
 }
 
-# the top's reset synchronizer and its scan bypass start in the middle of
-# the tiles' reset pins, which keeps its tree over the whole L as short as
-# the L allows; each tile group's own synchronizer starts in the middle of
-# its two tiles' reset pins
+# the reset synchronizer and its scan bypass start in the middle of the
+# tiles' reset pins, which keeps the farthest of them as near as the L allows
 proc reset_pins_middle {tiles} {
   set xs {}
   set ys {}
@@ -73,11 +71,7 @@ proc reset_pins_middle {tiles} {
     [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
 }
 set reset_cells {}
-set reset_places [list $reset_sync_pattern $tiles]
-foreach {pattern group_tiles} $tile_groups {
-  lappend reset_places $pattern $group_tiles
-}
-foreach {pattern group_tiles} $reset_places {
+foreach {pattern group_tiles} [list $reset_sync_pattern $tiles] {
   lassign [clear_of_macros {*}[reset_pins_middle $group_tiles]] x y
   set cells {}
   foreach inst [$block getInsts] {
@@ -106,7 +100,7 @@ foreach inst $reset_cells {
   $inst setPlacementStatus PLACED
 }
 
-# the top's synchronized reset has its root at the bypass's output
+# the synchronized reset has its root at the bypass's output
 set bypass {}
 foreach inst $reset_cells {
   if {[string match $reset_sync_pattern [$inst getName]] && [string match {*_mux2_*} [[$inst getMaster] getName]]} {
@@ -222,9 +216,9 @@ foreach inst [$block getInsts] {
 }
 puts "global: $kept scan enable nets and buffers kept whole"
 
-# the top's synchronized reset gets a tree by place as well, in place of the
-# chain that placement strung across the L; every leaf keeps one load to
-# spare for a diode
+# the synchronized reset gets a tree by place as well, in place of the chain
+# that placement strung toward the far tiles; every leaf keeps one load to
+# spare, because the route stage puts a diode on each tile's reset pin
 set repeaters [flatten_repeaters $reset_net]
 puts "global: [buffer_tree [$reset_net getName] $tree_buffer [expr {$tree_fanout - 1}]] reset buffers from\
   [[$driver getInst] getName] for $repeaters repeaters removed"

@@ -129,10 +129,8 @@ set tree_buffer sg13g2_buf_4
 # buffers that drive its longest branches alone
 set scan_tree_buffer sg13g2_buf_8
 set tree_fanout 8
-# the top's reset synchronizer and its scan bypass, placed together, and
-# each tile group's own synchronizer with the tiles whose reset it drives
+# reset synchronizer and its scan bypass, placed together
 set reset_sync_pattern {u_reset_sync.*}
-set tile_groups {u_group0_reset.* {u_tile0 u_tile1} u_group1_reset.* {u_tile2 u_tile3} u_group2_reset.* {u_tile4 u_tile5}}
 # spare groups for about 5% of the placed cell area, shared out by register
 # count over these regions of the L and over square bins within each; they
 # are counted after global placement, and the clock tree and the repairs add
