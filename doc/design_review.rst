@@ -91,7 +91,7 @@ are ``tb/kdp_tb.sv`` with ``+test=NAME``, and each compares every DAC sample and
      - ``make check-scan-tile`` and ``make check-scan-top``, which shift zeros,
        ones, walking bits and alternating patterns through all 3 and 21 chains
        with ``scan_mode`` high, through every reset register (the stages of the
-       synchronizers and the tiles' retiming registers).
+       synchronizer and the tiles' retiming registers).
    * - R7
      - ``rst_n`` clears a register that drives a feeder SRAM at any point of
        the cycle, inside the macro's 0.3 to 1.4 ns setup and hold windows, and
@@ -159,9 +159,9 @@ are ``tb/kdp_tb.sv`` with ``+test=NAME``, and each compares every DAC sample and
        first cycle taken, and resets inside coefficient bursts. ``make
        check-sram-reset`` as for R7.
    * - S4
-     - In scan capture with ``scan_mode`` low, the reset synchronizers are in
-       the path again, and scanned-in zeros in their flip-flops reset the
-       design.
+     - In scan capture with ``scan_mode`` low, the reset synchronizer and the
+       tiles' retiming registers are in the path again, and scanned-in zeros
+       in their flip-flops reset the design.
      - serious
      - ``scan_mode`` stays high through shift and capture, and only
        ``scan_en`` changes.
@@ -340,13 +340,34 @@ of releases 1.2 and 1.3, moved by the 0.741 ns cut in the period.
        the tiles' reset belong to the same one-cycle group into every tile,
        with +0.344 ns without fill and -0.256 ns with fill at 6.666 ns.
      - moderate
-     - ``hold_q``, the tap strobes and fields and a whole reset synchronizer
-       are copied for each tile group, each copy loaded from the same source
-       in the same cycle and placed between its two tiles. The coefficient
-       control registers are already one set per tile in the feeders, beside
-       the tile. The fill keeps from all of these nets as from clock wires.
+     - ``hold_q`` and the tap strobes and fields are copied for each tile
+       group, each copy loaded from the same source in the same cycle and
+       placed between its two tiles. The coefficient control registers are
+       already one set per tile in the feeders, beside the tile. The fill
+       keeps from all of these nets, and from the reset nets into the tiles,
+       as from clock wires.
+
+       G4 is met for hold, the taps and the coefficient control, and not for
+       the tiles' reset. Every tile's ``rst_n`` comes from the top's one
+       synchronizer (``u_reset_sync``), placed in the middle of the tiles'
+       reset pins, through a buffer tree by place, as in release 1.3. A
+       synchronizer for each tile group was built first, and the sign-off's
+       gate-level simulation of the top (``gatesim``, in Verilator with the
+       tiles as RTL) then failed the ``reset`` and ``segment_reset`` runs on
+       both netlists from every start state. Where ``scan_mode`` changes while
+       the synchronizers are part-way through a reset (cycle 3530 of
+       ``reset``, 2459 of ``segment_reset``), the tiles' reset pins went low
+       with the top's ``rst_n`` high, the tiles cleared, and the DAC words
+       read zero with ``dac_valid`` low. The same netlist passed in the
+       four-state simulator and the RTL passed, and a copy of the netlist with
+       the groups' reset pins joined to the top's synchronizer passed in
+       Verilator. The groups' synchronizers were therefore removed.
      - Flat timing of the one-cycle paths into the tiles with fill at
-       6.666 ns (``check-flat-timing`` in ``make signoff``).
+       6.666 ns (``check-flat-timing`` in ``make signoff``), the reset path
+       from the synchronizer included, which the tile's ``rst_n`` budget does
+       not cover (Keid-KDP floorplan, section Port budgets). The ``gatesim``
+       check of ``kdp_top`` and ``kdp_top_150`` with the bench's ``reset`` and
+       ``segment_reset`` runs.
    * - G5
      - With the tile's ``hold`` budget re-derived for 150 MHz (about 1.5 ns
        outside, 4.95 ns inside) and the 135 MHz file left at 3.70 ns outside
