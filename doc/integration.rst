@@ -66,7 +66,7 @@ no layer of release 1.3 is kept. What the chip sees changes as follows.
    * - functional constraints of the top
      - ``kdp_top.func.sdc``
      - one file for each grade, as above
-   * - bound on the wire from ``rst_n`` to the synchronizers
+   * - bound on the wire from ``rst_n`` to the synchronizer
      - 3.70 ns
      - 3.33 ns in both grades
    * - scan ports in mission mode, outside the block
@@ -85,8 +85,8 @@ no layer of release 1.3 is kept. What the chip sees changes as follows.
 
 Ports, pins, outline, supply pins, latency (15 cycles) and programming stay as
 they were, cycle for cycle. The slice, control and DAC port budgets keep their
-values in ns. Inside the block the tiles' reset, hold and tap inputs now come
-from registers placed beside each pair of tiles, which changes nothing at the
+values in ns. Inside the block the tiles' hold and tap inputs now come from
+registers placed beside each pair of tiles, which changes nothing at the
 block's ports.
 
 Releases 1.2 (commit 5fbf02c) and 1.3 (commit 48fcbbc, the segment enable made in
@@ -357,37 +357,33 @@ every arc includes the fill.
 The models are made from the mission-mode constraints, so ``scan_en`` and
 ``scan_mode`` have no arcs, and the scan ports' arcs are those of that mode.
 Scan shift is timed at the tester's rate, as the section Scan gives. The
-``rst_n`` arc is the setup of the first stage of the top's synchronizer. The
-bound of 3.33 ns on the wire from ``rst_n`` to the first stage of each of the
-four synchronizers cannot be carried by a model and must be set at chip level.
+``rst_n`` arc is the setup of the synchronizer's first stage. The bound of
+3.33 ns on the wire from ``rst_n`` to that stage cannot be carried by a model
+and must be set at chip level.
 
 
 Reset
 -----
 
 ``rst_n`` is active low and asynchronous, on the south edge. The block
-synchronizes it in two stages, in the top's synchronizer and in one synchronizer
-for each pair of tiles, and each tile retimes it once more, so assertion and
-release are both synchronous inside. The constraints bound its wire from the pin
-to the first stage of each synchronizer to 3.33 ns in mission mode, in both
+synchronizes it in two stages, and each tile retimes it once more, so assertion
+and release are both synchronous inside. The constraints bound its wire from the
+pin to the synchronizer's first stage to 3.33 ns in mission mode, in both
 grades. In shift, where it reaches every register's clear through the bypasses,
 the tester changes it between 0 and 8.0 ns after a ``clk`` edge, counted from the
 mean clock arrival, as it does ``scan_en``, and recovery and removal are timed at
 every clear of both levels (section Scan).
 
 - The minimum reset is 4 cycles of ``clk`` with ``rst_n`` low.
-- With k the first edge at which the top's synchronizer samples ``rst_n`` high,
+- With k the first edge at which the synchronizer samples ``rst_n`` high,
   the port word of the cycle that ends at edge k + 2 is the first one taken.
   Earlier words are dropped.
 - The DAC words are zero after reset, and ``dac_valid`` rises once the pipeline
   has filled (12 advancing edges).
 - The slice processor must send a ring position word after every reset.
 
-The synchronizers sample ``rst_n`` on their own, so a change of ``rst_n`` close
-to a ``clk`` edge can reach a pair of tiles one cycle apart from the top. In
-mission mode this changes nothing at the ports. The Keid-KDP specification,
-section Reset, gives the full behaviour, including this case, the last word that
-lands before a reset and the reset with ``scan_mode`` high.
+The Keid-KDP specification, section Reset, gives the full behaviour, including
+the last word that lands before a reset and the reset with ``scan_mode`` high.
 
 
 Scan
@@ -478,8 +474,5 @@ Not checked
 - The hold property is proved with the multipliers as free values, and checked
   with the real ones in simulation (the Keid-KDP hold proof, section Open
   steps).
-- The testbench resolves every reset synchronizer alike, so a group that takes
-  a change of ``rst_n`` one edge apart from the top is covered by the argument
-  in the Keid-KDP specification, section Reset, and not by a bench run.
 - Glitch power is not in the sign-off command's power figure, which comes from
   a simulation without cell delays.
