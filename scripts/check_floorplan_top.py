@@ -629,8 +629,8 @@ def check_spares(settings, sites, units, die, components, macros, boxes, netlist
             if regions else "no spare regions in the settings")
 
     # flops: free-running clock, synchronized reset, tied data, scan
-    # the top's synchronized reset is the root that clears most registers,
-    # since each tile group's own synchronizer clears only its tiles
+    # the synchronized reset is the root that clears most registers, since
+    # the synchronizer's own stages have their clears tied off
     roots = {}
     for name in boxes:
         if not name.startswith("spare_") and "RESET_B" in (netlist.master(name) or {}).get("pins", {}):
