@@ -392,28 +392,27 @@ Hold, the taps, the coefficient control and the tiles' reset must reach every
 tile one cycle after the top's register that drives them, and the L is too large
 for one register to do that at 150 MHz. The RTL therefore gives each pair of
 tiles (``u_tile0`` and ``u_tile1``, ``u_tile2`` and ``u_tile3``, ``u_tile4`` and
-``u_tile5``) its own copies of ``hold_q`` and of the tap registers and its own
-reset synchronizer, and each feeder already holds its own tile's coefficient
-control registers. The flow places these registers before global placement and keeps them
-there while the other cells are spread (top global).
+``u_tile5``) its own copies of ``hold_q`` and of the tap registers, and each
+feeder already holds its own tile's coefficient control registers. The tiles'
+reset has no copies and comes from the top's one synchronizer, which clears the
+top's registers as well (see Port budgets). The flow places these registers
+before global placement and keeps them there while the other cells are spread
+(top global).
 
 - Every register behind a tile's ``hold``, tap or coefficient control pin, or
   behind an SRAM enable, starts at the centroid of the macro pins that it
   reaches. A copy that drives both tiles of its group starts between them, and
   a register that drives one tile starts at that tile's pins.
-- Each group's reset synchronizer starts in the middle of its two tiles' reset
-  pins.
-- The top's own synchronizer, which clears the top's registers through a buffer
-  tree, starts in the middle of all six tiles' reset pins, where that tree over
-  the L is shortest.
+- The reset synchronizer and its scan bypass start in the middle of all six
+  tiles' reset pins, which keeps the farthest tile as near as the L allows.
 
 Where a starting point falls on a macro or its keep-out, it moves to the nearest
 point clear of both, and registers with one starting point are set side by side.
 The requirement that hold take one cycle from its top register to every stage
 holds for each copy, since each copy is such a register and none adds a stage.
 The floorplan check of the placed top (``check-floorplan-top``) holds every
-register behind a tile's one-cycle pins, and every cell of the synchronizer
-behind its ``rst_n``, within 350 um of that tile.
+register behind a tile's one-cycle pins within 350 um of that tile. The reset
+synchronizer cannot be that near every tile, and flat timing covers its paths.
 
 Pins
 ~~~~
@@ -606,14 +605,14 @@ about equal length on ``scan_in`` and ``scan_out`` bits 18 to 20 (top global).
 They are cut by place
 into three neighbourhoods and, as in the tile, each runs north through its west
 half and back south through its east half in bands of 30 um, so both ends lie
-near the south edge. No chain ends on the first stage of a reset synchronizer.
+near the south edge. No chain ends on the first stage of the reset synchronizer.
 The tiles' chains reach the top's ports directly, chain k of tile t on bit
 3t + k. ``scan_en`` and the top's synchronized reset each get a buffer tree by
 place, in place of the chains of repeaters that placement had strung on them
-(top global). Each leaf of the reset tree drives at most seven loads, one under
-the kit's fanout limit of eight, so that a diode can still be added. Each group's
-synchronizer drives the reset pins of its two tiles, where the route stage adds
-a diode just outside each tile as at every tile input.
+(top global). The reset tree reaches the top's clears and the six tiles' reset
+pins. Each of its leaves drives at most seven loads, one under the kit's fanout
+limit of eight, because the route stage adds a diode just outside each tile at
+its reset pin as at every tile input.
 
 Spare cells
 ~~~~~~~~~~~
@@ -728,8 +727,8 @@ The one-cycle nets into the tiles keep the same distance from the fill as clock
 wires, because with the grounded fill those paths of release 1.2's layout would
 have had -0.256 ns at 6.666 ns. The final stage of each level lists them for the
 fill stage (``one_cycle.nets``). At the top they are the nets from the registers behind the
-tiles' ``hold``, tap and coefficient control pins and from the groups'
-synchronizers to the tiles' pins, through their buffers. In the tile they are the
+tiles' ``hold``, tap and coefficient control pins and from the reset
+synchronizer to the tiles' pins, through their buffers. In the tile they are the
 nets behind those same inputs and ``rst_n``.
 
 The tile's fill leaves its Metal5 corridors and TopMetal lanes to the top
@@ -834,11 +833,12 @@ placed so that the margins left to the top and to the tile are about equal.
      - 1.27
      - 1.19
    * - ``rst_n`` (``func``)
-     - the top's reset register beside the tile to the retiming register
+     - the top's reset synchronizer, through its buffer tree, to the retiming
+       register
      - 2.80
-     - 1.53 (estimate)
+     - over the budget (open)
      - 0.74
-     - 1.27
+     - none
      - 2.90
    * - ``seg_data``, ``seg_valid``
      - output register to the collector
@@ -862,16 +862,24 @@ placed so that the margins left to the top and to the tile are about equal.
      - 0.27
      - 0.26
 
-The one-cycle inputs are driven from the top's copies of ``hold_q``, the tap
-fields and the tiles' reset, one copy placed beside each tile group and every
-copy loaded in the same cycle. The feeders' coefficient control registers
-already stand beside their tiles, and their paths (0.94 to 1.53 ns outside)
-stand in for the copies until the top is rebuilt, which is why that part is an
-estimate. From the single registers of release 1.2 the top's part was 3.16 ns
-for ``hold`` into ``u_tile4``, 4.77 ns for ``tap_data`` into ``u_tile1`` and
-3.95 ns for ``rst_n`` into ``u_tile1``, more than the budget allows. The
-tile's part of that row is the path from ``hold`` to the clock gate of a
-shadow row, whose clock arrives ahead of the registers' mean.
+The one-cycle inputs are driven from the top's copies of ``hold_q`` and the tap
+fields, one copy placed beside each tile group and every copy loaded in the
+same cycle. The feeders' coefficient control registers already stand beside
+their tiles, and their paths (0.94 to 1.53 ns outside) stand in for the copies
+until the top is rebuilt, which is why that part is an estimate. From the
+single registers of release 1.2 the top's part was 3.16 ns for ``hold`` into
+``u_tile4`` and 4.77 ns for ``tap_data`` into ``u_tile1``, more than the budget
+allows. The tile's part of that row is the path from ``hold`` to the clock
+gate of a shadow row, whose clock arrives ahead of the registers' mean.
+
+The ``rst_n`` budget is an open point. It was derived for a reset register
+beside each tile, but every tile's ``rst_n`` comes from the top's one
+synchronizer in the middle of the tiles' reset pins, through a buffer tree, so
+the top's part of that path is longer than 2.80 ns. In release 1.2, with the
+same single synchronizer, it was 3.95 ns into ``u_tile1``. The tile's own
+timing holds only its part, 0.74 ns, against the budget and does not see the
+excess. The whole path is timed by flat timing of both levels with the fill at
+6.666 ns (``check-flat-timing``).
 
 The scan inputs keep the smallest margins. In mission mode the scan
 multiplexers cut the chains' inputs off, but their setup checks remain, and the
