@@ -178,9 +178,12 @@ Models and engine
 Results
 -------
 
-``make proof`` on commit 4af2193 (the RTL of commit e4a2a37, ``EQ_TAPS`` = 4,
-with the receiver's word copies, the registered D = 255 check and the tile
-groups' copies of ``hold_q``, the tap registers and the reset).
+``make proof`` ran on commit f1ab600 (the RTL of commit 875a878, ``EQ_TAPS`` =
+4, with the receiver's word copies, the registered D = 255 check, the tile
+groups' copies of ``hold_q`` and the tap registers, and the tiles' reset from
+the top's one synchronizer) with three threads. ``make proof-fail`` ran on
+commit 4af2193, whose RTL (commit e4a2a37) also gave each tile group a reset
+synchronizer of its own, and was not run again.
 
 .. list-table::
    :header-rows: 1
@@ -191,11 +194,11 @@ groups' copies of ``hold_q``, the tap registers and the reset).
      - Wall time
      - Solver time
    * - ``make proof``
-     - PASS by k-induction, with 545 registers and memories listed, the 7 SRAMs
-       among them. Of these, 41 (the front end, the reset stages and
+     - PASS by k-induction, with 539 registers and memories listed, the 7 SRAMs
+       among them. Of these, 35 (the front end, the reset stages and
        ``fb_enable_q``) and ``dac_valid`` have no held-edge check
-     - 199 s
-     - 246 s
+     - 231 s
+     - 281 s
    * - ``make proof-fail``, front end
      - the check fails with ``register u_stream_rx.tag_port reaches
        u_turn_delay.feed_bucket``
@@ -215,7 +218,7 @@ groups' copies of ``hold_q``, the tap registers and the reset).
 
 The whole of ``make proof-fail`` took 191 s. Release 1.3's proof, run again on
 release 1.2's RTL on the same machine for comparison, took 217 s, so covering the
-segment enable and the copies costs no run time. Times vary from run to run
+segment enable and the copies costs little run time. Times vary from run to run
 with the machine's load.
 
 The front-end variant feeds the turn delay's ``hold_q`` input from ``~advance``,
@@ -471,8 +474,7 @@ These rest on argument alone:
 What it leaves out
 ------------------
 
-* Reset. The start state has reset released for at least three cycles, and the
-  tile groups' reset synchronizers are not checked against the top's. What a
+* Reset. The start state has reset released for at least three cycles. What a
   reset does is the testbench's, so the synchronous-reset variant of the segment
   enable passes the proof.
 * Changes of feedback enable in the comparison. The DAC-word property covers
