@@ -297,6 +297,36 @@ and area the placed standard-cell area.
      - 0
      - 0
      - 124,938 top, 215,179 tile
+   * - r22_release_1_3_whole
+     - both, and the ECO's top
+     - release 1.3, make signoff --release from a clean checkout of 9aba0ab;
+       all 41 steps passed
+     - +0.540 tile, +0.979 top, +0.618 ECO, +0.452 flat with fill
+     - 0
+     - +0.049 tile, +0.134 top, +0.137 ECO, +0.087 flat with fill
+     - 0
+     - 0
+     - 124,938 top, 215,179 tile
+   * - r23_150_mhz_trial
+     - both
+     - release 1.3's design laid out at 6.666 ns, flow's final extraction and
+       flat timing with fill, no sign-off
+     - +0.045 tile, +0.455 top, +0.073 flat with fill (at 6.666 ns)
+     - 0
+     - +0.043 tile, +0.135 top, +0.057 flat with fill
+     - 0
+     - -
+     - -
+   * - r24_copies_and_outline
+     - both
+     - the copies placed between their tiles; the tile's and the top's
+       outlines found to follow the cell area, and frozen
+     - +0.285 flat with fill (at 6.666 ns), one-cycle paths +2.080
+     - 0
+     - +0.105 flat with fill
+     - 0
+     - 2 tile (M2.j, M3.j, before the outline fix)
+     - 215,954 tile
 
 Rows r06a to r06i are the top's earlier sign-off runs that the record of run r06
 sums up, in the order in which it lists their failures, with r06d and r06h the
