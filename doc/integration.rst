@@ -233,6 +233,31 @@ drop. The limit of 3% per rail is shared as 1.8% in a tile and 1.2% in the top.
 The chip's own drop up to the pins is not part of that limit.
 
 
+Power
+-----
+
+The sign-off command takes the power of each level from the workload run of the
+testbench, at the typical corner and without the fill. The grades differ only
+in the clock, so the power scales with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - 135 MHz
+     - 150 MHz
+   * - one tile
+     - 17.0 mW
+     - 18.9 mW
+   * - the block, six tiles and seven SRAMs included
+     - 144.6 mW
+     - 160.6 mW
+
+Of the block's figure at 150 MHz, 142.1 mW is in the tiles and SRAMs and
+3.8 mW in the top's clock tree (run r25, sign-off configurations ``kdp_tile``,
+``kdp_tile_150``, ``kdp_top`` and ``kdp_top_150``). The static drop at 150 MHz
+is 0.689% on ``VDD`` and 0.564% on ``VSS`` for both levels together.
+
 Antennas
 --------
 
