@@ -192,8 +192,8 @@ $(TOP_BUILD)/views.done: $(TOP_BUILD)/views.inputs
 check_floorplan_top = python3 scripts/check_floorplan_top.py --def $(1) --settings flow/top/settings.tcl \
   --lef $(TOP_KIT)/lef/sg13g2_stdcell.lef $(foreach sram,$(TOP_SRAMS),--lef $(KIT_REF)/sg13g2_sram/lef/$(sram).lef)
 
-check-floorplan-top: $(TOP_BUILD)/detail.def
-	$(call check_floorplan_top,$<) --lef $(TOP_TILE_LEF)
+check-floorplan-top: $(TOP_BUILD)/detail.def $(TOP_BUILD)/scan.def
+	$(call check_floorplan_top,$<) --start-def $(TOP_BUILD)/scan.def --lef $(TOP_TILE_LEF)
 
 # the check must fail on the small L in tests/cases, which breaks every
 # target, each for its own reason

@@ -214,6 +214,9 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    # the design before placement adds port buffers, spares and repairs, for
+    # the starting utilization; by default the checked DEF itself
+    parser.add_argument("--start-def", dest="start_def")
     arguments = parser.parse_args()
 
     try:
@@ -304,13 +307,16 @@ def main():
     # utilization over the L core, the die inset by the core margin
     margin = round(float(settings.get("core_margin", "0")) * units)
     core_area = (width - 2 * margin) * (height - 2 * margin) - notch_area
+    start_components = components
+    if arguments.start_def:
+        start_components = read_def(arguments.start_def)[3]
     cell_area = 0.0
-    for name, component in components.items():
+    for name, component in start_components.items():
         size = macros[component["master"]]["size"]
         cell_area += size[0] * size[1]
     utilization = cell_area / (core_area / units ** 2)
     verdict(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
-            "%.4f over the L core of %.0f um2, target %.2f within %.2f" % (
+            "%.4f at the start over the L core of %.0f um2, target %.2f within %.2f" % (
                 utilization, core_area / units ** 2, UTILIZATION, UTILIZATION_TOLERANCE))
 
     # macros: tiles R0, SRAMs R0 or MX with pins toward their logic
