@@ -321,8 +321,8 @@ of releases 1.2 and 1.3, moved by the 0.741 ns cut in the period.
        (``delay_word``, ``enable_word``), so the pointer path starts at
        registers beside the turn delay.
      - Setup of that path at 6.666 ns in the sign-off of ``kdp_top_150``,
-       and flat with fill in ``check-flat-timing``, both in ``make signoff``.
-       The bench's ``offset`` run, which ``function-tile`` and
+       and flat with fill in ``check-flat-timing``, both in ``make signoff``
+       (runs r25 and r26: +0.462 ns and +0.211 ns). The bench's ``offset`` run, which ``function-tile`` and
        ``function-tile-150`` run on the whole top with the other base runs.
    * - G3
      - The plan clocked the collector early. That moves its 241 port
@@ -334,7 +334,7 @@ of releases 1.2 and 1.3, moved by the 0.741 ns cut in the period.
      - serious
      - No early clock. The collector stays at the mean clock arrival.
      - The ``clocks``, ``slack`` and ``sdc`` checks of ``kdp_top_150`` in
-       ``make signoff``.
+       ``make signoff`` (passed in runs r25 and r26).
    * - G4
      - Only ``hold_q`` was to be copied. The taps, the coefficient control and
        the tiles' reset belong to the same one-cycle group into every tile,
@@ -363,11 +363,12 @@ of releases 1.2 and 1.3, moved by the 0.741 ns cut in the period.
        the groups' reset pins joined to the top's synchronizer passed in
        Verilator. The groups' synchronizers were therefore removed.
      - Flat timing of the one-cycle paths into the tiles with fill at
-       6.666 ns (``check-flat-timing`` in ``make signoff``), the reset path
+       6.666 ns (``check-flat-timing`` in ``make signoff``, +1.064 ns in runs
+       r25 and r26), the reset path
        from the synchronizer included, which the tile's ``rst_n`` budget does
        not cover (Keid-KDP floorplan, section Port budgets). The ``gatesim``
        check of ``kdp_top`` and ``kdp_top_150`` with the bench's ``reset`` and
-       ``segment_reset`` runs.
+       ``segment_reset`` runs, which pass from run r25 on.
    * - G5
      - With the tile's ``hold`` budget re-derived for 150 MHz (about 1.5 ns
        outside, 4.95 ns inside) and the 135 MHz file left at 3.70 ns outside
@@ -379,4 +380,4 @@ of releases 1.2 and 1.3, moved by the 0.741 ns cut in the period.
        ``rst_n`` wire's 3.33 ns, the scan ports' 2.67 ns) are derived in the
        same way and hold in both grades.
      - SIGNOFF PASS of ``kdp_tile`` and ``kdp_tile_150`` on the same layout
-       in ``make signoff``.
+       in ``make signoff`` (runs r25 and r26).
