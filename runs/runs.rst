@@ -327,6 +327,28 @@ and area the placed standard-cell area.
      - 0
      - 2 tile (M2.j, M3.j, before the outline fix)
      - 215,954 tile
+   * - r25_record
+     - both
+     - release 2.0 recorded with --record at both grades; the groups' reset
+       synchronizers taken out after the gate-level reset runs failed
+     - +0.274 tile, +0.462 top at 6.666 ns; +1.015 tile, +1.143 top at
+       7.407 ns; +0.211 flat with fill
+     - 0
+     - +0.034 tile, +0.114 top, +0.091 flat with fill
+     - 0
+     - 0
+     - 122,849 top, 215,954 tile
+   * - r26_release
+     - both
+     - release 2.0, make signoff --release from a clean checkout of 822ed08;
+       27 of 28 steps passed, kdp_top failed its record check on the tile
+       run that it took
+     - as run r25
+     - 0
+     - as run r25
+     - 0
+     - 0
+     - 122,849 top, 215,954 tile
 
 Rows r06a to r06i are the top's earlier sign-off runs that the record of run r06
 sums up, in the order in which it lists their failures, with r06d and r06h the
