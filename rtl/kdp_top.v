@@ -87,6 +87,12 @@ module kdp_top (
   reg [1:0] group2_tap_write;
   reg [1:0] group2_tap_index;
   reg [9:0] group2_tap_data;
+  reg group0_rst_q;
+  reg group1_rst_q;
+  reg group2_rst_q;
+  wire group0_rst_n;
+  wire group1_rst_n;
+  wire group2_rst_n;
 
   // reset
   kdp_reset_sync u_reset_sync (
@@ -166,6 +172,28 @@ module kdp_top (
   end
 
   assign tap_write = {group2_tap_write, group1_tap_write, group0_tap_write};
+
+  // each tile group's reset comes from a register of its own beside its
+  // tiles, every copy cleared with the top's registers and set at the same
+  // edge after the synchronized reset is released. Scan mode bypasses the
+  // copies as it bypasses the synchronizer, so no scan flop drives a reset;
+  // the bypass takes the synchronizer's output, which is rst_n in scan mode
+  always @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      group0_rst_q <= 1'b0;
+      group1_rst_q <= 1'b0;
+      group2_rst_q <= 1'b0;
+    end
+    else begin
+      group0_rst_q <= 1'b1;
+      group1_rst_q <= 1'b1;
+      group2_rst_q <= 1'b1;
+    end
+  end
+
+  assign group0_rst_n = scan_mode ? rst_sync_n : group0_rst_q;
+  assign group1_rst_n = scan_mode ? rst_sync_n : group1_rst_q;
+  assign group2_rst_n = scan_mode ? rst_sync_n : group2_rst_q;
 
   // turn delay and broadcast
   kdp_turn_delay u_turn_delay (
@@ -296,7 +324,7 @@ module kdp_top (
   // segment tiles
   kdp_tile u_tile0 (
     .clk         (clk),
-    .rst_n       (rst_sync_n),
+    .rst_n       (group0_rst_n),
     .hold        (group0_hold_q),
     .bcast_data  (bcast_data),
     .bcast_valid (bcast_valid),
@@ -317,7 +345,7 @@ module kdp_top (
 
   kdp_tile u_tile1 (
     .clk         (clk),
-    .rst_n       (rst_sync_n),
+    .rst_n       (group0_rst_n),
     .hold        (group0_hold_q),
     .bcast_data  (bcast_data),
     .bcast_valid (bcast_valid),
@@ -338,7 +366,7 @@ module kdp_top (
 
   kdp_tile u_tile2 (
     .clk         (clk),
-    .rst_n       (rst_sync_n),
+    .rst_n       (group1_rst_n),
     .hold        (group1_hold_q),
     .bcast_data  (bcast_data),
     .bcast_valid (bcast_valid),
@@ -359,7 +387,7 @@ module kdp_top (
 
   kdp_tile u_tile3 (
     .clk         (clk),
-    .rst_n       (rst_sync_n),
+    .rst_n       (group1_rst_n),
     .hold        (group1_hold_q),
     .bcast_data  (bcast_data),
     .bcast_valid (bcast_valid),
@@ -380,7 +408,7 @@ module kdp_top (
 
   kdp_tile u_tile4 (
     .clk         (clk),
-    .rst_n       (rst_sync_n),
+    .rst_n       (group2_rst_n),
     .hold        (group2_hold_q),
     .bcast_data  (bcast_data),
     .bcast_valid (bcast_valid),
@@ -401,7 +429,7 @@ module kdp_top (
 
   kdp_tile u_tile5 (
     .clk         (clk),
-    .rst_n       (rst_sync_n),
+    .rst_n       (group2_rst_n),
     .hold        (group2_hold_q),
     .bcast_data  (bcast_data),
     .bcast_valid (bcast_valid),

@@ -15,8 +15,8 @@ NOTCH_FRACTION = Fraction(3, 10)
 CHANNEL_LIMIT = 25.0
 CAPTURE_REACH = 50.0
 CLOCK_CORNER_REACH = 30.0
-# registers behind the tiles' one-cycle pins, from the tile they drive: a
-# group's shared copy sits between its two tiles, 303 um from the
+# registers behind the tiles' one-cycle pins and rst_n, from the tile they
+# drive: a group's shared copy sits between its two tiles, 303 um from the
 # box of the farther one in the placed layout, and the limit leaves 47 um
 ONE_CYCLE_REACH = 350.0
 # notch pins stand off the notch by their layer's spacing, since the router
@@ -533,6 +533,25 @@ class Netlist:
             net = self.net_of.get((driver[0], self.signal_pins(driver[0], "INPUT")[0]))
         return None
 
+    def reset_copy(self, instance, synchronizer):
+        """A group's reset copy behind its scan bypass: the bypass and the one
+        register that it selects, where every other input of the bypass comes
+        from a port or from the top's synchronizer (cells named by the
+        pattern synchronizer), or None."""
+        registers = []
+        for pin in self.signal_pins(instance, "INPUT"):
+            source = self.source(instance, pin)
+            if source is None:
+                return None
+            if source[0] == "PIN" or fnmatch.fnmatchcase(source[0], synchronizer):
+                continue
+            if not self.is_register(source[0]):
+                return None
+            registers.append(source[0])
+        if len(registers) != 1:
+            return None
+        return [instance, registers[0]]
+
     def scan_loads(self, net):
         """Scan inputs and scan output ports reached from a net through repeaters."""
         found = []
@@ -718,13 +737,14 @@ def check_one_cycle(settings, units, boxes, netlist):
         dy = max(0, block[1] - cell[3], cell[1] - block[3])
         return (dx + dy) / units
 
+    synchronizer = settings.get("reset_sync_pattern", "")
     faults = []
     pairs = {}
     for tile in TILES:
         if tile not in boxes:
             continue
         for pin in netlist.signal_pins(tile, "INPUT"):
-            if not any(fnmatch.fnmatchcase(pin, pattern) for pattern in patterns):
+            if pin != "rst_n" and not any(fnmatch.fnmatchcase(pin, pattern) for pattern in patterns):
                 continue
             if (tile, pin) not in netlist.net_of:
                 continue
@@ -734,6 +754,8 @@ def check_one_cycle(settings, units, boxes, netlist):
                 continue
             if netlist.is_register(source[0]):
                 cells = [source[0]]
+            elif pin == "rst_n" and netlist.reset_copy(source[0], synchronizer) is not None:
+                cells = netlist.reset_copy(source[0], synchronizer)
             else:
                 faults.append("%s/%s comes from %s through logic" % (tile, pin, source[0]))
                 continue
@@ -750,7 +772,7 @@ def check_one_cycle(settings, units, boxes, netlist):
     registers = {cell for cell, _ in pairs}
     worst = max(pairs.items(), key=lambda item: item[1]) if pairs else None
     verdict(not faults, "one_cycle",
-            "%d registers behind the tiles' one-cycle pins, farthest %s %.1f um from %s, "
+            "%d registers and reset bypasses behind the tiles' one-cycle pins and rst_n, farthest %s %.1f um from %s, "
             "limit %.0f um" % (len(registers), worst[0][0], worst[1], worst[0][1], ONE_CYCLE_REACH)
             if not faults else "%d faults, limit %.0f um: %s" % (len(faults), ONE_CYCLE_REACH, "; ".join(faults[:8])))
 

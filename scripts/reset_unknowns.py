@@ -8,7 +8,7 @@ import verdict
 
 # configuration registers (the interface's programmable registers), the
 # control registers that decide whether a word writes them, and each tile
-# group's copies of hold and the tap registers
+# group's copies of hold, the tap registers and the reset
 REGISTERS = [
     ("coefficient write address", r"u_feeder\d\.write_address"),
     ("equalizer tap", r"u_tile\d\.u_fir\.taps"),
@@ -25,6 +25,7 @@ REGISTERS = [
      r"|group\d_tap_write"),
     ("group tap payload", r"group\d_tap_(index|data)"),
     ("reset synchronizer", r"u_reset_sync\.u_sync\.(first_stage|second_stage)"),
+    ("group reset copies", r"group\d_rst_q"),
 ]
 
 CELL_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")

@@ -58,7 +58,9 @@ dict for {name pins} $one_cycle {
 }
 
 # the reset synchronizer and its scan bypass start in the middle of the
-# tiles' reset pins, which keeps the farthest of them as near as the L allows
+# tiles' reset pins, which keeps its tree over the L as short as the L
+# allows; each tile group's reset register and the bypass that drives its
+# tiles' rst_n start in the middle of that group's reset pins
 proc reset_pins_middle {tiles} {
   set xs {}
   set ys {}
@@ -70,8 +72,26 @@ proc reset_pins_middle {tiles} {
   return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
     [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
 }
+# the cell that drives a group's tiles' rst_n, which must be one for the group
+proc group_reset_driver {group_tiles} {
+  set drivers {}
+  foreach tile $group_tiles {
+    set net [[[ord::get_db_block] findInst $tile] findITerm rst_n]
+    set net [$net getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+  }
+  set drivers [lsort -unique $drivers]
+  if {[llength $drivers] != 1} {
+    error "global: the reset pins of $group_tiles have [llength $drivers] drivers"
+  }
+  return [lindex $drivers 0]
+}
 set reset_cells {}
-foreach {pattern group_tiles} [list $reset_sync_pattern $tiles] {
+foreach {pattern group_tiles} [list $reset_sync_pattern $tiles {*}$tile_groups] {
   lassign [clear_of_macros {*}[reset_pins_middle $group_tiles]] x y
   set cells {}
   foreach inst [$block getInsts] {
@@ -81,6 +101,9 @@ foreach {pattern group_tiles} [list $reset_sync_pattern $tiles] {
   }
   if {$cells eq {}} {
     error "global: no cell matches $pattern"
+  }
+  if {$pattern ne $reset_sync_pattern} {
+    lappend cells [group_reset_driver $group_tiles]
   }
   puts [format "global: %d cells of %s at %.1f %.1f um, middle of the reset pins of %s" \
     [llength $cells] $pattern [microns $x] [microns $y] $group_tiles]
@@ -218,7 +241,7 @@ puts "global: $kept scan enable nets and buffers kept whole"
 
 # the synchronized reset gets a tree by place as well, in place of the chain
 # that placement strung toward the far tiles; every leaf keeps one load to
-# spare, because the route stage puts a diode on each tile's reset pin
+# spare, as the other trees do
 set repeaters [flatten_repeaters $reset_net]
 puts "global: [buffer_tree [$reset_net getName] $tree_buffer [expr {$tree_fanout - 1}]] reset buffers from\
   [[$driver getInst] getName] for $repeaters repeaters removed"

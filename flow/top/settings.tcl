@@ -129,8 +129,10 @@ set tree_buffer sg13g2_buf_4
 # buffers that drive its longest branches alone
 set scan_tree_buffer sg13g2_buf_8
 set tree_fanout 8
-# reset synchronizer and its scan bypass, placed together
+# reset synchronizer and its scan bypass, placed together, and each tile
+# group's reset register, placed with its scan bypass between its two tiles
 set reset_sync_pattern {u_reset_sync.*}
+set tile_groups {group0_rst_q* {u_tile0 u_tile1} group1_rst_q* {u_tile2 u_tile3} group2_rst_q* {u_tile4 u_tile5}}
 # spare groups for about 5% of the placed cell area, shared out by register
 # count over these regions of the L and over square bins within each; they
 # are counted after global placement, and the clock tree and the repairs add
