@@ -322,7 +322,7 @@ of releases 1.2 and 1.3, moved by the 0.741 ns cut in the period.
        registers beside the turn delay.
      - Setup of that path at 6.666 ns in the sign-off of ``kdp_top_150``,
        and flat with fill in ``check-flat-timing``, both in ``make signoff``
-       (runs r25 and r26: +0.462 ns and +0.211 ns). The bench's ``offset`` run, which ``function-tile`` and
+       (runs r25 and r27: +0.462 ns and +0.211 ns in each). The bench's ``offset`` run, which ``function-tile`` and
        ``function-tile-150`` run on the whole top with the other base runs.
    * - G3
      - The plan clocked the collector early. That moves its 241 port
@@ -334,7 +334,7 @@ of releases 1.2 and 1.3, moved by the 0.741 ns cut in the period.
      - serious
      - No early clock. The collector stays at the mean clock arrival.
      - The ``clocks``, ``slack`` and ``sdc`` checks of ``kdp_top_150`` in
-       ``make signoff`` (passed in runs r25 and r26).
+       ``make signoff`` (passed in runs r25, r26 and r27).
    * - G4
      - Only ``hold_q`` was to be copied. The taps, the coefficient control and
        the tiles' reset belong to the same one-cycle group into every tile,
@@ -347,28 +347,32 @@ of releases 1.2 and 1.3, moved by the 0.741 ns cut in the period.
        keeps from all of these nets, and from the reset nets into the tiles,
        as from clock wires.
 
-       G4 is met for hold, the taps and the coefficient control, and not for
-       the tiles' reset. Every tile's ``rst_n`` comes from the top's one
-       synchronizer (``u_reset_sync``), placed in the middle of the tiles'
-       reset pins, through a buffer tree by place, as in release 1.3. A
-       synchronizer for each tile group was built first, and the sign-off's
-       gate-level simulation of the top (``gatesim``, in Verilator with the
-       tiles as RTL) then failed the ``reset`` and ``segment_reset`` runs on
-       both netlists from every start state. Where ``scan_mode`` changes while
-       the synchronizers are part-way through a reset (cycle 3530 of
-       ``reset``, 2459 of ``segment_reset``), the tiles' reset pins went low
-       with the top's ``rst_n`` high, the tiles cleared, and the DAC words
-       read zero with ``dac_valid`` low. The same netlist passed in the
-       four-state simulator and the RTL passed, and a copy of the netlist with
-       the groups' reset pins joined to the top's synchronizer passed in
-       Verilator. The groups' synchronizers were therefore removed.
+       The tiles' reset has a register of its own in each tile group
+       (``group0_rst_q`` to ``group2_rst_q``), cleared with the top's
+       registers and set at the same edge after the synchronized reset is
+       released, placed with its scan bypass between its two tiles. It took
+       three attempts. A reset synchronizer for each tile group (commit
+       6080e93) and then a copy register whose bypass took the ``rst_n`` port
+       both failed the sign-off's gate-level simulation (``gatesim``, in
+       Verilator with the tiles as RTL) in the ``reset`` and
+       ``segment_reset`` runs from every start state, at the cycle where
+       ``scan_mode`` first rises (cycle 3530 of ``reset``). A trace of the
+       second showed the synchronizer's bypass output at 0 while its select,
+       ``rst_n`` and the synchronizer's stage were all 1, so the top's
+       registers and the tiles cleared. The RTL
+       and the four-state simulator passed. With the copies' bypass taking
+       the synchronizer's output, which equals ``rst_n`` in scan mode, both
+       netlists pass. Why the simulator computes the bypass wrongly in the
+       failing forms was not traced inside it.
      - Flat timing of the one-cycle paths into the tiles with fill at
-       6.666 ns (``check-flat-timing`` in ``make signoff``, +1.064 ns in runs
-       r25 and r26), the reset path
-       from the synchronizer included, which the tile's ``rst_n`` budget does
-       not cover (Keid-KDP floorplan, section Port budgets). The ``gatesim``
-       check of ``kdp_top`` and ``kdp_top_150`` with the bench's ``reset`` and
-       ``segment_reset`` runs, which pass from run r25 on.
+       6.666 ns (``check-flat-timing`` in ``make signoff``, +2.234 ns in run
+       r27, against +1.064 ns in run r25 with the top's one synchronizer),
+       the reset paths from each group's copy included (+4.426 ns at worst), and the tile's ``rst_n`` budget
+       (Keid-KDP floorplan, section Port budgets). The ``one_cycle`` item of
+       ``check-floorplan-top``, which holds each group's reset register and
+       bypass within 350 um of its tiles. The ``gatesim`` check of
+       ``kdp_top`` and ``kdp_top_150`` with the bench's ``reset`` and
+       ``segment_reset`` runs.
    * - G5
      - With the tile's ``hold`` budget re-derived for 150 MHz (about 1.5 ns
        outside, 4.95 ns inside) and the 135 MHz file left at 3.70 ns outside
@@ -380,4 +384,4 @@ of releases 1.2 and 1.3, moved by the 0.741 ns cut in the period.
        ``rst_n`` wire's 3.33 ns, the scan ports' 2.67 ns) are derived in the
        same way and hold in both grades.
      - SIGNOFF PASS of ``kdp_tile`` and ``kdp_tile_150`` on the same layout
-       in ``make signoff`` (runs r25 and r26).
+       in ``make signoff`` (runs r25, r26 and r27).

@@ -394,8 +394,10 @@ for one register to do that at 150 MHz. The RTL therefore gives each pair of
 tiles (``u_tile0`` and ``u_tile1``, ``u_tile2`` and ``u_tile3``, ``u_tile4`` and
 ``u_tile5``) its own copies of ``hold_q`` and of the tap registers, and each
 feeder already holds its own tile's coefficient control registers. The tiles'
-reset has no copies and comes from the top's one synchronizer, which clears the
-top's registers as well (see Port budgets). The flow places these registers
+reset comes from a reset register of each group (``group0_rst_q`` to
+``group2_rst_q``) and the scan bypass behind it; the top's synchronizer clears
+these registers with the rest of the top, and every copy is set at the same
+edge after the synchronized reset is released. The flow places these registers
 before global placement and keeps them there while the other cells are spread
 (top global).
 
@@ -404,15 +406,17 @@ before global placement and keeps them there while the other cells are spread
   reaches. A copy that drives both tiles of its group starts between them, and
   a register that drives one tile starts at that tile's pins.
 - The reset synchronizer and its scan bypass start in the middle of all six
-  tiles' reset pins, which keeps the farthest tile as near as the L allows.
+  tiles' reset pins, which keeps its tree over the L as short as the L allows.
+  Each group's reset register and the scan bypass that drives its tiles'
+  ``rst_n`` start in the middle of that group's two reset pins.
 
 Where a starting point falls on a macro or its keep-out, it moves to the nearest
 point clear of both, and registers with one starting point are set side by side.
 The requirement that hold take one cycle from its top register to every stage
 holds for each copy, since each copy is such a register and none adds a stage.
 The floorplan check of the placed top (``check-floorplan-top``) holds every
-register behind a tile's one-cycle pins within 350 um of that tile. The reset
-synchronizer cannot be that near every tile, and flat timing covers its paths.
+register behind a tile's one-cycle pins, and every group reset register and
+its bypass behind a tile's ``rst_n``, within 350 um of that tile.
 
 Pins
 ~~~~
@@ -727,8 +731,8 @@ The one-cycle nets into the tiles keep the same distance from the fill as clock
 wires, because with the grounded fill those paths of release 1.2's layout would
 have had -0.256 ns at 6.666 ns. The final stage of each level lists them for the
 fill stage (``one_cycle.nets``). At the top they are the nets from the registers behind the
-tiles' ``hold``, tap and coefficient control pins and from the reset
-synchronizer to the tiles' pins, through their buffers. In the tile they are the
+tiles' ``hold``, tap and coefficient control pins and from the groups' reset
+bypasses to the tiles' pins, through their buffers. In the tile they are the
 nets behind those same inputs and ``rst_n``.
 
 The tile's fill leaves its Metal5 corridors and TopMetal lanes to the top
@@ -833,12 +837,12 @@ placed so that the margins left to the top and to the tile are about equal.
      - 1.27
      - 1.19
    * - ``rst_n`` (``func``)
-     - the top's reset synchronizer, through its buffer tree, to the retiming
-       register
+     - the tile group's reset register, through its scan bypass, to the
+       retiming register
      - 2.80
-     - over the budget (open)
+     - 1.28 (run r27)
      - 0.74
-     - none
+     - 1.52
      - 2.90
    * - ``seg_data``, ``seg_valid``
      - output register to the collector
@@ -872,14 +876,14 @@ single registers of release 1.2 the top's part was 3.16 ns for ``hold`` into
 allows. The tile's part of that row is the path from ``hold`` to the clock
 gate of a shadow row, whose clock arrives ahead of the registers' mean.
 
-The ``rst_n`` budget is an open point. It was derived for a reset register
-beside each tile, but every tile's ``rst_n`` comes from the top's one
-synchronizer in the middle of the tiles' reset pins, through a buffer tree, so
-the top's part of that path is longer than 2.80 ns. In release 1.2, with the
-same single synchronizer, it was 3.95 ns into ``u_tile1``. The tile's own
-timing holds only its part, 0.74 ns, against the budget and does not see the
-excess. The whole path is timed by flat timing of both levels with the fill at
-6.666 ns (``check-flat-timing``).
+The ``rst_n`` budget was derived for a reset register beside each tile group.
+Up to commit 298f2a0 every tile's ``rst_n`` came from the top's one
+synchronizer through a buffer tree across the L, and the top's part was longer
+than 2.80 ns (3.95 ns into ``u_tile1`` in release 1.2). Each group now has its
+own reset register and scan bypass between its two tiles. In flat timing with
+the fill at 6.666 ns (run r27) the worst reset path, into ``u_tile5``, has
++4.426 ns, so it uses 2.02 ns of the 6.446 ns; less the tile's part of 0.74 ns
+from run r21, the top's part is 1.28 ns.
 
 The scan inputs keep the smallest margins. In mission mode the scan
 multiplexers cut the chains' inputs off, but their setup checks remain, and the

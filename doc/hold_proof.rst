@@ -178,12 +178,12 @@ Models and engine
 Results
 -------
 
-``make proof`` ran on commit f1ab600 (the RTL of commit 875a878, ``EQ_TAPS`` =
+``make proof`` and ``make proof-fail`` ran on commit 298f2a0 (``EQ_TAPS`` =
 4, with the receiver's word copies, the registered D = 255 check, the tile
-groups' copies of ``hold_q`` and the tap registers, and the tiles' reset from
-the top's one synchronizer) with three threads. ``make proof-fail`` ran on
-commit 4af2193, whose RTL (commit e4a2a37) also gave each tile group a reset
-synchronizer of its own, and was not run again.
+groups' copies of ``hold_q`` and the tap registers, and each tile group's
+reset register) with two threads, beside the sign-off run r27 on the same
+machine. The earlier runs on commit f1ab600, without the groups' reset
+registers, had listed 539 registers and passed in 231 s.
 
 .. list-table::
    :header-rows: 1
@@ -194,11 +194,12 @@ synchronizer of its own, and was not run again.
      - Wall time
      - Solver time
    * - ``make proof``
-     - PASS by k-induction, with 539 registers and memories listed, the 7 SRAMs
-       among them. Of these, 35 (the front end, the reset stages and
-       ``fb_enable_q``) and ``dac_valid`` have no held-edge check
-     - 231 s
-     - 281 s
+     - PASS by k-induction, with 542 registers and memories listed, the 7 SRAMs
+       and the three group reset registers among them. Of these, the front
+       end, the reset stages and ``fb_enable_q``, and ``dac_valid`` have no
+       held-edge check
+     - 175 s
+     - 216 s
    * - ``make proof-fail``, front end
      - the check fails with ``register u_stream_rx.tag_port reaches
        u_turn_delay.feed_bucket``
@@ -208,18 +209,19 @@ synchronizer of its own, and was not run again.
      - FAIL with a trace, as expected, in which the product registers of tile
        0's equalizer change at a held edge that carries a tap write (108
        assertions fail)
-     - 129 s
-     - 129 s
+     - 247 s
+     - 231 s
    * - ``make proof-fail``, DAC word gate
      - FAIL with a trace, as expected, on the DAC-word property: segment 2 is
        off and its word keeps a value other than zero at a held edge
-     - 54 s
-     - 55 s
+     - 206 s
+     - 199 s
 
-The whole of ``make proof-fail`` took 191 s. Release 1.3's proof, run again on
-release 1.2's RTL on the same machine for comparison, took 217 s, so covering the
-segment enable and the copies costs little run time. Times vary from run to run
-with the machine's load.
+The whole of ``make proof-fail`` took 464 s, beside the sign-off run; on commit
+f1ab600 on an idle machine it had taken 191 s. Release 1.3's proof, run again on
+release 1.2's RTL for comparison, took 217 s, so covering the segment enable
+and the copies costs little run time. Times vary from run to run with the
+machine's load.
 
 The front-end variant feeds the turn delay's ``hold_q`` input from ``~advance``,
 the receiver's combinational classification, instead of the hold register. The

@@ -85,9 +85,12 @@ no layer of release 1.3 is kept. What the chip sees changes as follows.
 
 Ports, pins, outline, supply pins, latency (15 cycles) and programming stay as
 they were, cycle for cycle. The slice, control and DAC port budgets keep their
-values in ns. Inside the block the tiles' hold and tap inputs now come from
-registers placed beside each pair of tiles, which changes nothing at the
-block's ports.
+values in ns. Inside the block the tiles' hold, tap and reset inputs now come
+from registers placed beside each pair of tiles, which changes nothing at the
+block's ports: the tiles enter reset at the same edge as in release 1.3 and
+leave it one edge later, while the top still holds its reset values
+(Keid-KDP specification, section Reset). The minimum reset length stays 4
+cycles of ``clk``.
 
 Releases 1.2 (commit 5fbf02c) and 1.3 (commit 48fcbbc, the segment enable made in
 metal on release 1.2's top) build from their own commits, and each was judged
@@ -250,13 +253,13 @@ in the clock, so the power scales with it.
      - 17.0 mW
      - 18.9 mW
    * - the block, six tiles and seven SRAMs included
-     - 144.6 mW
-     - 160.6 mW
+     - 146.3 mW
+     - 162.6 mW
 
 Of the block's figure at 150 MHz, 142.1 mW is in the tiles and SRAMs and
-3.8 mW in the top's clock tree (run r25, sign-off configurations ``kdp_tile``,
+4.1 mW in the top's clock tree (run r27, sign-off configurations ``kdp_tile``,
 ``kdp_tile_150``, ``kdp_top`` and ``kdp_top_150``). The static drop at 150 MHz
-is 0.689% on ``VDD`` and 0.564% on ``VSS`` for both levels together.
+is 0.751% on ``VDD`` and 0.571% on ``VSS`` for both levels together.
 
 Antennas
 --------

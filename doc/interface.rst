@@ -110,7 +110,7 @@ ones marked is captured in a register at the tile's edge, and ``seg_data`` and
    * - ``rst_n``
      - in
      - 1
-     - reset from its tile group's synchronizer, retimed in the tile
+     - reset from its tile group's reset register, retimed in the tile
    * - ``hold``
      - in
      - 1

@@ -479,14 +479,21 @@ asynchronous at the port. The top's reset synchronizer (``u_reset_sync``, a
 ``kdp_reset_sync``) samples it through two stages without a clear, so both
 assertion and release of the internal reset are synchronous to ``clk``. Its
 output clears every register of the top, the copies of hold and the tap
-registers included, and drives the ``rst_n`` pin of every tile, where the tile's
-retiming register takes it once more before it clears the tile. No register
-therefore leaves or enters reset in the middle of a cycle, and no SRAM access is
-cut short.
+registers included. Each tile group has a reset register of its own
+(``group0_rst_q`` to ``group2_rst_q``) beside its two tiles: the synchronized
+reset clears it as it clears the other registers, and it is set at the edge
+after the synchronized reset is released, every copy at the same edge. It
+drives the ``rst_n`` pin of its two tiles, where the tile's retiming register
+takes it once more before it clears the tile. Reset reaches the tiles at the
+same edge as in release 1.3, and the tiles leave it one edge later, at an edge
+at which the top's registers still hold their reset values, with ``hold_q``
+and its copies set and the tap strobes and coefficient loads low, so no port
+shows the difference. No register therefore leaves or enters reset in the
+middle of a cycle, and no SRAM access is cut short.
 
 ``clk`` must run while ``rst_n`` is low. The minimum reset length is 4 cycles of
-``clk`` with ``rst_n`` low: two to reach the top's registers, one more to reach
-the tiles, and one to clear them. Let k be the first edge at which the
+``clk`` with ``rst_n`` low: two to reach the top's registers and their group
+copies, one more to reach the tiles, and one to clear them. Let k be the first edge at which the
 synchronizer samples ``rst_n`` high. The port word of the cycle that ends at edge
 k + 2 is the first one that is taken. Words before it are dropped and ``hold_q``
 stays set. Let m be the first edge at which it samples ``rst_n`` low. The port
@@ -512,8 +519,8 @@ arrives are dropped and load no row into the tiles.
    * - collector
      - DAC words zero, ``dac_valid`` low, all six segments enabled
 
-While ``scan_mode`` is high the synchronizer and the tiles' retiming registers
-are bypassed and ``rst_n`` acts directly. Every register of the top and the tiles
+While ``scan_mode`` is high the synchronizer, the groups' reset registers and
+the tiles' retiming registers are bypassed and ``rst_n`` acts directly. Every register of the top and the tiles
 then clears as ``rst_n`` falls, even for part of a cycle, and is released as it
 rises. The tester changes ``rst_n`` between 0 and 8.0 ns after a ``clk`` edge,
 counted from the mean clock arrival at the registers, as it does ``scan_en``, so

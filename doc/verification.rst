@@ -579,14 +579,19 @@ crash or a run past its time limit fails a check.
        inputs and a driven output, and too few groups.
    * - ``check-floorplan-top`` (one-cycle item)
      - Every tile's ``hold``, coefficient control and tap pins, traced back
-       through repeaters to the register that drives them, and the distance
-       of each such register from the tile that it drives. ``rst_n`` is not
-       traced, because it comes from the top's one synchronizer through a
-       buffer tree, and flat timing covers it.
-     - Every pin driven from a register without logic between, and every
-       such register within 350 um of its tile.
+       through repeaters to the register that drives them, and every tile's
+       ``rst_n``, traced back to its scan bypass and the one register behind
+       it; the distance of each such cell from the tile that it drives.
+     - Every one-cycle pin driven from a register without logic between,
+       every ``rst_n`` from a bypass whose other inputs come from ports or
+       from the top's synchronizer, and every such cell within 350 um of its
+       tile.
      - The bad floorplan in ``tests/cases/top_floorplan_bad``, with a hold
-       register about 980 um from its tile.
+       register about 980 um from its tile. The ``rst_n`` part was seen to
+       fail once, by hand, on the placed top of commit 250c753, whose tiles
+       take ``rst_n`` from the top's one synchronizer: six faults,
+       ``u_tile0/rst_n comes from u_reset_sync._01_ through logic`` and the
+       like for the other tiles.
    * - ``check-release``
      - SHA-256 digests of both levels' final DEF and GDS files against
        ``runs/release_2.0.sha256``. ``make signoff`` runs it after the layouts

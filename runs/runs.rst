@@ -349,6 +349,17 @@ and area the placed standard-cell area.
      - 0
      - 0
      - 122,849 top, 215,954 tile
+   * - r27_group_reset_record
+     - both
+     - each tile group's reset register (commit 298f2a0), recorded with
+       --record at both grades; the tile's layout unchanged
+     - +0.274 tile, +0.462 top at 6.666 ns; +1.015 tile, +1.203 top at
+       7.407 ns; +0.211 flat with fill
+     - 0
+     - +0.034 tile, +0.118 top, +0.102 flat with fill
+     - 0
+     - 0
+     - 140,885 top, 215,954 tile
 
 Rows r06a to r06i are the top's earlier sign-off runs that the record of run r06
 sums up, in the order in which it lists their failures, with r06d and r06h the
