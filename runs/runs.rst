@@ -360,6 +360,16 @@ and area the placed standard-cell area.
      - 0
      - 0
      - 140,885 top, 215,954 tile
+   * - r28_release
+     - both
+     - release 2.0, make signoff --release from a clean checkout of b4ba02d;
+       all 28 steps passed
+     - as run r27
+     - 0
+     - as run r27
+     - 0
+     - 0
+     - 140,885 top, 215,954 tile
 
 Rows r06a to r06i are the top's earlier sign-off runs that the record of run r06
 sums up, in the order in which it lists their failures, with r06d and r06h the

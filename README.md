@@ -12,34 +12,31 @@ ring, and 150 MHz for a ring whose revolution is 256 cycles of 150 MHz (1.707 us
 
 ![kdp_top layout](doc/images/kdp_top.png)
 
-The picture shows the routed top of release 2.0 (run r25), with the six tiles,
+The picture shows the routed top of release 2.0 (run r27), with the six tiles,
 the seven SRAMs and the empty notch; the fill is left out of the picture, and
 the tiles show their obstructions on Metal5.
 
 ## Status
 
-Release 2.0 is commit 822ed08. Run r26 was `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of that commit, with an empty
-build folder and the locked limits beside it.
-The rebuilt layouts equalled the committed digests byte for byte, and 27 of its
-28 steps passed:
+Release 2.0 is commit b4ba02d, which records run r27 (`--record` at both grades
+on the layouts of commit 298f2a0). In run r27:
 
-- `kdp_tile` and `kdp_tile_150`: SIGNOFF PASS (29 passed each).
-- `kdp_top_150`: SIGNOFF PASS (31 passed).
-- `kdp_top`: SIGNOFF FAIL on its `record` check alone, since it took the tile's
-  power from the 150 MHz tile run (155.94 mW against 144.57 mW recorded).
-  Commit 7086cd2 names the 135 MHz tile run in its configuration.
+- `kdp_tile`, `kdp_tile_150`, `kdp_top` and `kdp_top_150`: SIGNOFF PASS on the
+  same layouts (28, 28, 30 and 30 checks passed).
 - Every project check and deck passed at 150 MHz, and flat timing at 135 MHz.
 
-A whole passing run on the commits after it is still to be made (run r27);
-the rerun of the top's two sign-off runs that was started on commit 7086cd2
-was cut off with the machine and left no result.
+Run r28 was `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
+commit b4ba02d, with an empty build folder and the locked limits beside it. The
+rebuilt layouts equalled the committed digests byte for byte, and all 28 steps
+passed in 65 minutes: SIGNOFF PASS for `kdp_tile` and `kdp_tile_150` (29 checks
+each) and for `kdp_top` and `kdp_top_150` (31 each), every project check and
+every deck. The commits after b4ba02d change only the README and the run
+records.
 
-The commits after it change no input of a layout: they name the tile run that
-`kdp_top` takes, mend two checks that CI runs (the top's floorplan check now
-measures the starting utilization before placement, and three broken variants
-of the segment enable are rebased onto a reworded comment), and add documents
-and run records.
+Run r26, the first whole run of release 2.0 (commit 822ed08, before the tile
+groups had reset registers), passed 27 of its 28 steps; `kdp_top` failed its
+`record` check, since it took the tile's power from the 150 MHz tile run, which
+commit 7086cd2 mended.
 
 Release 2.0 is a new mask set. Against release 1.3 it
 
@@ -48,7 +45,8 @@ Release 2.0 is a new mask set. Against release 1.3 it
 - registers the D = 255 check with the offset write and gives the turn delay and
   the segment enable decode their own copies of the classified word;
 - copies `hold_q`, the tap strobes and the tap fields once for each pair of
-  tiles, and places each copy between its two tiles;
+  tiles, gives each pair a reset register of its own, and places each copy
+  between its two tiles;
 - is synthesized, placed and repaired at 6.666 ns, with the shift mode timed
   and repaired beside the mission mode, and keeps its fill four spacings from
   the one-cycle nets into the tiles as from clock wires.
@@ -56,11 +54,13 @@ Release 2.0 is a new mask set. Against release 1.3 it
 Every port is cycle-for-cycle as in release 1.3: the locked testbenches of
 release 1.3 pass unchanged, with a latency of 15 cycles and 24 samples per
 advancing cycle. The RTL was frozen at commit e4a2a37, after the first routed
-pass at 150 MHz (run r24). Two RTL changes followed, each with its reason:
+pass at 150 MHz (run r24). Three RTL changes followed, each with its reason:
 commit 875a878 took out the tile groups' own reset synchronizers, with which
-the sign-off gate-level simulation of the reset runs failed (run r25), and
-commit 8c28bb3 rewords a comment and leaves the netlist byte for byte the
-same.
+the sign-off gate-level simulation of the reset runs failed (run r25); commit
+8c28bb3 rewords a comment and leaves the netlist byte for byte the same; and
+commit 298f2a0 gives each tile group a reset register fed from the top's
+synchronizer, which the review's finding G4 asks for and whose bypass form
+passes that simulation (run r27).
 
 Releases 1.2 (commit 5fbf02c) and 1.3 (commit 48fcbbc) build from their commits
 with `make signoff`, and each was judged against the locked limits as they
@@ -69,73 +69,78 @@ commit 9aba0ab (run r22). Main no longer carries their metal-only change stage.
 
 ## Targets and results
 
-Figures are from run r25 (`--record`) on the layouts of commit 875a878, recorded
-in commit 822ed08, and run r26 rebuilt the same layouts and gave the same
-figures. The sign-off command's timing leaves the fill out, since its
+Figures are from run r27 (`--record`) on the layouts of commit 298f2a0,
+recorded in commit b4ba02d, and run r28 rebuilt the same layouts and gave the
+same figures. The tile's layout is the one of runs r25 and r26, whose figures
+it repeats. The sign-off command's timing leaves the fill out, since its
 extraction does not read it; the flat timing rows are the project's own
 extraction with the fill.
 
 | Target | Limit | `kdp_tile` | `kdp_top` |
 | --- | --- | --- | --- |
 | clock, 150 MHz grade (slow, 1.08 V, 125 C, 5% OCV, 220 ps) | 6.666 ns | setup slack +0.274 ns | setup slack +0.462 ns |
-| clock, 135 MHz grade, same layouts | 7.407 ns | setup slack +1.015 ns | setup slack +1.143 ns |
-| hold (slow and fast, 50 ps) | no negative slack | +0.191 / +0.034 ns | +0.338 / +0.114 ns |
-| scan shift and capture at the shift clock, recovery and removal of `rst_n` | 20.0 ns | setup +3.063 ns | setup +4.837 ns |
-| flat timing across both levels, with fill, 150 / 135 MHz | no negative slack | | setup +0.211 / +0.904 ns, hold +0.091 ns |
-| flat timing in the shift mode, with fill | no negative slack | | setup +2.934 ns |
-| `hold_q`, taps, coefficient control and reset into every tile, flat with fill at 6.666 ns | one cycle | | setup +1.064 ns, hold +0.419 ns (+1.096 ns without fill) |
+| clock, 135 MHz grade, same layouts | 7.407 ns | setup slack +1.015 ns | setup slack +1.203 ns |
+| hold (slow and fast, 50 ps) | no negative slack | +0.191 / +0.034 ns | +0.354 / +0.118 ns |
+| scan shift and capture at the shift clock, recovery and removal of `rst_n` | 20.0 ns | setup +3.063 ns | setup +5.556 ns |
+| flat timing across both levels, with fill, 150 / 135 MHz | no negative slack | | setup +0.211 / +0.952 ns, hold +0.102 ns |
+| flat timing in the shift mode, with fill | no negative slack | | setup +3.420 ns |
+| `hold_q`, taps, coefficient control and reset into every tile, flat with fill at 6.666 ns | one cycle | | setup +2.234 ns, hold +0.399 ns (+2.337 ns without fill); reset paths +4.426 ns |
 | slice input, control input, DAC output budgets | 2.96, 4.07, 2.59 ns | | met in both grades (sign-off `sdc`, `slack`) |
 | notch | 30% of the bounding rectangle | | 30.0000% |
 | outline (goal) | 384,900 to 385,100 um2; 7,773,000 to 7,775,700 um2 | 384,998 um2 | 7,774,357 um2 |
-| static IR drop, power at 150 MHz | 3% (1.8% tile, 1.2% top) | 0.142% | 0.546% |
-| static drop, both levels together, 150 MHz | 3% | | VDD 0.689%, VSS 0.564% |
-| power at the workload, 135 / 150 MHz (typical) | | 17.0 / 18.9 mW a tile | 144.6 / 160.6 mW, tiles and SRAMs included |
+| static IR drop, power at 150 MHz | 3% (1.8% tile, 1.2% top) | 0.142% | 0.608% |
+| static drop, both levels together, 150 MHz | 3% | | VDD 0.751%, VSS 0.571% |
+| power at the workload, 135 / 150 MHz (typical) | | 17.0 / 18.9 mW a tile | 146.3 / 162.6 mW, tiles and SRAMs included |
 | density, project deck | kit's minima and maxima | met on every layer | met over the L |
 | stricter antenna deck | no marker | 0 | 0 |
-| worst antenna ratio, stricter deck | under 200 | 194.8 | 198.4 (Metal3, in the top) |
-| timing models against flat timing, three corners, edges of 0.03 to 0.4 ns and loads of 5 to 80 fF | 10 ps or 2% | | 4.8 ps worst of 11,754 |
-| clock insertion and skew (slow), with fill | | 1.50 to 1.60 ns, 101 ps | 2.17 to 2.44 ns, 269 ps (flat) |
+| worst antenna ratio, stricter deck | under 200 | 194.8 | 199.7 (Metal2, in the top) |
+| timing models against flat timing, three corners, edges of 0.03 to 0.4 ns and loads of 5 to 80 fF | 10 ps or 2% | | 5.9 ps worst of 11,754 |
+| clock insertion and skew (slow), with fill | | 1.50 to 1.60 ns, 101 ps | 2.13 to 2.40 ns, 272 ps (flat) |
 | latency, slice port to DAC port less D | at most 17 cycles | | 15 cycles (bench), both grades |
 | samples per advancing cycle | 24 | | 24 (bench), both grades |
 | DRC (kit deck, main and extra rules, density in the tile), LVS, router violations | none | none; LVS pass; 0 | none; LVS pass; 0 |
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 100% |
 | mutants caught, all and control | 85%, 70% | 100%, 100% | 100%, 100% |
-| spare cells (floorplan checks) | about 2% tile, 5% top | 13 groups, 2.11% | 19 groups, 5.38% |
-| cells | planned 28,000 tile, 4,100 top | 13,569 synthesized, 15,177 placed | 2,152 synthesized, 7,134 placed |
+| spare cells (floorplan checks) | about 2% tile, 5% top | 13 groups, 2.11% | 19 groups, 5.35% |
+| cells | planned 28,000 tile, 4,100 top | 13,569 synthesized, 15,177 placed | 2,155 synthesized, 7,841 placed |
 
 The planned sizes were set from the first synthesis, and nothing was added to
 reach them; the spare cells are part of the placed counts.
 
-Changes against release 1.3 (release 1.2's layout, run r21, and this release's run r25):
+Changes against release 1.3 (release 1.2's layout, run r21, and this release's run r27):
 
 | Figure | Release 1.3 | Release 2.0 |
 | --- | --- | --- |
 | functional clock of the layout's repairs | 7.407 ns | 6.666 ns, both grades signed off |
 | segment enable | metal-only change on spare cells | in the RTL |
-| top setup slack at 7.407 ns | +0.618 ns | +1.143 ns |
-| flat setup with fill at 7.407 ns | +0.152 ns | +0.904 ns |
-| one-cycle paths into the tiles, flat with fill | +0.485 ns at 7.407 ns | +1.064 ns at 6.666 ns |
-| fill's cost on those paths | 0.60 ns | 0.03 ns |
-| fill's largest change of a port figure | 348 ps | 379 ps |
-| static drop, both levels | 0.620% | 0.689% (power at 150 MHz) |
-| top placed cells, cell area | 7,236, 124,938 um2 | 7,134, 122,849 um2 |
+| top setup slack at 7.407 ns | +0.618 ns | +1.203 ns |
+| flat setup with fill at 7.407 ns | +0.152 ns | +0.952 ns |
+| one-cycle paths into the tiles, flat with fill | +0.485 ns at 7.407 ns | +2.234 ns at 6.666 ns |
+| fill's cost on those paths | 0.60 ns | 0.10 ns |
+| fill's largest change of a port figure | 348 ps | 299 ps |
+| static drop, both levels | 0.620% | 0.751% (power at 150 MHz) |
+| top placed cells, cell area | 7,236, 124,938 um2 | 7,841, 140,885 um2 |
 
 Open and weak points:
 
-- The tiles' reset is not copied per tile group. A reset synchronizer for each
-  group made the sign-off gate-level simulation of the reset runs fail (run
-  r25), so every tile is cleared from the top's one synchronizer, as in release
-  1.3. Its one-cycle path into the tiles meets 6.666 ns in flat timing with
-  fill, but the top's part of it is longer than the 2.80 ns outside budget of
-  the tile's constraints, which the tile's own timing does not see.
+- The top's cell area grew by 15% against the layout of run r25 (140,885 um2
+  against 122,849), because the clock stage's repair, which in that layout
+  resized the whole design for area after one failing endpoint, had no failing
+  endpoint to start from (run r27). Nothing was done to win it back.
+- The groups' reset bypass takes the top synchronizer's output, not `rst_n`,
+  because the sign-off gate-level simulation in Verilator 5.046 failed the
+  reset runs with the other forms while the RTL passed; why the simulator
+  computes those forms wrongly was not traced (run r27).
 - tool: the sign-off command's extraction leaves the fill out, whatever the
-  database holds, so its timing and power figures are without fill. The
-  project's own extraction with the fill stands in for the flat timing, the
-  timing models and the hand-off SPEF; the command fails no item for it, so no
-  pending row is listed.
+  database holds, so its timing and power figures are without fill; tried
+  again with version 1.6d in run r27, it read the same wires from the filled
+  tile as the project's extraction without fill. The project's own extraction
+  with the fill stands in for the flat timing, the timing models and the
+  hand-off SPEF; the command fails no item for it, so no pending row is
+  listed.
 - The project counts fill as grounded metal, which overstates its coupling.
-  Counted so, the fill moves a port figure by up to 379 ps and the flat clock
-  insertion by up to 63 ps (`make fill-effect`). The tile's Metal2 and Metal3,
+  Counted so, the fill moves a port figure by up to 299 ps and the flat clock
+  insertion by up to 45 ps (`make fill-effect`, run r27). The tile's Metal2 and Metal3,
   whose fill is at its densest, give up the spacing from clock and one-cycle
   nets.
 - The flow times and repairs the 150 MHz and shift modes; the 135 MHz grade is
@@ -154,7 +159,8 @@ Open and weak points:
   segment enable, so the segment enable under hold rests on the proof and the
   main testbench's segment runs.
 - The stricter antenna deck finds no marker, but its margin is small: the worst
-  gate reaches a metal ratio of 198.4 of 200, on Metal3 in the top.
+  gate reaches a metal ratio of 199.7 of 200, on Metal2 in the top, near the
+  first tile group's registers (run r27).
 - At a release the tile's mutants count only the top's bench of the tile's
   design file; the tile's own testbench counts only in a normal run.
 - The top's design file runs six base runs and the six segment enable runs;
@@ -179,7 +185,8 @@ places the top, holds both placed designs to their floorplan and scan targets
 (and shows that each of those checks fails on a bad input), runs the bounded
 hold proof and the hold comparison, and shows the hold comparison, the tile's
 testbench and the main testbench failing on broken variants. It prints one line
-a step and `N passed, N failed` at the end (19 steps, about 20 minutes).
+a step and `N passed, N failed` at the end (19 steps; 10 minutes on a clean
+clone of commit b4ba02d, beside a sign-off run).
 
 | Command | Result |
 | --- | --- |
