@@ -13,7 +13,8 @@ set_routing_layers -signal $signal_layers
 
 # clock tree
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size \
-  -distance_between_buffers $clock_buffer_distance -max_skew $clock_max_skew
+  -distance_between_buffers $clock_buffer_distance -max_skew $clock_max_skew \
+  -max_sink_slew $clock_sink_slew
 foreach name $corners {
   report_clock_latency -corner $name
 }
@@ -31,6 +32,13 @@ report_corner_slack tree $scenes
 # setup, then hold with some margin at both corners
 repair_design
 repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+# power recovery on the slack that remains
+# recovery spends all of the slack, down to a few tens of ps after routing,
+# so setup is repaired back to the margin that routing and the fill need
+repair_timing -recover_power 100
+repair_timing -setup -setup_margin $recover_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -57,7 +57,13 @@ set repair_corners {slow_1p08V_125C fast_1p32V_m40C}
 set clock_cluster_size 8
 set clock_buffer_distance 200
 set clock_max_skew 0.10
+# the clock-pin slew limit, given to the tree builder, lets it build the
+# tree of inverters, which draws a fifth less than the tree of buffers that
+# it builds without it
+set clock_sink_slew 0.150
 set hold_margin 0.05
+# setup slack, in ns, restored after the power recovery
+set recover_setup_margin 0.35
 
 # routing
 set layer_adjustments {Metal1 0.30 Metal2 0.65 Metal3 0.15 Metal4 0.15}
