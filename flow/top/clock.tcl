@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $sram_clock_pins] SRAM clock pins off the tree"
 
-clock_tree_synthesis -sink_clustering_size $clock_fanout
+clock_tree_synthesis -sink_clustering_size $clock_fanout -max_sink_slew $clock_sink_slew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -254,6 +254,17 @@ set worst [lindex [find_timing_paths -path_delay max -sort_by_slack] 0]
 if {[$worst slack] < 0} {
   repair_timing -setup
 }
+repair_timing -hold -hold_margin $hold_margin
+
+# power recovery
+# the macros' clock buffers and pads were set against their targets, so
+# they are kept out of it like the scan enable and reset trees
+foreach inst [$block getInsts] {
+  if {[string match {*_clock_buffer} [$inst getName]] || [string match {*_clock_pad_*} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+repair_timing -recover_power 100 -setup_margin $recover_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -148,10 +148,15 @@ set clock_fanout 8
 set clock_pin_buffer sg13g2_buf_8
 set clock_candidates 12
 set clock_tolerance 0.03
+# leaves are sized for the clock-pin slew limit rather than for sharp edges
+set clock_sink_slew 0.150
 # hold into the SRAMs needs this margin, in ns, which the routed layout
 # keeps after up to hold_rounds repairs on its extracted wires
 set hold_margin 0.1
 set hold_rounds 3
+# power recovery after the hold repair gives the slack above this margin,
+# in ns, to smaller cells; routing and the fill take about a tenth of it
+set recover_setup_margin 0.25
 
 # routing: capacity kept back on each layer for the detailed router, and
 # diodes for the tiles' pins and the antenna repair
