@@ -11,6 +11,7 @@ include mk/check.mk
 include mk/formal.mk
 include mk/variants.mk
 include mk/signoff.mk
+include mk/power.mk
 include mk/decks.mk
 include mk/release.mk
 

@@ -20,7 +20,8 @@ CI_STEPS := \
   proof \
   hold-compare \
   hold-compare-fail \
-  test-sim-tile
+  test-sim-tile \
+  test-power-split
 
 .PHONY: ci function-top function-tile function-top-150 function-tile-150 early-top
 
