@@ -45,3 +45,65 @@ test-power-split:
 	@$(call check_must_fail,power_split_cut,$(call power_case,cut,instances_cut.tsv,report.json),line 7: 5 fields, not 6)
 	@$(call check_must_fail,power_split_total,$(call power_case,total,instances.tsv,report_wrong.json), \
 	  gives power_mw 0.072000 mW)
+
+# the workload on the final netlists, its activity over the whole run and
+# over a window of advancing cycles, and each level's power under both
+POWER_STREAM_DIR := $(POWER_DIR)/stream
+POWER_SIM_DIR := $(POWER_STREAM_DIR)/sim
+POWER_BINARY := $(POWER_SIM_DIR)/obj/power_window
+POWER_CELLS := $(POWER_SIM_DIR)/cells.v
+POWER_NETLISTS = $(POWER_TILE_BUILD)/final.v $(POWER_TOP_BUILD)/final.v
+POWER_BENCH := $(call sim_design," ".join(design["bench"]["files"]))
+POWER_SIM_FILES = $(POWER_CELLS) $(SIM_MODELS) $(POWER_NETLISTS) $(POWER_BENCH) scripts/power_window_tb.sv
+POWER_SIM_SOURCES = scripts/power_window.vlt $(POWER_SIM_FILES) scripts/power_window.cpp
+POWER_VERILATOR ?= verilator
+POWER_VERILATOR_WORDS := --cc --exe --build --timing --trace-saif --trace-underscore --timescale 1ns/1ps \
+  -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style --top-module power_window_tb
+
+# the window starts well after the first coefficient load, in the workload's
+# measured stream
+POWER_WINDOW_FROM ?= 3000
+POWER_WINDOW_CYCLES ?= 3000
+POWER_TOLERANCE_PCT ?= 1.0
+
+# each grade: label, period, the sign-off runs and the functional constraints
+POWER_GRADES = 150 6.666 kdp_tile_150 kdp_top_150 $(CHECK_TILE_FUNC_SDC) $(CHECK_FUNC_SDC) \
+  135 7.407 kdp_tile kdp_top $(call config_sdc,signoff/kdp_tile.toml,func) $(CHECK_135_FUNC_SDC)
+
+.PHONY: power-stream test-power-stream
+
+$(POWER_CELLS): $(POWER_NETLISTS) scripts/cell_models.py scripts/netlist.py
+	@mkdir -p $(@D)
+	@$(CHECK_PYTHON) scripts/cell_models.py --liberty $(call check_cell_libs,typ_1p20V_25C) \
+	  $(addprefix --netlist ,$(POWER_NETLISTS)) --model sg13g2_slgcp_1=tb/cells/sg13g2_slgcp_1.v --out $@
+
+$(POWER_SIM_DIR)/inputs.sha256: $(POWER_CELLS) content-stamp-force
+	@$(call content_stamp,$@,$(POWER_SIM_SOURCES),$(POWER_VERILATOR_WORDS),$(POWER_VERILATOR))
+
+$(POWER_BINARY): $(POWER_SIM_DIR)/inputs.sha256
+	@rm -rf $(POWER_SIM_DIR)/obj
+	@echo "power-stream: building the workload on the final netlists"
+	@$(POWER_VERILATOR) $(POWER_VERILATOR_WORDS) -j $(THREADS) --Mdir $(abspath $(POWER_SIM_DIR)/obj) -o power_window \
+	  $(abspath $(POWER_SIM_SOURCES)) >$(POWER_SIM_DIR)/build.log 2>&1 || { tail -n 30 $(POWER_SIM_DIR)/build.log; exit 1; }
+	@find $(POWER_SIM_DIR)/obj -type f ! -name power_window -delete
+
+# $(call power_stream,FOLDER,WINDOW_FROM)
+power_stream = $(CHECK_PYTHON) scripts/power_stream.py --binary $(POWER_BINARY) --out $(1) \
+  --window-from $(2) --window-cycles $(POWER_WINDOW_CYCLES) \
+  $(foreach index,0 6,--grade $(wordlist $(shell expr $(index) + 1),$(shell expr $(index) + 6),$(POWER_GRADES))) \
+  --signoff $(POWER_SIGNOFF) --tolerance $(POWER_TOLERANCE_PCT) --threads $(THREADS) --openroad $(OPENROAD) \
+  --tile-def $(POWER_TILE_BUILD)/final.def --tile-spef $(POWER_TILE_BUILD)/nofill/kdp_tile_typ_1p20V_25C.spef \
+  --top-def $(POWER_TOP_BUILD)/final.def --top-spef $(POWER_TOP_BUILD)/nofill/kdp_top_typ_1p20V_25C.spef \
+  --cell-lib $(call check_cell_libs,typ_1p20V_25C) \
+  $(addprefix --macro-lib ,$(wordlist 2,3,$(POWER_LIBS)) $(POWER_TILE_LIB)) \
+  $(addprefix --lef ,$(foreach sram,$(CHECK_SRAMS),$(CHECK_KIT_REF)/sg13g2_sram/lef/$(sram).lef) \
+    $(POWER_TILE_BUILD)/views/kdp_tile.flow.lef)
+
+power-stream: $(POWER_BINARY)
+	@$(call power_stream,$(POWER_STREAM_DIR),$(POWER_WINDOW_FROM))
+
+# seen to fail: a window over the first coefficient load
+test-power-stream: $(POWER_BINARY)
+	@mkdir -p $(CHECK_CASES)
+	@$(call check_must_fail,power_stream_held,$(call power_stream,$(CHECK_CASES)/power_stream_held,1000), \
+	  the window at 150 holds [0-9]+ held edges of 3000)
