@@ -370,6 +370,16 @@ and area the placed standard-cell area.
      - 0
      - 0
      - 140,885 top, 215,954 tile
+   * - r29_power_baseline
+     - both
+     - power of release 2.0's layouts by part and in steady streaming, no
+       layout built; the workload figure within 0.06% of sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - as run r28
 
 Rows r06a to r06i are the top's earlier sign-off runs that the record of run r06
 sums up, in the order in which it lists their failures, with r06d and r06h the
