@@ -68,7 +68,10 @@ with ``hold_q`` high, and DAC word s is on while ``fb_enable_q`` is high and
        enable payload and ``fb_enable_q``. A held cycle leaves ``hold_q`` high
        with no strobe, a configuration word leaves ``hold_q`` high with its
        strobe and payload, and a data or idle word leaves ``hold_q`` low with the
-       word or four zero corrections at the turn delay.
+       word or four zero corrections at the turn delay. The feeders' payload
+       takes the word only at an address or data write, and a tile group's tap
+       index and data only at a tap write to one of its tiles; both keep their
+       value at every other edge.
    * - Front end
      - netlist
      - Each port register reaches only what its list in the register list

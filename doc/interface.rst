@@ -148,11 +148,11 @@ ones marked is captured in a register at the tile's edge, and ``seg_data`` and
    * - ``tap_index``
      - in
      - 2
-     - tap number
+     - tap number, ignored while ``tap_write`` is low
    * - ``tap_data``
      - in
      - 10
-     - tap value
+     - tap value, ignored while ``tap_write`` is low
    * - ``seg_data``
      - out
      - 40

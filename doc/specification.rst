@@ -274,13 +274,13 @@ beside that part. None of them adds a pipeline stage.
      - Holds
      - Drives
    * - ``u_stream_rx.word``
-     - the word, zero for an idle cycle
+     - the word of an address or data write, kept until the next one
      - the feeders' write address and write data
    * - ``u_stream_rx.delay_word``
-     - a copy of ``word``
+     - the word, zero for an idle cycle
      - the turn-delay write data, the turn offset and the ring position
    * - ``u_stream_rx.enable_word``
-     - a copy of ``word[5:0]``
+     - ``data[5:0]`` of the word, zero for an idle cycle
      - the segment enable register
    * - ``u_stream_rx.address_write``, ``data_write``
      - one strobe for each feeder
@@ -298,8 +298,9 @@ beside that part. None of them adds a pipeline stage.
      - one tap strobe for each tile of group N
      - the tiles' ``tap_write``
    * - ``groupN_tap_index``, ``groupN_tap_data``
-     - ``data[17:16]`` and ``data[9:0]`` of the word
-     - the tiles' ``tap_index`` and ``tap_data``
+     - ``data[17:16]`` and ``data[9:0]`` of a tap word for a tile of group N
+     - the tiles' ``tap_index`` and ``tap_data``, which keep their value between
+       the group's tap writes
    * - ``hold_q``, ``groupN_hold_q``
      - ``~advance``
      - see `Hold`_

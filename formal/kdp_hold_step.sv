@@ -202,13 +202,70 @@ module kdp_hold_step (
         assert (dut.u_turn_delay.word == (port_valid ? port_data : 32'd0));
       if (port_config) begin
         assert (dut.u_turn_delay.word == port_data);
-        assert (feeder_payload == {6{port_data}});
-        assert (tile_tap_index == {6{port_data[17:16]}});
-        assert (tile_tap_data == {6{port_data[9:0]}});
         assert (dut.u_collector.enable_data == port_data[5:0]);
       end
     end
   end
+
+  // feeder payload
+  // the feeders' payload takes the word at an address or data write and
+  // keeps its value at every other edge; like the classification, both
+  // parts are checked in the state itself
+  wire port_feeder_write;
+  reg [31:0] word_before;
+
+  assign port_feeder_write = port_config && (port_tag[7:4] == 4'h1 || port_tag[7:4] == 4'h2);
+
+  always @(posedge clk)
+    word_before <= dut.u_stream_rx.word;
+
+  always @* begin
+    if (edges == 2'd2) begin
+      if (port_feeder_write)
+        assert (feeder_payload == {6{port_data}});
+      else
+        assert (dut.u_stream_rx.word == word_before);
+    end
+  end
+
+  // tap fields
+  // a group's tap fields take the word at a tap write to one of its tiles
+  // and keep their value at every other edge
+  wire [5:0] port_tap_write;
+  wire [2:0] group_tap_write;
+
+  assign port_tap_write = (port_config && port_tag[7:4] == 4'h3) ? port_target : 6'd0;
+  assign group_tap_write = {|port_tap_write[5:4], |port_tap_write[3:2], |port_tap_write[1:0]};
+
+  wire [2:0][11:0] group_tap_fields;
+
+  assign group_tap_fields = {dut.group2_tap_index, dut.group2_tap_data, dut.group1_tap_index, dut.group1_tap_data,
+                             dut.group0_tap_index, dut.group0_tap_data};
+
+  always @* begin
+    if (edges == 2'd2)
+      assert (tile_tap_index == {{2{dut.group2_tap_index}}, {2{dut.group1_tap_index}}, {2{dut.group0_tap_index}}}
+              && tile_tap_data == {{2{dut.group2_tap_data}}, {2{dut.group1_tap_data}}, {2{dut.group0_tap_data}}});
+  end
+
+  reg [2:0][11:0] group_tap_fields_before;
+
+  always @(posedge clk)
+    group_tap_fields_before <= group_tap_fields;
+
+  genvar group;
+  generate
+    for (group = 0; group < 3; group = group + 1) begin : g_tap
+      always @* begin
+        if (edges == 2'd2) begin
+          if (group_tap_write[group])
+            assert (group_tap_fields[group] == {port_data[17:16], port_data[9:0]});
+          else
+            assert (group_tap_fields[group] == group_tap_fields_before[group]);
+        end
+      end
+    end
+  endgenerate
 
   // segment enable
   // the enables are written at the edge after the strobe and kept otherwise

@@ -23,10 +23,20 @@ formal_copy = rm -rf $(1) && mkdir -p $(1)/rtl && cp $(FORMAL_RTL) $(1)/rtl/
 FORMAL_TURN_DELAY_EDIT := /kdp_turn_delay u_turn_delay/,/);/s/(hold_q)/(~advance)/
 FORMAL_PRODUCT_GATE_EDIT := /kdp_clock_gate u_product_gate/,/);/s/(~hold)/(~hold | tap_write)/
 FORMAL_WORD_GATE_EDIT := /kdp_clock_gate u_gate2/,/);/s/(~hold_q | ~word_on\[2\])/(~hold_q)/
+FORMAL_TAP_BUS_EDIT := s/if (|tap_strobe\[1:0\]) begin/if (|tap_strobe[1:0] | 1) begin/
+FORMAL_PAYLOAD_EDIT := s/if (feeder_write)/if (feeder_write | 1)/
 
 # the line of the property that a word that is off loads zeros, which the
 # word-gate variant must fail
 FORMAL_OFF_WORD_LINE = $(shell grep -n 'assert (dac_words\[segment\] == 40.d0)' formal/kdp_hold_step.sv | cut -d: -f1)
+
+# the line of the property that a group's tap fields keep their value
+# between its tap writes, which the tap-bus variant must fail
+FORMAL_TAP_KEEP_LINE = $(shell grep -n '== group_tap_fields_before' formal/kdp_hold_step.sv | cut -d: -f1)
+
+# the line of the property that the feeders' payload keeps its value
+# between their writes, which the payload variant must fail
+FORMAL_PAYLOAD_KEEP_LINE = $(shell grep -n '== word_before' formal/kdp_hold_step.sv | cut -d: -f1)
 
 .PHONY: proof proof-fail formal-list
 
@@ -41,9 +51,10 @@ proof: formal-list
 
 # broken variants: the turn delay takes its enable from the port stage
 # instead of hold_q, the equalizer's product registers also load at the
-# held edge of a tap write, and DAC word 2's gate is enabled by ~hold_q
-# alone, so that a disabled segment keeps its word through a hold; passes
-# only when each check is seen to fail
+# held edge of a tap write, DAC word 2's gate is enabled by ~hold_q
+# alone, so that a disabled segment keeps its word through a hold, group
+# 0's tap fields load at every edge, and so does the feeders' payload;
+# passes only when each check is seen to fail
 proof-fail:
 	$(call formal_copy,$(FORMAL_BROKEN)/turn_delay)
 	sed -i '$(FORMAL_TURN_DELAY_EDIT)' $(FORMAL_BROKEN)/turn_delay/rtl/kdp_top.v
@@ -67,6 +78,22 @@ proof-fail:
 	grep -q '^FAIL' $(FORMAL_BROKEN)/word_gate/run/status
 	test -s $(FORMAL_BROKEN)/word_gate/run/engine_0/trace.vcd
 	grep 'failed assertion' $(FORMAL_BROKEN)/word_gate/run/logfile.txt | grep 'kdp_hold_step.sv:$(FORMAL_OFF_WORD_LINE)\.'
+	$(call formal_copy,$(FORMAL_BROKEN)/tap_bus)
+	sed -i '$(FORMAL_TAP_BUS_EDIT)' $(FORMAL_BROKEN)/tap_bus/rtl/kdp_top.v
+	grep -q 'tap_strobe\[1:0\] | 1)' $(FORMAL_BROKEN)/tap_bus/rtl/kdp_top.v
+	$(call formal_list,$(FORMAL_BROKEN)/tap_bus/list/kdp_registers.svh,$(FORMAL_BROKEN)/tap_bus/rtl)
+	$(call formal_run,broken,$(FORMAL_BROKEN)/tap_bus/run,$(FORMAL_BROKEN)/tap_bus/list/kdp_registers.svh,$(FORMAL_BROKEN)/tap_bus/rtl)
+	grep -q '^FAIL' $(FORMAL_BROKEN)/tap_bus/run/status
+	test -s $(FORMAL_BROKEN)/tap_bus/run/engine_0/trace.vcd
+	grep 'failed assertion' $(FORMAL_BROKEN)/tap_bus/run/logfile.txt | grep 'kdp_hold_step.sv:$(FORMAL_TAP_KEEP_LINE)\.'
+	$(call formal_copy,$(FORMAL_BROKEN)/payload)
+	sed -i '$(FORMAL_PAYLOAD_EDIT)' $(FORMAL_BROKEN)/payload/rtl/kdp_stream_rx.v
+	grep -q 'feeder_write | 1)' $(FORMAL_BROKEN)/payload/rtl/kdp_stream_rx.v
+	$(call formal_list,$(FORMAL_BROKEN)/payload/list/kdp_registers.svh,$(FORMAL_BROKEN)/payload/rtl)
+	$(call formal_run,broken,$(FORMAL_BROKEN)/payload/run,$(FORMAL_BROKEN)/payload/list/kdp_registers.svh,$(FORMAL_BROKEN)/payload/rtl)
+	grep -q '^FAIL' $(FORMAL_BROKEN)/payload/run/status
+	test -s $(FORMAL_BROKEN)/payload/run/engine_0/trace.vcd
+	grep 'failed assertion' $(FORMAL_BROKEN)/payload/run/logfile.txt | grep 'kdp_hold_step.sv:$(FORMAL_PAYLOAD_KEEP_LINE)\.'
 	@echo "PROOF FAIL SEEN"
 
 # two copies of kdp_top on one stream, one of them with hold patterns

@@ -28,6 +28,7 @@ module kdp_stream_rx (
 
   wire taken;
   wire [5:0] target;
+  wire feeder_write;
 
   // port registers
   // hold_port resets high, so the reset contents are classified as a hold
@@ -60,12 +61,16 @@ module kdp_stream_rx (
   assign word_next = valid_port ? data_port : 32'd0;
   assign tap_strobe = (taken & (tag_port[7:4] == 4'h3)) ? target : 6'd0;
 
+  // the feeders take their payload only with an address or data write, so
+  // word loads only with those and its wires to the six feeders stay still
+  // while the stream flows
+  assign feeder_write = taken & ((tag_port[7:4] == 4'h1) | (tag_port[7:4] == 4'h2));
+
   // classified word and configuration strobes
-  // the word register also carries the configuration payload, because a
-  // configuration word is always valid
-  // delay_word and enable_word copy word for the turn delay and the segment
-  // enables, and offset_accept is offset_write without D = 255, so that the
-  // turn delay's pointer path starts at registers of its own beside it
+  // delay_word and enable_word take the word for the turn delay and the
+  // segment enables, and offset_accept is offset_write without D = 255, so
+  // that the turn delay's pointer path starts at registers of its own
+  // beside it
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word <= 32'd0;
@@ -79,7 +84,8 @@ module kdp_stream_rx (
       enable_write <= 1'b0;
     end
     else begin
-      word <= word_next;
+      if (feeder_write)
+        word <= word_next;
       delay_word <= word_next;
       enable_word <= word_next[5:0];
       address_write <= (taken & (tag_port[7:4] == 4'h1)) ? target : 6'd0;

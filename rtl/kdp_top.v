@@ -144,30 +144,46 @@ module kdp_top (
     if (!rst_sync_n) begin
       group0_hold_q <= 1'b1;
       group0_tap_write <= 2'd0;
-      group0_tap_index <= 2'd0;
-      group0_tap_data <= 10'd0;
       group1_hold_q <= 1'b1;
       group1_tap_write <= 2'd0;
-      group1_tap_index <= 2'd0;
-      group1_tap_data <= 10'd0;
       group2_hold_q <= 1'b1;
       group2_tap_write <= 2'd0;
-      group2_tap_index <= 2'd0;
-      group2_tap_data <= 10'd0;
     end
     else begin
       group0_hold_q <= ~advance;
       group0_tap_write <= tap_strobe[1:0];
-      group0_tap_index <= word_next[17:16];
-      group0_tap_data <= word_next[9:0];
       group1_hold_q <= ~advance;
       group1_tap_write <= tap_strobe[3:2];
-      group1_tap_index <= word_next[17:16];
-      group1_tap_data <= word_next[9:0];
       group2_hold_q <= ~advance;
       group2_tap_write <= tap_strobe[5:4];
-      group2_tap_index <= word_next[17:16];
-      group2_tap_data <= word_next[9:0];
+    end
+  end
+
+  // the tiles ignore the tap bus while tap_write is low, so each group's
+  // tap fields load only with a write to one of its tiles and the long
+  // wires to the tiles stay still otherwise
+  always @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      group0_tap_index <= 2'd0;
+      group0_tap_data <= 10'd0;
+      group1_tap_index <= 2'd0;
+      group1_tap_data <= 10'd0;
+      group2_tap_index <= 2'd0;
+      group2_tap_data <= 10'd0;
+    end
+    else begin
+      if (|tap_strobe[1:0]) begin
+        group0_tap_index <= word_next[17:16];
+        group0_tap_data <= word_next[9:0];
+      end
+      if (|tap_strobe[3:2]) begin
+        group1_tap_index <= word_next[17:16];
+        group1_tap_data <= word_next[9:0];
+      end
+      if (|tap_strobe[5:4]) begin
+        group2_tap_index <= word_next[17:16];
+        group2_tap_data <= word_next[9:0];
+      end
     end
   end
 
