@@ -3,6 +3,7 @@
   "files": [
     "rtl/kdp_clock_gate.v",
     "rtl/kdp_tile_coef.v",
+    "rtl/kdp_tile_multiplier.v",
     "rtl/kdp_tile_matrix.v",
     "rtl/kdp_tile_fir.v",
     "rtl/kdp_tile.v",

@@ -99,6 +99,7 @@ module kdp_tile_fir #(
 
         wire signed [9:0] coefficient;
         wire signed [9:0] sample;
+        wire [19:0] result;
         reg signed [19:0] product;
 
         assign coefficient = taps[10*term+9:10*term];
@@ -106,11 +107,21 @@ module kdp_tile_fir #(
         // x(4n+phase-term), from the history where term > phase
         assign sample = window[10*POSITION+9:10*POSITION];
 
+        // the tap is recoded, so that only the digit selection follows the
+        // samples between tap writes
+        kdp_tile_multiplier #(
+          .WIDTH (10)
+        ) u_multiplier (
+          .multiplier   (coefficient),
+          .multiplicand (sample),
+          .product      (result)
+        );
+
         always @(posedge product_clock or negedge reset_n) begin
           if (!reset_n)
             product <= 20'sd0;
           else
-            product <= coefficient * sample;
+            product <= result;
         end
 
         assign terms[22*INDEX+21:22*INDEX] = {{2{product[19]}}, product};

@@ -50,16 +50,26 @@ module kdp_tile_matrix (
       for (column = 0; column < 4; column = column + 1) begin : g_column
         wire signed [7:0] slice;
         wire signed [7:0] coefficient;
+        wire [15:0] result;
         reg signed [15:0] product;
 
         assign slice = slices[8*column+7:8*column];
         assign coefficient = active[32*row+8*column+7:32*row+8*column];
 
+        // the coefficient changes at most once a bucket, so it is the one recoded
+        kdp_tile_multiplier #(
+          .WIDTH (8)
+        ) u_multiplier (
+          .multiplier   (coefficient),
+          .multiplicand (slice),
+          .product      (result)
+        );
+
         always @(posedge product_clock or negedge reset_n) begin
           if (!reset_n)
             product <= 16'sd0;
           else
-            product <= slice * coefficient;
+            product <= result;
         end
 
         assign terms[72*row+18*column+17:72*row+18*column] = {{2{product[15]}}, product};
