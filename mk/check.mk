@@ -20,7 +20,9 @@ CI_STEPS := \
   proof \
   hold-compare \
   hold-compare-fail \
-  test-sim-tile
+  test-sim-tile \
+  multipliers \
+  multipliers-fail
 
 .PHONY: ci function-top function-tile function-top-150 function-tile-150 early-top
 

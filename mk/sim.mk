@@ -107,3 +107,57 @@ test-sim-tile:
 	@grep -h 'coef_load low at row 2' $(SIM_TILE_BROKEN)/*.log | head -n 1 | grep . || \
 	  { cat $(SIM_TILE_BROKEN)/make.log; echo "test-sim-tile: the tile bench failed for another reason"; exit 1; }
 	@echo "test-sim-tile: the tile bench fails on the broken tile, as it must"
+
+# the tile's multiplier over every operand pair at the widths of the matrix
+# and the equalizer, against the simulator's own product; it passes only
+# when both widths ran every pair and none was wrong
+MULTIPLIER_DIR := $(SIM_RUNS_DIR)/multipliers
+MULTIPLIER_SOURCE := rtl/kdp_tile_multiplier.v
+MULTIPLIER_TOP := kdp_tile_multiplier_tb
+MULTIPLIER_BENCH := tb/kdp_tile_multiplier_tb.sv
+MULTIPLIER_PAIRS := 8x8:65536 10x10:1048576
+MULTIPLIER_SECONDS := 300
+
+.PHONY: multipliers multipliers-fail
+
+multipliers:
+	@mkdir -p $(MULTIPLIER_DIR)
+	@{ echo '-timescale 1ns/1ps'; echo $(MULTIPLIER_SOURCE); echo $(MULTIPLIER_BENCH); } >$(MULTIPLIER_DIR)/files.f
+	@log=$(MULTIPLIER_DIR)/sim.log; \
+	if ! timeout $(MULTIPLIER_SECONDS) $(call sim_run,$(MULTIPLIER_DIR)/files.f,$(MULTIPLIER_TOP)) >$$log 2>&1; then \
+	  grep '^MULTIPLIER' $$log; tail -n 5 $$log; echo "multipliers: the bench failed, see $$log"; exit 1; fi; \
+	for width in $(MULTIPLIER_PAIRS); do \
+	  grep -qx "MULTIPLIER $${width%%:*}: $${width#*:} pairs, 0 wrong" $$log || \
+	    { grep '^MULTIPLIER' $$log; echo "multipliers: not every $${width%%:*} pair was right, see $$log"; exit 1; }; \
+	done; \
+	test "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = 'BENCH PASS' || \
+	  { echo "multipliers: no BENCH PASS in $$log"; exit 1; }; \
+	grep '^MULTIPLIER' $$log
+	@echo "MULTIPLIERS PASS"
+
+# seen to fail: the patch in tests/cases/multiplier reads the last digit's
+# -2 as zero, and the check must fail with every expect: line of the patch
+MULTIPLIER_BROKEN := $(MULTIPLIER_DIR)/broken
+MULTIPLIER_CASE := tests/cases/multiplier/digit_minus_two.patch
+
+multipliers-fail:
+	@rm -rf $(MULTIPLIER_BROKEN)
+	@mkdir -p $(MULTIPLIER_BROKEN)/rtl
+	@cp $(MULTIPLIER_SOURCE) $(MULTIPLIER_BROKEN)/rtl/
+	@patch -d $(MULTIPLIER_BROKEN) -p1 -F0 -N --no-backup-if-mismatch -r - <$(MULTIPLIER_CASE) \
+	  >$(MULTIPLIER_BROKEN)/patch.log 2>&1 || \
+	  { cat $(MULTIPLIER_BROKEN)/patch.log; echo "multipliers-fail: the case does not apply"; exit 1; }
+	@! grep -E -i 'offset|fuzz' $(MULTIPLIER_BROKEN)/patch.log || \
+	  { echo "multipliers-fail: the case applies only with an offset or fuzz"; exit 1; }
+	@if $(MAKE) --no-print-directory multipliers MULTIPLIER_DIR=$(MULTIPLIER_BROKEN) \
+	    MULTIPLIER_SOURCE=$(MULTIPLIER_BROKEN)/rtl/kdp_tile_multiplier.v >$(MULTIPLIER_BROKEN)/make.log 2>&1; then \
+	  cat $(MULTIPLIER_BROKEN)/make.log; echo "multipliers-fail: the check passed a broken multiplier"; exit 1; fi
+	@sed -n 's/^expect: //p' $(MULTIPLIER_CASE) >$(MULTIPLIER_BROKEN)/expected.txt
+	@test -s $(MULTIPLIER_BROKEN)/expected.txt || { echo "multipliers-fail: the case has no expect: line"; exit 1; }
+	@status=0; \
+	while read -r line; do \
+	  grep -qxF "$$line" $(MULTIPLIER_BROKEN)/sim.log || { echo "multipliers-fail: missing '$$line'"; status=1; }; \
+	done <$(MULTIPLIER_BROKEN)/expected.txt; \
+	test $$status -eq 0 || { cat $(MULTIPLIER_BROKEN)/make.log; exit 1; }
+	@grep '^MULTIPLIER' $(MULTIPLIER_BROKEN)/sim.log
+	@echo "multipliers-fail: the check fails on the broken multiplier, as it must"
