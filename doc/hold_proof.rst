@@ -148,7 +148,8 @@ Models and engine
        into a register with an enable, and the script fails if any latch is
        left, so no gate can fall back to a free-running clock.
    * - Products
-     - Every multiplier output is a cut point (a free value at every step).
+     - Every multiplier output is a cut point (a free value at every step),
+       192 of them, one at the output of each of the tiles' multipliers.
        This only adds behaviour, so a pass carries over to the real products
        (SAT-Based Model-Checking, the section on abstraction by free inputs and
        black boxes). It keeps the run short, and the products do not enter any

@@ -104,6 +104,12 @@ Equalizer
    The tile accepts 2 to 4. Tap numbers run from 0 to 3 in a tap word,
    and a write to a tap at or above ``EQ_TAPS`` is ignored.
 
+Every product of the tile is formed by ``kdp_tile_multiplier``, which recodes one
+operand into radix-4 Booth digits, adds the partial products in a Dadda tree and
+ends in one carry-propagate adder. The matrix recodes the coefficient and the
+equalizer the tap, because these change least, and each product is registered at
+full width in its own product register.
+
 
 Stream classification
 ---------------------

@@ -592,6 +592,15 @@ crash or a run past its time limit fails a check.
        take ``rst_n`` from the top's one synchronizer: six faults,
        ``u_tile0/rst_n comes from u_reset_sync._01_ through logic`` and the
        like for the other tiles.
+   * - ``multipliers``, with ``multipliers-fail``
+     - ``kdp_tile_multiplier`` at 8x8 and 10x10 against the simulator's own
+       product over every operand pair, 2^16 and 2^20, in the four-state
+       simulator (``tb/kdp_tile_multiplier_tb.sv``). Both are steps of ``make
+       ci``, because the equivalence checks hold a netlist only to the RTL.
+     - No wrong or unknown product, and every pair of each width counted.
+     - ``tests/cases/multiplier/digit_minus_two.patch``, in which the last digit
+       reads -2 as zero: 8,160 wrong products at 8x8 and 130,944 at 10x10, the
+       first of them -512 times -512.
    * - ``check-release``
      - SHA-256 digests of both levels' final DEF and GDS files against
        ``runs/release_2.0.sha256``. ``make signoff`` runs it after the layouts
