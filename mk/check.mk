@@ -21,7 +21,9 @@ CI_STEPS := \
   hold-compare \
   hold-compare-fail \
   test-sim-tile \
-  test-power-split
+  test-power-split \
+  multipliers \
+  multipliers-fail
 
 .PHONY: ci function-top function-tile function-top-150 function-tile-150 early-top
 
