@@ -14,7 +14,7 @@ set_routing_layers -signal $signal_layers
 # clock tree
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size \
   -distance_between_buffers $clock_buffer_distance -max_skew $clock_max_skew \
-  -max_sink_slew $clock_sink_slew
+  -buf_list $clock_cells -max_sink_slew $clock_sink_slew -max_slew $clock_leaf_slew
 foreach name $corners {
   report_clock_latency -corner $name
 }

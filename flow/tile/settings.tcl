@@ -57,10 +57,14 @@ set repair_corners {slow_1p08V_125C fast_1p32V_m40C}
 set clock_cluster_size 8
 set clock_buffer_distance 200
 set clock_max_skew 0.10
-# the clock-pin slew limit, given to the tree builder, lets it build the
-# tree of inverters, which draws a fifth less than the tree of buffers that
-# it builds without it
+# the tree is built of inverters and buffers both, since the builder keeps
+# to buffers alone unless it is given the cells, and its leaves aim at a
+# slew of 110 ps at the slow corner, under the clock-pin limit of 150 ps at
+# every corner with what routing adds
+set clock_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+                 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set clock_sink_slew 0.150
+set clock_leaf_slew 0.110
 set hold_margin 0.05
 # setup slack, in ns, restored after the power recovery
 set recover_setup_margin 0.35
