@@ -138,7 +138,7 @@ CHECK_STEPS := check-scan-tile check-scan-top check-reset-rtl check-reset-netlis
   check-clock-tile check-clock-top check-clock-flat check-ir check-tm2 check-sram-reset check-models $(CHECK_135_STEPS)
 
 CHECK_TESTS := test-check-scan-broken test-check-scan-bypass test-check-reset test-check-sram-reset \
-  test-check-flat-timing test-check-clock test-check-ir test-check-tm2 test-check-models \
+  test-check-flat-timing test-check-clock test-check-clock-slew test-check-ir test-check-tm2 test-check-models \
   test-antenna-deck test-antenna-margin test-density-deck test-sim-tile hold-compare-fail test-check-grid-lanes \
   test-check-release test-power-split test-power-stream
 
@@ -295,6 +295,13 @@ test-check-clock:
 	@$(call check_must_fail,clock_tree_synthesized,$(call check_clock,synthesized,kdp_tile, \
 	  $(CHECK_TILE_SYNTH),$(CHECK_TILE_FUNC_SDC),$(CHECK_CASES)/clock_synthesized.rpt, \
 	  check_cell_libs,check_no_spef),no clock tree)
+
+# seen to fail: the tile's tree against a clock-pin slew limit of 30 ps
+test-check-clock-slew:
+	@mkdir -p $(CHECK_CASES)
+	@$(call check_must_fail,clock_tree_slew,env CHECK_CLOCK_SLEW=0.030 $(call check_clock,kdp_tile,kdp_tile, \
+	  $(CHECK_TILE_SIGNOFF)/layout/final.v,$(CHECK_TILE_FUNC_SDC),$(CHECK_CASES)/clock_slew.rpt, \
+	  check_cell_libs,check_tile_spef),over the slew limit of 0.030 ns)
 
 # seen to fail: drops that add up to more than the limit on VDD
 test-check-ir:

@@ -80,23 +80,47 @@ proc arrival {pin corner} {
   return ""
 }
 
+# greatest rising or falling slew at a pin
+proc slew {pin corner} {
+  with_output_to_variable text { report_slews -scenes $corner -digits 4 $pin }
+  set values [regexp -all -inline {\d+\.\d+} [lindex [split [string trim $text] "\n"] end]]
+  if {[llength $values] != 4} {
+    return ""
+  }
+  return [tcl::mathfunc::max {*}$values]
+}
+
+# the clock-pin slew limit of 150 ps holds at every corner
+# (CHECK_CLOCK_SLEW lowers it, for the check's bad case alone)
+set slew_limit 0.150
+if {[info exists ::env(CHECK_CLOCK_SLEW)]} {
+  set slew_limit $::env(CHECK_CLOCK_SLEW)
+}
+
 set stream [open $report_file w]
-puts $stream [format "%-16s %-10s %7s %9s %9s %9s %9s" corner sinks count min_ns mean_ns max_ns skew_ns]
+puts $stream [format "%-16s %-10s %7s %9s %9s %9s %9s %9s" corner sinks count min_ns mean_ns max_ns skew_ns slew_ns]
 set missing {}
 set summary {}
+set steep {}
 foreach corner $corners {
   foreach {kind pins} [list registers $registers macros $macro_pins] {
     if {[llength $pins] == 0} {
       continue
     }
     set lates {}
+    set slews {}
     foreach pin $pins {
       set times [arrival $pin $corner]
-      if {$times eq ""} {
+      set edge [slew $pin $corner]
+      if {$times eq "" || $edge eq ""} {
         lappend missing "[get_full_name $pin] at $corner"
         continue
       }
       lappend lates [lindex $times 1]
+      lappend slews $edge
+      if {$edge > $slew_limit} {
+        lappend steep [format "%s at %s, %.4f ns" [get_full_name $pin] $corner $edge]
+      }
     }
     if {[llength $lates] == 0} {
       continue
@@ -104,10 +128,12 @@ foreach corner $corners {
     set least [tcl::mathfunc::min {*}$lates]
     set most [tcl::mathfunc::max {*}$lates]
     set mean [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
-    puts $stream [format "%-16s %-10s %7d %9.4f %9.4f %9.4f %9.4f" $corner $kind [llength $lates] $least $mean $most \
-      [expr {$most - $least}]]
+    set slowest [tcl::mathfunc::max {*}$slews]
+    puts $stream [format "%-16s %-10s %7d %9.4f %9.4f %9.4f %9.4f %9.4f" $corner $kind [llength $lates] $least $mean $most \
+      [expr {$most - $least}] $slowest]
     if {$kind eq "registers"} {
-      lappend summary [format "%s insertion %.3f to %.3f ns, skew %.3f ns" $corner $least $most [expr {$most - $least}]]
+      lappend summary [format "%s insertion %.3f to %.3f ns, skew %.3f ns, slew %.3f ns" $corner $least $most \
+        [expr {$most - $least}] $slowest]
     }
   }
 }
@@ -125,6 +151,9 @@ if {[llength $bare] > 0} {
   fail "no clock tree: [llength $bare] register clock pins are reached without a buffer, first [lindex $bare 0]; $text"
 }
 if {[llength $missing] > 0} {
-  fail "[llength $missing] clock pins have no arrival, first [lindex $missing 0]; $text"
+  fail "[llength $missing] clock pins have no arrival or slew, first [lindex $missing 0]; $text"
+}
+if {[llength $steep] > 0} {
+  fail "[llength $steep] clock pins over the slew limit of $slew_limit ns, first [lindex $steep 0]; $text"
 }
 puts "PASS $::env(CHECK_NAME): $text"
