@@ -256,7 +256,9 @@ module kdp_tile_multiplier #(
       localparam COUNT = PLAN[field(0, column, HEIGHT) +: FIELD];
 
       for (slot = 0; slot < COUNT; slot = slot + 1) begin : g_slot
-        assign array[SLOTS*column+slot] = rows[COLUMNS*source_row(column, slot)+column];
+        localparam SOURCE = source_row(column, slot);
+
+        assign array[SLOTS*column+slot] = rows[COLUMNS*SOURCE+column];
       end
     end
   endgenerate
