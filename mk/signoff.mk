@@ -387,7 +387,10 @@ SIGNOFF_GRADES_TOGETHER ?= yes
 SIGNOFF_LAYOUT_STEPS = $(SIGNOFF_TILE_TARGET) $(SIGNOFF_TOP_TARGET) $(SIGNOFF_RELEASE_STEPS)
 SIGNOFF_135_STEPS = signoff-tile signoff-top $(CHECK_135_STEPS)
 SIGNOFF_150_STEPS = signoff-tile-150 signoff-top-150 $(filter-out $(CHECK_135_STEPS),$(CHECK_STEPS)) fill-effect
-SIGNOFF_STEPS = $(SIGNOFF_LAYOUT_STEPS) $(SIGNOFF_LEVEL_STEPS) $(CHECK_STEPS) fill-effect $(SIGNOFF_DECK_STEPS)
+# the power tables read both grades' sign-off runs
+SIGNOFF_POWER_STEPS = power-split power-stream
+SIGNOFF_STEPS = $(SIGNOFF_LAYOUT_STEPS) $(SIGNOFF_LEVEL_STEPS) $(CHECK_STEPS) fill-effect $(SIGNOFF_DECK_STEPS) \
+  $(SIGNOFF_POWER_STEPS)
 
 # memory in use on the whole machine, other work included, sampled through
 # the run for the record
@@ -427,6 +430,7 @@ signoff:
 	if [ "$(SIGNOFF_GRADES_TOGETHER)" != yes ]; then wait $$grade_135; fi; \
 	for name in $(SIGNOFF_150_STEPS); do step $$name THREADS=$(SIGNOFF_TOP_THREADS); done; \
 	wait $$grade_135; \
+	for name in $(SIGNOFF_POWER_STEPS); do step $$name; done; \
 	for branch in $$branches; do wait $$branch; done; \
 	kill $$sampler; \
 	failed=0; \

@@ -68,10 +68,10 @@ stood at that release; release 1.3 was signed off by one whole passing run on
 commit 9aba0ab (run r22). Main no longer carries their metal-only change stage.
 
 The 150 MHz limits now carry power goals at the workload: at most 17.6 mW for
-`kdp_tile_150` and at most 152 mW for `kdp_top_150`. Release 2.0's layouts
-give 18.93 and 162.55 mW (run r27), so both goals are open and listed in
-`signoff/pending`, and the 150 MHz sign-off of main gives SIGNOFF OPEN until
-the power work of release 2.1 meets them.
+`kdp_tile_150` and at most 152 mW for `kdp_top_150`, against 18.93 and
+162.55 mW for release 2.0's layouts (run r27). The power work of release 2.1
+is in main and its sign-off runs are under way; this section is rewritten with
+their figures.
 
 ## Targets and results
 
