@@ -385,3 +385,118 @@ of releases 1.2 and 1.3, moved by the 0.741 ns cut in the period.
        same way and hold in both grades.
      - SIGNOFF PASS of ``kdp_tile`` and ``kdp_tile_150`` on the same layout
        in ``make signoff`` (runs r25, r26 and r27).
+
+Power recovery at the 150 MHz grade
+-----------------------------------
+
+The plan for release 2.1, which recovers power at the 150 MHz grade with the
+same function, ports, outline and macros, was reviewed against the locked power
+goals, release 2.0's layouts and its sign-off power reports. P1, P5 and P8 are
+serious, P11 is minor and the rest are moderate. The power figure is the
+sign-off command's: activity from the zero-delay run of the locked workload,
+typical corner, without the fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 32
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The goals did not add up: six tiles at 17.5 mW and the top's own
+       48.97 mW make 153.97 mW, over the block's 152 mW.
+     - serious
+     - The goals are derived together: 17.6 mW a tile and 152 mW for the
+       block, which leaves 46.4 mW for the top's own cells and SRAMs.
+     - The ``goals`` items of ``kdp_tile_150`` and ``kdp_top_150`` in the
+       sign-off runs of ``make signoff`` (runs r31 and r32).
+   * - P2
+     - The integration notes gave a split of the 150 MHz power that added up
+       to the 135 MHz figure and left 16.3 mW unexplained.
+     - moderate
+     - The split is summed from the 150 MHz per-instance report, and the
+       levers are sized from it.
+     - ``make power-split`` on release 2.0 (run r29) and on the release
+       (run r31), whose tables add up to each run's ``power_mw``; the
+       integration notes' power section.
+   * - P3
+     - The workload is 17.6% held cycles, nearly all of them the first
+       coefficient load, so a lever that saves only in held cycles could meet
+       a goal and save nothing in streaming.
+     - moderate
+     - The goals stay on the workload, and the power in steady streaming is
+       given beside it, before and after.
+     - ``make power-stream`` on release 2.0 (run r29) and on the release
+       (run r31), a window of 3,000 advancing cycles at both grades.
+   * - P4
+     - The figure counts neither glitches nor the fill, so a lever could meet
+       a goal on paper while the real power rises.
+     - moderate
+     - No lever counts on what the figure leaves out, and the documents say
+       what the figure is.
+     - The statement of each lever's counted saving in run r30.
+   * - P5
+     - The tile's clock lever was claimed at 0.9 mW, while resizing the leaves
+       saves at most about 0.78 mW.
+     - serious
+     - The lever is stated at 0.78 mW at most, the tile goal is 17.6 mW, and
+       every tile lever is needed.
+     - ``kdp_tile_150`` sign-off power after each lever (run r30) and the
+       ``clocks`` check's clock-pin slew at the typical corner, with the flow's
+       slow and fast slews in the clock checks (``check-clock-tile``, ``check-clock-top``).
+   * - P6
+     - The top's estimates were in the wrong places, and a recovery pass would
+       also resize the hand-built SRAM clock buffers and pads, the tiles' clock
+       pins and the scan-enable and reset trees.
+     - moderate
+     - The estimates are restated, and the hand-built parts are kept out of
+       the recovery.
+     - The top's clock log (SRAM pins against their targets), the SRAM read
+       slack at the slow corner (the sign-off ``slack`` items) and
+       ``kdp_top_150`` power (runs r30 and r31).
+   * - P7
+     - Judging a lever at placement or at the clock tree misses the hold
+       buffers and the extracted wire load.
+     - moderate
+     - Each lever is checked for timing and slew at the clock tree, and its
+       power is taken from the sign-off power of the routed and extracted
+       layout.
+     - One sign-off power run per lever at each level, in run r30.
+   * - P8
+     - A rebuilt multiplier has no proof of bit-exactness, since the netlist
+       check holds the netlist only to the new RTL and the bench rarely draws
+       full-range taps.
+     - serious
+     - Each multiplier is shown equal to the plain product over every operand
+       pair.
+     - ``make multipliers`` in CI (2^16 pairs at 8x8 and 2^20 at 10x10), and
+       ``make multipliers-fail``, which shows it failing on a multiplier that
+       reads a digit of -2 as zero.
+   * - P9
+     - Placing each clock gate at the centre of its sinks moves buffers to the
+       ungated side and cuts the hold margin on the ``hold`` enable.
+     - moderate
+     - The gates stay at the roots of their subtrees.
+     - The tile's power at the workload and in streaming (run r31), and the
+       clock-gate hold at the fast corner in the sign-off ``slack`` items.
+   * - P10
+     - The top can't take a tile whose insertion delay grows, since it only
+       pads an early tile pin.
+     - moderate
+     - The tile's insertion delay must not grow at the slow or fast corner,
+       and the top is re-balanced with each tile change.
+     - The top's clock log, the flat clock check (``check-clock-flat``) and
+       flat hold at the fast corner (``check-flat-timing``), run r31.
+   * - P11
+     - A still tap bus changes ``tap_index`` and ``tap_data`` at the tile's
+       ports in cycles without a write.
+     - minor
+     - The specification states that the tile ignores both while
+       ``tap_write`` is low.
+     - The locked tile testbench and the main testbench's tap runs
+       (``make sim``, ``make sim-tile`` and the sign-off ``bench`` items), and
+       the hold proof, which checks that each tile group's tap fields change
+       only at its tap write (``make proof``, with ``make proof-fail``).

@@ -212,9 +212,15 @@ dropped 0.107% and 0.083%, run r04).
 Clock tree and scan
 ~~~~~~~~~~~~~~~~~~~
 
-The tile's tree is built with clusters of eight sinks, the kit's fanout limit,
-and a skew bound of 0.10 ns, so the tile's registers sit close to one mean
-arrival that the top balances against. It has 281 buffers for 1,223 sinks.
+The tile's tree is built of inverters and buffers, with clusters of eight
+sinks, the kit's fanout limit, and a skew bound of 0.10 ns, so the tile's
+registers sit close to one mean arrival that the top balances against. Its
+leaves aim at a slew of 110 ps at the slow corner rather than at the sharpest
+edges that the cells give, so that every clock pin stays under the 150 ps limit
+at every corner once routed. The tree builder keeps to buffers unless it is
+given the inverters, and a tree of buffers with leaves for sharp edges draws a
+third more (run r30). The table below is release 1.0's; run r31 gives the
+present tree.
 
 .. list-table::
    :header-rows: 1
@@ -779,6 +785,17 @@ scan enable tree and the tile's reset tree are kept whole against the repairs,
 because repairs in mission mode, where scan enable is held low, once strung their
 leaf buffers in series. The top's final stage repairs hold on the extracted wires
 in up to three rounds while any scene has less than 0.1 ns of hold margin.
+
+After the hold repair at the tile's clock tree stage and at the top's clock
+stage, a power recovery step gives the slack that remains to smaller cells, in
+both modes. At the tile it spends nearly all of it, so a setup repair then
+brings the tile back to 0.35 ns. At the top it keeps 0.25 ns. The hand-built
+parts stay out of it: the SRAM clock buffers and pads and the tiles' clock pads
+are marked do-not-touch before it, as the scan enable and reset trees are from
+their stage on. In release 2.0 the top's clock stage resized for area only when
+a setup repair ran on a failing endpoint, and the top's cell area had grown
+from 122,849 to 140,885 um2 when none failed. With the step it is
+122,704 um2 (run r31).
 
 
 Port budgets

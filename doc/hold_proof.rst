@@ -182,12 +182,11 @@ Models and engine
 Results
 -------
 
-``make proof`` and ``make proof-fail`` ran on commit 298f2a0 (``EQ_TAPS`` =
-4, with the receiver's word copies, the registered D = 255 check, the tile
-groups' copies of ``hold_q`` and the tap registers, and each tile group's
-reset register) with two threads, beside the sign-off run r27 on the same
-machine. The earlier runs on commit f1ab600, without the groups' reset
-registers, had listed 539 registers and passed in 231 s.
+``make proof`` and ``make proof-fail`` ran on commit fc63a3c (release 2.1's
+RTL, with the still tap fields and payload word and the tiles' multiplier
+modules) with one thread, beside the sign-off run r31 on the same machine. The
+whole of ``make proof-fail`` took 19 minutes. Release 2.0's proof had listed
+the same 542 registers and passed in 175 s.
 
 .. list-table::
    :header-rows: 1
@@ -199,11 +198,11 @@ registers, had listed 539 registers and passed in 231 s.
      - Solver time
    * - ``make proof``
      - PASS by k-induction, with 542 registers and memories listed, the 7 SRAMs
-       and the three group reset registers among them. Of these, the front
-       end, the reset stages and ``fb_enable_q``, and ``dac_valid`` have no
-       held-edge check
-     - 175 s
-     - 216 s
+       and the three group reset registers among them, and the 192 multiplier
+       outputs cut. Of these, the front end, the reset stages and
+       ``fb_enable_q``, and ``dac_valid`` have no held-edge check
+     - 271 s
+     - 333 s
    * - ``make proof-fail``, front end
      - the check fails with ``register u_stream_rx.tag_port reaches
        u_turn_delay.feed_bucket``
@@ -211,21 +210,26 @@ registers, had listed 539 registers and passed in 231 s.
      - none
    * - ``make proof-fail``, held edge
      - FAIL with a trace, as expected, in which the product registers of tile
-       0's equalizer change at a held edge that carries a tap write (108
-       assertions fail)
-     - 247 s
-     - 231 s
+       0's equalizer change at a held edge that carries a tap write
+     - 256 s
+     - 
    * - ``make proof-fail``, DAC word gate
      - FAIL with a trace, as expected, on the DAC-word property: segment 2 is
        off and its word keeps a value other than zero at a held edge
-     - 206 s
-     - 199 s
+     - 240 s
+     - 
+   * - ``make proof-fail``, tap fields
+     - FAIL with a trace, as expected, on the property that group 0's tap
+       fields keep their value between its tap writes
+     - 204 s
+     - 
+   * - ``make proof-fail``, payload word
+     - FAIL with a trace, as expected, on the property that the feeders'
+       payload keeps its value between their writes
+     - 237 s
+     - 
 
-The whole of ``make proof-fail`` took 464 s, beside the sign-off run; on commit
-f1ab600 on an idle machine it had taken 191 s. Release 1.3's proof, run again on
-release 1.2's RTL for comparison, took 217 s, so covering the segment enable
-and the copies costs little run time. Times vary from run to run with the
-machine's load.
+Times vary from run to run with the machine's load.
 
 The front-end variant feeds the turn delay's ``hold_q`` input from ``~advance``,
 the receiver's combinational classification, instead of the hold register. The
@@ -233,9 +237,12 @@ held-edge variant widens the enable of the equalizer's product gate to
 ``~hold | tap_write``, so that bank loads at the held edge of a tap write, the
 case of review finding R3. The DAC word gate variant enables the clock gate of
 DAC word 2 by ``~hold_q`` alone, so a disabled segment keeps its last word
-through a hold. ``make proof-fail`` makes each from a copy of ``rtl/`` in its
-build folder, greps that the edit matched, and passes only when each check fails,
-the last one on the DAC-word property.
+through a hold. The tap-field and payload variants load group 0's tap fields
+and the receiver's payload word at every edge, as release 2.0 did, which
+changes nothing at the ports but switches the long wires to the tiles and the
+feeders. ``make proof-fail`` makes each from a copy of ``rtl/`` in its build
+folder, greps that the edit matched, and passes only when each check fails, on
+the property named above.
 
 The seven broken variants of the segment enable in ``tests/cases/segment_enable``,
 which the main testbench catches (see the verification document), were also run

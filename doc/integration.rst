@@ -47,54 +47,48 @@ The sign-off configurations ``kdp_tile`` and ``kdp_top`` judge the layouts at
 150 MHz. ``make signoff`` runs all four.
 
 
-Changes against release 1.3
+Changes against release 2.0
 ---------------------------
 
-Release 2.0 is a new mask set. Both levels are laid out again from the RTL, and
-no layer of release 1.3 is kept. What the chip sees changes as follows.
+Release 2.1 is a new mask set with the function, ports, pins, outline, supply
+pins and macro places of release 2.0. It draws less power at both grades. What
+the chip sees changes as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - Item
-     - Release 1.3
      - Release 2.0
-   * - ``clk``
-     - 135 MHz
-     - 135 MHz or 150 MHz
-   * - functional constraints of the top
-     - ``kdp_top.func.sdc``
-     - one file for each grade, as above
-   * - bound on the wire from ``rst_n`` to the synchronizer
-     - 3.70 ns
-     - 3.33 ns in both grades
-   * - scan ports in mission mode, outside the block
-     - 2.96 ns
-     - 2.67 ns in both grades
-   * - segment enable (tag 0x42)
-     - made in metal on release 1.2's top
-     - part of the RTL, with the same behaviour
-   * - hand-off views
-     - ``build/top/views/`` for release 1.2, ``build/top_eco/views/`` for
-       release 1.3
-     - ``build/top/views/``, from ``make handoff``
-   * - layout digests
-     - release 1.2's
-     - ``runs/release_2.0.sha256``, held by ``check-release``
+     - Release 2.1
+   * - power at the workload, 150 MHz
+     - 162.6 mW
+     - 149.4 mW
+   * - power at the workload, 135 MHz
+     - 146.3 mW
+     - 134.5 mW
+   * - clock insertion delay at the registers, slow corner, flat with fill
+     - 2.13 to 2.40 ns
+     - 1.88 to 2.17 ns
+   * - static drop inside the block, both levels, 150 MHz
+     - 0.751% on ``VDD``
+     - 0.621% on ``VDD``
+   * - hand-off views and layout digests
+     - ``runs/release_2.0.sha256``
+     - ``runs/release_2.1.sha256``, held by ``check-release``
 
-Ports, pins, outline, supply pins, latency (15 cycles) and programming stay as
-they were, cycle for cycle. The slice, control and DAC port budgets keep their
-values in ns. Inside the block the tiles' hold, tap and reset inputs now come
-from registers placed beside each pair of tiles, which changes nothing at the
-block's ports: the tiles enter reset at the same edge as in release 1.3 and
-leave it one edge later, while the top still holds its reset values
-(Keid-KDP specification, section Reset). The minimum reset length stays 4
-cycles of ``clk``.
+Ports, latency (15 cycles), programming and the port budgets in ns stay as they
+were, cycle for cycle. Inside the block the tap fields into the tiles and the
+payload word into the coefficient feeders now keep their value between their
+writes, and the tiles' products are built by multipliers of the block's own.
+Neither shows at the ports. The timing models are new and must replace release
+2.0's.
 
-Releases 1.2 (commit 5fbf02c) and 1.3 (commit 48fcbbc, the segment enable made in
-metal on release 1.2's top) build from their own commits, and each was judged
-against the limits that stood at that release.
+Releases 2.0 (commit b4ba02d), 1.2 (commit 5fbf02c) and 1.3 (commit 48fcbbc)
+build from their own commits, and each was judged against the limits that stood
+at that release. Release 2.0 against release 1.3: a new mask set with the
+150 MHz grade, the segment enable in the RTL, 3.33 ns on the wire from
+``rst_n`` to the synchronizer and 2.67 ns for the scan ports in mission mode.
 
 
 Hand-off views
@@ -240,26 +234,84 @@ Power
 -----
 
 The sign-off command takes the power of each level from the workload run of the
-testbench, at the typical corner and without the fill. The grades differ only
-in the clock, so the power scales with it.
+main testbench, with activity from a run without cell delays, at the typical
+corner and without the fill. Glitches and the fill's capacitance are not in the
+figure. The workload holds 1,581 of its 8,999 cycles, nearly all of them while
+the first coefficients load, so the block draws more in steady streaming, which
+``make power-stream`` measures on a window of 3,000 advancing cycles with the
+same method.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - 135 MHz
-     - 150 MHz
+     - Grade
+     - Workload, 2.0
+     - Workload, 2.1
+     - Streaming, 2.0
+     - Streaming, 2.1
    * - one tile
+     - 135 MHz
      - 17.0 mW
+     - 15.8 mW
+     - 20.4 mW
+     - 19.0 mW
+   * - one tile
+     - 150 MHz
      - 18.9 mW
+     - 17.6 mW
+     - 22.7 mW
+     - 21.1 mW
    * - the block, six tiles and seven SRAMs included
+     - 135 MHz
      - 146.3 mW
+     - 134.5 mW
+     - 173.3 mW
+     - 159.8 mW
+   * - the block, six tiles and seven SRAMs included
+     - 150 MHz
      - 162.6 mW
+     - 149.4 mW
+     - 192.6 mW
+     - 177.5 mW
 
-Of the block's figure at 150 MHz, 142.1 mW is in the tiles and SRAMs and
-4.1 mW in the top's clock tree (run r27, sign-off configurations ``kdp_tile``,
-``kdp_tile_150``, ``kdp_top`` and ``kdp_top_150``). The static drop at 150 MHz
-is 0.751% on ``VDD`` and 0.571% on ``VSS`` for both levels together.
+The block's figures count every tile at the activity of ``u_tile0``, as the
+sign-off command does. Each tile at its own activity, the block draws 153.8 mW
+at the workload and 182.5 mW in streaming at 150 MHz. At 150 MHz the block's
+149.4 mW is made up as follows (``make power-split``, runs r29 and r31).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 2.0
+     - Release 2.1
+   * - six tiles
+     - 113.6 mW
+     - 105.5 mW
+   * - SRAMs
+     - 28.5 mW
+     - 27.6 mW
+   * - top's flip-flops
+     - 9.3 mW
+     - 9.0 mW
+   * - top's repair buffers, mostly on the long wires
+     - 5.7 mW
+     - 2.5 mW
+   * - top's clock tree, with the SRAM clock buffers and pads
+     - 3.9 mW
+     - 3.6 mW
+   * - top's hold buffers
+     - 0.6 mW
+     - 0.4 mW
+   * - top's other cells, fill and decaps
+     - 0.9 mW
+     - 0.9 mW
+
+Within a tile at 150 MHz, 9.5 mW is in the flip-flops, 2.3 mW in the clock
+tree (3.2 mW in release 2.0) and 5.8 mW in the logic and buffers. The grades
+differ only in the clock, so the power scales with it. The static drop at
+150 MHz is 0.621% on ``VDD`` and 0.516% on ``VSS`` for both levels together.
 
 Antennas
 --------

@@ -496,11 +496,15 @@ crash or a run past its time limit fails a check.
        driver without parasitics.
      - The ``func`` constraints at twice the clock rate.
    * - ``check-clock-tile``, ``check-clock-top``, ``check-clock-flat``
-     - Insertion delay and skew at the register clock pins, and the arrival at
-       the SRAM and tile clock pins, at both corners.
-     - Figures only. Every register clock pin is reached through a buffer or
-       an inverter, and every clock pin has an arrival.
-     - The synthesized tile netlist, which has no clock tree.
+     - Insertion delay, skew and the greatest slew at the register clock
+       pins, and the arrival and slew at the SRAM and tile clock pins, at both
+       corners.
+     - Every clock pin's slew at most 150 ps at the slow and the fast corner.
+       Every register clock pin is reached through a buffer or an inverter,
+       and every clock pin has an arrival.
+     - The synthesized tile netlist, which has no clock tree
+       (``test-check-clock``), and the final tile against a slew limit of
+       30 ps (``test-check-clock-slew``).
    * - ``check-ir``
      - Static drop of each rail in the tile plus that in the top, from the
        sign-off reports of ``kdp_tile_150`` and ``kdp_top_150``.
@@ -601,9 +605,27 @@ crash or a run past its time limit fails a check.
      - ``tests/cases/multiplier/digit_minus_two.patch``, in which the last digit
        reads -2 as zero: 8,160 wrong products at 8x8 and 130,944 at 10x10, the
        first of them -512 times -512.
+   * - ``power-split``
+     - Each sign-off run's power per instance (typical corner, workload),
+       summed by part (flip-flops, clock tree, clock gates, hold, repair and
+       port buffers, reset and scan-enable trees, other logic, SRAMs, tiles)
+       and by unit, into ``build/power/split_*.txt``. The top counts each tile
+       at the tile run of its own grade.
+     - Figures only. The parts add up to the run's ``power_mw`` to within a
+       millionth, and every line of the report is read.
+     - ``tests/cases/power_split``, a report with a line cut short and one
+       whose total is not the run's (``test-power-split``, in CI).
+   * - ``power-stream``
+     - Both levels' power on the workload and on a window of 3,000 advancing
+       cycles (edges 3,001 to 6,000), at both grades, from the final
+       netlists' zero-delay toggle counts under the main testbench and the
+       parasitics without the fill, as the sign-off figure is made.
+     - Figures only. The workload figure of each run within 1% of the
+       sign-off ``power_mw``, and no held edge in the window.
+     - A window over the first coefficient load (``test-power-stream``).
    * - ``check-release``
      - SHA-256 digests of both levels' final DEF and GDS files against
-       ``runs/release_2.0.sha256``. ``make signoff`` runs it after the layouts
+       ``runs/release_2.1.sha256``. ``make signoff`` runs it after the layouts
        once that file is committed.
      - Every file present and equal byte for byte.
      - A copy of the layouts with one byte of the top's DEF changed

@@ -380,6 +380,24 @@ and area the placed standard-cell area.
      - -
      - -
      - as run r28
+   * - r30_power_levers
+     - both
+     - the power levers one at a time, sign-off power of each routed layout
+     - +0.457 tile, +0.444 top
+     - 0
+     - +0.052 tile, +0.124 top
+     - 0
+     - -
+     - 217,469 tile, 122,704 top
+   * - r31_record
+     - both
+     - release 2.1 recorded; SIGNOFF PASS at both grades with the power goals
+     - +0.457 tile, +0.444 top
+     - 0
+     - +0.052 tile, +0.124 top
+     - 0
+     - 0
+     - 217,469 tile, 122,704 top
 
 Rows r06a to r06i are the top's earlier sign-off runs that the record of run r06
 sums up, in the order in which it lists their failures, with r06d and r06h the

@@ -62,7 +62,7 @@ def read_clock(path):
         raise verdict.Miss("%s does not start with its table" % path)
     for line in lines[1:]:
         fields = line.split()
-        if len(fields) != 7 or not re.match(r"\d", fields[2]):
+        if len(fields) != 8 or not re.match(r"\d", fields[2]):
             break
         if fields[1] == "registers":
             rows[fields[0]] = [float(value) for value in fields[3:]]
@@ -81,15 +81,19 @@ def compare_clock(args):
     print("%-16s %-8s %9s %9s %9s" % ("corner", "figure", "fill", "no fill", "change"))
     insertion = 0.0
     skew = 0.0
+    slew = 0.0
     for corner in sorted(filled):
-        for index, figure in enumerate(("min", "mean", "max", "skew")):
+        for index, figure in enumerate(("min", "mean", "max", "skew", "slew")):
             change = filled[corner][index] - plain[corner][index]
             print("%-16s %-8s %9.4f %9.4f %+9.4f" % (corner, figure, filled[corner][index], plain[corner][index], change))
             if figure == "skew":
                 skew = max(skew, abs(change))
+            elif figure == "slew":
+                slew = max(slew, abs(change))
             else:
                 insertion = max(insertion, abs(change))
-    return "; clock insertion by at most %.1f ps and skew by at most %.1f ps" % (1000 * insertion, 1000 * skew)
+    return "; clock insertion by at most %.1f ps, skew by at most %.1f ps and slew by at most %.1f ps" % (
+        1000 * insertion, 1000 * skew, 1000 * slew)
 
 
 def compare(args):

@@ -12,145 +12,167 @@ ring, and 150 MHz for a ring whose revolution is 256 cycles of 150 MHz (1.707 us
 
 ![kdp_top layout](doc/images/kdp_top.png)
 
-The picture shows the routed top of release 2.0 (run r27), with the six tiles,
+The picture shows the routed top of release 2.1 (run r31), with the six tiles,
 the seven SRAMs and the empty notch; the fill is left out of the picture, and
 the tiles show their obstructions on Metal5.
 
 ## Status
 
-Release 2.0 is commit b4ba02d, which records run r27 (`--record` at both grades
-on the layouts of commit 298f2a0). In run r27:
+Release 2.1 recovers power at the 150 MHz grade with the function, ports,
+outline, macros and pins of release 2.0. It is the commit that records
+run r31 (`--record` at both grades on the layouts of commit fc63a3c). In run
+r31:
 
 - `kdp_tile`, `kdp_tile_150`, `kdp_top` and `kdp_top_150`: SIGNOFF PASS on the
-  same layouts (28, 28, 30 and 30 checks passed).
-- Every project check and deck passed at 150 MHz, and flat timing at 135 MHz.
+  same layouts (28, 28, 30 and 30 checks passed), with the locked power goals
+  of the 150 MHz grade met: 17.586 of 17.6 mW a tile and 149.445 of 152 mW for
+  the block at the workload.
+- Every project check and deck passed at 150 MHz, and flat timing at 135 MHz,
+  except `fill-effect`, whose reader did not take the clock checks' new slew
+  column; mended, it passed on the same build (run r31).
 
-Run r28 was `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
-commit b4ba02d, with an empty build folder and the locked limits beside it. The
-rebuilt layouts equalled the committed digests byte for byte, and all 28 steps
-passed in 65 minutes: SIGNOFF PASS for `kdp_tile` and `kdp_tile_150` (29 checks
-each) and for `kdp_top` and `kdp_top_150` (31 each), every project check and
-every deck. The commits after b4ba02d change only the README and the run
-records.
+The whole run from a clean checkout of the release commit, with an empty build
+folder and the locked limits beside it, is run r32, recorded after it.
 
-Run r26, the first whole run of release 2.0 (commit 822ed08, before the tile
-groups had reset registers), passed 27 of its 28 steps; `kdp_top` failed its
-`record` check, since it took the tile's power from the 150 MHz tile run, which
-commit 7086cd2 mended.
+Release 2.0 is commit b4ba02d and builds from it with `make signoff`, judged
+against the locked limits of its time. Under the present limits its layouts
+fail the two power goals (18.93 and 162.55 mW, run r27). Releases 1.2
+(commit 5fbf02c) and 1.3 (commit 48fcbbc) build from their commits in the same
+way.
 
-Release 2.0 is a new mask set. Against release 1.3 it
+Release 2.1 is a new mask set. Against release 2.0 it
 
-- carries the segment enable (configuration tag 0x42) in the RTL proper, where
-  release 1.3 had it as a metal-only change on release 1.2's masks;
-- registers the D = 255 check with the offset write and gives the turn delay and
-  the segment enable decode their own copies of the classified word;
-- copies `hold_q`, the tap strobes and the tap fields once for each pair of
-  tiles, gives each pair a reset register of its own, and places each copy
-  between its two tiles;
-- is synthesized, placed and repaired at 6.666 ns, with the shift mode timed
-  and repaired beside the mission mode, and keeps its fill four spacings from
-  the one-cycle nets into the tiles as from clock wires.
+- builds the tile's clock tree of inverters and buffers, with its leaves aimed
+  at 110 ps at the slow corner under the 150 ps clock-pin limit, and gives the
+  top's tree the same limit;
+- builds the tile's products with a radix-4 Booth multiplier and a Dadda tree
+  of its own, each product registered in the same stage as before, and shows
+  each width equal to the plain product over every operand pair in CI;
+- recovers power after the hold repair, as a step of its own at the tile's
+  clock tree stage and the top's clock stage, in both modes, with the
+  hand-built SRAM clock buffers and pads, tile clock pads and scan-enable and
+  reset trees kept out of it;
+- loads each tile group's tap fields only at a tap write to one of its tiles,
+  and the feeders' payload word only at an address or data write, so the long
+  wires to the tiles and the feeders stay still while the stream flows.
 
-Every port is cycle-for-cycle as in release 1.3: the locked testbenches of
-release 1.3 pass unchanged, with a latency of 15 cycles and 24 samples per
-advancing cycle. The RTL was frozen at commit e4a2a37, after the first routed
-pass at 150 MHz (run r24). Three RTL changes followed, each with its reason:
-commit 875a878 took out the tile groups' own reset synchronizers, with which
-the sign-off gate-level simulation of the reset runs failed (run r25); commit
-8c28bb3 rewords a comment and leaves the netlist byte for byte the same; and
-commit 298f2a0 gives each tile group a reset register fed from the top's
-synchronizer, which the review's finding G4 asks for and whose bypass form
-passes that simulation (run r27).
-
-Releases 1.2 (commit 5fbf02c) and 1.3 (commit 48fcbbc) build from their commits
-with `make signoff`, and each was judged against the locked limits as they
-stood at that release; release 1.3 was signed off by one whole passing run on
-commit 9aba0ab (run r22). Main no longer carries their metal-only change stage.
-
-The 150 MHz limits now carry power goals at the workload: at most 17.6 mW for
-`kdp_tile_150` and at most 152 mW for `kdp_top_150`, against 18.93 and
-162.55 mW for release 2.0's layouts (run r27). The power work of release 2.1
-is in main and its sign-off runs are under way; this section is rewritten with
-their figures.
+Every port is cycle-for-cycle as in release 2.0: the locked testbenches pass
+unchanged, with a latency of 15 cycles and 24 samples per advancing cycle.
 
 ## Targets and results
 
-Figures are from run r27 (`--record`) on the layouts of commit 298f2a0,
-recorded in commit b4ba02d, and run r28 rebuilt the same layouts and gave the
-same figures. The tile's layout is the one of runs r25 and r26, whose figures
-it repeats. The sign-off command's timing leaves the fill out, since its
-extraction does not read it; the flat timing rows are the project's own
-extraction with the fill.
+Figures are from run r31 (`--record`) on the layouts of commit fc63a3c. The
+sign-off command's timing and power leave the fill out, since its extraction
+does not read it; the flat timing rows are the project's own extraction with
+the fill.
 
 | Target | Limit | `kdp_tile` | `kdp_top` |
 | --- | --- | --- | --- |
-| clock, 150 MHz grade (slow, 1.08 V, 125 C, 5% OCV, 220 ps) | 6.666 ns | setup slack +0.274 ns | setup slack +0.462 ns |
-| clock, 135 MHz grade, same layouts | 7.407 ns | setup slack +1.015 ns | setup slack +1.203 ns |
-| hold (slow and fast, 50 ps) | no negative slack | +0.191 / +0.034 ns | +0.354 / +0.118 ns |
-| scan shift and capture at the shift clock, recovery and removal of `rst_n` | 20.0 ns | setup +3.063 ns | setup +5.556 ns |
-| flat timing across both levels, with fill, 150 / 135 MHz | no negative slack | | setup +0.211 / +0.952 ns, hold +0.102 ns |
-| flat timing in the shift mode, with fill | no negative slack | | setup +3.420 ns |
-| `hold_q`, taps, coefficient control and reset into every tile, flat with fill at 6.666 ns | one cycle | | setup +2.234 ns, hold +0.399 ns (+2.337 ns without fill); reset paths +4.426 ns |
+| clock, 150 MHz grade (slow, 1.08 V, 125 C, 5% OCV, 220 ps) | 6.666 ns | setup slack +0.457 ns | setup slack +0.444 ns |
+| clock, 135 MHz grade, same layouts | 7.407 ns | setup slack +1.198 ns | setup slack +1.185 ns |
+| hold (slow and fast, 50 ps) | no negative slack | +0.187 / +0.052 ns | +0.387 / +0.124 ns |
+| scan shift and capture at the shift clock, recovery and removal of `rst_n` | 20.0 ns | setup +3.125 ns | setup +4.871 ns |
+| flat timing across both levels, with fill, 150 / 135 MHz | no negative slack | | setup +0.402 / +1.143 ns, hold +0.063 ns |
+| flat timing in the shift mode, with fill | no negative slack | | setup +2.587 ns |
+| `hold_q`, taps, coefficient control and reset into every tile, flat with fill at 6.666 ns | one cycle | | setup +1.945 ns, hold +0.372 ns |
 | slice input, control input, DAC output budgets | 2.96, 4.07, 2.59 ns | | met in both grades (sign-off `sdc`, `slack`) |
+| power at the workload, 150 MHz (typical, goal) | 17.6 mW a tile, 152 mW the block | 17.586 mW | 149.445 mW, tiles and SRAMs included |
+| power at the workload, 135 MHz (typical) | | 15.827 mW | 134.510 mW |
+| power in steady streaming, 150 / 135 MHz (`make power-stream`) | | 21.119 / 19.006 mW | 177.524 / 159.780 mW |
+| clock-pin slew, slow / fast corner | 150 ps | 97 / 40 ps | 97 / 40 ps (flat) |
+| clock insertion and skew (slow), with fill | | 1.19 to 1.25 ns, 62 ps | 1.88 to 2.17 ns, 288 ps (flat) |
 | notch | 30% of the bounding rectangle | | 30.0000% |
 | outline (goal) | 384,900 to 385,100 um2; 7,773,000 to 7,775,700 um2 | 384,998 um2 | 7,774,357 um2 |
-| static IR drop, power at 150 MHz | 3% (1.8% tile, 1.2% top) | 0.142% | 0.608% |
-| static drop, both levels together, 150 MHz | 3% | | VDD 0.751%, VSS 0.571% |
-| power at the workload, 135 / 150 MHz (typical) | | 17.0 / 18.9 mW a tile | 146.3 / 162.6 mW, tiles and SRAMs included |
+| static IR drop, power at 150 MHz | 3% (1.8% tile, 1.2% top) | 0.114% | 0.508% |
+| static drop, both levels together, 150 MHz | 3% | | VDD 0.621%, VSS 0.516% |
 | density, project deck | kit's minima and maxima | met on every layer | met over the L |
 | stricter antenna deck | no marker | 0 | 0 |
-| worst antenna ratio, stricter deck | under 200 | 194.8 | 199.7 (Metal2, in the top) |
-| timing models against flat timing, three corners, edges of 0.03 to 0.4 ns and loads of 5 to 80 fF | 10 ps or 2% | | 5.9 ps worst of 11,754 |
-| clock insertion and skew (slow), with fill | | 1.50 to 1.60 ns, 101 ps | 2.13 to 2.40 ns, 272 ps (flat) |
+| worst antenna ratio, stricter deck | under 200 | 178.3 | 196.3 (Metal3, in the top) |
+| timing models against flat timing, three corners, edges of 0.03 to 0.4 ns and loads of 5 to 80 fF | 10 ps or 2% | | 5.5 ps worst of 11,754 |
 | latency, slice port to DAC port less D | at most 17 cycles | | 15 cycles (bench), both grades |
 | samples per advancing cycle | 24 | | 24 (bench), both grades |
 | DRC (kit deck, main and extra rules, density in the tile), LVS, router violations | none | none; LVS pass; 0 | none; LVS pass; 0 |
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 100% |
-| mutants caught, all and control | 85%, 70% | 100%, 100% | 100%, 100% |
-| spare cells (floorplan checks) | about 2% tile, 5% top | 13 groups, 2.11% | 19 groups, 5.35% |
-| cells | planned 28,000 tile, 4,100 top | 13,569 synthesized, 15,177 placed | 2,155 synthesized, 7,841 placed |
+| mutants caught, all and control | 85%, 70% | 100%, 100% | 96.7%, 100% |
+| spare cells (floorplan checks) | about 2% tile, 5% top | 13 groups, 2.07% | 18 groups, 5.22% |
+| cells | planned 28,000 tile, 4,100 top | 13,553 synthesized, 14,945 placed | 2,322 synthesized, 7,234 placed |
 
-The planned sizes were set from the first synthesis, and nothing was added to
-reach them; the spare cells are part of the placed counts.
+Power by part at 150 MHz, at the workload, in mW (`make power-split`, runs r29
+and r31):
 
-Changes against release 1.3 (release 1.2's layout, run r21, and this release's run r27):
-
-| Figure | Release 1.3 | Release 2.0 |
+| Part | Release 2.0 | Release 2.1 |
 | --- | --- | --- |
-| functional clock of the layout's repairs | 7.407 ns | 6.666 ns, both grades signed off |
-| segment enable | metal-only change on spare cells | in the RTL |
-| top setup slack at 7.407 ns | +0.618 ns | +1.203 ns |
-| flat setup with fill at 7.407 ns | +0.152 ns | +0.952 ns |
-| one-cycle paths into the tiles, flat with fill | +0.485 ns at 7.407 ns | +2.234 ns at 6.666 ns |
-| fill's cost on those paths | 0.60 ns | 0.10 ns |
-| fill's largest change of a port figure | 348 ps | 299 ps |
-| static drop, both levels | 0.620% | 0.751% (power at 150 MHz) |
-| top placed cells, cell area | 7,236, 124,938 um2 | 7,841, 140,885 um2 |
+| tile: flip-flops | 9.494 | 9.480 |
+| tile: clock tree | 3.150 | 2.332 |
+| tile: other logic | 5.151 | 4.870 |
+| tile: repair, hold and port buffers, clock gates | 1.135 | 0.904 |
+| one tile | 18.931 | 17.586 |
+| top: SRAMs | 28.546 | 27.559 |
+| top: flip-flops | 9.254 | 8.968 |
+| top: repair buffers | 5.703 | 2.462 |
+| top: clock tree, SRAM clock buffers and pads included | 3.949 | 3.618 |
+| top: hold buffers | 0.594 | 0.409 |
+| top: port buffers, clock gates, other logic, fill | 0.921 | 0.910 |
+| top's own cells and SRAMs | 48.968 | 43.926 |
+| block, six tiles at the tile run | 162.551 | 149.445 |
+| block in steady streaming | 192.599 | 177.524 |
+
+Run r30 gives each lever's saving at each level. The figure is the sign-off
+command's: activity from the zero-delay run of the locked workload, typical
+corner, without the fill, so neither glitches nor the fill's capacitance is in
+it, and no lever is credited with them.
+
+Changes against release 2.0 (run r27 and this release's run r31):
+
+| Figure | Release 2.0 | Release 2.1 |
+| --- | --- | --- |
+| tile setup slack at 6.666 ns | +0.274 ns | +0.457 ns |
+| top setup slack at 6.666 ns | +0.462 ns | +0.444 ns |
+| flat setup with fill at 6.666 ns, flat hold | +0.211 ns, +0.102 ns | +0.402 ns, +0.063 ns |
+| one-cycle paths into the tiles, flat with fill | +2.234 ns | +1.945 ns |
+| tile insertion delay, slow, with fill | 1.50 to 1.60 ns | 1.19 to 1.25 ns |
+| fill's largest change of a port figure | 299 ps | 434 ps |
+| static drop, both levels | 0.751% | 0.621% |
+| top placed cells, cell area | 7,841, 140,885 um2 | 7,234, 122,704 um2 |
+| worst antenna ratio in the top | 199.7 | 196.3 |
 
 Open and weak points:
 
-- The top's cell area grew by 15% against the layout of run r25 (140,885 um2
-  against 122,849), because the clock stage's repair, which in that layout
-  resized the whole design for area after one failing endpoint, had no failing
-  endpoint to start from (run r27). Nothing was done to win it back.
-- The groups' reset bypass takes the top synchronizer's output, not `rst_n`,
-  because the sign-off gate-level simulation in Verilator 5.046 failed the
-  reset runs with the other forms while the RTL passed; why the simulator
-  computes those forms wrongly was not traced (run r27).
+- The power goals are met on the sign-off command's figure, which counts all
+  six tiles at `u_tile0`'s activity. Each tile at its own activity draws
+  17.59 to 18.65 mW, and the block 153.80 mW at the workload at 150 MHz, over
+  the 152 mW goal (`make power-stream`, run r31). The tile's margin on its
+  goal is 14 uW.
+- The long wires across the L are buffered by the repairs and sized down by
+  the recovery, not by a plan of repeater size and spacing for each class of
+  net. Their repeaters draw 2.46 mW at 150 MHz, half of it on the broadcast
+  data to the tiles (run r30).
+- Hold is repaired by buffers where it fails: 504 in the top, 210 of them on
+  the DAC word outputs and 72 on the turn delay's write data. No class of path
+  was changed at its cause to need fewer.
+- The new multipliers save about 0.3 mW a tile in their cones and repair
+  buffers, not the 0.5 mW planned, since synthesis already built the plain
+  products as radix-4 Booth multipliers; they are 2.7% larger in area
+  (run r30).
+- One mutant in the top's run survives (96.7%): a stuck-at in the +2 decode
+  of Booth digit 1 of `u_tile1`'s equalizer tap 3, which the main testbench
+  never drives in that tile. `make multipliers` and the tile's own testbench
+  catch it. The locked bench can't be changed, and no bench of the top's own
+  was added for it.
+- The fill moves a port figure by up to 434 ps (299 ps in release 2.0) and the
+  flat clock insertion by up to 77 ps, counted with the fill as grounded
+  metal, which overstates its coupling (`make fill-effect`, run r31).
 - tool: the sign-off command's extraction leaves the fill out, whatever the
-  database holds, so its timing and power figures are without fill; tried
-  again with version 1.6d in run r27, it read the same wires from the filled
-  tile as the project's extraction without fill. The project's own extraction
-  with the fill stands in for the flat timing, the timing models and the
-  hand-off SPEF; the command fails no item for it, so no pending row is
-  listed.
-- The project counts fill as grounded metal, which overstates its coupling.
-  Counted so, the fill moves a port figure by up to 299 ps and the flat clock
-  insertion by up to 45 ps (`make fill-effect`, run r27). The tile's Metal2 and Metal3,
-  whose fill is at its densest, give up the spacing from clock and one-cycle
-  nets.
+  database holds, so its timing and power figures are without fill. The
+  project's own extraction with the fill stands in for the flat timing, the
+  timing models and the hand-off SPEF; the command fails no item for it, so no
+  pending row is listed.
 - The flow times and repairs the 150 MHz and shift modes; the 135 MHz grade is
   judged on the same layout and is not repaired for on its own.
+- The groups' reset bypass takes the top synchronizer's output, not `rst_n`,
+  because the sign-off gate-level simulation in Verilator 5.046 failed the
+  reset runs with the other forms while the RTL passed; why was not traced
+  (run r27).
 - The top's own layout reads the tile's abstract without its TopMetal
   obstructions, since the grid generator cuts a strap at any obstruction on its
   layer; the grid stage's own lane check holds the straps to the full abstract,
@@ -160,13 +182,10 @@ Open and weak points:
 - The equivalence of the final netlists with the RTL rests on random cycles for
   the multiplier compare points that the proof did not close (the `rtl` check's
   note).
-- The hold proof treats the multipliers' outputs as free values and leaves the
+- The hold proof cuts the multipliers' outputs to free values and leaves the
   reset out; the hold comparison's locked testbench almost never writes the
   segment enable, so the segment enable under hold rests on the proof and the
   main testbench's segment runs.
-- The stricter antenna deck finds no marker, but its margin is small: the worst
-  gate reaches a metal ratio of 199.7 of 200, on Metal2 in the top, near the
-  first tile group's registers (run r27).
 - At a release the tile's mutants count only the top's bench of the tile's
   design file; the tile's own testbench counts only in a normal run.
 - The top's design file runs six base runs and the six segment enable runs;
@@ -175,7 +194,8 @@ Open and weak points:
 - The sign-off command lists the test-mode reset bypass as a crossing taken on
   its reason, not verified; its recovery and removal are timed.
 - Two testbenches carry simulator workarounds for Verilator 5.046 (a handle for
-  shared state, and inputs driven a fraction of a period after the edge).
+  shared state, and inputs driven a fraction of a period after the edge), and
+  so does the streaming power run (its bench's interface is made public).
 
 ## Build and test
 
@@ -189,10 +209,11 @@ synthesizes and places the tile, proves its placed netlist equal to the RTL,
 runs the early constraint checks of both levels at 150 MHz, synthesizes and
 places the top, holds both placed designs to their floorplan and scan targets
 (and shows that each of those checks fails on a bad input), runs the bounded
-hold proof and the hold comparison, and shows the hold comparison, the tile's
-testbench and the main testbench failing on broken variants. It prints one line
-a step and `N passed, N failed` at the end (19 steps; 10 minutes on a clean
-clone of commit b4ba02d, beside a sign-off run).
+hold proof and the hold comparison, checks the tile's multiplier over every
+operand pair, and shows the hold comparison, the multiplier check, the power
+split, the tile's testbench and the main testbench failing on bad inputs. It
+prints one line a step and `N passed, N failed` at the end (22 steps;
+about 10 minutes for release 2.0's 19 steps).
 
 | Command | Result |
 | --- | --- |
@@ -204,6 +225,8 @@ clone of commit b4ba02d, beside a sign-off run).
 | `make sim-tile` | the tile's own testbench in the simulator |
 | `make sim-broken-segment` | the seven broken variants of the segment enable, each failing the bench runs that it names |
 | `make proof` | the bounded hold proof (`make proof-fail` shows it failing on broken variants) |
+| `make multipliers` | the tile's multiplier at 8x8 and 10x10 against the plain product over every operand pair (`make multipliers-fail`) |
+| `make power-split`, `make power-stream` | each sign-off run's power by part and by unit, and both levels' power on the workload and in steady streaming at both grades |
 | `make hold-compare` | DAC samples of two copies with and without hold patterns (`make hold-compare-fail`) |
 | `make checks` | the project's own checks on the final layouts, at 150 MHz and flat timing at 135 MHz |
 | `make fill-effect` | flat timing and the port figures with and without the fill, side by side |
@@ -211,7 +234,7 @@ clone of commit b4ba02d, beside a sign-off run).
 | `make test-checks` | each project check on a bad input on which it must fail |
 | `make doc-images` | the layout pictures in `doc/images`, scaled from the final layouts' pictures |
 | `make release-digests`, `make check-release` | the digests of both levels' final DEF and GDS, written once for a release, and the rebuilt layouts held to them |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on `kdp_tile`, `kdp_tile_150`, `kdp_top` and `kdp_top_150`, the checks and the decks (`SIGNOFF_FLAGS=--record` or `--release` passes on to the command) |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on `kdp_tile`, `kdp_tile_150`, `kdp_top` and `kdp_top_150`, the checks, the decks and the power tables (`SIGNOFF_FLAGS=--record` or `--release` passes on to the command) |
 
 Every stage saves its database under `build/` and reruns only when the content
 of its inputs changes. `build/` can be a link to a cache folder. Every job runs
