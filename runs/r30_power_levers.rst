@@ -63,9 +63,11 @@ Tile, one lever after the other
      - 2.408
      - +0.457, +0.052
 
-The tree lever saves 0.75 mW at step 1, and 0.82 mW in its final form, close
-to the 0.78 mW that the plan allowed for the leaves. The still tap bus saves
-0.157 mW a tile (step 3 against the same layout with release 2.0's top RTL),
+The tree lever saves 0.75 mW at step 1, and 0.84 mW in its final form (V1
+below), a little over the 0.78 mW that the plan allowed for resizing the
+leaves alone. The tree of inverters is also shorter (1.11 ns of insertion at
+the slow corner against 1.25 ns for V1's tree of buffers). The still tap bus
+saves 0.157 mW a tile (step 3 against the same layout with release 2.0's top RTL),
 because the tiles' tap decode and tap registers' inputs no longer switch. The
 recovery gives little at the tile: alone it saved 0.041 mW and left +0.013 ns,
 and with the setup repair behind it 0.009 mW. Synthesis already sizes the
@@ -123,9 +125,172 @@ run r25. The block then comes to 43.93 + 6 x 17.586 = 149.44 mW, under the
 Leaving each lever out
 ----------------------
 
-A second set of runs leaves one lever at a time out of commit fc63a3c, in a
-build of its own, and adds the power in steady streaming from ``make
-power-stream``. Its table is below.
+A second set of runs left one lever at a time out of commit fc63a3c, each in a
+build of its own at ``THREADS`` 4, and took the sign-off power at 150 MHz and
+the power in steady streaming from ``make power-stream`` (edges 3,001 to
+6,000). V1 has release 2.0's tree settings at both levels, V2 release 2.0's
+plain products, V3 no recovery step at either level, and V4 release 2.0's
+loading of the tap fields and the payload word. Each saving is the variant's
+figure less V0's, in mW.
+
+.. list-table:: ``kdp_tile_150``
+   :header-rows: 1
+
+   * - Variant
+     - Workload
+     - Saving
+     - Streaming
+     - Saving
+   * - V0, every lever
+     - 17.586
+     - 
+     - 21.119
+     - 
+   * - V1, no tree lever
+     - 18.423
+     - 0.836
+     - 22.126
+     - 1.007
+   * - V2, plain products
+     - 17.861
+     - 0.275
+     - 21.456
+     - 0.337
+   * - V3, no recovery
+     - 17.624
+     - 0.037
+     - 21.164
+     - 0.045
+   * - V4, buses loaded at every edge
+     - 17.761
+     - 0.174
+     - 21.292
+     - 0.173
+
+.. list-table:: the top's own cells and SRAMs, 150 MHz
+   :header-rows: 1
+
+   * - Variant
+     - Workload
+     - Saving
+     - Streaming
+     - Saving
+   * - V0, every lever
+     - 43.926
+     - 
+     - 50.813
+     - 
+   * - V1, no tree lever
+     - 43.821
+     - -0.105
+     - 50.688
+     - -0.125
+   * - V2, plain products
+     - 44.219
+     - 0.293
+     - 51.067
+     - 0.254
+   * - V3, no recovery
+     - 44.889
+     - 0.963
+     - 51.829
+     - 1.016
+   * - V4, buses loaded at every edge
+     - 47.660
+     - 3.734
+     - 55.113
+     - 4.300
+
+.. list-table:: the block, the top's own plus six tiles, 150 MHz
+   :header-rows: 1
+
+   * - Variant
+     - Workload
+     - Saving
+     - Streaming
+     - Saving
+   * - V0, every lever
+     - 149.445
+     - 
+     - 177.524
+     - 
+   * - V1, no tree lever
+     - 154.358
+     - 4.913
+     - 183.442
+     - 5.918
+   * - V2, plain products
+     - 151.385
+     - 1.941
+     - 179.802
+     - 2.278
+   * - V3, no recovery
+     - 150.631
+     - 1.186
+     - 178.813
+     - 1.289
+   * - V4, buses loaded at every edge
+     - 154.225
+     - 4.781
+     - 182.866
+     - 5.342
+
+Every lever saves in streaming at least what it saves at the workload, so none
+of them rests on the held cycles. The tile's savings add up to 1.32 mW against
+the 1.35 mW between release 2.0 and 2.1, and the top's to 4.89 mW against
+5.04 mW. V2 changes only the tile, yet the top's own figure moved by 0.29 mW,
+so top figures within about 0.3 mW of each other are layout noise. Without the
+tree lever (V1) the tile's tree is 254 buffers; the top's tree is built of
+inverters and buffers in V0 and V1 alike, and of buffers alone in V4, since the
+top's tree builder is not given its cells and picks by the netlist. The top's
+tree lever is therefore within the noise, and V4's top saving includes about
+0.7 mW of tree that follows from that pick rather than from the buses.
+
+.. list-table:: slack, insertion delay and area of the variants
+   :header-rows: 1
+
+   * - Variant
+     - Tile setup, hold (ns)
+     - Top setup, hold (ns)
+     - Tile insertion, slow and fast (ns)
+     - Top cell area (um2)
+   * - V0
+     - +0.457, +0.052
+     - +0.444, +0.124
+     - 1.113, 0.471
+     - 122,704
+   * - V1
+     - +0.370, +0.044
+     - +0.462, +0.131
+     - 1.253, 0.522
+     - 122,964
+   * - V2
+     - +0.301, +0.057
+     - +0.461, +0.130
+     - 1.022, 0.429
+     - 123,699
+   * - V3
+     - +0.474, +0.050
+     - +0.422, +0.118
+     - 1.130, 0.471
+     - 135,271
+   * - V4
+     - +0.457, +0.052
+     - +0.400, +0.112
+     - 1.113, 0.471
+     - 123,524
+
+The tile's insertion delay is its model's ``max_clock_tree_path`` at a sharp
+edge. The new multipliers lengthen it by 0.09 ns at the slow corner against
+V2, which stays under release 2.0's 1.25 ns, and the top needed no pad on a
+tile's clock pin.
+
+In ``--only`` runs the top's ``power_mw`` leaves the tiles out, so ``make
+power-stream`` and ``make power-split``, which hold the top's figure to the
+block's, failed on the variants' top runs as they must; the variants' tables
+were run by hand with the top's own figure. The 135 MHz grade was measured for
+V0 and V2 only (a tile draws 15.827 and 16.074 mW). No variant had a full
+sign-off run or the project's checks.
 
 What was not done
 -----------------
@@ -134,4 +299,6 @@ The long wires across the L are buffered by the repairs and then sized by the
 recovery, not by a plan of repeater size and spacing for each class of net.
 The remaining repeaters draw 2.6 mW, 1.3 mW of it on the broadcast data to the
 tiles, which changes at every advancing edge. Hold is repaired by buffers where
-it fails; no class of path was changed to need fewer of them.
+it fails: of the top's 504 hold buffers, 210 sit on the DAC word outputs and
+72 on the turn delay's write data, and no class of path was changed at its
+cause to need fewer of them. The top's tree builder is not given its cells.
