@@ -398,6 +398,16 @@ and area the placed standard-cell area.
      - 0
      - 0
      - 217,469 tile, 122,704 top
+   * - r32_release
+     - both
+     - release 2.1 from a clean checkout; 30 of 30 steps, the layouts equal
+       to the digests
+     - +0.457 tile, +0.444 top
+     - 0
+     - +0.052 tile, +0.124 top
+     - 0
+     - 0
+     - 217,469 tile, 122,704 top
 
 Rows r06a to r06i are the top's earlier sign-off runs that the record of run r06
 sums up, in the order in which it lists their failures, with r06d and r06h the

@@ -19,7 +19,7 @@ the tiles show their obstructions on Metal5.
 ## Status
 
 Release 2.1 recovers power at the 150 MHz grade with the function, ports,
-outline, macros and pins of release 2.0. It is the commit that records
+outline, macros and pins of release 2.0. It is commit 9d72e66, which records
 run r31 (`--record` at both grades on the layouts of commit fc63a3c). In run
 r31:
 
@@ -31,8 +31,14 @@ r31:
   except `fill-effect`, whose reader did not take the clock checks' new slew
   column; mended, it passed on the same build (run r31).
 
-The whole run from a clean checkout of the release commit, with an empty build
-folder and the locked limits beside it, is run r32, recorded after it.
+Run r32 was `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
+commit 9d72e66, with an empty build folder and the locked limits beside it.
+The rebuilt layouts equalled the committed digests byte for byte, and all 30
+steps passed in 76 minutes: SIGNOFF PASS for `kdp_tile` and `kdp_tile_150`
+(29 checks each) and for `kdp_top` and `kdp_top_150` (31 each), every project
+check, every deck and the power tables. The commits after 9d72e66 change only
+the README, the run records and one broken variant's patch (commit 7551ad2),
+which CI on the release commit had refused for applying with an offset.
 
 Release 2.0 is commit b4ba02d and builds from it with `make signoff`, judged
 against the locked limits of its time. Under the present limits its layouts
@@ -61,7 +67,8 @@ unchanged, with a latency of 15 cycles and 24 samples per advancing cycle.
 
 ## Targets and results
 
-Figures are from run r31 (`--record`) on the layouts of commit fc63a3c. The
+Figures are from run r31 (`--record`) on the layouts of commit fc63a3c, and
+run r32 rebuilt the same layouts and gave the same figures. The
 sign-off command's timing and power leave the fill out, since its extraction
 does not read it; the flat timing rows are the project's own extraction with
 the fill.
@@ -117,7 +124,17 @@ and r31):
 | block, six tiles at the tile run | 162.551 | 149.445 |
 | block in steady streaming | 192.599 | 177.524 |
 
-Run r30 gives each lever's saving at each level. The figure is the sign-off
+Each lever's saving at 150 MHz, with that lever left out of the release's
+commit, at the workload and in steady streaming, in mW (run r30):
+
+| Lever | Tile, workload | Tile, streaming | Top's own, workload | Top's own, streaming |
+| --- | --- | --- | --- | --- |
+| clock trees for the slew limit | 0.836 | 1.007 | -0.105 | -0.125 |
+| Booth multipliers and Dadda trees | 0.275 | 0.337 | 0.293 (noise) | 0.254 (noise) |
+| power recovery after hold | 0.037 | 0.045 | 0.963 | 1.016 |
+| still tap fields and payload word | 0.174 | 0.173 | 3.734 | 4.300 |
+
+The figure is the sign-off
 command's: activity from the zero-delay run of the locked workload, typical
 corner, without the fill, so neither glitches nor the fill's capacitance is in
 it, and no lever is credited with them.
@@ -147,13 +164,16 @@ Open and weak points:
   the recovery, not by a plan of repeater size and spacing for each class of
   net. Their repeaters draw 2.46 mW at 150 MHz, half of it on the broadcast
   data to the tiles (run r30).
+- The top's tree builder is not given its cells, so whether it builds
+  inverters depends on the netlist, and the top's tree lever saves nothing
+  beyond the layouts' noise of about 0.3 mW (run r30).
 - Hold is repaired by buffers where it fails: 504 in the top, 210 of them on
   the DAC word outputs and 72 on the turn delay's write data. No class of path
   was changed at its cause to need fewer.
-- The new multipliers save about 0.3 mW a tile in their cones and repair
-  buffers, not the 0.5 mW planned, since synthesis already built the plain
-  products as radix-4 Booth multipliers; they are 2.7% larger in area
-  (run r30).
+- The new multipliers save 0.28 mW a tile, not the 0.5 mW planned, since
+  synthesis already built the plain products as radix-4 Booth multipliers;
+  they are 2.7% larger in area and lengthen the tile's insertion delay by
+  0.09 ns (run r30).
 - One mutant in the top's run survives (96.7%): a stuck-at in the +2 decode
   of Booth digit 1 of `u_tile1`'s equalizer tap 3, which the main testbench
   never drives in that tile. `make multipliers` and the tile's own testbench
@@ -213,7 +233,7 @@ hold proof and the hold comparison, checks the tile's multiplier over every
 operand pair, and shows the hold comparison, the multiplier check, the power
 split, the tile's testbench and the main testbench failing on bad inputs. It
 prints one line a step and `N passed, N failed` at the end (22 steps;
-about 10 minutes for release 2.0's 19 steps).
+21 minutes on a clean clone of commit 9d72e66, beside a sign-off run).
 
 | Command | Result |
 | --- | --- |
