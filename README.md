@@ -233,7 +233,7 @@ hold proof and the hold comparison, checks the tile's multiplier over every
 operand pair, and shows the hold comparison, the multiplier check, the power
 split, the tile's testbench and the main testbench failing on bad inputs. It
 prints one line a step and `N passed, N failed` at the end (22 steps;
-21 minutes on a clean clone of commit 9d72e66, beside a sign-off run).
+15 minutes on a clean clone of commit 0c83f6a).
 
 | Command | Result |
 | --- | --- |
