@@ -3,7 +3,9 @@
   "files": [
     "rtl/kdp_clock_gate.v",
     "rtl/kdp_tile_coef.v",
-    "rtl/kdp_tile_multiplier.v",
+    "rtl/kdp_tile_booth.v",
+    "rtl/kdp_tile_compressor.v",
+    "rtl/kdp_tile_product_sum.v",
     "rtl/kdp_tile_matrix.v",
     "rtl/kdp_tile_fir.v",
     "rtl/kdp_tile.v",

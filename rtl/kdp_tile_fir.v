@@ -21,7 +21,7 @@ module kdp_tile_fir #(
   wire sum_clock;
   wire output_clock;
   wire [HISTORY_WIDTH+39:0] window;
-  wire [88*EQ_TAPS-1:0] terms;
+  wire [175:0] terms;
   wire [87:0] sums;
 
   reg [10*EQ_TAPS-1:0] taps;
@@ -90,69 +90,68 @@ module kdp_tile_fir #(
 
   assign window = {samples, history};
 
-  // products
+  // products of each phase, summed in carry-save form
   generate
     for (phase = 0; phase < 4; phase = phase + 1) begin : g_phase
+      wire [10*EQ_TAPS-1:0] coefficients;
+      wire [10*EQ_TAPS-1:0] operands;
+      wire [21:0] sum_row;
+      wire [21:0] carry_row;
+      reg [21:0] sum_bits;
+      reg [21:0] carry_bits;
+
+      // x(4n+phase-term), from the history where term > phase
       for (term = 0; term < EQ_TAPS; term = term + 1) begin : g_term
-        localparam INDEX = EQ_TAPS * phase + term;
         localparam POSITION = phase - term + EQ_TAPS - 1;
 
-        wire signed [9:0] coefficient;
-        wire signed [9:0] sample;
-        wire [19:0] result;
-        reg signed [19:0] product;
-
-        assign coefficient = taps[10*term+9:10*term];
-
-        // x(4n+phase-term), from the history where term > phase
-        assign sample = window[10*POSITION+9:10*POSITION];
-
-        // the tap is recoded, so that only the digit selection follows the
-        // samples between tap writes
-        kdp_tile_multiplier #(
-          .WIDTH (10)
-        ) u_multiplier (
-          .multiplier   (coefficient),
-          .multiplicand (sample),
-          .product      (result)
-        );
-
-        always @(posedge product_clock or negedge reset_n) begin
-          if (!reset_n)
-            product <= 20'sd0;
-          else
-            product <= result;
-        end
-
-        assign terms[22*INDEX+21:22*INDEX] = {{2{product[19]}}, product};
+        assign coefficients[10*term+9:10*term] = taps[10*term+9:10*term];
+        assign operands[10*term+9:10*term] = window[10*POSITION+9:10*POSITION];
       end
+
+      // the taps are recoded, so that only the digit selection follows the
+      // samples between tap writes
+      kdp_tile_product_sum #(
+        .WIDTH     (10),
+        .SUM_WIDTH (22),
+        .PRODUCTS  (EQ_TAPS)
+      ) u_product_sum (
+        .multipliers   (coefficients),
+        .multiplicands (operands),
+        .sum_row       (sum_row),
+        .carry_row     (carry_row)
+      );
+
+      always @(posedge product_clock or negedge reset_n) begin
+        if (!reset_n) begin
+          sum_bits <= 22'd0;
+          carry_bits <= 22'd0;
+        end
+        else begin
+          sum_bits <= sum_row;
+          carry_bits <= carry_row;
+        end
+      end
+
+      assign terms[44*phase+21:44*phase] = sum_bits;
+      assign terms[44*phase+43:44*phase+22] = carry_bits;
     end
   endgenerate
 
-  // sums
+  // sums of the two rows
   generate
     for (phase = 0; phase < 4; phase = phase + 1) begin : g_sum
-      wire [22*EQ_TAPS-1:0] partial;
+      wire [21:0] sum_bits;
+      wire [21:0] carry_bits;
       reg [21:0] sum;
 
-      assign partial[21:0] = terms[22*EQ_TAPS*phase+21:22*EQ_TAPS*phase];
-
-      for (term = 1; term < EQ_TAPS; term = term + 1) begin : g_term
-        localparam INDEX = EQ_TAPS * phase + term;
-
-        wire [21:0] previous;
-        wire [21:0] addend;
-
-        assign previous = partial[22*term-1:22*term-22];
-        assign addend = terms[22*INDEX+21:22*INDEX];
-        assign partial[22*term+21:22*term] = previous + addend;
-      end
+      assign sum_bits = terms[44*phase+21:44*phase];
+      assign carry_bits = terms[44*phase+43:44*phase+22];
 
       always @(posedge sum_clock or negedge reset_n) begin
         if (!reset_n)
           sum <= 22'd0;
         else
-          sum <= partial[22*EQ_TAPS-1:22*EQ_TAPS-22];
+          sum <= sum_bits + carry_bits;
       end
 
       assign sums[22*phase+21:22*phase] = sum;

@@ -13,14 +13,13 @@ module kdp_tile_matrix (
   wire product_clock;
   wire sum_clock;
   wire sample_clock;
-  wire [287:0] terms;
+  wire [143:0] terms;
   wire [71:0] sums;
 
   reg products_valid;
   reg sums_valid;
 
   genvar row;
-  genvar column;
 
   // clock gates
   kdp_clock_gate u_product_gate (
@@ -44,36 +43,39 @@ module kdp_tile_matrix (
     .gclk    (sample_clock)
   );
 
-  // products
+  // products of each sample row, summed in carry-save form
   generate
     for (row = 0; row < 4; row = row + 1) begin : g_row
-      for (column = 0; column < 4; column = column + 1) begin : g_column
-        wire signed [7:0] slice;
-        wire signed [7:0] coefficient;
-        wire [15:0] result;
-        reg signed [15:0] product;
+      wire [17:0] sum_row;
+      wire [17:0] carry_row;
+      reg [17:0] sum_bits;
+      reg [17:0] carry_bits;
 
-        assign slice = slices[8*column+7:8*column];
-        assign coefficient = active[32*row+8*column+7:32*row+8*column];
+      // the coefficients change at most once a bucket, so they are the ones recoded
+      kdp_tile_product_sum #(
+        .WIDTH     (8),
+        .SUM_WIDTH (18),
+        .PRODUCTS  (4)
+      ) u_product_sum (
+        .multipliers   (active[32*row+31:32*row]),
+        .multiplicands (slices),
+        .sum_row       (sum_row),
+        .carry_row     (carry_row)
+      );
 
-        // the coefficient changes at most once a bucket, so it is the one recoded
-        kdp_tile_multiplier #(
-          .WIDTH (8)
-        ) u_multiplier (
-          .multiplier   (coefficient),
-          .multiplicand (slice),
-          .product      (result)
-        );
-
-        always @(posedge product_clock or negedge reset_n) begin
-          if (!reset_n)
-            product <= 16'sd0;
-          else
-            product <= result;
+      always @(posedge product_clock or negedge reset_n) begin
+        if (!reset_n) begin
+          sum_bits <= 18'd0;
+          carry_bits <= 18'd0;
         end
-
-        assign terms[72*row+18*column+17:72*row+18*column] = {{2{product[15]}}, product};
+        else begin
+          sum_bits <= sum_row;
+          carry_bits <= carry_row;
+        end
       end
+
+      assign terms[36*row+17:36*row] = sum_bits;
+      assign terms[36*row+35:36*row+18] = carry_bits;
     end
   endgenerate
 
@@ -84,25 +86,21 @@ module kdp_tile_matrix (
       products_valid <= slices_valid;
   end
 
-  // four-term sums
+  // sums of the two rows
   generate
     for (row = 0; row < 4; row = row + 1) begin : g_sum
-      wire [17:0] term0;
-      wire [17:0] term1;
-      wire [17:0] term2;
-      wire [17:0] term3;
+      wire [17:0] sum_bits;
+      wire [17:0] carry_bits;
       reg [17:0] sum;
 
-      assign term0 = terms[72*row+17:72*row];
-      assign term1 = terms[72*row+35:72*row+18];
-      assign term2 = terms[72*row+53:72*row+36];
-      assign term3 = terms[72*row+71:72*row+54];
+      assign sum_bits = terms[36*row+17:36*row];
+      assign carry_bits = terms[36*row+35:36*row+18];
 
       always @(posedge sum_clock or negedge reset_n) begin
         if (!reset_n)
           sum <= 18'd0;
         else
-          sum <= term0 + term1 + term2 + term3;
+          sum <= sum_bits + carry_bits;
       end
 
       assign sums[18*row+17:18*row] = sum;
