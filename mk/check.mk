@@ -22,8 +22,11 @@ CI_STEPS := \
   hold-compare-fail \
   test-sim-tile \
   test-power-split \
-  multipliers \
-  multipliers-fail
+  products \
+  products-fail \
+  sim-tile-taps \
+  sim-tile-taps-fail
+
 
 .PHONY: ci function-top function-tile function-top-150 function-tile-150 early-top
 

@@ -108,56 +108,123 @@ test-sim-tile:
 	  { cat $(SIM_TILE_BROKEN)/make.log; echo "test-sim-tile: the tile bench failed for another reason"; exit 1; }
 	@echo "test-sim-tile: the tile bench fails on the broken tile, as it must"
 
-# the tile's multiplier over every operand pair at the widths of the matrix
-# and the equalizer, against the simulator's own product; it passes only
-# when both widths ran every pair and none was wrong
-MULTIPLIER_DIR := $(SIM_RUNS_DIR)/multipliers
-MULTIPLIER_SOURCE := rtl/kdp_tile_multiplier.v
-MULTIPLIER_TOP := kdp_tile_multiplier_tb
-MULTIPLIER_BENCH := tb/kdp_tile_multiplier_tb.sv
-MULTIPLIER_PAIRS := 8x8:65536 10x10:1048576
-MULTIPLIER_SECONDS := 300
+# each product's Booth rows and constant share, and the same product alone
+# through the sum's tree, over every operand pair at the widths of the
+# matrix (8x8 at 18 bits) and the equalizer (10x10 at 22 bits); it passes
+# only when both widths ran every pair and none was wrong
+PRODUCTS_DIR := $(SIM_RUNS_DIR)/products
+PRODUCTS_SOURCES := rtl/kdp_tile_booth.v rtl/kdp_tile_compressor.v rtl/kdp_tile_product_sum.v
+PRODUCTS_TOP := kdp_tile_booth_tb
+PRODUCTS_BENCH := tb/kdp_tile_booth_tb.sv
+PRODUCTS_PAIRS := 8x8:18:65536 10x10:22:1048576
+PRODUCTS_SECONDS := 300
 
-.PHONY: multipliers multipliers-fail
+.PHONY: products products-fail
 
-multipliers:
-	@mkdir -p $(MULTIPLIER_DIR)
-	@{ echo '-timescale 1ns/1ps'; echo $(MULTIPLIER_SOURCE); echo $(MULTIPLIER_BENCH); } >$(MULTIPLIER_DIR)/files.f
-	@log=$(MULTIPLIER_DIR)/sim.log; \
-	if ! timeout $(MULTIPLIER_SECONDS) $(call sim_run,$(MULTIPLIER_DIR)/files.f,$(MULTIPLIER_TOP)) >$$log 2>&1; then \
-	  grep '^MULTIPLIER' $$log; tail -n 5 $$log; echo "multipliers: the bench failed, see $$log"; exit 1; fi; \
-	for width in $(MULTIPLIER_PAIRS); do \
-	  grep -qx "MULTIPLIER $${width%%:*}: $${width#*:} pairs, 0 wrong" $$log || \
-	    { grep '^MULTIPLIER' $$log; echo "multipliers: not every $${width%%:*} pair was right, see $$log"; exit 1; }; \
+products:
+	@mkdir -p $(PRODUCTS_DIR)
+	@{ echo '-timescale 1ns/1ps'; for file in $(PRODUCTS_SOURCES) $(PRODUCTS_BENCH); do echo $$file; done; } \
+	  >$(PRODUCTS_DIR)/files.f
+	@log=$(PRODUCTS_DIR)/sim.log; \
+	if ! timeout $(PRODUCTS_SECONDS) $(call sim_run,$(PRODUCTS_DIR)/files.f,$(PRODUCTS_TOP)) >$$log 2>&1; then \
+	  grep -E '^(BOOTH|PRODUCT)' $$log; tail -n 5 $$log; echo "products: the bench failed, see $$log"; exit 1; fi; \
+	for size in $(PRODUCTS_PAIRS); do \
+	  operands=$${size%%:*}; rest=$${size#*:}; \
+	  for check in BOOTH PRODUCT; do \
+	    grep -qx "$$check $$operands at $${rest%%:*} bits: $${rest#*:} pairs, 0 wrong" $$log || \
+	      { grep -E '^(BOOTH|PRODUCT)' $$log; echo "products: not every $$operands pair was right, see $$log"; exit 1; }; \
+	  done; \
 	done; \
 	test "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = 'BENCH PASS' || \
-	  { echo "multipliers: no BENCH PASS in $$log"; exit 1; }; \
-	grep '^MULTIPLIER' $$log
-	@echo "MULTIPLIERS PASS"
+	  { echo "products: no BENCH PASS in $$log"; exit 1; }; \
+	grep -E '^(BOOTH|PRODUCT)' $$log
+	@echo "PRODUCTS PASS"
 
-# seen to fail: the patch in tests/cases/multiplier reads the last digit's
-# -2 as zero, and the check must fail with every expect: line of the patch
-MULTIPLIER_BROKEN := $(MULTIPLIER_DIR)/broken
-MULTIPLIER_CASE := tests/cases/multiplier/digit_minus_two.patch
+# $(call case_apply,CASE,FOLDER) applies a patch of tests/cases to a copy of
+# rtl/ in FOLDER, exactly as written
+case_apply = rm -rf $(2) && mkdir -p $(2)/rtl && cp rtl/*.v $(2)/rtl/ && \
+  { patch -d $(2) -p1 -F0 -N --no-backup-if-mismatch -r - <$(1) >$(2)/patch.log 2>&1 || \
+    { cat $(2)/patch.log; echo "$(1): the case does not apply"; exit 1; }; } && \
+  { ! grep -E -i 'offset|fuzz' $(2)/patch.log || { echo "$(1): the case applies only with an offset or fuzz"; exit 1; }; }
 
-multipliers-fail:
-	@rm -rf $(MULTIPLIER_BROKEN)
-	@mkdir -p $(MULTIPLIER_BROKEN)/rtl
-	@cp $(MULTIPLIER_SOURCE) $(MULTIPLIER_BROKEN)/rtl/
-	@patch -d $(MULTIPLIER_BROKEN) -p1 -F0 -N --no-backup-if-mismatch -r - <$(MULTIPLIER_CASE) \
-	  >$(MULTIPLIER_BROKEN)/patch.log 2>&1 || \
-	  { cat $(MULTIPLIER_BROKEN)/patch.log; echo "multipliers-fail: the case does not apply"; exit 1; }
-	@! grep -E -i 'offset|fuzz' $(MULTIPLIER_BROKEN)/patch.log || \
-	  { echo "multipliers-fail: the case applies only with an offset or fuzz"; exit 1; }
-	@if $(MAKE) --no-print-directory multipliers MULTIPLIER_DIR=$(MULTIPLIER_BROKEN) \
-	    MULTIPLIER_SOURCE=$(MULTIPLIER_BROKEN)/rtl/kdp_tile_multiplier.v >$(MULTIPLIER_BROKEN)/make.log 2>&1; then \
-	  cat $(MULTIPLIER_BROKEN)/make.log; echo "multipliers-fail: the check passed a broken multiplier"; exit 1; fi
-	@sed -n 's/^expect: //p' $(MULTIPLIER_CASE) >$(MULTIPLIER_BROKEN)/expected.txt
-	@test -s $(MULTIPLIER_BROKEN)/expected.txt || { echo "multipliers-fail: the case has no expect: line"; exit 1; }
+# $(call case_expect,CASE,KEY,LOG) fails unless LOG holds every KEY: line of CASE
+case_expect = sed -n 's/^$(2): //p' $(1) >$(3).expected && \
+  { test -s $(3).expected || { echo "$(1): no $(2): line"; exit 1; }; } && \
+  status=0; while read -r line; do \
+    grep -qxF "$$line" $(3) || { echo "$(1): missing '$$line' in $(3)"; status=1; }; \
+  done <$(3).expected; test $$status -eq 0
+
+# seen to fail: each patch in tests/cases/products breaks the products' RTL
+# (the last digit's -2 read as zero, the share formed for one product's
+# width, a carry dropped in the tree), and the check must fail with every
+# expect: line of the patch
+PRODUCTS_CASES := $(sort $(wildcard tests/cases/products/*.patch))
+PRODUCTS_BROKEN := $(PRODUCTS_DIR)/broken
+
+products-fail:
+	@test -n "$(PRODUCTS_CASES)" || { echo "products-fail: no case in tests/cases/products"; exit 1; }
+	@for case in $(PRODUCTS_CASES); do \
+	  folder=$(PRODUCTS_BROKEN)/$$(basename $$case .patch); \
+	  $(call case_apply,$$case,$$folder); \
+	  if $(MAKE) --no-print-directory products PRODUCTS_DIR=$$folder \
+	      PRODUCTS_SOURCES="$(addprefix $$folder/,$(PRODUCTS_SOURCES))" >$$folder/make.log 2>&1; then \
+	    cat $$folder/make.log; echo "products-fail: the check passed $$case"; exit 1; fi; \
+	  $(call case_expect,$$case,expect,$$folder/sim.log) || { cat $$folder/make.log; exit 1; }; \
+	  grep -E '^(BOOTH|PRODUCT) [0-9]' $$folder/sim.log | sed "s|^|$$(basename $$case .patch): |"; \
+	done
+	@echo "products-fail: the check fails on every broken case, as it must"
+
+# the tile at EQ_TAPS 2 and 3, with an idle stream of zero slices and with
+# every run of its own bench, against the tile model at the same count;
+# kdp_tile.v and the model are copied here with that count, so that the
+# locked bench and model run unchanged
+TAPS_DIR := $(SIM_RUNS_DIR)/taps
+TAPS_COUNTS := 2 3
+TAPS_RTL := $(SIM_TILE_RTL)
+TAPS_IDLE_TOP := kdp_tile_idle_tb
+TAPS_IDLE_BENCH := tb/kdp_tile_idle_tb.sv
+
+.PHONY: sim-tile-taps sim-tile-taps-fail
+
+# $(call taps_copy,SOURCE,FOLDER,EDIT) copies SOURCE with one line changed
+taps_copy = sed '$(3)' $(1) >$(2)/$(notdir $(1)) && \
+  { ! cmp -s $(1) $(2)/$(notdir $(1)) || { echo "sim-tile-taps: the edit of $(1) matched nothing"; exit 1; }; }
+
+sim-tile-taps: $(SIM_TILE_LIST)
 	@status=0; \
-	while read -r line; do \
-	  grep -qxF "$$line" $(MULTIPLIER_BROKEN)/sim.log || { echo "multipliers-fail: missing '$$line'"; status=1; }; \
-	done <$(MULTIPLIER_BROKEN)/expected.txt; \
-	test $$status -eq 0 || { cat $(MULTIPLIER_BROKEN)/make.log; exit 1; }
-	@grep '^MULTIPLIER' $(MULTIPLIER_BROKEN)/sim.log
-	@echo "multipliers-fail: the check fails on the broken multiplier, as it must"
+	for taps in $(TAPS_COUNTS); do \
+	  folder=$(TAPS_DIR)/$$taps; \
+	  mkdir -p $$folder; \
+	  $(call taps_copy,rtl/kdp_tile.v,$$folder,s/^\( *parameter EQ_TAPS = \)4$$/\1'$$taps'/); \
+	  $(call taps_copy,model/kdp_tile_model.sv,$$folder,s/^\( *localparam int EQ_TAPS = \)4;$$/\1'$$taps';/); \
+	  { echo '+define+FUNCTIONAL'; echo '-timescale 1ns/1ps'; \
+	    for file in tb/cells/sg13g2_slgcp_1.v $(filter-out %/kdp_tile.v,$(TAPS_RTL)) $$folder/kdp_tile.v \
+	      model/kdp_model.sv $$folder/kdp_tile_model.sv; do echo "$$file"; done; } >$$folder/sources.f; \
+	  { cat $$folder/sources.f; echo $(TAPS_IDLE_BENCH); } >$$folder/idle.f; \
+	  { cat $$folder/sources.f; echo tb/kdp_tile_tb.sv; } >$$folder/bench.f; \
+	  $(call sim_verdict,taps$$taps/idle,$$folder/idle.log, \
+	    $(call sim_run,$$folder/idle.f,$(TAPS_IDLE_TOP),+period_ns=$(SIM_TILE_PERIOD_NS))); \
+	  while read -r name words; do \
+	    $(call sim_verdict,taps$$taps/$$name,$$folder/$$name.log, \
+	      $(call sim_run,$$folder/bench.f,$(SIM_TILE_TOP),$$words +period_ns=$(SIM_TILE_PERIOD_NS))); \
+	  done <$(SIM_TILE_LIST); \
+	done; \
+	exit $$status
+
+# seen to fail: the share formed for one product's width makes every sample
+# of an idle stream saturate at EQ_TAPS 2 and 3; the runs must fail, the
+# idle ones with every tile-expect: line of the case, each prefixed by its
+# tap count
+TAPS_CASE := tests/cases/products/share_product_width.patch
+TAPS_BROKEN := $(TAPS_DIR)/broken
+
+sim-tile-taps-fail: $(SIM_TILE_LIST)
+	@$(call case_apply,$(TAPS_CASE),$(TAPS_BROKEN))
+	@if $(MAKE) --no-print-directory sim-tile-taps TAPS_DIR=$(TAPS_BROKEN) \
+	    TAPS_RTL="$(patsubst rtl/%,$(TAPS_BROKEN)/rtl/%,$(SIM_TILE_RTL))" >$(TAPS_BROKEN)/make.log 2>&1; then \
+	  cat $(TAPS_BROKEN)/make.log; echo "sim-tile-taps-fail: the tile passed a share for one product's width"; exit 1; fi
+	@for taps in $(TAPS_COUNTS); do sed "s/^/$$taps: /" $(TAPS_BROKEN)/$$taps/idle.log; done >$(TAPS_BROKEN)/idle.log
+	@$(call case_expect,$(TAPS_CASE),tile-expect,$(TAPS_BROKEN)/idle.log)
+	@grep -E '^[0-9]+: idle:' $(TAPS_BROKEN)/idle.log
+	@grep '^FAIL' $(TAPS_BROKEN)/make.log
+	@echo "sim-tile-taps-fail: the idle runs at EQ_TAPS 2 and 3 fail on the broken share, as they must"

@@ -245,7 +245,8 @@ prints one line a step and `N passed, N failed` at the end (22 steps;
 | `make sim-tile` | the tile's own testbench in the simulator |
 | `make sim-broken-segment` | the seven broken variants of the segment enable, each failing the bench runs that it names |
 | `make proof` | the bounded hold proof (`make proof-fail` shows it failing on broken variants) |
-| `make multipliers` | the tile's multiplier at 8x8 and 10x10 against the plain product over every operand pair (`make multipliers-fail`) |
+| `make products` | each product's Booth rows and constant share, and the product alone through the tree, at 8x8 (18 bits) and 10x10 (22 bits) over every operand pair (`make products-fail`) |
+| `make sim-tile-taps` | the tile at `EQ_TAPS` 2 and 3 with an idle stream and its own bench runs, against the model at the same count (`make sim-tile-taps-fail`) |
 | `make power-split`, `make power-stream` | each sign-off run's power by part and by unit, and both levels' power on the workload and in steady streaming at both grades |
 | `make hold-compare` | DAC samples of two copies with and without hold patterns (`make hold-compare-fail`) |
 | `make checks` | the project's own checks on the final layouts, at 150 MHz and flat timing at 135 MHz |
