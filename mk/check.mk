@@ -27,7 +27,6 @@ CI_STEPS := \
   sim-tile-taps \
   sim-tile-taps-fail
 
-
 .PHONY: ci function-top function-tile function-top-150 function-tile-150 early-top
 
 ci:
