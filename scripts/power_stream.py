@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
+import hashlib
 import json
 import os
 import re
@@ -52,6 +53,14 @@ def signoff_power(folder, name):
     return figures["power_mw"]
 
 
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--binary", required=True, help="the top bench built with the final netlists")
@@ -94,6 +103,9 @@ def main():
     def measure():
         started = time.time()
         os.makedirs(args.out, exist_ok=True)
+        figures_path = os.path.join(args.out, "figures.json")
+        if os.path.exists(figures_path):
+            os.remove(figures_path)
         for path in [args.binary, args.tile_def, args.tile_spef, args.top_def, args.top_spef, args.cell_lib] + \
                 args.macro_lib + args.lef:
             if not os.path.isfile(path):
@@ -254,6 +266,22 @@ def main():
         if errors:
             raise verdict.Miss("the workload differs from sign-off by more than %.1f%%: %s" % (args.tolerance,
                                                                                             "; ".join(errors)))
+
+        # figures that the power check judges, written only once they agree
+        # with sign-off
+        grades = {}
+        for label, period, tile_run, top_run, *_ in args.grade:
+            rows = windows[label]["rows"]
+            spans = {}
+            for span in ("workload", "stream"):
+                spans[span] = dict(top_own=rows[span]["own"], tiles=dict(zip(TILES, rows[span]["tiles"])),
+                                   instances={tile: os.path.join(label, "%s_%s.instances.tsv" % (tile, span))
+                                              for tile in TILES})
+            grades[label] = dict(period_ns=float(period), tile_run=tile_run, top_run=top_run, spans=spans)
+        layouts = [args.tile_def, args.tile_spef, args.top_def, args.top_spef]
+        with open(figures_path, "w") as stream:
+            json.dump(dict(grades=grades, inputs={path: digest(path) for path in layouts}), stream, indent=1)
+
         worst = max(abs(windows[label]["rows"][level + "_error"]) for label, *_ in args.grade for level in ("tile", "top"))
         return "%d grades, both levels within %.2f%% of sign-off at the workload; report %s" % (
             len(args.grade), worst, os.path.join(args.out, "stream.txt"))
