@@ -107,3 +107,21 @@ test-power-stream: $(POWER_BINARY)
 	@mkdir -p $(CHECK_CASES)
 	@$(call check_must_fail,power_stream_held,$(call power_stream,$(CHECK_CASES)/power_stream_held,1000), \
 	  the window at 150 holds [0-9]+ held edges of 3000)
+
+# each tile at its own activity against the tile's power goal, and the block
+# counted that way against the top's, at the 150 MHz grade; both limits come
+# from the locked files
+POWER_OWN_TILE_LIMITS := signoff/kdp_tile_150.limits.toml
+POWER_OWN_TOP_LIMITS := signoff/kdp_top_150.limits.toml
+
+# $(call power_own,FIGURES,TILE_LIMITS,TOP_LIMITS,PENDING,EXTRA WORDS)
+power_own = timeout $(CHECK_SECONDS) $(CHECK_PYTHON) scripts/power_own.py --figures $(1) --tile-limits $(2) \
+  --top-limits $(3) --pending $(4) $(5)
+
+.PHONY: power-own
+
+power-own:
+	@rm -f $(POWER_STREAM_DIR)/own.txt
+	@$(call power_own,$(POWER_STREAM_DIR)/figures.json,$(POWER_OWN_TILE_LIMITS),$(POWER_OWN_TOP_LIMITS),signoff/pending, \
+	  --netlist $(POWER_TILE_BUILD)/final.v --liberty $(call check_cell_libs,typ_1p20V_25C) \
+	  --work $(POWER_DIR)/netlist_own --out $(POWER_STREAM_DIR)/own.txt)

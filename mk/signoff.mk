@@ -387,8 +387,9 @@ SIGNOFF_GRADES_TOGETHER ?= yes
 SIGNOFF_LAYOUT_STEPS = $(SIGNOFF_TILE_TARGET) $(SIGNOFF_TOP_TARGET) $(SIGNOFF_RELEASE_STEPS)
 SIGNOFF_135_STEPS = signoff-tile signoff-top $(CHECK_135_STEPS)
 SIGNOFF_150_STEPS = signoff-tile-150 signoff-top-150 $(filter-out $(CHECK_135_STEPS),$(CHECK_STEPS)) fill-effect
-# the power tables read both grades' sign-off runs
-SIGNOFF_POWER_STEPS = power-split power-stream
+# the power tables read both grades' sign-off runs, and power-own judges
+# the figures that power-stream leaves
+SIGNOFF_POWER_STEPS = power-split power-stream power-own
 SIGNOFF_STEPS = $(SIGNOFF_LAYOUT_STEPS) $(SIGNOFF_LEVEL_STEPS) $(CHECK_STEPS) fill-effect $(SIGNOFF_DECK_STEPS) \
   $(SIGNOFF_POWER_STEPS)
 
