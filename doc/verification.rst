@@ -623,6 +623,26 @@ crash or a run past its time limit fails a check.
      - Figures only. The workload figure of each run within 1% of the
        sign-off ``power_mw``, and no held edge in the window.
      - A window over the first coefficient load (``test-power-stream``).
+   * - ``power-own``
+     - Each of ``u_tile0`` to ``u_tile5`` at its own activity, and the block
+       as the top's own cells and SRAMs plus the six tiles so counted, on the
+       workload at 150 MHz from the figures that ``power-stream`` leaves in
+       ``build/power/stream/figures.json``. Those figures name the digests of
+       the DEF and SPEF files that they were measured on, and are refused
+       when a file has changed since. The limits are the ``power_mw`` goals
+       of the locked 150 MHz limits of the tile and of the top, and the
+       measured clock period must equal theirs. The report
+       ``build/power/stream/own.txt`` also gives each tile on the workload
+       and in streaming against ``u_tile0``, by part and by unit.
+     - Every tile within the tile's goal and the block within the top's. A
+       miss listed in ``signoff/pending`` under ``power-own-tiles`` or
+       ``power-own-block`` still fails, with the row's reason in the result
+       line, and a listed row whose item passes fails too.
+     - ``tests/cases/power_own``: a tile over its goal, the same miss listed,
+       a row over a passing item, a layout changed since its figures, and a
+       limits file without the goal, each failing for its stated reason,
+       beside a case within both goals that passes (``test-power-own``, in
+       CI).
    * - ``check-release``
      - SHA-256 digests of both levels' final DEF and GDS files against
        ``runs/release_2.1.sha256``. ``make signoff`` runs it after the layouts

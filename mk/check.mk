@@ -22,6 +22,7 @@ CI_STEPS := \
   hold-compare-fail \
   test-sim-tile \
   test-power-split \
+  test-power-own \
   multipliers \
   multipliers-fail
 

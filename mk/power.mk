@@ -118,10 +118,32 @@ POWER_OWN_TOP_LIMITS := signoff/kdp_top_150.limits.toml
 power_own = timeout $(CHECK_SECONDS) $(CHECK_PYTHON) scripts/power_own.py --figures $(1) --tile-limits $(2) \
   --top-limits $(3) --pending $(4) $(5)
 
-.PHONY: power-own
+.PHONY: power-own test-power-own
 
 power-own:
 	@rm -f $(POWER_STREAM_DIR)/own.txt
 	@$(call power_own,$(POWER_STREAM_DIR)/figures.json,$(POWER_OWN_TILE_LIMITS),$(POWER_OWN_TOP_LIMITS),signoff/pending, \
 	  --netlist $(POWER_TILE_BUILD)/final.v --liberty $(call check_cell_libs,typ_1p20V_25C) \
 	  --work $(POWER_DIR)/netlist_own --out $(POWER_STREAM_DIR)/own.txt)
+
+# seen to fail: a tile over its goal, the same listed as pending, a pending
+# row over a passing item, a layout changed since the figures, and a limits
+# file without the goal; a case within both goals must pass
+POWER_OWN_CASE := tests/cases/power_own
+power_own_case = $(call power_own,$(POWER_OWN_CASE)/$(1),$(POWER_OWN_TILE_LIMITS),$(or $(3),$(POWER_OWN_TOP_LIMITS)), \
+  $(POWER_OWN_CASE)/$(2))
+
+test-power-own:
+	@mkdir -p $(CHECK_LOGS)
+	@$(call power_own_case,within.json,pending_none) >$(CHECK_LOGS)/power_own_within.log 2>&1 || \
+	  { tail -n 5 $(CHECK_LOGS)/power_own_within.log; echo "test-power-own: the case within both goals failed"; exit 1; }
+	@$(call check_must_fail,power_own_tile_over,$(call power_own_case,tile_over.json,pending_none), \
+	  power_own: 1 of 6 tiles over 16.800 mW at their own activity$(comma) the heaviest u_tile3 at 16.950 mW$$)
+	@$(call check_must_fail,power_own_listed,$(call power_own_case,tile_over.json,pending_tiles), \
+	  u_tile3 at 16.950 mW .listed under power-own-tiles: u_tile3 )
+	@$(call check_must_fail,power_own_stale_row,$(call power_own_case,within.json,pending_tiles), \
+	  nothing fails under the pending row power-own-tiles: remove the row)
+	@$(call check_must_fail,power_own_changed,$(call power_own_case,changed.json,pending_none), \
+	  changed since .*changed.json was measured)
+	@$(call check_must_fail,power_own_no_goal,$(call power_own_case,within.json,pending_none, \
+	  $(POWER_OWN_CASE)/no_goal/kdp_top_150.limits.toml),power_own/no_goal/kdp_top_150.limits.toml holds 0 power_mw goals)

@@ -247,6 +247,7 @@ prints one line a step and `N passed, N failed` at the end (22 steps;
 | `make proof` | the bounded hold proof (`make proof-fail` shows it failing on broken variants) |
 | `make multipliers` | the tile's multiplier at 8x8 and 10x10 against the plain product over every operand pair (`make multipliers-fail`) |
 | `make power-split`, `make power-stream` | each sign-off run's power by part and by unit, and both levels' power on the workload and in steady streaming at both grades |
+| `make power-own` | each tile at its own activity and the block counted that way against the 150 MHz power goals, after `make power-stream` |
 | `make hold-compare` | DAC samples of two copies with and without hold patterns (`make hold-compare-fail`) |
 | `make checks` | the project's own checks on the final layouts, at 150 MHz and flat timing at 135 MHz |
 | `make fill-effect` | flat timing and the port figures with and without the fill, side by side |
