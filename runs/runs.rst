@@ -408,6 +408,16 @@ and area the placed standard-cell area.
      - 0
      - 0
      - 217,469 tile, 122,704 top
+   * - r33_power_own
+     - both
+     - release 2.1's tiles at their own activity against the 150 MHz goals,
+       no layout built; the heaviest tile 18.652 mW and the block 153.795 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - as run r32
 
 Rows r06a to r06i are the top's earlier sign-off runs that the record of run r06
 sums up, in the order in which it lists their failures, with r06d and r06h the
