@@ -43,18 +43,18 @@ def read_pending(path):
         raise verdict.Miss("missing input %s" % path)
     rows = {}
     with open(path) as stream:
-        for number, line in enumerate(stream, 1):
+        for line_number, line in enumerate(stream, 1):
             fields = line.strip().split(None, 1)
             if not fields or ":" in fields[0] or not fields[0].startswith("power-own"):
                 continue
             key = fields[0]
             if key not in ITEMS.values():
                 raise verdict.Miss("%s line %d: %s is no item of this check (%s)"
-                                   % (path, number, key, ", ".join(ITEMS.values())))
+                                   % (path, line_number, key, ", ".join(ITEMS.values())))
             if key in rows:
-                raise verdict.Miss("%s line %d: %s is listed twice" % (path, number, key))
+                raise verdict.Miss("%s line %d: %s is listed twice" % (path, line_number, key))
             if len(fields) < 2:
-                raise verdict.Miss("%s line %d: %s gives no reason" % (path, number, key))
+                raise verdict.Miss("%s line %d: %s gives no reason" % (path, line_number, key))
             rows[key] = fields[1]
     return rows
 
