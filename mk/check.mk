@@ -22,6 +22,7 @@ CI_STEPS := \
   hold-compare-fail \
   test-sim-tile \
   test-power-split \
+  test-power-own \
   products \
   products-fail \
   sim-tile-taps \

@@ -140,7 +140,7 @@ CHECK_STEPS := check-scan-tile check-scan-top check-reset-rtl check-reset-netlis
 CHECK_TESTS := test-check-scan-broken test-check-scan-bypass test-check-reset test-check-sram-reset \
   test-check-flat-timing test-check-clock test-check-clock-slew test-check-ir test-check-tm2 test-check-models \
   test-antenna-deck test-antenna-margin test-density-deck test-sim-tile hold-compare-fail test-check-grid-lanes \
-  test-check-release test-power-split test-power-stream
+  test-check-release test-power-split test-power-stream test-power-own
 
 .PHONY: signoff checks test-checks fill-effect $(CHECK_STEPS) $(CHECK_TESTS)
 
@@ -387,8 +387,9 @@ SIGNOFF_GRADES_TOGETHER ?= yes
 SIGNOFF_LAYOUT_STEPS = $(SIGNOFF_TILE_TARGET) $(SIGNOFF_TOP_TARGET) $(SIGNOFF_RELEASE_STEPS)
 SIGNOFF_135_STEPS = signoff-tile signoff-top $(CHECK_135_STEPS)
 SIGNOFF_150_STEPS = signoff-tile-150 signoff-top-150 $(filter-out $(CHECK_135_STEPS),$(CHECK_STEPS)) fill-effect
-# the power tables read both grades' sign-off runs
-SIGNOFF_POWER_STEPS = power-split power-stream
+# the power tables read both grades' sign-off runs, and power-own judges
+# the figures that power-stream leaves
+SIGNOFF_POWER_STEPS = power-split power-stream power-own
 SIGNOFF_STEPS = $(SIGNOFF_LAYOUT_STEPS) $(SIGNOFF_LEVEL_STEPS) $(CHECK_STEPS) fill-effect $(SIGNOFF_DECK_STEPS) \
   $(SIGNOFF_POWER_STEPS)
 

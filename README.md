@@ -248,6 +248,7 @@ prints one line a step and `N passed, N failed` at the end (22 steps;
 | `make products` | each product's Booth rows and constant share, and the product alone through the tree, at 8x8 (18 bits) and 10x10 (22 bits) over every operand pair (`make products-fail`) |
 | `make sim-tile-taps` | the tile at `EQ_TAPS` 2 and 3 with an idle stream and its own bench runs, against the model at the same count (`make sim-tile-taps-fail`) |
 | `make power-split`, `make power-stream` | each sign-off run's power by part and by unit, and both levels' power on the workload and in steady streaming at both grades |
+| `make power-own` | each tile at its own activity and the block counted that way against the 150 MHz power goals, after `make power-stream` |
 | `make hold-compare` | DAC samples of two copies with and without hold patterns (`make hold-compare-fail`) |
 | `make checks` | the project's own checks on the final layouts, at 150 MHz and flat timing at 135 MHz |
 | `make fill-effect` | flat timing and the port figures with and without the fill, side by side |
