@@ -3,6 +3,9 @@ create_clock -name clk -period 20.0 [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
+# clock slew at every pin of the tree, at every corner
+set_max_transition 0.150 -clock_path [all_clocks]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
