@@ -27,6 +27,8 @@ config_sdc = $(shell $(CHECK_PYTHON) -c 'import sys, tomllib; config = tomllib.l
   print(*[sdc for mode in config.get("mode", []) if mode["name"] == sys.argv[2] for sdc in mode["sdc"]])' $(1) $(2) 2>/dev/null)
 CHECK_FUNC_SDC ?= $(call config_sdc,signoff/kdp_top_150.toml,func)
 CHECK_TILE_FUNC_SDC ?= $(call config_sdc,signoff/kdp_tile_150.toml,func)
+CHECK_SHIFT_SDC ?= $(call config_sdc,signoff/kdp_top_150.toml,shift)
+CHECK_TILE_SHIFT_SDC ?= $(call config_sdc,signoff/kdp_tile_150.toml,shift)
 CHECK_135_FUNC_SDC ?= $(call config_sdc,signoff/kdp_top.toml,func)
 
 # kit views, referenced where they lie
@@ -113,7 +115,11 @@ check_flat = $(call check_timing_env,flat_timing$(3) kdp_top,kdp_top, \
   $(CHECK_TOP_SIGNOFF)/layout/final.v $(CHECK_TILE_SIGNOFF)/layout/final.v,$(1),$(2),check_macro_libs,check_flat_spef) \
   $(PNR_RUN) scripts/flat_timing.tcl
 
-check_clock = $(call check_timing_env,clock_tree $(1),$(2),$(3),$(4),$(5),$(6),$(7)) $(PNR_RUN) scripts/clock_tree.tcl
+# the clock tree in the functional and shift modes; $(1) name, $(2) top,
+# $(3) netlists, $(4) functional SDC, $(5) report, $(6) and $(7) the functions
+# of libraries and parasitics, $(8) shift SDC
+check_clock = $(call check_timing_env,clock_tree $(1),$(2),$(3),$(4),$(5),$(6),$(7)) CHECK_SHIFT_SDC=$(strip $(8)) \
+  $(PNR_RUN) scripts/clock_tree.tcl
 
 # the top's timing models in $(1) against flat timing, report $(2); the
 # models are timed under the constraints that they were written from
@@ -181,18 +187,18 @@ check-flat-timing-shift:
 check-clock-tile:
 	@mkdir -p $(CHECK_DIR)
 	@$(call check_run,clock_tree_tile,$(call check_clock,kdp_tile,kdp_tile,$(CHECK_TILE_SIGNOFF)/layout/final.v, \
-	  $(CHECK_TILE_FUNC_SDC),$(CHECK_DIR)/clock_tile.rpt,check_cell_libs,check_tile_spef))
+	  $(CHECK_TILE_FUNC_SDC),$(CHECK_DIR)/clock_tile.rpt,check_cell_libs,check_tile_spef,$(CHECK_TILE_SHIFT_SDC)))
 
 check-clock-top:
 	@mkdir -p $(CHECK_DIR)
 	@$(call check_run,clock_tree_top,$(call check_clock,kdp_top,kdp_top,$(CHECK_TOP_SIGNOFF)/layout/final.v, \
-	  $(CHECK_FUNC_SDC),$(CHECK_DIR)/clock_top.rpt,check_top_libs,check_top_spef))
+	  $(CHECK_FUNC_SDC),$(CHECK_DIR)/clock_top.rpt,check_top_libs,check_top_spef,$(CHECK_SHIFT_SDC)))
 
 check-clock-flat:
 	@mkdir -p $(CHECK_DIR)
 	@$(call check_run,clock_tree_flat,$(call check_clock,flat,kdp_top, \
 	  $(CHECK_TOP_SIGNOFF)/layout/final.v $(CHECK_TILE_SIGNOFF)/layout/final.v,$(CHECK_FUNC_SDC), \
-	  $(CHECK_DIR)/clock_flat.rpt,check_macro_libs,check_flat_spef))
+	  $(CHECK_DIR)/clock_flat.rpt,check_macro_libs,check_flat_spef,$(CHECK_SHIFT_SDC)))
 
 check-ir:
 	@$(call check_run,ir_total,$(call check_ir,$(notdir $(CHECK_TILE_SIGNOFF))=$(CHECK_TILE_SIGNOFF)/report.json, \
@@ -294,14 +300,20 @@ test-check-clock:
 	@mkdir -p $(CHECK_CASES)
 	@$(call check_must_fail,clock_tree_synthesized,$(call check_clock,synthesized,kdp_tile, \
 	  $(CHECK_TILE_SYNTH),$(CHECK_TILE_FUNC_SDC),$(CHECK_CASES)/clock_synthesized.rpt, \
-	  check_cell_libs,check_no_spef),no clock tree)
+	  check_cell_libs,check_no_spef,$(CHECK_TILE_SHIFT_SDC)),no clock tree)
 
-# seen to fail: the tile's tree against a clock-pin slew limit of 30 ps
+# seen to fail: the tile's tree against a clock slew limit of 30 ps in the
+# functional constraints
+check_slew_30ps := $(CHECK_CASES)/kdp_tile.slew_30ps.sdc
+
 test-check-clock-slew:
 	@mkdir -p $(CHECK_CASES)
-	@$(call check_must_fail,clock_tree_slew,env CHECK_CLOCK_SLEW=0.030 $(call check_clock,kdp_tile,kdp_tile, \
-	  $(CHECK_TILE_SIGNOFF)/layout/final.v,$(CHECK_TILE_FUNC_SDC),$(CHECK_CASES)/clock_slew.rpt, \
-	  check_cell_libs,check_tile_spef),over the slew limit of 0.030 ns)
+	@sed 's/^set_max_transition 0\.150 -clock_path /set_max_transition 0.030 -clock_path /' $(CHECK_TILE_FUNC_SDC) \
+	  >$(check_slew_30ps)
+	@! cmp -s $(CHECK_TILE_FUNC_SDC) $(check_slew_30ps) || { echo "test-check-clock-slew: the edit matched nothing"; exit 1; }
+	@$(call check_must_fail,clock_tree_slew,$(call check_clock,kdp_tile,kdp_tile, \
+	  $(CHECK_TILE_SIGNOFF)/layout/final.v,$(check_slew_30ps),$(CHECK_CASES)/clock_slew.rpt, \
+	  check_cell_libs,check_tile_spef,$(CHECK_TILE_SHIFT_SDC)),over the slew limit .* in func at .* against 0\.030 ns)
 
 # seen to fail: drops that add up to more than the limit on VDD
 test-check-ir:

@@ -35,30 +35,36 @@ foreach path $netlists {
 }
 link_design $top
 
-# parasitics: the blocks' copies first, then the top's own, so that a net
-# across a block's edge keeps the top's wire; none times without them
-foreach corner $corners {
+# parasitics of a corner into one scene: the blocks' copies first, then the
+# top's own, so that a net across a block's edge keeps the top's wire; none
+# times without them
+proc read_parasitics {corner scene} {
   if {[setting CHECK_SPEF_$corner] eq "none"} {
-    continue
+    return
   }
   set own {}
   # instance=file for a block's copy
   foreach item [setting CHECK_SPEF_$corner] {
     if {[string match *=* $item]} {
       lassign [split $item =] instance path
-      read_spef -corner $corner -path $instance [need_file $path]
+      read_spef -corner $scene -path $instance [need_file $path]
     } else {
       lappend own $item
     }
   }
   foreach path $own {
-    read_spef -corner $corner [need_file $path]
+    read_spef -corner $scene [need_file $path]
   }
 }
 
-# port budgets count from the built tree's mean arrival, as at sign-off
+foreach corner $corners {
+  read_parasitics $corner $corner
+}
+
+# port budgets count from the built tree's mean arrival, as at sign-off; the
+# mode is named, so that a check can add the shift mode beside it
 set ::clock_tree_built 1
-read_sdc $sdc
+read_sdc -mode func $sdc
 set_propagated_clock [all_clocks]
 
 # drivers without parasitics, but for those whose net loads nothing
@@ -69,6 +75,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation] ||
 }
 set unannotated 0
 set unannotated_first ""
+set unannotated_names {}
 foreach line [split $annotation \n] {
   if {![regexp {^\s+(\S+)$} $line -> name]} {
     continue
@@ -82,6 +89,7 @@ foreach line [split $annotation \n] {
     continue
   }
   incr unannotated
+  lappend unannotated_names $name
   if {$unannotated_first eq ""} {
     set unannotated_first $name
   }
