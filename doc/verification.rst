@@ -496,15 +496,24 @@ crash or a run past its time limit fails a check.
        driver without parasitics.
      - The ``func`` constraints at twice the clock rate.
    * - ``check-clock-tile``, ``check-clock-top``, ``check-clock-flat``
-     - Insertion delay, skew and the greatest slew at the register clock
-       pins, and the arrival and slew at the SRAM and tile clock pins, at both
-       corners.
-     - Every clock pin's slew at most 150 ps at the slow and the fast corner.
-       Every register clock pin is reached through a buffer or an inverter,
-       and every clock pin has an arrival.
+     - Insertion delay and skew at the register, SRAM and tile clock pins in
+       the ``func`` mode, and the rising and falling slew at every pin that
+       the clock reaches (the port, buffers and inverters, clock gate inputs
+       and outputs, multiplexers, antenna diodes, register and macro clock
+       pins), in the ``func`` and ``shift`` modes at the slow and the fast
+       corner. The report lists the pins by kind with the worst of each.
+     - Every reading at most the mode's ``set_max_transition -clock_path``
+       limit, which each mode's SDC must set for every clock. Every register
+       clock pin is reached through a buffer or an inverter, every clock pin
+       has an arrival and a slew, every clock is propagated, and no driver of
+       a clock net lacks parasitics.
      - The synthesized tile netlist, which has no clock tree
-       (``test-check-clock``), and the final tile against a slew limit of
-       30 ps (``test-check-clock-slew``).
+       (``test-check-clock``), the final tile against a functional limit of
+       30 ps (``test-check-clock-slew``), and ``tests/cases/clock_gate_slew``,
+       where a weak buffer on a long trunk gives 169 ps at a clock gate input
+       at the slow corner while its registers see 36 ps
+       (``test-check-clock-gate``), and the same case with no limit in its
+       shift constraints (``test-check-clock-limit``).
    * - ``check-ir``
      - Static drop of each rail in the tile plus that in the top, from the
        sign-off reports of ``kdp_tile_150`` and ``kdp_top_150``.

@@ -144,8 +144,9 @@ CHECK_STEPS := check-scan-tile check-scan-top check-reset-rtl check-reset-netlis
   check-clock-tile check-clock-top check-clock-flat check-ir check-tm2 check-sram-reset check-models $(CHECK_135_STEPS)
 
 CHECK_TESTS := test-check-scan-broken test-check-scan-bypass test-check-reset test-check-sram-reset \
-  test-check-flat-timing test-check-clock test-check-clock-slew test-check-ir test-check-tm2 test-check-models \
-  test-antenna-deck test-antenna-margin test-density-deck test-sim-tile hold-compare-fail test-check-grid-lanes \
+  test-check-flat-timing test-check-clock test-check-clock-slew test-check-clock-gate test-check-clock-limit \
+  test-check-ir test-check-tm2 test-check-models test-antenna-deck test-antenna-margin test-density-deck \
+  test-sim-tile hold-compare-fail test-check-grid-lanes \
   test-check-release test-power-split test-power-stream
 
 .PHONY: signoff checks test-checks fill-effect $(CHECK_STEPS) $(CHECK_TESTS)
@@ -314,6 +315,29 @@ test-check-clock-slew:
 	@$(call check_must_fail,clock_tree_slew,$(call check_clock,kdp_tile,kdp_tile, \
 	  $(CHECK_TILE_SIGNOFF)/layout/final.v,$(check_slew_30ps),$(CHECK_CASES)/clock_slew.rpt, \
 	  check_cell_libs,check_tile_spef,$(CHECK_TILE_SHIFT_SDC)),over the slew limit .* in func at .* against 0\.030 ns)
+
+# seen to fail: a weak buffer on a long trunk into a clock gate, whose
+# input is then over the limit while the gate drives its registers at a
+# clean edge; the same parasitics stand for both corners
+check_gate_case := tests/cases/clock_gate_slew
+check_gate_spef = $(check_gate_case)/clock_gate_slew.spef
+check_gate = $(call check_clock,clock_gate_slew,clock_gate_slew,$(check_gate_case)/clock_gate_slew.v, \
+  $(check_gate_case)/func.sdc,$(2),check_cell_libs,check_gate_spef,$(1))
+
+test-check-clock-gate:
+	@mkdir -p $(CHECK_CASES)
+	@$(call check_must_fail,clock_tree_gate,$(call check_gate,$(check_gate_case)/shift.sdc, \
+	  $(CHECK_CASES)/clock_gate.rpt),over the slew limit \(clock gate input [0-9]+\), worst u_gate/CLK \(clock gate input\))
+
+# seen to fail: the same case with no clock slew limit in its shift constraints
+check_no_limit := $(CHECK_CASES)/clock_gate_slew.shift_no_limit.sdc
+
+test-check-clock-limit:
+	@mkdir -p $(CHECK_CASES)
+	@sed '/^set_max_transition .*-clock_path/d' $(check_gate_case)/shift.sdc >$(check_no_limit)
+	@! cmp -s $(check_gate_case)/shift.sdc $(check_no_limit) || { echo "test-check-clock-limit: the edit matched nothing"; exit 1; }
+	@$(call check_must_fail,clock_tree_limit,$(call check_gate,$(check_no_limit),$(CHECK_CASES)/clock_limit.rpt), \
+	  no clock slew limit .* of clock clk in mode shift)
 
 # seen to fail: drops that add up to more than the limit on VDD
 test-check-ir:
