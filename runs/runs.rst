@@ -408,6 +408,17 @@ and area the placed standard-cell area.
      - 0
      - 0
      - 217,469 tile, 122,704 top
+   * - r33_clock_slew
+     - both
+     - release 2.1's clock network against the SDC's 150 ps limit, no layout
+       built; 207.8 ps at a tile buffer and 177.1 ps in the top at the slow
+       corner
+     - -
+     - -
+     - -
+     - -
+     - -
+     - as run r32
 
 Rows r06a to r06i are the top's earlier sign-off runs that the record of run r06
 sums up, in the order in which it lists their failures, with r06d and r06h the
