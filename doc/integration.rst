@@ -36,11 +36,14 @@ and times the block with that grade's constraints.
        (1.707 us, about 504 m at beta 0.985)
 
 The two files differ only in the clock period. Both grades share the shift
-constraints (``constraints/kdp_top.shift.sdc``). The port budgets are the same in
-ns in both, and so are the bounds that the block sets the chip, so the chip
-meets one set of bounds for both grades. The 560 m ring needs the 135 MHz grade,
-because a turn is 256 cycles in both grades (Keid-KDP specification, section
-Speed grades).
+constraints (``constraints/kdp_top.shift.sdc``). Every one of these files, and
+the tile's, limits the slew on the clock paths to 150 ps
+(``set_max_transition -clock_path``), and the handed-off constraints carry it to
+the chip. The port
+budgets are the same in ns in both, and so are the bounds that the block sets
+the chip, so the chip meets one set of bounds for both grades. The 560 m ring
+needs the 135 MHz grade, because a turn is 256 cycles in both grades (Keid-KDP
+specification, section Speed grades).
 
 The sign-off configurations ``kdp_tile`` and ``kdp_top`` judge the layouts at
 135 MHz, and ``kdp_tile_150`` and ``kdp_top_150`` judge the same layouts at
