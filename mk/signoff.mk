@@ -27,6 +27,8 @@ config_sdc = $(shell $(CHECK_PYTHON) -c 'import sys, tomllib; config = tomllib.l
   print(*[sdc for mode in config.get("mode", []) if mode["name"] == sys.argv[2] for sdc in mode["sdc"]])' $(1) $(2) 2>/dev/null)
 CHECK_FUNC_SDC ?= $(call config_sdc,signoff/kdp_top_150.toml,func)
 CHECK_TILE_FUNC_SDC ?= $(call config_sdc,signoff/kdp_tile_150.toml,func)
+CHECK_SHIFT_SDC ?= $(call config_sdc,signoff/kdp_top_150.toml,shift)
+CHECK_TILE_SHIFT_SDC ?= $(call config_sdc,signoff/kdp_tile_150.toml,shift)
 CHECK_135_FUNC_SDC ?= $(call config_sdc,signoff/kdp_top.toml,func)
 
 # kit views, referenced where they lie
@@ -113,7 +115,11 @@ check_flat = $(call check_timing_env,flat_timing$(3) kdp_top,kdp_top, \
   $(CHECK_TOP_SIGNOFF)/layout/final.v $(CHECK_TILE_SIGNOFF)/layout/final.v,$(1),$(2),check_macro_libs,check_flat_spef) \
   $(PNR_RUN) scripts/flat_timing.tcl
 
-check_clock = $(call check_timing_env,clock_tree $(1),$(2),$(3),$(4),$(5),$(6),$(7)) $(PNR_RUN) scripts/clock_tree.tcl
+# the clock tree in the functional and shift modes; $(1) name, $(2) top,
+# $(3) netlists, $(4) functional SDC, $(5) report, $(6) and $(7) the functions
+# of libraries and parasitics, $(8) shift SDC
+check_clock = $(call check_timing_env,clock_tree $(1),$(2),$(3),$(4),$(5),$(6),$(7)) CHECK_SHIFT_SDC=$(strip $(8)) \
+  $(PNR_RUN) scripts/clock_tree.tcl
 
 # the top's timing models in $(1) against flat timing, report $(2); the
 # models are timed under the constraints that they were written from
@@ -138,8 +144,9 @@ CHECK_STEPS := check-scan-tile check-scan-top check-reset-rtl check-reset-netlis
   check-clock-tile check-clock-top check-clock-flat check-ir check-tm2 check-sram-reset check-models $(CHECK_135_STEPS)
 
 CHECK_TESTS := test-check-scan-broken test-check-scan-bypass test-check-reset test-check-sram-reset \
-  test-check-flat-timing test-check-clock test-check-clock-slew test-check-ir test-check-tm2 test-check-models \
-  test-antenna-deck test-antenna-margin test-density-deck test-sim-tile hold-compare-fail test-check-grid-lanes \
+  test-check-flat-timing test-check-clock test-check-clock-slew test-check-clock-gate test-check-clock-limit \
+  test-check-ir test-check-tm2 test-check-models test-antenna-deck test-antenna-margin test-density-deck \
+  test-sim-tile hold-compare-fail test-check-grid-lanes \
   test-check-release test-power-split test-power-stream test-power-own
 
 .PHONY: signoff checks test-checks fill-effect $(CHECK_STEPS) $(CHECK_TESTS)
@@ -181,18 +188,18 @@ check-flat-timing-shift:
 check-clock-tile:
 	@mkdir -p $(CHECK_DIR)
 	@$(call check_run,clock_tree_tile,$(call check_clock,kdp_tile,kdp_tile,$(CHECK_TILE_SIGNOFF)/layout/final.v, \
-	  $(CHECK_TILE_FUNC_SDC),$(CHECK_DIR)/clock_tile.rpt,check_cell_libs,check_tile_spef))
+	  $(CHECK_TILE_FUNC_SDC),$(CHECK_DIR)/clock_tile.rpt,check_cell_libs,check_tile_spef,$(CHECK_TILE_SHIFT_SDC)))
 
 check-clock-top:
 	@mkdir -p $(CHECK_DIR)
 	@$(call check_run,clock_tree_top,$(call check_clock,kdp_top,kdp_top,$(CHECK_TOP_SIGNOFF)/layout/final.v, \
-	  $(CHECK_FUNC_SDC),$(CHECK_DIR)/clock_top.rpt,check_top_libs,check_top_spef))
+	  $(CHECK_FUNC_SDC),$(CHECK_DIR)/clock_top.rpt,check_top_libs,check_top_spef,$(CHECK_SHIFT_SDC)))
 
 check-clock-flat:
 	@mkdir -p $(CHECK_DIR)
 	@$(call check_run,clock_tree_flat,$(call check_clock,flat,kdp_top, \
 	  $(CHECK_TOP_SIGNOFF)/layout/final.v $(CHECK_TILE_SIGNOFF)/layout/final.v,$(CHECK_FUNC_SDC), \
-	  $(CHECK_DIR)/clock_flat.rpt,check_macro_libs,check_flat_spef))
+	  $(CHECK_DIR)/clock_flat.rpt,check_macro_libs,check_flat_spef,$(CHECK_SHIFT_SDC)))
 
 check-ir:
 	@$(call check_run,ir_total,$(call check_ir,$(notdir $(CHECK_TILE_SIGNOFF))=$(CHECK_TILE_SIGNOFF)/report.json, \
@@ -294,14 +301,43 @@ test-check-clock:
 	@mkdir -p $(CHECK_CASES)
 	@$(call check_must_fail,clock_tree_synthesized,$(call check_clock,synthesized,kdp_tile, \
 	  $(CHECK_TILE_SYNTH),$(CHECK_TILE_FUNC_SDC),$(CHECK_CASES)/clock_synthesized.rpt, \
-	  check_cell_libs,check_no_spef),no clock tree)
+	  check_cell_libs,check_no_spef,$(CHECK_TILE_SHIFT_SDC)),no clock tree)
 
-# seen to fail: the tile's tree against a clock-pin slew limit of 30 ps
+# seen to fail: the tile's tree against a clock slew limit of 30 ps in the
+# functional constraints
+check_slew_30ps := $(CHECK_CASES)/kdp_tile.slew_30ps.sdc
+
 test-check-clock-slew:
 	@mkdir -p $(CHECK_CASES)
-	@$(call check_must_fail,clock_tree_slew,env CHECK_CLOCK_SLEW=0.030 $(call check_clock,kdp_tile,kdp_tile, \
-	  $(CHECK_TILE_SIGNOFF)/layout/final.v,$(CHECK_TILE_FUNC_SDC),$(CHECK_CASES)/clock_slew.rpt, \
-	  check_cell_libs,check_tile_spef),over the slew limit of 0.030 ns)
+	@sed 's/^set_max_transition 0\.150 -clock_path /set_max_transition 0.030 -clock_path /' $(CHECK_TILE_FUNC_SDC) \
+	  >$(check_slew_30ps)
+	@! cmp -s $(CHECK_TILE_FUNC_SDC) $(check_slew_30ps) || { echo "test-check-clock-slew: the edit matched nothing"; exit 1; }
+	@$(call check_must_fail,clock_tree_slew,$(call check_clock,kdp_tile,kdp_tile, \
+	  $(CHECK_TILE_SIGNOFF)/layout/final.v,$(check_slew_30ps),$(CHECK_CASES)/clock_slew.rpt, \
+	  check_cell_libs,check_tile_spef,$(CHECK_TILE_SHIFT_SDC)),over the slew limit .* in func at .* against 0\.030 ns)
+
+# seen to fail: a weak buffer on a long trunk into a clock gate, whose
+# input is then over the limit while the gate drives its registers at a
+# clean edge; the same parasitics stand for both corners
+check_gate_case := tests/cases/clock_gate_slew
+check_gate_spef = $(check_gate_case)/clock_gate_slew.spef
+check_gate = $(call check_clock,clock_gate_slew,clock_gate_slew,$(check_gate_case)/clock_gate_slew.v, \
+  $(check_gate_case)/func.sdc,$(2),check_cell_libs,check_gate_spef,$(1))
+
+test-check-clock-gate:
+	@mkdir -p $(CHECK_CASES)
+	@$(call check_must_fail,clock_tree_gate,$(call check_gate,$(check_gate_case)/shift.sdc, \
+	  $(CHECK_CASES)/clock_gate.rpt),over the slew limit \(clock gate input [0-9]+\), worst u_gate/CLK \(clock gate input\))
+
+# seen to fail: the same case with no clock slew limit in its shift constraints
+check_no_limit := $(CHECK_CASES)/clock_gate_slew.shift_no_limit.sdc
+
+test-check-clock-limit:
+	@mkdir -p $(CHECK_CASES)
+	@sed '/^set_max_transition .*-clock_path/d' $(check_gate_case)/shift.sdc >$(check_no_limit)
+	@! cmp -s $(check_gate_case)/shift.sdc $(check_no_limit) || { echo "test-check-clock-limit: the edit matched nothing"; exit 1; }
+	@$(call check_must_fail,clock_tree_limit,$(call check_gate,$(check_no_limit),$(CHECK_CASES)/clock_limit.rpt), \
+	  no clock slew limit .* of clock clk in mode shift)
 
 # seen to fail: drops that add up to more than the limit on VDD
 test-check-ir:
