@@ -15,6 +15,9 @@ set_routing_layers -signal $signal_layers
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size \
   -distance_between_buffers $clock_buffer_distance -max_skew $clock_max_skew \
   -buf_list $clock_cells -max_sink_slew $clock_sink_slew -max_slew $clock_leaf_slew
+source flow/common/clock_slew.tcl
+estimate_parasitics -placement
+size_clock_drivers $clock_cells $clock_node_slew 3
 foreach name $corners {
   report_clock_latency -corner $name
 }

@@ -65,6 +65,9 @@ set clock_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_
                  sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set clock_sink_slew 0.150
 set clock_leaf_slew 0.110
+# the tree's own nets are sized to this slew at the slow corner after the
+# tree is built
+set clock_node_slew 0.130
 set hold_margin 0.05
 # setup slack, in ns, restored after the power recovery
 set recover_setup_margin 0.35
