@@ -39,7 +39,11 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $sram_clock_pins] SRAM clock pins off the tree"
 
-clock_tree_synthesis -sink_clustering_size $clock_fanout -max_sink_slew $clock_sink_slew
+# the builder is given its cells, inverters and buffers both, so that its
+# choice stays the same whatever the netlist
+set clock_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+                 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+clock_tree_synthesis -sink_clustering_size $clock_fanout -max_sink_slew $clock_sink_slew -buf_list $clock_cells
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
