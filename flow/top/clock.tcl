@@ -231,6 +231,58 @@ foreach pin $sram_clock_pins {
   hang_clock_pin $pin [mean [dict get $captures [[$pin getInst] getName]]]
 }
 
+# an SRAM's inputs need about 0.32 ns of hold at the fast corner, while the
+# registers that drive them sit at the mean arrival, so a clock pin hung at
+# its capture registers' mean left 72 hold buffers on the turn delay's write
+# data alone; a pin whose inputs miss their hold margin hangs again, earlier
+# by the shortfall scaled to the slow corner, as far as its inputs' setup
+# slack allows, and the early clock helps the read as well
+proc port_inputs {pin} {
+  set port [string index [[$pin getMTerm] getName] 0]
+  set name [[$pin getInst] getName]
+  return [get_pins -quiet -filter "direction == input" $name/${port}_* ]
+}
+
+proc unhang_clock_pin {pin} {
+  set block [ord::get_db_block]
+  set name [string map {. _ / _} [pin_name $pin]]
+  $pin disconnect
+  foreach inst [$block getInsts] {
+    if {[$inst getName] eq "${name}_clock_buffer" || [string match "${name}_clock_pad_*" [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getName] eq "${name}_clock" || [string match "${name}_clock_delay_*" [$net getName]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+set sram_lead_goal [expr {$sram_hold_margin + $hold_margin + 0.02}]
+foreach pin $sram_clock_pins {
+  set inputs [port_inputs $pin]
+  set hold [lindex [find_timing_paths -to $inputs -path_delay min -corner fast -sort_by_slack] 0]
+  set setup [lindex [find_timing_paths -to $inputs -path_delay max -corner slow -sort_by_slack] 0]
+  if {$hold eq {} || $setup eq {}} {
+    error "clock: no timed input behind [pin_name $pin]"
+  }
+  set shortfall [expr {$sram_lead_goal - [$hold slack] * 1e9}]
+  if {$shortfall <= 0} {
+    continue
+  }
+  set slow [get_property [get_pins [pin_name $pin]] arrival_max_rise]
+  set fast [expr {[$hold target_clk_delay] * 1e9}]
+  set lead [expr {min($shortfall * $slow / $fast, [$setup slack] * 1e9 - $recover_setup_margin)}]
+  if {$lead <= 0} {
+    continue
+  }
+  puts [format "clock: %-36s hold %.3f ns at the fast corner, where it is at %.3f ns, hangs %.3f ns earlier" \
+    [pin_name $pin] [expr {[$hold slack] * 1e9}] $fast $lead]
+  unhang_clock_pin $pin
+  hang_clock_pin $pin [expr {[mean [dict get $captures [[$pin getInst] getName]]] - $lead}]
+}
+
 # tiles' clock pins ahead of the top's registers by the tile's own insertion
 # delay at the slew that reaches them
 set arrivals [register_arrivals]
@@ -248,12 +300,12 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc -mode func $sdc
 set timing_scenes [open_shift_mode]
+add_sram_hold_margin
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # setup repair only where setup fails, since it also sizes and unbuffers
-# paths that meet, the hand-built trees among them; the hold margin keeps
-# the SRAM inputs clear of their hold windows at sign-off
+# paths that meet, the hand-built trees among them
 set worst [lindex [find_timing_paths -path_delay max -sort_by_slack] 0]
 if {[$worst slack] < 0} {
   repair_timing -setup

@@ -4,6 +4,7 @@ source [file join $common checks.tcl]
 set ::clock_tree_built 1
 open_stage route $timing_corners
 set timing_scenes [open_shift_mode]
+add_sram_hold_margin
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports [file join $build reports]

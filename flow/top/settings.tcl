@@ -150,10 +150,14 @@ set clock_candidates 12
 set clock_tolerance 0.03
 # leaves are sized for the clock-pin slew limit rather than for sharp edges
 set clock_sink_slew 0.150
-# hold into the SRAMs needs this margin, in ns, which the routed layout
-# keeps after up to hold_rounds repairs on its extracted wires
-set hold_margin 0.1
+# hold is repaired to this margin, in ns, which the routed layout keeps
+# after up to hold_rounds repairs on its extracted wires; the extracted
+# wires time hold within a few ps of sign-off
+set hold_margin 0.03
 set hold_rounds 3
+# hold into the SRAMs needs a margin of its own, which their clock pins
+# get as extra hold uncertainty in the flow's sessions alone
+set sram_hold_margin 0.1
 # power recovery after the hold repair gives the slack above this margin,
 # in ns, to smaller cells; routing and the fill take about a tenth of it
 set recover_setup_margin 0.25
@@ -212,6 +216,24 @@ proc open_shift_mode {} {
     lappend corner_libs $corner [dict get $::corner_libs $corner]
   }
   return [concat $::timing_corners [add_shift_mode $::shift_sdc $corner_libs]]
+}
+
+# the SRAMs' own hold margin, on top of the hold uncertainty of each mode's
+# constraints; the flow's repairs see it, the written constraints do not
+proc add_sram_hold_margin {} {
+  set srams [get_cells -filter "ref_name == $::feeder_sram || ref_name == $::delay_sram" *]
+  set pins [get_pins -of_objects $srams -filter "name =~ *_CLK"]
+  foreach {mode file} [list func $::sdc shift $::shift_sdc] {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {![regexp {set_clock_uncertainty\s+-hold\s+([0-9.]+)} $text -> uncertainty]} {
+      error "no hold uncertainty in $file"
+    }
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {$uncertainty + $::sram_hold_margin}] $pins
+  }
+  set_mode func
 }
 
 proc save_stage {stage} {
