@@ -123,6 +123,152 @@ foreach inst $reset_cells {
   $inst setPlacementStatus PLACED
 }
 
+# still registers at the stream word's source
+# the payload word and each tile group's tap fields load the stream word
+# only at a configuration write, through a multiplexer that keeps their own
+# value at every other edge; placement put each multiplexer beside its
+# register, so the stream word, which changes at every advancing edge, ran
+# across the L to all of them (0.46 mW of repeaters in release 2.1). Each
+# multiplexer moves beside the word's source, so that the long wires carry
+# the still value, and its register moves with it unless it is one of the
+# one-cycle group, whose place is set by its tiles.
+proc root_driver {iterm} {
+  set driver [driver_of $iterm]
+  while {$driver ne "NULL" && [string match {*_buf_*} [[[$driver getInst] getMaster] getName]]} {
+    set driver [driver_of [[$driver getInst] findITerm A]]
+  }
+  return $driver
+}
+# loads behind buffers join the net itself, and the buffers go
+proc flatten_buffers {root} {
+  set block [ord::get_db_block]
+  set nets [list $root]
+  set moved {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match {*_buf_*} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {$index > 0} {
+        lappend moved $iterm
+      }
+    }
+  }
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  foreach name [lreverse [lmap net [lrange $nets 1 end] {$net getName}]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      remove_dangling $net
+    }
+  }
+}
+
+set one_cycle_names [dict keys $one_cycle]
+set moved_cells 0
+set moved_registers 0
+set stages {}
+foreach inst [$block getInsts] {
+  if {[string match {u_stream_rx.delay_word*} [$inst getName]]} {
+    lappend stages $inst
+  }
+}
+foreach stage $stages {
+  set source [root_driver [$stage findITerm D]]
+  set word_net [$source getNet]
+  flatten_buffers $word_net
+  lassign [place_of $source] source_x source_y
+  foreach load [$word_net getITerms] {
+    set mux [$load getInst]
+    if {![$load isInputSignal] || [[$mux getMaster] isSequential] || [[$mux getMaster] isBlock]} {
+      continue
+    }
+    # the multiplexer and the single-input cells after it, down to a register
+    # whose output comes back into the multiplexer
+    set cone [list $mux]
+    set output [lindex [lmap pin [$mux getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+    set register NULL
+    while {$output ne "" && [$output getNet] ne "NULL"} {
+      set next [lindex [lmap pin [[$output getNet] getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
+      if {[llength [[$output getNet] getITerms]] != 2 || $next eq ""} {
+        break
+      }
+      set cell [$next getInst]
+      if {[[$cell getMaster] isSequential]} {
+        if {[[$next getMTerm] getName] eq "D"} {
+          set register $cell
+        }
+        break
+      }
+      set inputs [lmap pin [$cell getITerms] {expr {[$pin isInputSignal] && [$pin getNet] ne "NULL" ? $pin : [continue]}}]
+      if {[llength $inputs] != 1} {
+        break
+      }
+      lappend cone $cell
+      set output [lindex [lmap pin [$cell getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+    }
+    if {$register eq "NULL"} {
+      continue
+    }
+    set feedback 0
+    foreach pin [$mux getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [register_of $pin] eq $register} {
+        set feedback 1
+      }
+    }
+    if {!$feedback} {
+      continue
+    }
+    if {[$register getName] ni $one_cycle_names} {
+      lappend cone $register
+      incr moved_registers
+    }
+    # the load strobe's last gates go along, or the strobe would cross the
+    # L twice
+    foreach pin [$mux getITerms] {
+      if {![$pin isInputSignal] || [$pin getNet] eq "NULL" || [$pin getNet] eq $word_net
+          || [register_of $pin] eq $register} {
+        continue
+      }
+      for {set level 0} {$level < 2} {incr level} {
+        set driver [root_driver $pin]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set gate [$driver getInst]
+        if {[[$gate getMaster] isSequential] || [[$gate getMaster] isBlock] || [string match u_stream_rx.* [$gate getName]]} {
+          break
+        }
+        if {$gate ni $cone} {
+          flatten_buffers [$driver getNet]
+          foreach input [$gate getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL" && [root_driver $input] ne "NULL"} {
+              flatten_buffers [[root_driver $input] getNet]
+            }
+          }
+          lappend cone $gate
+        }
+        set pin [lindex [lmap input [$gate getITerms] {expr {[$input isInputSignal] && [$input getNet] ne "NULL" ? $input : [continue]}}] 0]
+        if {$pin eq ""} {
+          break
+        }
+      }
+    }
+    flatten_buffers [[$register findITerm Q] getNet]
+    foreach cell $cone {
+      $cell setLocation [ord::microns_to_dbu $source_x] [ord::microns_to_dbu $source_y]
+      $cell setPlacementStatus PLACED
+      incr moved_cells
+    }
+  }
+}
+puts "global: $moved_cells cells of still registers beside the stream word's source, $moved_registers registers among them"
+
 # the synchronized reset has its root at the bypass's output
 set bypass {}
 foreach inst $reset_cells {
