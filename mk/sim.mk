@@ -191,6 +191,7 @@ taps_copy = sed '$(3)' $(1) >$(2)/$(notdir $(1)) && \
   { ! cmp -s $(1) $(2)/$(notdir $(1)) || { echo "sim-tile-taps: the edit of $(1) matched nothing"; exit 1; }; }
 
 sim-tile-taps: $(SIM_TILE_LIST)
+	@test -s $(SIM_TILE_LIST) || { echo "sim-tile-taps: no run of the tile bench in $(SIM_TILE_LIST)"; exit 1; }
 	@status=0; \
 	for taps in $(TAPS_COUNTS); do \
 	  folder=$(TAPS_DIR)/$$taps; \
