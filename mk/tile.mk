@@ -203,7 +203,7 @@ $(EQ_DIR)/kdp_tile_placed/eq.done: $(EQ_DIR)/kdp_tile_placed/inputs.sha256 $(SYN
 	touch $@
 
 # floorplan and scan targets of the placed tile
-check_floorplan_tile = TILE_FLOORPLAN_DEF=$(TILE_BUILD)/scan_swap.def TILE_PLACED_DEF=$(1) $(tile_env) \
+check_floorplan_tile = TILE_FLOORPLAN_DEF=$(or $(2),$(TILE_BUILD)/scan_swap.def) TILE_PLACED_DEF=$(1) $(tile_env) \
   openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_floorplan_tile.tcl
 
 check-floorplan-tile: $(TILE_BUILD)/scan_swap.def $(TILE_BUILD)/$(TILE_PLACED).def
@@ -222,7 +222,7 @@ check-layout-tile: $(TILE_BUILD)/scan_swap.def $(TILE_BUILD)/$(TILE_FINAL).def
 # the check must fail on a tile whose seg_valid pin has moved to the west
 # edge, and whose spares tests/cases/tile_floorplan_bad breaks, each item for
 # its own reason
-tile_bad_items := spares
+tile_bad_items := spares utilization
 
 test-check-floorplan-tile: $(TILE_BUILD)/scan_swap.def $(TILE_BUILD)/$(TILE_PLACED).def
 	@mkdir -p $(TILE_BUILD)/cases $(TILE_BUILD)/logs
@@ -230,11 +230,14 @@ test-check-floorplan-tile: $(TILE_BUILD)/scan_swap.def $(TILE_BUILD)/$(TILE_PLAC
 	  pins && /^ *- seg_valid / { moved = 1 } \
 	  moved && /(FIXED|PLACED) \(/ { sub(/(FIXED|PLACED) \( [0-9]+ /, "FIXED ( 360 "); moved = 0 } \
 	  { print }' $(TILE_BUILD)/$(TILE_PLACED).def >$(TILE_BUILD)/cases/moved_pin.def
+	awk '/^END COMPONENTS/ { components = 0; for (i = 1; i <= count; i++) print copies[i] } \
+	  components && /^ *- / { line = $$0; sub(/- /, "- twin_", line); copies[++count] = line } \
+	  /^COMPONENTS / { components = 1 } { print }' $(TILE_BUILD)/scan_swap.def >$(TILE_BUILD)/cases/crowded.def
 	@BAD_SOURCE_DEF=$(TILE_BUILD)/cases/moved_pin.def BAD_DEF=$(TILE_BUILD)/cases/bad.def \
 	  openroad -exit -no_init -no_splash tests/cases/tile_floorplan_bad/break_spares.tcl \
 	  >$(TILE_BUILD)/logs/break_spares.log 2>&1 || { tail -n 20 $(TILE_BUILD)/logs/break_spares.log; exit 1; }
 	@log=$(TILE_BUILD)/logs/check_bad.log; \
-	if $(call check_floorplan_tile,$(TILE_BUILD)/cases/bad.def) >$$log 2>&1; then \
+	if $(call check_floorplan_tile,$(TILE_BUILD)/cases/bad.def,$(TILE_BUILD)/cases/crowded.def) >$$log 2>&1; then \
 	  echo "check_floorplan_tile passed the bad tile"; exit 1; fi; \
 	grep -q '^FAIL pins: seg_valid: west' $$log || \
 	  { echo "check_floorplan_tile missed the moved pin"; tail -n 20 $$log; exit 1; }; \

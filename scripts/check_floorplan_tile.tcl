@@ -11,7 +11,8 @@ proc verdict {ok item text} {
 }
 
 # targets
-# the outline frozen at the RTL freeze, which the starting utilization sized
+# the outline frozen at the RTL freeze, which a starting utilization of 54%
+# sized; later releases keep the outline, so the utilization may only fall
 set target_outline {617.28 623.70}
 set target_utilization 54.0
 set utilization_tolerance 1.0
@@ -95,8 +96,9 @@ set placed_die "( [$die xMin] [$die yMin] ) ( [$die xMax] [$die yMax] )"
 verdict [expr {$floorplan_die eq $placed_die && [microns [$die dx]] == [lindex $target_outline 0]
   && [microns [$die dy]] == [lindex $target_outline 1]}] outline "die $placed_die, as floorplanned"
 set utilization [expr {100.0 * $cell_area / $core_area}]
-verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
-  [format "%.2f%% after the scan swap (%.0f um2 in %.0f um2)" $utilization $cell_area $core_area]
+verdict [expr {$utilization <= $target_utilization + $utilization_tolerance}] utilization \
+  [format "%.2f%% after the scan swap (%.0f um2 in %.0f um2), at most %.1f%%" $utilization $cell_area $core_area \
+    [expr {$target_utilization + $utilization_tolerance}]]
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
