@@ -500,3 +500,94 @@ typical corner, without the fill.
        (``make sim``, ``make sim-tile`` and the sign-off ``bench`` items), and
        the hold proof, which checks that each tile group's tap fields change
        only at its tap write (``make proof``, with ``make proof-fail``).
+
+Power at every tile's own activity
+----------------------------------
+
+The plan for release 2.2, which holds every tile at its own activity to the
+150 MHz power goal with the function, ports, outline, macros, pins, pipeline
+depth and ``EQ_TAPS`` of release 2.1, was reviewed against release 2.1's
+layouts, its run records and the multiplier RTL. Q1, Q2 and Q4 are serious, Q7
+is minor and the rest are moderate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 32
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The goals did not add up. Six tiles at 16.8 mW leave 43.2 mW of the
+       144 mW for the top's own cells and SRAMs, while release 2.1's top draws
+       43.93 mW.
+     - serious
+     - The goals are derived together, with the top's share stated as
+       43.2 mW.
+     - The project's power check of the block at its tiles' own activity
+       (``make power-own``), the ``goals`` item of ``kdp_top_150``, and the
+       top's own power by part in runs r36 and r37.
+   * - Q2
+     - No sign-off figure measures a tile at its own activity. The tile run
+       takes ``u_tile0``, the lightest tile, and the top counts six tiles at
+       that run.
+     - serious
+     - The project's power check holds every tile at its own activity and the
+       block summed that way, fails ``make signoff`` where one is over, and is
+       listed as pending until it passes. Every tile lever is judged on the
+       heaviest tile too.
+     - ``make power-own`` in ``make signoff``, with ``make test-power-own`` in
+       CI, and the per-tile tables of runs r33 and r35.
+   * - Q3
+     - The clock slew check read only register and macro clock pins, in the
+       functional mode, against a fixed 0.150 ns, so a slow trunk net into a
+       clock gate could pass it.
+     - moderate
+     - The limit is written in every mode's SDC as ``set_max_transition
+       -clock_path``, and the check takes it from there and reads every pin of
+       the clock network in both modes at both corners.
+     - ``check-clock-tile``, ``check-clock-top`` and ``check-clock-flat`` in
+       ``make signoff`` (run r34 on release 2.1, runs r36 and r37), with
+       ``make test-check-clock-gate`` and ``make test-check-clock-limit``.
+   * - Q4
+     - Booth sign extension is exact only at one product's width, so at
+       ``EQ_TAPS`` 3 an idle stream saturates every sample to -512, while a
+       per-product check at the product's width and a tree proof over free
+       rows both pass.
+     - serious
+     - The constants are formed for the sum's width. Each product's rows,
+       constant share included, are checked against the product
+       sign-extended to the sum's width, and the tree proof includes the
+       constant row.
+     - ``make products`` and ``make products-fail`` (every operand pair), the
+       tree proofs ``make proof-trees`` and ``make proof-trees-fail``, and
+       ``make sim-tile-taps`` with ``make sim-tile-taps-fail`` (the tile at
+       ``EQ_TAPS`` 2 and 3 with an idle stream and the tile bench's runs), all
+       in CI.
+   * - Q5
+     - The better test for the surviving mutant could not count at a release,
+       because the locked bench runs only its own run names and the top's
+       design file already holds twelve runs.
+     - moderate
+     - The digit-coverage bench is the top's own extra bench, which counts for
+       the mutants in a normal run and not at a release.
+     - The ``mutants`` item of a normal ``kdp_top`` run (``make
+       function-top`` in CI).
+   * - Q6
+     - The top's tree lever was already spent: its tree was built of inverters
+       and buffers in release 2.1.
+     - moderate
+     - Naming the cells to the top's tree builder is counted in no budget and
+       kept only to fix the builder's choice.
+     - The top's tree power on release 2.1's placement with the cells named
+       (run r35).
+   * - Q7
+     - Lever 2 started from wrong figures: one register drives the broadcast
+       word to all six tiles, with no group copies, and release 2.1's repair
+       buffers draw 2.462 mW.
+     - minor
+     - The classes of long net are named as they are built, and release 2.1
+       (run r31) is the baseline.
+     - The repeaters' count and power by class against run r31 in run r35.

@@ -104,11 +104,53 @@ Equalizer
    The tile accepts 2 to 4. Tap numbers run from 0 to 3 in a tap word,
    and a write to a tap at or above ``EQ_TAPS`` is ignored.
 
-Every product of the tile is formed by ``kdp_tile_multiplier``, which recodes one
-operand into radix-4 Booth digits, adds the partial products in a Dadda tree and
-ends in one carry-propagate adder. The matrix recodes the coefficient and the
-equalizer the tap, because these change least, and each product is registered at
-full width in its own product register.
+The products of one sum are never formed one by one. For each sample row of the
+matrix and each phase of the equalizer, ``kdp_tile_product_sum`` recodes one
+operand of every product into radix-4 Booth digits (``kdp_tile_booth``) and
+reduces all their partial-product rows, with one constant row, in a single Dadda
+tree (``kdp_tile_compressor``). The tree ends in two rows, sum and carry, which
+are registered at the width of the sum in place of product registers. The next
+stage adds the two rows in one carry-propagate adder and then rounds and
+saturates. The matrix recodes the coefficient and the equalizer the tap, because
+these change least.
+
+Each Booth row carries its sign as an inverted bit, so its value is offset by a
+power of two. The constant row cancels the offsets of all rows of the sum
+modulo the sum's width (2^18 in the matrix, 2^22 in the equalizer), which makes
+the two registered rows add to the exact sum at every ``EQ_TAPS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sum
+     - Products
+     - Rows into the tree
+     - Registered rows
+     - Constant row
+   * - matrix sample row
+     - 4 of 8 x 8 bits
+     - 21
+     - 2 x 18 bits
+     - 0x2AC00
+   * - equalizer phase, ``EQ_TAPS`` 2
+     - 2 of 10 x 10 bits
+     - 13
+     - 2 x 22 bits
+     - 0x355800
+   * - equalizer phase, ``EQ_TAPS`` 3
+     - 3 of 10 x 10 bits
+     - 19
+     - 2 x 22 bits
+     - 0x300400
+   * - equalizer phase, ``EQ_TAPS`` 4
+     - 4 of 10 x 10 bits
+     - 25
+     - 2 x 22 bits
+     - 0x2AB000
+
+A tile holds 320 product-stage registers (144 in the matrix and 176 in the
+equalizer at ``EQ_TAPS`` 4). Every register resets to zero, and two zero rows
+add to zero.
 
 
 Stream classification
