@@ -18,6 +18,15 @@ top = "kdp_tb"
 files = ["model/kdp_model.sv", "tb/kdp_tb.sv"]
 plusargs = ["+test=offset", "+test=taps", "+test=tags", "+test=directed", "+test=random +seed=2", "+test=random +seed=3"]
 
+# taps and coefficients that give every Booth digit value at every position of
+# every product in every tile, on the main bench's model and checks; like the
+# bench above it counts for coverage and mutants in a normal run, not at a
+# release
+[[extra_bench]]
+top = "kdp_digit_tb"
+files = ["model/kdp_model.sv", "tb/kdp_tb.sv", "tb/kdp_digit_tb.sv"]
+plusargs = ["+test=coefficient_digits", "+test=tap_digits"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
