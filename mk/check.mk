@@ -21,6 +21,7 @@ CI_STEPS := \
   hold-compare \
   hold-compare-fail \
   test-sim-tile \
+  test-sim-digits \
   test-power-split \
   multipliers \
   multipliers-fail

@@ -139,8 +139,8 @@ CHECK_STEPS := check-scan-tile check-scan-top check-reset-rtl check-reset-netlis
 
 CHECK_TESTS := test-check-scan-broken test-check-scan-bypass test-check-reset test-check-sram-reset \
   test-check-flat-timing test-check-clock test-check-clock-slew test-check-ir test-check-tm2 test-check-models \
-  test-antenna-deck test-antenna-margin test-density-deck test-sim-tile hold-compare-fail test-check-grid-lanes \
-  test-check-release test-power-split test-power-stream
+  test-antenna-deck test-antenna-margin test-density-deck test-sim-tile test-sim-digits hold-compare-fail \
+  test-check-grid-lanes test-check-release test-power-split test-power-stream
 
 .PHONY: signoff checks test-checks fill-effect $(CHECK_STEPS) $(CHECK_TESTS)
 

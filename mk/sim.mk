@@ -108,6 +108,65 @@ test-sim-tile:
 	  { cat $(SIM_TILE_BROKEN)/make.log; echo "test-sim-tile: the tile bench failed for another reason"; exit 1; }
 	@echo "test-sim-tile: the tile bench fails on the broken tile, as it must"
 
+# the top's digit bench, with the sources of the top's design file and the
+# runs of its extra bench in the sign-off configuration
+SIM_DIGIT_TOP := kdp_digit_tb
+SIM_DIGIT_DIR := $(SIM_RUNS_DIR)/digits
+SIM_DIGIT_FILES := $(SIM_DIGIT_DIR)/files.f
+SIM_DIGIT_LIST := $(SIM_DIGIT_DIR)/runs.txt
+sim_digit_bench = python3 -c 'import tomllib; [print($(1)) for bench in tomllib.load(open("signoff/kdp_top.shared.toml", "rb"))["extra_bench"] if bench["top"] == "$(SIM_DIGIT_TOP)"]'
+SIM_DIGIT_RTL := $(call sim_design," ".join(design["files"]))
+SIM_DIGIT_SOURCES := $(SIM_DIGIT_RTL) $(shell $(call sim_digit_bench," ".join(bench["files"])))
+
+.PHONY: sim-digits test-sim-digits
+
+$(SIM_DIGIT_FILES): design.json signoff/kdp_top.shared.toml mk/sim.mk
+	@mkdir -p $(dir $@)
+	@{ echo '+define+FUNCTIONAL'; echo '-timescale 1ns/1ps'; \
+	  for file in $(SIM_MODELS) $(SIM_DIGIT_SOURCES); do echo "$$file"; done; } >$@
+
+$(SIM_DIGIT_LIST): signoff/kdp_top.shared.toml
+	@mkdir -p $(dir $@)
+	@$(call sim_digit_bench,"\n".join(",".join(word.lstrip("+") for word in run.split()) + " " + run for run in bench["plusargs"])) >$@
+	@test -s $@ || { echo "sim-digits: no runs of $(SIM_DIGIT_TOP) in signoff/kdp_top.shared.toml"; exit 1; }
+
+# every run of the digit bench in the simulator
+sim-digits: $(SIM_DIGIT_FILES) $(SIM_DIGIT_LIST)
+	@status=0; \
+	while read -r name words; do \
+	  $(call sim_verdict,digits/$$name,$(SIM_DIGIT_DIR)/$$name.log, \
+	    $(call sim_run,$(SIM_DIGIT_FILES),$(SIM_DIGIT_TOP),$$words +period_ns=$(SIM_PERIOD_NS))); \
+	done <$(SIM_DIGIT_LIST); \
+	exit $$status
+
+# seen to fail: the patch in tests/cases/digits reads the +2 of digit 1 as
+# zero in every multiplier, and every run must fail on DAC samples that differ
+# from the model
+SIM_DIGIT_BROKEN := $(SIM_DIGIT_DIR)/broken
+SIM_DIGIT_CASE := tests/cases/digits/plus_two_digit_one.patch
+
+test-sim-digits:
+	@rm -rf $(SIM_DIGIT_BROKEN)
+	@mkdir -p $(SIM_DIGIT_BROKEN)/rtl
+	@cp rtl/kdp_tile_multiplier.v $(SIM_DIGIT_BROKEN)/rtl/
+	@patch -d $(SIM_DIGIT_BROKEN) -p1 -F0 -N --no-backup-if-mismatch -r - <$(SIM_DIGIT_CASE) \
+	  >$(SIM_DIGIT_BROKEN)/patch.log 2>&1 || \
+	  { cat $(SIM_DIGIT_BROKEN)/patch.log; echo "test-sim-digits: the case does not apply"; exit 1; }
+	@! grep -E -i 'offset|fuzz' $(SIM_DIGIT_BROKEN)/patch.log || \
+	  { echo "test-sim-digits: the case applies only with an offset or fuzz"; exit 1; }
+	@if $(MAKE) --no-print-directory sim-digits SIM_DIGIT_DIR=$(SIM_DIGIT_BROKEN) \
+	    SIM_DIGIT_RTL="$(patsubst rtl/kdp_tile_multiplier.v,$(SIM_DIGIT_BROKEN)/rtl/kdp_tile_multiplier.v,$(SIM_DIGIT_RTL))" \
+	    >$(SIM_DIGIT_BROKEN)/make.log 2>&1; then \
+	  cat $(SIM_DIGIT_BROKEN)/make.log; echo "test-sim-digits: the digit bench passed a broken multiplier"; exit 1; fi
+	@status=0; \
+	while read -r name words; do \
+	  grep -q 'cycles differ from the model' $(SIM_DIGIT_BROKEN)/$$name.log || \
+	    { echo "test-sim-digits: $$name did not fail on the DAC samples"; status=1; }; \
+	  grep -m 1 '^MISMATCH' $(SIM_DIGIT_BROKEN)/$$name.log; \
+	done <$(SIM_DIGIT_BROKEN)/runs.txt; \
+	test $$status -eq 0 || { cat $(SIM_DIGIT_BROKEN)/make.log; exit 1; }
+	@echo "test-sim-digits: the digit bench fails on the broken multiplier, as it must"
+
 # the tile's multiplier over every operand pair at the widths of the matrix
 # and the equalizer, against the simulator's own product; it passes only
 # when both widths ran every pair and none was wrong
