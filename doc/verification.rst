@@ -52,6 +52,9 @@ they are shared out as below.
        and 3
      - not counted, since the command counts an extra bench only outside a
        release
+   * - the top's second extra bench, the digit bench (see Digit runs)
+     - ``coefficient_digits``, ``tap_digits``
+     - not counted
    * - ``designs/kdp_tile.json``, the tile's design file
      - the twelve base runs, on the whole top
      - counted by the tile's bench check
@@ -285,6 +288,63 @@ each is below.
      - ``segment_masks``
      - Cycle 1703, ``dac_valid is 0 after an edge that advanced``.
 
+Digit runs
+~~~~~~~~~~
+
+``tb/kdp_digit_tb.sv`` is a second testbench of ``kdp_top``. It takes the main
+bench's stimulus, model and checks as they are, so all 24 DAC samples and
+``dac_valid`` are compared with the model after every edge, and it drives only
+the top's ports. Its two runs write taps and coefficients that give every
+radix-4 digit value at every digit position of every product in every tile. The
+recoded operand is the coefficient in the matrix (four digits) and the tap in
+the equalizer (five digits), so each tile has 16 matrix and 16 equalizer
+products to cover. The value +2 can't be formed at the lowest position, because
+the bit below the operand is zero, which leaves 19 values for a matrix product
+and 24 for an equalizer product.
+
+The bench counts a digit value only where a change of that one digit must move
+a DAC sample. Its product must be the one non-zero term of its sum, its
+multiplicand a multiple of 16 in the matrix or of 256 in the equalizer, and its
+sample inside the limits of 511 and -512. A matrix product also needs taps of
+256, 0, 0, 0, which pass its sample through unchanged. A run fails if a value
+was not counted, and names the tile, product, position and value. The runs print
+no figures. Cycles are from Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 10 10 10
+
+   * - Run
+     - Exercises
+     - Cycles
+     - Advancing
+     - Held
+   * - ``coefficient_digits``
+     - Taps 256, 0, 0, 0 in every tile and every feeder row from the
+       coefficients 45, 30, -56, 99, -122, -128, 127, -1, 1, 85 and -86, which
+       change with the bucket, row, column and tile. Then 340 words with one
+       slice of 16, 32 or 48 of either sign, the column turning with each word.
+     - 1,999
+     - 419
+     - 1,581
+   * - ``tap_digits``
+     - Coefficient 64 in row b mod 4 and column b / 4 mod 4 of bucket b, and
+       words of slices +64 and -64, so that every cycle carries one sample of
+       +256 or -256 and each equalizer output is one tap or its negative.
+       Thirteen sets of taps drawn from 295, -331, -392, 394, 30, 256, -256,
+       341, -342, 510, -510, 1 and -1 are written to all six tiles, each
+       followed by 24 words.
+     - 2,323
+     - 431
+     - 1,893
+
+Both runs count for coverage and mutants in a normal sign-off run and not at a
+release, since the bench is an extra bench of the top's configuration.
+``make sim-digits`` runs them in the four-state simulator. ``make
+test-sim-digits`` applies ``tests/cases/digits/plus_two_digit_one.patch``, which
+reads the +2 of digit 1 as zero in every multiplier, to a copy of the RTL and
+fails unless both runs fail on DAC samples that differ from the model.
+
 Figures
 ~~~~~~~
 
@@ -384,7 +444,8 @@ Coverage and mutants
 
 The sign-off command measures line and branch coverage of the RTL and runs
 mutants of it against the benches. At the top these are the twelve runs of the
-top's design file and the six of its extra bench, and at the tile the twelve base
+top's design file, the six of its extra bench and the two of the digit bench,
+and at the tile the twelve base
 runs of the tile's design file and the five of the tile testbench. ``function-top`` and ``function-tile``, steps of ``make ci``, run both
 checks at every landing. The 150 MHz configurations simulate the same RTL and run
 the bench alone. At a release the command counts only the runs of the design

@@ -408,6 +408,15 @@ and area the placed standard-cell area.
      - 0
      - 0
      - 217,469 tile, 122,704 top
+   * - r33_digit_bench
+     - top
+     - sign-off bench and mutants; the digit bench catches 30 of 30
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Rows r06a to r06i are the top's earlier sign-off runs that the record of run r06
 sums up, in the order in which it lists their failures, with r06d and r06h the

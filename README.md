@@ -174,11 +174,13 @@ Open and weak points:
   synthesis already built the plain products as radix-4 Booth multipliers;
   they are 2.7% larger in area and lengthen the tile's insertion delay by
   0.09 ns (run r30).
-- One mutant in the top's run survives (96.7%): a stuck-at in the +2 decode
-  of Booth digit 1 of `u_tile1`'s equalizer tap 3, which the main testbench
-  never drives in that tile. `make multipliers` and the tile's own testbench
-  catch it. The locked bench can't be changed, and no bench of the top's own
-  was added for it.
+- At release 2.1 one mutant in the top's run survived (96.7%): a stuck-at in
+  the +2 decode of Booth digit 1 of `u_tile1`'s equalizer tap 3, which the main
+  testbench never drives in that tile. The top's digit bench, an extra bench
+  that gives every Booth digit value at every position of every product in
+  every tile, now catches it, and the top catches 30 of 30 in a normal run
+  (run r33). At a release the command counts the design file's runs alone,
+  which still catch 29 of 30.
 - The fill moves a port figure by up to 434 ps (299 ps in release 2.0) and the
   flat clock insertion by up to 77 ps, counted with the fill as grounded
   metal, which overstates its coupling (`make fill-effect`, run r31).
@@ -209,8 +211,8 @@ Open and weak points:
 - At a release the tile's mutants count only the top's bench of the tile's
   design file; the tile's own testbench counts only in a normal run.
 - The top's design file runs six base runs and the six segment enable runs;
-  the other six base runs are the top's extra bench, which does not count at a
-  release. The tile's design file runs all twelve base runs on the whole top.
+  the other six base runs and the two digit runs are the top's extra benches,
+  which do not count at a release. The tile's design file runs all twelve base runs on the whole top.
 - The sign-off command lists the test-mode reset bypass as a crossing taken on
   its reason, not verified; its recovery and removal are timed.
 - Two testbenches carry simulator workarounds for Verilator 5.046 (a handle for
@@ -231,9 +233,10 @@ places the top, holds both placed designs to their floorplan and scan targets
 (and shows that each of those checks fails on a bad input), runs the bounded
 hold proof and the hold comparison, checks the tile's multiplier over every
 operand pair, and shows the hold comparison, the multiplier check, the power
-split, the tile's testbench and the main testbench failing on bad inputs. It
-prints one line a step and `N passed, N failed` at the end (22 steps;
-15 minutes on a clean clone of commit 0c83f6a).
+split, the tile's testbench, the digit bench and the main testbench failing on
+bad inputs. It prints one line a step and `N passed, N failed` at the end
+(23 steps; the 22 before the digit bench took 15 minutes on a clean clone of
+commit 0c83f6a).
 
 | Command | Result |
 | --- | --- |
@@ -243,6 +246,7 @@ prints one line a step and `N passed, N failed` at the end (22 steps;
 | `make fill-tile`, `make fill-top` | a level's fill stage alone: the filled GDS and the database with the metal fill |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists, and the SDC of both grades |
 | `make sim-tile` | the tile's own testbench in the simulator |
+| `make sim-digits` | the top's digit bench in the simulator (`make test-sim-digits` shows it failing on a broken digit decode) |
 | `make sim-broken-segment` | the seven broken variants of the segment enable, each failing the bench runs that it names |
 | `make proof` | the bounded hold proof (`make proof-fail` shows it failing on broken variants) |
 | `make multipliers` | the tile's multiplier at 8x8 and 10x10 against the plain product over every operand pair (`make multipliers-fail`) |
