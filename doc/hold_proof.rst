@@ -150,13 +150,16 @@ Models and engine
        an AND gate. Yosys ``formalff -declockgate`` turns every gated register
        into a register with an enable, and the script fails if any latch is
        left, so no gate can fall back to a free-running clock.
-   * - Products
-     - Every multiplier output is a cut point (a free value at every step),
-       192 of them, one at the output of each of the tiles' multipliers.
-       This only adds behaviour, so a pass carries over to the real products
-       (SAT-Based Model-Checking, the section on abstraction by free inputs and
-       black boxes). It keeps the run short, and the products do not enter any
-       property.
+   * - Sums of products
+     - The two output rows of every compressor tree are cut points (free
+       values at every step), the sum row and the carry row of each of the
+       tiles' eight ``kdp_tile_product_sum`` instances, 96 wires in all. They
+       sit ahead of the registered rows, where the multiplier outputs were
+       cut before. This only adds behaviour, so a pass carries over to the
+       real rows (SAT-Based Model-Checking, the section on abstraction by free
+       inputs and black boxes). It keeps the run short, and the rows do not
+       enter any property. The trees themselves are proved on their own (see
+       the compressor tree proof).
    * - Register list
      - ``formal/kdp_registers.tcl`` elaborates ``kdp_top``, takes the front end
        from what the port registers reach, and writes one assertion call per
@@ -182,11 +185,13 @@ Models and engine
 Results
 -------
 
-``make proof`` and ``make proof-fail`` ran on commit fc63a3c (release 2.1's
-RTL, with the still tap fields and payload word and the tiles' multiplier
-modules) with one thread, beside the sign-off run r31 on the same machine. The
-whole of ``make proof-fail`` took 19 minutes. Release 2.0's proof had listed
-the same 542 registers and passed in 175 s.
+``make proof`` and ``make proof-fail`` ran on the RTL of release 2.2, in which
+each sum of products is one compressor tree with registered sum and carry
+rows, with one and two threads beside other work on the same machine. The
+whole of ``make proof-fail`` took 12.6 minutes. Release 2.1's proof, with a
+cut at each of the 192 multiplier outputs, had listed 542 registers and passed
+in 271 s. The 192 product registers are now 96 row registers, so the list
+holds 446.
 
 .. list-table::
    :header-rows: 1
@@ -197,36 +202,37 @@ the same 542 registers and passed in 175 s.
      - Wall time
      - Solver time
    * - ``make proof``
-     - PASS by k-induction, with 542 registers and memories listed, the 7 SRAMs
-       and the three group reset registers among them, and the 192 multiplier
-       outputs cut. Of these, the front end, the reset stages and
+     - PASS by k-induction, with 446 registers and memories listed, the 7 SRAMs
+       and the three group reset registers among them, and the 96 tree output
+       rows cut. Of these, the front end, the reset stages and
        ``fb_enable_q``, and ``dac_valid`` have no held-edge check
-     - 271 s
-     - 333 s
+     - 138 s
+     - 218 s
    * - ``make proof-fail``, front end
      - the check fails with ``register u_stream_rx.tag_port reaches
        u_turn_delay.feed_bucket``
      - 3 s
      - none
    * - ``make proof-fail``, held edge
-     - FAIL with a trace, as expected, in which the product registers of tile
-       0's equalizer change at a held edge that carries a tap write
-     - 256 s
+     - FAIL with a trace, as expected, on held-edge properties, since the
+       registers behind the equalizer's product gate load at the held edge of
+       a tap write
+     - 164 s
      - 
    * - ``make proof-fail``, DAC word gate
      - FAIL with a trace, as expected, on the DAC-word property: segment 2 is
        off and its word keeps a value other than zero at a held edge
-     - 240 s
+     - 114 s
      - 
    * - ``make proof-fail``, tap fields
      - FAIL with a trace, as expected, on the property that group 0's tap
        fields keep their value between its tap writes
-     - 204 s
+     - 131 s
      - 
    * - ``make proof-fail``, payload word
      - FAIL with a trace, as expected, on the property that the feeders'
        payload keeps its value between their writes
-     - 237 s
+     - 116 s
      - 
 
 Times vary from run to run with the machine's load.
@@ -234,8 +240,8 @@ Times vary from run to run with the machine's load.
 The front-end variant feeds the turn delay's ``hold_q`` input from ``~advance``,
 the receiver's combinational classification, instead of the hold register. The
 held-edge variant widens the enable of the equalizer's product gate to
-``~hold | tap_write``, so that bank loads at the held edge of a tap write, the
-case of review finding R3. The DAC word gate variant enables the clock gate of
+``~hold | tap_write``, so that the registered sum and carry rows and the sample
+history load at the held edge of a tap write, the case of review finding R3. The DAC word gate variant enables the clock gate of
 DAC word 2 by ``~hold_q`` alone, so a disabled segment keeps its last word
 through a hold. The tap-field and payload variants load group 0's tap fields
 and the receiver's payload word at every edge, as release 2.0 did, which
@@ -327,11 +333,11 @@ equivalence check, or an argument.
        the enables. Argument for the equal value of the other targets, checked
        by the comparison testbench.
    * - 6
-     - Steps 4 and 5 also hold with the real products, the kit's SRAM models and
+     - Steps 4 and 5 also hold with the real tree rows, the kit's SRAM models and
        the clock-gate cell in place of the proof's free values and models.
-     - Argument for the products, because a free value covers every product
+     - Argument for the rows, because a free value covers every value of a row
        (SAT-Based Model-Checking, the section on abstraction by free inputs and
-       black boxes). The comparison testbench runs the real products and the
+       black boxes). The comparison testbench runs the real rows and the
        kit's models.
    * - 7
      - By induction over the taken words, B's datapath state after the edge that
@@ -496,9 +502,9 @@ What it leaves out
   samples, as specified.
 * Scan. ``scan_en`` and ``scan_mode`` are low.
 * Arithmetic and the values that configuration words write, apart from the
-  segment enables. Products are free values, and the proof shows only where and
-  when a write lands. The testbench checks every sample bit-exact against the
-  model.
+  segment enables. The trees' output rows are free values, and the proof shows
+  only where and when a write lands. The testbench checks every sample
+  bit-exact against the model.
 * The kit's cells. The SRAMs and the clock gate are replaced by the models above,
   written from the macro datasheet and the cell's function, so their timing and
   the BIST path are not covered.

@@ -50,7 +50,7 @@ proof: formal-list
 	@echo "PROOF PASS"
 
 # broken variants: the turn delay takes its enable from the port stage
-# instead of hold_q, the equalizer's product registers also load at the
+# instead of hold_q, the equalizer's row registers also load at the
 # held edge of a tap write, DAC word 2's gate is enabled by ~hold_q
 # alone, so that a disabled segment keeps its word through a hold, group
 # 0's tap fields load at every edge, and so does the feeders' payload;
