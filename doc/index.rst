@@ -14,4 +14,5 @@ is delivered in two speed grades, at 135 MHz and at 150 MHz.
    integration
    verification
    hold_proof
+   tree_proof
    design_review

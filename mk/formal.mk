@@ -96,6 +96,85 @@ proof-fail:
 	grep 'failed assertion' $(FORMAL_BROKEN)/payload/run/logfile.txt | grep 'kdp_hold_step.sv:$(FORMAL_PAYLOAD_KEEP_LINE)\.'
 	@echo "PROOF FAIL SEEN"
 
+# compressor trees: the column proof of every tree with its rows free, and
+# every sum's constant row and unread bits, in the matrix and in the
+# equalizer at EQ_TAPS 2, 3 and 4
+TREES := $(FORMAL_BUILD)/trees
+TREES_BROKEN := $(FORMAL_BUILD)/trees_broken
+TREE_TASKS := tree_matrix tree_taps2 tree_taps3 tree_taps4 rows_matrix rows_taps2 rows_taps3 rows_taps4
+TREE_CASES := $(sort $(wildcard tests/cases/trees/*.patch))
+
+# $(call trees_run,PREFIX,RTL_FOLDER,TASKS) runs tasks of trees.sby side by
+# side, each in the folder PREFIX_TASK
+trees_run = (cd formal && KDP_FORMAL_SOURCES="$(addprefix $(abspath $(2))/,$(notdir $(FORMAL_RTL))) $(abspath $(FORMAL_MODELS))" \
+  sby -f -j $(THREADS) --prefix $(abspath $(1)) trees.sby $(3))
+
+# $(call trees_result,PREFIX,TASK) prints the task's status, or ERROR where
+# it wrote none
+trees_result = result=$$(cut -d ' ' -f 1 $(1)_$(2)/status 2>/dev/null); echo "$${result:-ERROR}"
+
+.PHONY: proof-trees proof-trees-fail
+
+# passes only when every task passes; a failure, time-out or error fails
+proof-trees:
+	@rm -rf $(TREES) && mkdir -p $(TREES)
+	@$(call trees_run,$(TREES)/run,rtl,$(TREE_TASKS)) >$(TREES)/sby.log 2>&1 || true
+	@status=0; \
+	for task in $(TREE_TASKS); do \
+	  result=$$($(call trees_result,$(TREES)/run,$$task)); \
+	  echo "$$task: $$result, $$(grep -o 'Elapsed clock time.*' $(TREES)/run_$$task/logfile.txt 2>/dev/null)"; \
+	  test "$$result" = PASS || status=1; \
+	done; \
+	exit $$status
+	@echo "PROOF TREES PASS"
+
+# $(call trees_case_run,FOLDER,TASK) runs one task on the copy of rtl/ in
+# FOLDER, as a command for xargs, which gives the folder and task as $0 and $1
+trees_case_run = cd formal && KDP_FORMAL_SOURCES="$$(for file in $(notdir $(FORMAL_RTL)); do printf "%s " $(1)/rtl/$$file; done) \
+  $(abspath $(FORMAL_MODELS))" sby -f -d $(1)/run_$(2) trees.sby $(2) >$(1)/sby_$(2).log 2>&1
+
+# broken variants, each a patch on rtl/ with a fails: line naming the tasks
+# that must fail; every task of the same kind runs, THREADS at a time, and
+# a named task passes only when it fails with a trace on an assertion of
+# its own checker
+proof-trees-fail:
+	@rm -rf $(TREES_BROKEN) && mkdir -p $(TREES_BROKEN)
+	@test -n "$(TREE_CASES)" || { echo "proof-trees-fail: no variants"; exit 1; }
+	@status=0; runs=$(TREES_BROKEN)/runs.txt; : >$$runs; \
+	for case in $(TREE_CASES); do \
+	  name=$$(basename $$case .patch); folder=$(abspath $(TREES_BROKEN))/$$name; \
+	  mkdir -p $$folder && cp -r rtl $$folder/; \
+	  if ! patch -d $$folder -p1 -F0 -N --no-backup-if-mismatch -r - <$$case >$$folder/patch.log 2>&1; then \
+	    cat $$folder/patch.log; echo "MISS $$name: does not apply to rtl/"; status=1; continue; fi; \
+	  if grep -E -i 'offset|fuzz' $$folder/patch.log; then \
+	    echo "MISS $$name: applies only with an offset or fuzz"; status=1; continue; fi; \
+	  expected=$$(sed -n 's/^fails: //p' $$case); \
+	  test -n "$$expected" || { echo "MISS $$name: no fails: line"; status=1; continue; }; \
+	  for named in $$expected; do \
+	    case " $(TREE_TASKS) " in *" $$named "*) ;; *) echo "MISS $$name: no task $$named"; status=1;; esac; \
+	  done; \
+	  for task in $(TREE_TASKS); do \
+	    for named in $$expected; do \
+	      if [ "$${task%%_*}" = "$${named%%_*}" ]; then echo "$$folder $$task $$expected" >>$$runs; break; fi; \
+	    done; \
+	  done; \
+	done; \
+	cut -d ' ' -f 1,2 $$runs | xargs -P $(THREADS) -L 1 $(SHELL) -c '$(call trees_case_run,$$0,$$1)' || true; \
+	while read -r folder task expected; do \
+	  name=$$(basename $$folder); \
+	  result=$$($(call trees_result,$$folder/run,$$task)); \
+	  case $$task in tree_*) checker=kdp_compressor_columns.sv;; *) checker=kdp_product_sum_rows.sv;; esac; \
+	  line=$$(grep -m 1 -o "Assert failed in .*$$checker:[0-9.-]*" $$folder/run_$$task/logfile.txt 2>/dev/null); \
+	  case " $$expected " in \
+	    *" $$task "*) if [ "$$result" = FAIL ] && [ -n "$$line" ] && ls $$folder/run_$$task/engine_0/*.vcd >/dev/null 2>&1; then \
+	        echo "CAUGHT $$name $$task: $$line"; \
+	      else echo "MISS $$name $$task: $$result, see $$folder/run_$$task/logfile.txt"; status=1; fi;; \
+	    *) echo "other $$name $$task: $$result";; \
+	  esac; \
+	done <$$runs; \
+	exit $$status
+	@echo "PROOF TREES FAIL SEEN"
+
 # two copies of kdp_top on one stream, one of them with hold patterns
 HOLD_COMPARE := $(FORMAL_BUILD)/hold_compare
 HOLD_COMPARE_BROKEN := $(FORMAL_BUILD)/hold_compare_broken

@@ -245,6 +245,7 @@ prints one line a step and `N passed, N failed` at the end (22 steps;
 | `make sim-tile` | the tile's own testbench in the simulator |
 | `make sim-broken-segment` | the seven broken variants of the segment enable, each failing the bench runs that it names |
 | `make proof` | the bounded hold proof (`make proof-fail` shows it failing on broken variants) |
+| `make proof-trees` | the proof that every compressor tree keeps the weighted sum of its rows, and the check of every sum's constant row, in the matrix and at `EQ_TAPS` 2, 3 and 4 (`make proof-trees-fail`) |
 | `make products` | each product's Booth rows and constant share, and the product alone through the tree, at 8x8 (18 bits) and 10x10 (22 bits) over every operand pair (`make products-fail`) |
 | `make sim-tile-taps` | the tile at `EQ_TAPS` 2 and 3 with an idle stream and its own bench runs, against the model at the same count (`make sim-tile-taps-fail`) |
 | `make power-split`, `make power-stream` | each sign-off run's power by part and by unit, and both levels' power on the workload and in steady streaming at both grades |
@@ -273,7 +274,7 @@ kit under `$PDK_ROOT` and the OpenROAD flow's IHP platform under `$FLOW_HOME`.
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification, interface, floorplan and clocking, integration notes, verification, hold proof, design review |
+| `doc/` | specification, interface, floorplan and clocking, integration notes, verification, hold proof, compressor tree proof, design review |
 | `rtl/` | Verilog, one module per file |
 | `model/`, `tb/` | reference models and the self-checking testbenches of the top and the tile, and the hold comparison |
 | `formal/` | the bounded hold proof |
