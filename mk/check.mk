@@ -18,6 +18,8 @@ CI_STEPS := \
   check-floorplan-top \
   test-check-floorplan-top \
   proof \
+  proof-trees \
+  proof-trees-fail \
   hold-compare \
   hold-compare-fail \
   test-sim-tile \

@@ -229,7 +229,8 @@ synthesizes and places the tile, proves its placed netlist equal to the RTL,
 runs the early constraint checks of both levels at 150 MHz, synthesizes and
 places the top, holds both placed designs to their floorplan and scan targets
 (and shows that each of those checks fails on a bad input), runs the bounded
-hold proof and the hold comparison, checks the tile's multiplier over every
+hold proof, the compressor tree proof (with its broken trees and constants)
+and the hold comparison, checks the tile's multiplier over every
 operand pair, and shows the hold comparison, the multiplier check, the power
 split, the tile's testbench and the main testbench failing on bad inputs. It
 prints one line a step and `N passed, N failed` at the end (22 steps;
@@ -277,7 +278,7 @@ kit under `$PDK_ROOT` and the OpenROAD flow's IHP platform under `$FLOW_HOME`.
 | `doc/` | specification, interface, floorplan and clocking, integration notes, verification, hold proof, compressor tree proof, design review |
 | `rtl/` | Verilog, one module per file |
 | `model/`, `tb/` | reference models and the self-checking testbenches of the top and the tile, and the hold comparison |
-| `formal/` | the bounded hold proof |
+| `formal/` | the bounded hold proof and the compressor tree proof |
 | `constraints/` | SDC by level, mode and grade |
 | `designs/` | the tile's design file |
 | `flow/` | layout scripts, one a stage, for the tile, the top and both |
