@@ -160,10 +160,13 @@ is combinational, so a proof holds for every value of the free rows and
 operands. Clock gates become register enables and no latch may be left, as in
 the hold proof. A time-out or an error fails the target. The rows checks fold
 to constants in the elaboration, so their tasks are decided before the solver
-runs. An earlier form of the tree properties, with each column's counts summed in
-slot order, passed on ``smtbmc z3`` at depth 1 in 87 s for ``EQ_TAPS`` = 2 and
-in about 5 minutes for the matrix, and did not end within 10 minutes for
-``EQ_TAPS`` = 4, so the targets use ``abc pdr``.
+runs. The same four tree tasks were also run once on ``smtbmc z3`` in ``mode bmc``
+at depth 1, which for a combinational property with free inputs is a proof as
+well. All four passed, with 31 s of solver time at ``EQ_TAPS`` = 2, 109 s for
+the matrix, 119 s at ``EQ_TAPS`` = 3 and 366 s at ``EQ_TAPS`` = 4. The targets
+use ``abc pdr``, which needs seconds. An earlier form of the properties, with
+each column's counts summed in slot order, did not end within 10 minutes on
+``smtbmc z3`` at ``EQ_TAPS`` = 4.
 
 
 Broken variants
