@@ -44,7 +44,7 @@ top_inputs_scan := $(TOP_BUILD)/pins.odb flow/common/scan.tcl
 top_inputs_global := $(TOP_BUILD)/scan.odb $(TOP_SDC) flow/common/scan.tcl flow/common/spares.tcl
 top_inputs_detail := $(TOP_BUILD)/global.odb $(TOP_SDC)
 top_inputs_clock := $(TOP_BUILD)/detail.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(top_fast) flow/common/scan.tcl \
-  flow/common/modes.tcl
+  flow/common/modes.tcl flow/common/clock_slew.tcl
 top_inputs_route := $(TOP_BUILD)/clock.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(top_fast) flow/common/checks.tcl \
   flow/common/modes.tcl
 top_inputs_final := $(TOP_BUILD)/route.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(top_fast) flow/common/checks.tcl \

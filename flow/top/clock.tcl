@@ -47,6 +47,81 @@ clock_tree_synthesis -sink_clustering_size $clock_fanout -max_sink_slew $clock_s
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# clock nets over the slew aim
+# a clock gate has one size, so where its output net is over the aim the
+# tree cells that it drives move beside it; a gate that drives registers
+# itself, or tree cells already beside it, gets a buffer beside it that
+# takes its loads over
+source [file join $common clock_slew.tcl]
+proc worst_clock_slew {output} {
+  set worst 0.0
+  foreach pin [concat $output [get_pins -quiet -of_objects [get_nets -of_objects $output] \
+      -filter "direction == input && is_hierarchical == 0"]] {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+proc relieve_clock_gates {aim} {
+  global clock_gate_buffer clock_gate_reach
+  set block [ord::get_db_block]
+  set changed 0
+  foreach cell [get_cells -hierarchical * -filter "is_clock_gate == 1"] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    if {[llength $output] != 1 || [get_property $output clocks] eq ""} {
+      continue
+    }
+    set worst [worst_clock_slew $output]
+    if {$worst <= $aim} {
+      continue
+    }
+    set gate [$block findInst [get_full_name $cell]]
+    set net [[lindex [lmap iterm [$gate getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    lassign [place_of $gate] x y
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set tree_loads [lmap iterm $loads {
+      set master [[$iterm getInst] getMaster]
+      expr {[string match {*_buf_*} [$master getName]] || [string match {*_inv_*} [$master getName]] ? $iterm : [continue]}
+    }]
+    set far 0
+    foreach iterm $tree_loads {
+      lassign [place_of [$iterm getInst]] load_x load_y
+      set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {[llength $tree_loads] == [llength $loads] && $far > $clock_gate_reach} {
+      foreach iterm $loads {
+        [$iterm getInst] setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      }
+      set action "[llength $loads] tree cells moved beside it"
+    } else {
+      set name [string map {. _ / _} [$gate getName]]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_gate_buffer] "${name}_clock_buffer"]
+      set branch [odb::dbNet_create $block "${name}_clock"]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      $buffer setPlacementStatus PLACED
+      set action "a $clock_gate_buffer beside it for [llength $loads] loads"
+    }
+    puts [format "clock: gate %s drives its net at %.3f ns, %s" [$gate getName] $worst $action]
+    incr changed
+  }
+  if {$changed} {
+    estimate_parasitics -placement
+  }
+  return $changed
+}
+proc meet_clock_slew {} {
+  global clock_cells clock_node_slew
+  size_clock_drivers $clock_cells $clock_node_slew 4
+  for {set round 0} {$round < 2 && [relieve_clock_gates $clock_node_slew]} {incr round} {
+    size_clock_drivers $clock_cells $clock_node_slew 4
+  }
+}
+
 # nets that the tree's buffers and inverters drive with the clock's own
 # polarity; never the port's net, whose driver is outside, nor a net behind
 # a clock gate
@@ -219,6 +294,9 @@ proc hang_clock_pin {pin target} {
     [pin_name $pin] [$net getName] $pads $error $target]
 }
 
+# every clock net under the slew aim
+meet_clock_slew
+
 # SRAM clock pins with their capture registers
 set tree [tree_nets [[$block findBTerm clk] getNet]]
 set arrivals [register_arrivals]
@@ -282,6 +360,9 @@ foreach pin $sram_clock_pins {
   unhang_clock_pin $pin
   hang_clock_pin $pin [expr {[mean [dict get $captures [[$pin getInst] getName]]] - $lead}]
 }
+
+# the SRAMs' clock buffers load the tree nets that they joined
+meet_clock_slew
 
 # tiles' clock pins ahead of the top's registers by the tile's own insertion
 # delay at the slew that reaches them

@@ -150,6 +150,14 @@ set clock_candidates 12
 set clock_tolerance 0.03
 # leaves are sized for the clock-pin slew limit rather than for sharp edges
 set clock_sink_slew 0.150
+# every clock net's drivers are sized for this slew at the slow corner; the
+# routed and filled tree read up to 20 ps over the placement estimate on the
+# turn delay's leaves, so the aim keeps that much under the 150 ps limit
+set clock_node_slew 0.120
+# a clock gate's net over the aim gets its tree cells within this reach, in
+# um, or else this buffer beside it
+set clock_gate_reach 10.0
+set clock_gate_buffer sg13g2_buf_4
 # hold is repaired to this margin, in ns, which the routed layout keeps
 # after up to hold_rounds repairs on its extracted wires; the extracted
 # wires time hold within a few ps of sign-off
