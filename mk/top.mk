@@ -22,7 +22,7 @@ top_env = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) T
   TILE_LIB_FAST=$(TOP_TILE_LIB_FAST) THREADS=$(THREADS)
 
 # stages in order; each one reads the database of the one before
-TOP_STAGES := floorplan macros grid pins scan global detail clock route final
+TOP_STAGES := floorplan macros grid pins scan global wires detail clock route final
 TOP_CORNERS := slow typical fast
 
 top_common := flow/top/settings.tcl flow/common/rc.tcl $(TOP_KIT)/setRC.tcl \
@@ -42,7 +42,8 @@ top_inputs_grid := $(TOP_BUILD)/macros.odb $(TOP_TILE_FULL_LEF)
 top_inputs_pins := $(TOP_BUILD)/grid.odb flow/common/pins.tcl
 top_inputs_scan := $(TOP_BUILD)/pins.odb flow/common/scan.tcl
 top_inputs_global := $(TOP_BUILD)/scan.odb $(TOP_SDC) flow/common/scan.tcl flow/common/spares.tcl
-top_inputs_detail := $(TOP_BUILD)/global.odb $(TOP_SDC)
+top_inputs_wires := $(TOP_BUILD)/global.odb $(TOP_SDC) flow/common/scan.tcl
+top_inputs_detail := $(TOP_BUILD)/wires.odb $(TOP_SDC)
 top_inputs_clock := $(TOP_BUILD)/detail.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(top_fast) flow/common/scan.tcl \
   flow/common/modes.tcl flow/common/clock_slew.tcl
 top_inputs_route := $(TOP_BUILD)/clock.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(top_fast) flow/common/checks.tcl \

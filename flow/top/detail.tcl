@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
-open_stage global
+open_stage wires
 
 set block [ord::get_db_block]
 set reports [file join $build reports]
@@ -7,6 +7,9 @@ file mkdir $reports
 
 estimate_parasitics -placement
 repair_design
+foreach class [dict keys $long_net_classes] {
+  puts "detail: [keep_planned $class 0] planned nets of class $class released"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -5,28 +5,6 @@ open_stage scan
 
 set block [ord::get_db_block]
 
-# a point out of every macro and its keep-out, moved to the nearest side
-proc clear_of_macros {x y} {
-  set halo [units $::macro_halo]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - 2 * $halo}]
-    set y0 [expr {[$box yMin] - 2 * $halo}]
-    set x1 [expr {[$box xMax] + 2 * $halo}]
-    set y1 [expr {[$box yMax] + 2 * $halo}]
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      set moves [list [list [expr {$x0 - $x}] 0] [list [expr {$x1 - $x}] 0] [list 0 [expr {$y0 - $y}]] [list 0 [expr {$y1 - $y}]]]
-      set move [lindex [lsort -real -index 0 [lmap move $moves {list [expr {abs([lindex $move 0]) + abs([lindex $move 1])}] {*}$move}]] 0]
-      set x [expr {$x + [lindex $move 1]}]
-      set y [expr {$y + [lindex $move 2]}]
-    }
-  }
-  return [list $x $y]
-}
-
 # the registers of the one-cycle group start at the centroid of the macro
 # pins that each reaches (a tile group's hold, tap and coefficient control
 # pins, and the SRAM enables), and stay there while the cells are spread

@@ -141,6 +141,26 @@ set spare_fraction 0.056
 set spare_bin 200.0
 set spare_regions {west_strip collector_strip_west collector_strip_south elbow west_arm south_arm}
 
+# long nets planned after global placement, each class with its routing
+# layers, repeater and wire spacing as a multiple of the layer's: the
+# broadcast word from kdp_bcast to the six tiles, each tile group's hold,
+# tap and coefficient control registers, the feeder payload, and the DAC
+# words. The broadcast word changes at every advancing edge. Held to Metal4
+# and Metal5 at the layers' own spacing, its 33 wires read 0.151 fF/um at
+# sign-off against 0.134 fF/um spread over Metal2 to Metal5, since each runs
+# beside the others over most of its length; at twice the spacing they keep
+# the two layers' third of the resistance without that coupling.
+set long_net_classes {
+  broadcast {Metal4-Metal5 sg13g2_buf_4 2}
+  group {Metal2-Metal5 sg13g2_buf_4 1}
+  payload {Metal2-Metal5 sg13g2_buf_4 1}
+  dac {Metal2-Metal5 sg13g2_buf_4 1}
+}
+# every planned wire ends at this slew or less at the slow corner, three
+# quarters of the 0.595 ns that the SRAMs' inputs allow, the tightest limit
+# among the classes' loads
+set long_net_slew 0.45
+
 # clock tree, under the kit's fanout limit of 8 at every level
 set clock_fanout 8
 # macro clock pins hang on the tree through a buffer of their own, on the
@@ -287,6 +307,91 @@ proc outline {} {
     core_top [snap [expr {$height - $m}] $site_height down] \
     core_notch_x [snap [expr {$notch_x - $m}] $site_width down] \
     core_notch_y [snap [expr {$notch_y - $m}] $site_height down]]
+}
+
+# a point out of every macro and its keep-out, moved to the nearest side
+proc clear_of_macros {x y} {
+  set halo [units $::macro_halo]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - 2 * $halo}]
+    set y0 [expr {[$box yMin] - 2 * $halo}]
+    set x1 [expr {[$box xMax] + 2 * $halo}]
+    set y1 [expr {[$box yMax] + 2 * $halo}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x0 - $x}] 0] [list [expr {$x1 - $x}] 0] [list 0 [expr {$y0 - $y}]] [list 0 [expr {$y1 - $y}]]]
+      set move [lindex [lsort -real -index 0 [lmap move $moves {list [expr {abs([lindex $move 0]) + abs([lindex $move 1])}] {*}$move}]] 0]
+      set x [expr {$x + [lindex $move 1]}]
+      set y [expr {$y + [lindex $move 2]}]
+    }
+  }
+  return [list $x $y]
+}
+
+# drivers of each class of long net, by query
+proc class_drivers {class} {
+  set block [ord::get_db_block]
+  set drivers {}
+  switch $class {
+    broadcast {
+      foreach inst [$block getInsts] {
+        if {[string match u_bcast.* [$inst getName]] && [$inst findITerm Q] ne "NULL"} {
+          lappend drivers [$inst findITerm Q]
+        }
+      }
+    }
+    group {
+      foreach name [dict keys [one_cycle_registers]] {
+        lappend drivers [[$block findInst $name] findITerm Q]
+      }
+    }
+    payload {
+      foreach inst [$block getInsts] {
+        if {[string match {u_stream_rx.word\\\[*} [$inst getName]] && [$inst findITerm Q] ne "NULL"} {
+          lappend drivers [$inst findITerm Q]
+        }
+      }
+    }
+    dac {
+      foreach bterm [$block getBTerms] {
+        if {[string match dac_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+          lappend drivers [driver_of [lindex [[$bterm getNet] getITerms] 0]]
+        }
+      }
+    }
+    default {
+      error "wires: no class $class"
+    }
+  }
+  if {$drivers eq {} || "NULL" in $drivers} {
+    error "wires: class $class has no drivers or a driverless net"
+  }
+  return $drivers
+}
+
+# the nets and repeaters of a class's planned trees, which repair_design
+# would cut again for its own wire length, are kept whole across it
+proc keep_planned {class keep} {
+  set count 0
+  foreach driver [class_drivers $class] {
+    set nets [list [$driver getNet]]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+      set net [lindex $nets $index]
+      $net setDoNotTouch $keep
+      incr count
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^wire[0-9]+$} [$inst getName]]} {
+          $inst setDoNotTouch $keep
+          lappend nets [[$inst findITerm X] getNet]
+        }
+      }
+    }
+  }
+  return $count
 }
 
 proc driver_of {iterm} {
