@@ -539,7 +539,7 @@ is minor and the rest are moderate.
        listed as pending until it passes. Every tile lever is judged on the
        heaviest tile too.
      - ``make power-own`` in ``make signoff``, with ``make test-power-own`` in
-       CI, and the per-tile tables of runs r33 and r35.
+       CI, and the per-tile tables of runs r33 (release 2.1) and r36.
    * - Q3
      - The clock slew check read only register and macro clock pins, in the
        functional mode, against a fixed 0.150 ns, so a slow trunk net into a
@@ -549,7 +549,7 @@ is minor and the rest are moderate.
        -clock_path``, and the check takes it from there and reads every pin of
        the clock network in both modes at both corners.
      - ``check-clock-tile``, ``check-clock-top`` and ``check-clock-flat`` in
-       ``make signoff`` (run r34 on release 2.1, runs r36 and r37), with
+       ``make signoff`` (run r34 on release 2.1, runs r37 and r38), with
        ``make test-check-clock-gate`` and ``make test-check-clock-limit``.
    * - Q4
      - Booth sign extension is exact only at one product's width, so at
@@ -574,7 +574,8 @@ is minor and the rest are moderate.
      - The digit-coverage bench is the top's own extra bench, which counts for
        the mutants in a normal run and not at a release.
      - The ``mutants`` item of a normal ``kdp_top`` run (``make
-       function-top`` in CI).
+       function-top`` in CI, run r35), and ``make test-sim-digits``, which shows
+       the bench failing on a broken digit decode.
    * - Q6
      - The top's tree lever was already spent: its tree was built of inverters
        and buffers in release 2.1.
@@ -582,7 +583,7 @@ is minor and the rest are moderate.
      - Naming the cells to the top's tree builder is counted in no budget and
        kept only to fix the builder's choice.
      - The top's tree power on release 2.1's placement with the cells named
-       (run r35).
+       (run r36).
    * - Q7
      - Lever 2 started from wrong figures: one register drives the broadcast
        word to all six tiles, with no group copies, and release 2.1's repair
@@ -590,4 +591,4 @@ is minor and the rest are moderate.
      - minor
      - The classes of long net are named as they are built, and release 2.1
        (run r31) is the baseline.
-     - The repeaters' count and power by class against run r31 in run r35.
+     - The repeaters' count and power by class against run r31 in run r36.

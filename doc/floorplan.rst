@@ -65,7 +65,7 @@ every later release keeps them.
      - 605.76 x 608.58 um, 368,653 um2
      - L inset by 10 um on every edge, 5,316,519 um2
    * - Starting utilization
-     - 53.67% (target 54%)
+     - 53.67% (target 54%); 48.07% in release 2.2
      - 52.14% (target 52%)
    * - Source
      - tile floorplan
@@ -94,6 +94,12 @@ rounds it up to 1,262 sites by 161 rows, so the core is 605.76 x 608.58 um and
 holds the cells at 53.67%. A margin of 12 sites and 2 rows on each side gives the
 die of 617.28 x 623.70 um. After scan insertion, repair and the clock tree the
 placed cells take 207,324 um2, 56.2% of the core (run r04).
+
+Release 2.2 keeps the outline. Its carry-save sums take the synthesized tile to
+12,277 cells and 967 registers in 163,119 um2, and after the scan swap the
+cells fill 48.07% of the core. The floorplan check therefore holds the starting
+utilization to at most 55% instead of to 54% +/- 1%, so that the frozen outline
+still gives the cells at least the room that it was sized for.
 
 The planned sizes were set from this first synthesis and replace the earlier
 estimates of 17,000 tile and 9,000 top cells. The sign-off limits plan 28,000
@@ -219,8 +225,17 @@ leaves aim at a slew of 110 ps at the slow corner rather than at the sharpest
 edges that the cells give, so that every clock pin stays under the 150 ps limit
 at every corner once routed. The tree builder keeps to buffers unless it is
 given the inverters, and a tree of buffers with leaves for sharp edges draws a
-third more (run r30). The table below is release 1.0's; run r31 gives the
+third more (run r30). The table below is release 1.0's; run r37 gives the
 present tree.
+
+The builder aims its slew at the register pins only, so a trunk net into the
+cells of a subtree can be slower. Once the tree is built, every clock net whose
+slew on estimated wires exceeds 130 ps at the slow corner gets the next
+stronger driver of the tree's own cells, in up to three rounds
+(``flow/common/clock_slew.tcl``). In release 2.2 this resized one inverter, at
+the root of a coefficient gate's subtree, which had driven its six leaves at
+161 ps. The routed tree then reads at most 107 ps at any clock pin, against the
+150 ps limit that every mode's constraints carry.
 
 .. list-table::
    :header-rows: 1
@@ -564,6 +579,20 @@ three steps (``flow/top/clock.tcl``).
    Liberty view at the slew that reaches the pin. The tiles' registers then sit
    at the top's mean arrival.
 
+The tree builder is given the same ten buffers and inverters as the tile's, so
+its choice of cells can't change with the netlist. After steps 1 and 2, every
+clock net's driver is sized up until its slew on estimated wires is under
+120 ps at the slow corner, 10 ps below the tile's aim because the routed and
+filled tree read up to 20 ps above the estimate here. A clock gate has one size
+only, so a gate over the aim gets a ``sg13g2_buf_4`` beside it. In release 2.2
+that was ``u_collector.u_gate5``, whose output had reached 158 ps.
+
+An SRAM clock pin whose input hold misses its margin at the fast corner is hung
+again from an earlier tree net, earlier by the shortfall scaled to the slow
+corner and within its inputs' setup slack. This replaced 72 hold buffers on the
+turn delay's write data in release 2.1, where the write port was hung one pad
+after its capture registers' mean arrival.
+
 .. list-table::
    :header-rows: 1
    :widths: 46 27 27
@@ -606,6 +635,38 @@ is 54 ps at the typical corner (run r17). Timed flat, with both netlists and the
 project's parasitics with the fill, the 8,273 registers of the whole block are
 reached from 1.751 to 2.131 ns at the slow corner, a skew of 0.380 ns, and from
 0.734 to 0.859 ns at the fast corner (run r17, ``check-clock-flat``).
+
+Long wires
+~~~~~~~~~~
+
+The top's long nets are buffered by a plan, in a stage of their own between
+global placement and the first repair (``flow/top/wires.tcl``). The classes are
+the broadcast word, which one register in ``kdp_bcast`` drives to all six
+tiles, the group registers of hold, taps, coefficient control and reset, the
+feeders' payload word and the DAC words. Placement's repeaters on these nets
+are removed, and each net is rebuilt as a rectilinear tree with
+``sg13g2_buf_4`` repeaters at a spacing derived from the routing layers'
+resistance and capacitance and the repeater's drive. The delay-optimal spacing
+is the square root of 2 t / (r c), with t the repeater's own delay (0.155 ns
+at the slow corner) and r and c the wire's resistance and capacitance per um.
+This gives 1,886 um on Metal4 and Metal5, and 1,204 um on Metal2 to Metal5.
+Where the slew at a wire's end would pass 0.45 ns, three quarters of the SRAM
+inputs' 0.595 ns limit, the spacing is shortened to 1,051 and 785 um. Every
+class had at least 0.83 ns of setup slack at placement, so none needed a
+larger repeater.
+
+The broadcast word changes at every advancing edge, so its capacitance is most
+of its power. It is routed on Metal4 and Metal5 at twice the normal spacing.
+At the normal spacing its wires ran side by side and read 0.151 fF/um, and at
+twice the spacing 0.099 fF/um over a route 13% longer. The planned trees are
+kept whole through the first repair, whose wire-length rule would otherwise
+cut them again, and are then released to the clock tree and timing repairs.
+
+The tap and payload registers load the stream word only at a configuration
+write, and their load multiplexers are moved to the stream word's source
+after global placement, with their strobe's last gates and the 30 payload
+registers, so that the word that changes every cycle no longer crosses the L to
+them. The tap registers stay beside their tiles, as the one-cycle paths need.
 
 Scan
 ~~~~
@@ -784,7 +845,12 @@ across the levels rest on flat timing (``check-flat-timing-shift``). The top's
 scan enable tree and the tile's reset tree are kept whole against the repairs,
 because repairs in mission mode, where scan enable is held low, once strung their
 leaf buffers in series. The top's final stage repairs hold on the extracted wires
-in up to three rounds while any scene has less than 0.1 ns of hold margin.
+in up to three rounds while any scene has less than 0.03 ns of hold margin. The
+SRAM inputs need 0.1 ns, which their clock pins get as extra hold uncertainty in
+the flow's own sessions, not in the written constraints. In release 2.1 the
+0.1 ns margin held at every endpoint, and the last round put 203 hold buffers on
+the DAC words, every one of which already met hold by 0.075 ns. The extracted
+wires of the flow time hold within 5 ps of sign-off.
 
 After the hold repair at the tile's clock tree stage and at the top's clock
 stage, a power recovery step gives the slack that remains to smaller cells, in
