@@ -438,6 +438,17 @@ and area the placed standard-cell area.
      - -
      - -
      - -
+   * - r36_levers
+     - both
+     - release 2.2's levers against release 2.1 and left out one at a time,
+       sign-off power of each routed top; the tile 3.43 mW and the top's
+       levers 0.35, 0.44 and 0.29 mW at the workload
+     - +0.649 top
+     - 0
+     - +0.035 top
+     - -
+     - -
+     - -
 
 Rows r06a to r06i are the top's earlier sign-off runs that the record of run r06
 sums up, in the order in which it lists their failures, with r06d and r06h the
