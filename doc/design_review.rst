@@ -539,7 +539,7 @@ is minor and the rest are moderate.
        listed as pending until it passes. Every tile lever is judged on the
        heaviest tile too.
      - ``make power-own`` in ``make signoff``, with ``make test-power-own`` in
-       CI, and the per-tile tables of runs r33 and r35.
+       CI, and the per-tile tables of runs r33 and r36.
    * - Q3
      - The clock slew check read only register and macro clock pins, in the
        functional mode, against a fixed 0.150 ns, so a slow trunk net into a
@@ -581,8 +581,8 @@ is minor and the rest are moderate.
      - moderate
      - Naming the cells to the top's tree builder is counted in no budget and
        kept only to fix the builder's choice.
-     - The top's tree power on release 2.1's placement with the cells named
-       (run r35).
+     - The top's tree power on release 2.2's placement with and without the
+       cells named (run r36).
    * - Q7
      - Lever 2 started from wrong figures: one register drives the broadcast
        word to all six tiles, with no group copies, and release 2.1's repair
@@ -590,4 +590,4 @@ is minor and the rest are moderate.
      - minor
      - The classes of long net are named as they are built, and release 2.1
        (run r31) is the baseline.
-     - The repeaters' count and power by class against run r31 in run r35.
+     - The repeaters' count and power by class against run r31 in run r36.
