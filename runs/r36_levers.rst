@@ -219,8 +219,57 @@ The three savings add up to 1.078 mW on the workload, against 0.889 mW between
 release 2.1's top and the candidate's. The clock drivers sized for 120 ps
 (commit 6ac9937, a slew fix) cost 0.155 mW when they went in, which leaves
 0.034 mW between the sum and the difference. Each saving is near the 0.3 mW of
-layout noise that run r30 measured, so the tables below give each lever's
-saving where it is made.
+layout noise that run r30 measured, so each is split below into the classes
+of cell that carry it, and what is left is 0.05 to 0.10 mW in every variant.
+The tables after it give the parts and classes themselves.
+
+.. list-table:: Where each saving is made (mW)
+   :header-rows: 1
+
+   * - Variant
+     - Cells
+     - Workload
+     - Streaming
+   * - (a)
+     - broadcast repeaters
+     - 0.222
+     - 0.271
+   * - (a)
+     - other repeaters
+     - 0.051
+     - 0.065
+   * - (a)
+     - the rest
+     - 0.073
+     - 0.072
+   * - (b)
+     - the stream receiver's repeaters
+     - 0.299
+     - 0.297
+   * - (b)
+     - hold buffers
+     - 0.053
+     - 0.069
+   * - (b)
+     - the rest
+     - 0.090
+     - 0.101
+   * - (c)
+     - hold buffers
+     - 0.124
+     - 0.129
+   * - (c)
+     - clock tree
+     - 0.063
+     - 0.063
+   * - (c)
+     - DAC word repeaters
+     - 0.050
+     - 0.061
+   * - (c)
+     - the rest
+     - 0.053
+     - 0.048
 
 .. list-table:: The top's own power by part at the workload (mW)
    :header-rows: 1
