@@ -449,6 +449,15 @@ and area the placed standard-cell area.
      - -
      - -
      - -
+   * - r37_record
+     - both
+     - release 2.2 with ``--record`` at both grades; 30 of 30 steps
+     - +0.345 tile, +0.649 top
+     - 0
+     - +0.048 tile, +0.035 top
+     - 0
+     - 0
+     - 190,476 tile, 119,669 top
 
 Rows r06a to r06i are the top's earlier sign-off runs that the record of run r06
 sums up, in the order in which it lists their failures, with r06d and r06h the

@@ -12,7 +12,7 @@ ring, and 150 MHz for a ring whose revolution is 256 cycles of 150 MHz (1.707 us
 
 ![kdp_top layout](doc/images/kdp_top.png)
 
-The picture shows the routed top of release 2.1 (run r31), with the six tiles,
+The picture shows the routed top of release 2.2 (run r37), with the six tiles,
 the seven SRAMs and the empty notch; the fill is left out of the picture, and
 the tiles show their obstructions on Metal5.
 
