@@ -234,7 +234,8 @@ slew on estimated wires exceeds 130 ps at the slow corner gets the next
 stronger driver of the tree's own cells, in up to three rounds
 (``flow/common/clock_slew.tcl``). In release 2.2 this resized one inverter, at
 the root of a coefficient gate's subtree, which had driven its six leaves at
-161 ps. The routed tree then reads at most 107 ps at any clock pin, against the
+161 ps. The routed tree then reads at most 134 ps at any pin of its clock
+network and 107 ps at the registers, against the
 150 ps limit that every mode's constraints carry.
 
 .. list-table::

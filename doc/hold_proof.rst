@@ -362,8 +362,7 @@ equivalence check, or an argument.
    * - 10
      - The final netlists of both levels behave as the RTL, so the requirement
        carries over to them.
-     - The sign-off command's equivalence check, whose multiplier compare points
-       rest on random cycles (see the README).
+     - The sign-off command's equivalence check (``equiv`` and ``rtl``).
 
 Comparison testbench
 ~~~~~~~~~~~~~~~~~~~~

@@ -50,6 +50,49 @@ The sign-off configurations ``kdp_tile`` and ``kdp_top`` judge the layouts at
 150 MHz. ``make signoff`` runs all four.
 
 
+Changes against release 2.1
+---------------------------
+
+Release 2.2 is a new mask set with the function, ports, pins, outline, supply
+pins, macro places, pipeline depth and ``EQ_TAPS`` of release 2.1. Its tiles
+form each sum of products in carry-save form, which takes a quarter of a tile's
+power at both grades. What the chip sees changes as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 2.1
+     - Release 2.2
+   * - power at the workload, 150 MHz, sign-off figure
+     - 149.4 mW
+     - 128.0 mW
+   * - power at the workload, 150 MHz, each tile at its own activity
+     - 153.8 mW
+     - 132.2 mW
+   * - power at the workload, 135 MHz, sign-off figure
+     - 134.5 mW
+     - 115.2 mW
+   * - clock insertion delay at the registers, slow corner, flat with fill
+     - 1.88 to 2.17 ns
+     - 1.61 to 1.96 ns
+   * - slowest clock edge at any pin of the clock network, slow corner
+     - 207.8 ps (run r34)
+     - 133.7 ps
+   * - static drop inside the block, both levels, 150 MHz
+     - 0.621% on ``VDD``
+     - 0.527% on ``VDD``
+   * - hand-off views and layout digests
+     - ``runs/release_2.1.sha256``
+     - ``runs/release_2.2.sha256``, held by ``check-release``
+
+Ports, latency (15 cycles), programming and the port budgets in ns stay as they
+were, cycle for cycle. The constraints now carry the 150 ps clock slew limit as
+``set_max_transition -clock_path``, which the chip's timing should keep. The
+timing models are new and must replace release 2.1's.
+
+
 Changes against release 2.0
 ---------------------------
 
@@ -242,79 +285,100 @@ corner and without the fill. Glitches and the fill's capacitance are not in the
 figure. The workload holds 1,581 of its 8,999 cycles, nearly all of them while
 the first coefficients load, so the block draws more in steady streaming, which
 ``make power-stream`` measures on a window of 3,000 advancing cycles with the
-same method.
+same method. The sign-off figure counts every tile at the activity of
+``u_tile0``, the lightest tile, and ``make power-own`` also holds each tile at
+its own activity, and the block counted that way, to the goals of 16.8 mW and
+144 mW at 150 MHz.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Grade
-     - Workload, 2.0
      - Workload, 2.1
-     - Streaming, 2.0
+     - Workload, 2.2
      - Streaming, 2.1
-   * - one tile
+     - Streaming, 2.2
+   * - one tile, ``u_tile0``'s activity
      - 135 MHz
-     - 17.0 mW
      - 15.8 mW
-     - 20.4 mW
+     - 12.7 mW
      - 19.0 mW
-   * - one tile
+     - 15.3 mW
+   * - one tile, ``u_tile0``'s activity
      - 150 MHz
-     - 18.9 mW
      - 17.6 mW
-     - 22.7 mW
+     - 14.2 mW
      - 21.1 mW
-   * - the block, six tiles and seven SRAMs included
-     - 135 MHz
-     - 146.3 mW
-     - 134.5 mW
-     - 173.3 mW
-     - 159.8 mW
-   * - the block, six tiles and seven SRAMs included
+     - 17.0 mW
+   * - heaviest tile at its own activity (``u_tile1``)
      - 150 MHz
-     - 162.6 mW
+     - 18.7 mW
+     - 15.2 mW
+     - 22.4 mW
+     - 18.3 mW
+   * - the block, sign-off figure
+     - 135 MHz
+     - 134.5 mW
+     - 115.2 mW
+     - 159.8 mW
+     - 136.7 mW
+   * - the block, sign-off figure
+     - 150 MHz
      - 149.4 mW
-     - 192.6 mW
+     - 128.0 mW
      - 177.5 mW
+     - 151.9 mW
+   * - the block, each tile at its own activity
+     - 135 MHz
+     - 138.4 mW
+     - 118.9 mW
+     - 164.3 mW
+     - 141.1 mW
+   * - the block, each tile at its own activity
+     - 150 MHz
+     - 153.8 mW
+     - 132.2 mW
+     - 182.5 mW
+     - 156.8 mW
 
-The block's figures count every tile at the activity of ``u_tile0``, as the
-sign-off command does. Each tile at its own activity, the block draws 153.8 mW
-at the workload and 182.5 mW in streaming at 150 MHz. At 150 MHz the block's
-149.4 mW is made up as follows (``make power-split``, runs r29 and r31).
+At 150 MHz the block's sign-off figure is made up as follows (``make
+power-split``, runs r31 and r37).
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Release 2.0
      - Release 2.1
+     - Release 2.2
    * - six tiles
-     - 113.6 mW
      - 105.5 mW
+     - 84.9 mW
    * - SRAMs
-     - 28.5 mW
+     - 27.6 mW
      - 27.6 mW
    * - top's flip-flops
-     - 9.3 mW
      - 9.0 mW
+     - 8.9 mW
    * - top's repair buffers, mostly on the long wires
-     - 5.7 mW
      - 2.5 mW
+     - 2.0 mW
    * - top's clock tree, with the SRAM clock buffers and pads
-     - 3.9 mW
      - 3.6 mW
+     - 3.5 mW
    * - top's hold buffers
-     - 0.6 mW
      - 0.4 mW
+     - 0.3 mW
    * - top's other cells, fill and decaps
      - 0.9 mW
      - 0.9 mW
 
-Within a tile at 150 MHz, 9.5 mW is in the flip-flops, 2.3 mW in the clock
-tree (3.2 mW in release 2.0) and 5.8 mW in the logic and buffers. The grades
-differ only in the clock, so the power scales with it. The static drop at
-150 MHz is 0.621% on ``VDD`` and 0.516% on ``VSS`` for both levels together.
+Within a tile at 150 MHz, 6.7 mW is in the flip-flops (9.5 mW in release 2.1),
+1.9 mW in the clock tree (2.3 mW) and 5.6 mW in the logic and buffers
+(5.8 mW). The tiles differ only in their activity, almost all of it in the
+equalizer. The grades differ only in the clock, so the power scales with it.
+The static drop at 150 MHz is 0.527% on ``VDD`` and 0.434% on ``VSS`` for both
+levels together.
 
 Antennas
 --------
@@ -552,9 +616,7 @@ Not checked
 - The stricter antenna deck holds every gate to the limits without a diode, so
   the kit's diode-dependent limits are not applied. The chip's wire into a pin
   is covered only through the abstract's antenna figures.
-- The equivalence of the final netlists with the RTL rests on random cycles for
-  the multiplier compare points that the proof did not close.
-- The hold property is proved with the multipliers as free values, and checked
+- The hold property is proved with the compressor trees' outputs as free values, and checked
   with the real ones in simulation (the Keid-KDP hold proof, section Open
   steps).
 - Glitch power is not in the sign-off command's power figure, which comes from

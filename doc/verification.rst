@@ -342,7 +342,7 @@ Both runs count for coverage and mutants in a normal sign-off run and not at a
 release, since the bench is an extra bench of the top's configuration.
 ``make sim-digits`` runs them in the four-state simulator. ``make
 test-sim-digits`` applies ``tests/cases/digits/plus_two_digit_one.patch``, which
-reads the +2 of digit 1 as zero in every multiplier, to a copy of the RTL and
+reads the +2 of digit 1 as zero in every product, to a copy of the RTL and
 fails unless both runs fail on DAC samples that differ from the model.
 
 Figures
@@ -666,15 +666,35 @@ crash or a run past its time limit fails a check.
        take ``rst_n`` from the top's one synchronizer: six faults,
        ``u_tile0/rst_n comes from u_reset_sync._01_ through logic`` and the
        like for the other tiles.
-   * - ``multipliers``, with ``multipliers-fail``
-     - ``kdp_tile_multiplier`` at 8x8 and 10x10 against the simulator's own
-       product over every operand pair, 2^16 and 2^20, in the four-state
-       simulator (``tb/kdp_tile_multiplier_tb.sv``). Both are steps of ``make
-       ci``, because the equivalence checks hold a netlist only to the RTL.
-     - No wrong or unknown product, and every pair of each width counted.
-     - ``tests/cases/multiplier/digit_minus_two.patch``, in which the last digit
-       reads -2 as zero: 8,160 wrong products at 8x8 and 130,944 at 10x10, the
-       first of them -512 times -512.
+   * - ``products``, with ``products-fail``
+     - Each product's Booth rows and constant share (``kdp_tile_booth``) at
+       8x8 bits for an 18-bit sum and 10x10 bits for a 22-bit sum, against the
+       simulator's own product sign-extended to the sum's width, over every
+       operand pair (2^16 and 2^20), and the same product alone through the
+       sum's tree (``tb/kdp_tile_booth_tb.sv``). Both are steps of ``make ci``,
+       because the equivalence checks hold a netlist only to the RTL.
+     - No wrong or unknown sum, and every pair of each width counted.
+     - ``tests/cases/products``: a digit decode that reads -2 as zero (8,160
+       wrong pairs at 8x8, 130,944 at 10x10), a constant share formed for one
+       product's width (every pair wrong by 2^16 or 2^20), and a tree that drops
+       a carry.
+   * - ``sim-tile-taps``, with ``sim-tile-taps-fail``
+     - The tile built at ``EQ_TAPS`` 2 and 3, with an idle stream of all-zero
+       slices (``tb/kdp_tile_idle_tb.sv``, 2,996 words) and the tile
+       testbench's five runs, against the model at the same tap count. The
+       locked tile, bench and model are copied into the build folder with the
+       tap count changed.
+     - Every sample equal to the model's, and every idle sample zero.
+     - The constant row formed for one product's width: every run fails, and
+       the idle stream gives -512 on 2,986 of 2,996 words at both counts.
+   * - ``proof-trees``, with ``proof-trees-fail``
+     - The compressor tree proof of every sum of products at ``EQ_TAPS`` 2, 3
+       and 4 and the checks of their constant rows (Keid-KDP compressor tree
+       proof).
+     - Every task proved; an undecided or timed-out task fails.
+     - ``tests/cases/trees``: a dropped carry and a bit in the wrong column
+       fail every tree task, a constant row of one product's share fails every
+       row task, and shares of one product's width fail at ``EQ_TAPS`` 2 and 3.
    * - ``power-split``
      - Each sign-off run's power per instance (typical corner, workload),
        summed by part (flip-flops, clock tree, clock gates, hold, repair and
