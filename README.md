@@ -18,177 +18,177 @@ the tiles show their obstructions on Metal5.
 
 ## Status
 
-Release 2.1 recovers power at the 150 MHz grade with the function, ports,
-outline, macros and pins of release 2.0. It is commit 9d72e66, which records
-run r31 (`--record` at both grades on the layouts of commit fc63a3c). In run
-r31:
+Release 2.2 holds every tile at its own activity to the 150 MHz power goal,
+with the function, ports, outline, macros, pins, pipeline depth and `EQ_TAPS`
+of release 2.1. It is commit 6f4c07c, which records run r37 (`--record` at both
+grades). In run r37:
 
 - `kdp_tile`, `kdp_tile_150`, `kdp_top` and `kdp_top_150`: SIGNOFF PASS on the
   same layouts (28, 28, 30 and 30 checks passed), with the locked power goals
-  of the 150 MHz grade met: 17.586 of 17.6 mW a tile and 149.445 of 152 mW for
+  of the 150 MHz grade met: 14.158 of 16.8 mW a tile and 127.985 of 144 mW for
   the block at the workload.
-- Every project check and deck passed at 150 MHz, and flat timing at 135 MHz,
-  except `fill-effect`, whose reader did not take the clock checks' new slew
-  column; mended, it passed on the same build (run r31).
+- The project's power check at each tile's own activity passed: the heaviest
+  tile, `u_tile1`, draws 15.223 mW and the block counted that way 132.150 mW.
+- Every project check and deck passed at 150 MHz, and flat timing at 135 MHz:
+  30 of 30 steps of `make signoff`.
 
-Run r32 was `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
-commit 9d72e66, with an empty build folder and the locked limits beside it.
-The rebuilt layouts equalled the committed digests byte for byte, and all 30
-steps passed in 76 minutes: SIGNOFF PASS for `kdp_tile` and `kdp_tile_150`
-(29 checks each) and for `kdp_top` and `kdp_top_150` (31 each), every project
-check, every deck and the power tables. The commits after 9d72e66 change only
-the README, the run records and one broken variant's patch (commit 7551ad2),
-which CI on the release commit had refused for applying with an offset.
+Run r38 is `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
+commit 6f4c07c, with an empty build folder and the locked limits beside it
+(see runs/r38_release.rst for its result).
 
-Release 2.0 is commit b4ba02d and builds from it with `make signoff`, judged
+Release 2.1 is commit 9d72e66 and builds from it with `make signoff`, judged
 against the locked limits of its time. Under the present limits its layouts
-fail the two power goals (18.93 and 162.55 mW, run r27). Releases 1.2
-(commit 5fbf02c) and 1.3 (commit 48fcbbc) build from their commits in the same
-way.
+fail both power goals (17.586 and 149.445 mW, run r31). Releases 2.0
+(commit b4ba02d), 1.2 (commit 5fbf02c) and 1.3 (commit 48fcbbc) build from
+their commits in the same way.
 
-Release 2.1 is a new mask set. Against release 2.0 it
+Release 2.2 is a new mask set. Against release 2.1 it
 
-- builds the tile's clock tree of inverters and buffers, with its leaves aimed
-  at 110 ps at the slow corner under the 150 ps clock-pin limit, and gives the
-  top's tree the same limit;
-- builds the tile's products with a radix-4 Booth multiplier and a Dadda tree
-  of its own, each product registered in the same stage as before, and shows
-  each width equal to the plain product over every operand pair in CI;
-- recovers power after the hold repair, as a step of its own at the tile's
-  clock tree stage and the top's clock stage, in both modes, with the
-  hand-built SRAM clock buffers and pads, tile clock pads and scan-enable and
-  reset trees kept out of it;
-- loads each tile group's tap fields only at a tap write to one of its tiles,
-  and the feeders' payload word only at an address or data write, so the long
-  wires to the tiles and the feeders stay still while the stream flows.
+- sums the products of each matrix sample row and each equalizer phase in one
+  carry-save tree, registers its sum and carry rows at the sum's width in place
+  of the product registers (320 registers a tile, from 576), and forms the
+  Booth sign-extension constants for the sum's width;
+- sizes up the drivers of clock nets whose slew is over the aim at the slow
+  corner, in the tile and in the top, so that every pin of the clock network
+  meets the 150 ps limit that every mode's constraints now carry;
+- buffers the top's long nets by a plan after global placement, with the
+  broadcast word on Metal4 and Metal5 at twice the spacing, and moves the load
+  multiplexers of the still registers to the stream word's source;
+- repairs hold in the top to 0.03 ns, with the SRAM inputs' 0.1 ns kept at
+  their clock pins alone, and hangs an SRAM clock pin earlier where its inputs
+  need it;
+- names the top's tree cells to the tree builder, as the tile's flow does.
 
-Every port is cycle-for-cycle as in release 2.0: the locked testbenches pass
+Every port is cycle-for-cycle as in release 2.1: the locked testbenches pass
 unchanged, with a latency of 15 cycles and 24 samples per advancing cycle.
 
 ## Targets and results
 
-Figures are from run r31 (`--record`) on the layouts of commit fc63a3c, and
-run r32 rebuilt the same layouts and gave the same figures. The
+Figures are from run r37 (`--record`) on the layouts of commit 6f4c07c. The
 sign-off command's timing and power leave the fill out, since its extraction
 does not read it; the flat timing rows are the project's own extraction with
 the fill.
 
 | Target | Limit | `kdp_tile` | `kdp_top` |
 | --- | --- | --- | --- |
-| clock, 150 MHz grade (slow, 1.08 V, 125 C, 5% OCV, 220 ps) | 6.666 ns | setup slack +0.457 ns | setup slack +0.444 ns |
-| clock, 135 MHz grade, same layouts | 7.407 ns | setup slack +1.198 ns | setup slack +1.185 ns |
-| hold (slow and fast, 50 ps) | no negative slack | +0.187 / +0.052 ns | +0.387 / +0.124 ns |
-| scan shift and capture at the shift clock, recovery and removal of `rst_n` | 20.0 ns | setup +3.125 ns | setup +4.871 ns |
-| flat timing across both levels, with fill, 150 / 135 MHz | no negative slack | | setup +0.402 / +1.143 ns, hold +0.063 ns |
-| flat timing in the shift mode, with fill | no negative slack | | setup +2.587 ns |
-| `hold_q`, taps, coefficient control and reset into every tile, flat with fill at 6.666 ns | one cycle | | setup +1.945 ns, hold +0.372 ns |
+| clock, 150 MHz grade (slow, 1.08 V, 125 C, 5% OCV, 220 ps) | 6.666 ns | setup slack +0.345 ns | setup slack +0.649 ns |
+| clock, 135 MHz grade, same layouts | 7.407 ns | setup slack +1.086 ns | setup slack +1.275 ns |
+| hold (slow and fast, 50 ps) | no negative slack | +0.207 / +0.048 ns | +0.195 / +0.035 ns |
+| scan shift and capture at the shift clock, recovery and removal of `rst_n` | 20.0 ns | setup +3.199 ns | setup +4.113 ns |
+| flat timing across both levels, with fill, 150 / 135 MHz | no negative slack | | setup +0.287 / +1.028 ns, hold +0.053 ns |
+| flat timing in the shift mode, with fill | no negative slack | | setup +2.056 ns |
+| `hold_q`, taps, coefficient control and reset into every tile, flat with fill at 6.666 ns | one cycle | | setup +2.495 ns, hold +0.346 ns |
 | slice input, control input, DAC output budgets | 2.96, 4.07, 2.59 ns | | met in both grades (sign-off `sdc`, `slack`) |
-| power at the workload, 150 MHz (typical, goal) | 17.6 mW a tile, 152 mW the block | 17.586 mW | 149.445 mW, tiles and SRAMs included |
-| power at the workload, 135 MHz (typical) | | 15.827 mW | 134.510 mW |
-| power in steady streaming, 150 / 135 MHz (`make power-stream`) | | 21.119 / 19.006 mW | 177.524 / 159.780 mW |
-| clock-pin slew, slow / fast corner | 150 ps | 97 / 40 ps | 97 / 40 ps (flat) |
-| clock insertion and skew (slow), with fill | | 1.19 to 1.25 ns, 62 ps | 1.88 to 2.17 ns, 288 ps (flat) |
-| notch | 30% of the bounding rectangle | | 30.0000% |
-| outline (goal) | 384,900 to 385,100 um2; 7,773,000 to 7,775,700 um2 | 384,998 um2 | 7,774,357 um2 |
-| static IR drop, power at 150 MHz | 3% (1.8% tile, 1.2% top) | 0.114% | 0.508% |
-| static drop, both levels together, 150 MHz | 3% | | VDD 0.621%, VSS 0.516% |
+| power at the workload, 150 MHz (typical, goal) | 16.8 mW a tile, 144 mW the block | 14.158 mW | 127.985 mW, tiles and SRAMs included |
+| power at each tile's own activity, 150 MHz (`make power-own`) | 16.8 mW a tile, 144 mW the block | 14.159 to 15.223 mW | 132.150 mW |
+| power at the workload, 135 MHz (typical) | | 12.742 mW | 115.197 mW |
+| power in steady streaming, 150 / 135 MHz (`make power-stream`) | | 17.023 / 15.320 mW | 151.917 / 136.735 mW |
+| clock slew at every pin of the clock network, both modes, slow / fast | 150 ps | 134 / 61 ps | 134 / 72 ps (flat) |
+| clock insertion and skew (slow), with fill | tile's must not grow | 1.10 to 1.22 ns, 123 ps | 1.61 to 1.96 ns, 346 ps (flat) |
+| static drop, both levels together, 150 MHz | 3% | | VDD 0.527%, VSS 0.434% |
 | density, project deck | kit's minima and maxima | met on every layer | met over the L |
 | stricter antenna deck | no marker | 0 | 0 |
-| worst antenna ratio, stricter deck | under 200 | 178.3 | 196.3 (Metal3, in the top) |
-| timing models against flat timing, three corners, edges of 0.03 to 0.4 ns and loads of 5 to 80 fF | 10 ps or 2% | | 5.5 ps worst of 11,754 |
+| worst antenna ratio, stricter deck | under 200 | 156.3 | 198.0 (Metal4, in the top) |
+| timing models against flat timing, three corners | 10 ps or 2% | | 7.2 ps worst of 11,754 |
 | latency, slice port to DAC port less D | at most 17 cycles | | 15 cycles (bench), both grades |
 | samples per advancing cycle | 24 | | 24 (bench), both grades |
-| DRC (kit deck, main and extra rules, density in the tile), LVS, router violations | none | none; LVS pass; 0 | none; LVS pass; 0 |
+| DRC, LVS, router violations | none | none; LVS pass; 0 | none; LVS pass; 0 |
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 100% |
-| mutants caught, all and control | 85%, 70% | 100%, 100% | 96.7%, 100% |
-| spare cells (floorplan checks) | about 2% tile, 5% top | 13 groups, 2.07% | 18 groups, 5.22% |
-| cells | planned 28,000 tile, 4,100 top | 13,553 synthesized, 14,945 placed | 2,322 synthesized, 7,234 placed |
+| mutants caught, all and control, normal run (design file alone) | 85%, 70% | 100% (96.7%), 100% | 100% (96.7%), 100% |
+| spare cells (floorplan checks) | about 2% tile, 5% top | 11 groups, 1.99% | 17 groups, 5.14% |
+| starting utilization in the frozen outline | 54% tile, 52% top | 48.07% | 52% (unchanged outline) |
+| cells | planned 28,000 tile, 4,100 top | 12,277 synthesized, 13,527 placed | 2,322 synthesized, 6,756 placed |
 
-Power by part at 150 MHz, at the workload, in mW (`make power-split`, runs r29
-and r31):
+Power by part at 150 MHz, at the workload, in mW (`make power-split` and
+`make power-own`, runs r31 and r37):
 
-| Part | Release 2.0 | Release 2.1 |
+| Part | Release 2.1 | Release 2.2 |
 | --- | --- | --- |
-| tile: flip-flops | 9.494 | 9.480 |
-| tile: clock tree | 3.150 | 2.332 |
-| tile: other logic | 5.151 | 4.870 |
-| tile: repair, hold and port buffers, clock gates | 1.135 | 0.904 |
-| one tile | 18.931 | 17.586 |
-| top: SRAMs | 28.546 | 27.559 |
-| top: flip-flops | 9.254 | 8.968 |
-| top: repair buffers | 5.703 | 2.462 |
-| top: clock tree, SRAM clock buffers and pads included | 3.949 | 3.618 |
-| top: hold buffers | 0.594 | 0.409 |
-| top: port buffers, clock gates, other logic, fill | 0.921 | 0.910 |
-| top's own cells and SRAMs | 48.968 | 43.926 |
-| block, six tiles at the tile run | 162.551 | 149.445 |
-| block in steady streaming | 192.599 | 177.524 |
+| tile: flip-flops | 9.480 | 6.654 |
+| tile: clock tree | 2.332 | 1.854 |
+| tile: other logic | 4.870 | 4.561 |
+| tile: repair, hold and port buffers, clock gates | 0.904 | 1.089 |
+| one tile, `u_tile0`'s activity | 17.586 | 14.158 |
+| top: SRAMs | 27.559 | 27.559 |
+| top: flip-flops | 8.968 | 8.873 |
+| top: repair buffers | 2.462 | 1.951 |
+| top: clock tree, SRAM clock buffers and pads included | 3.618 | 3.501 |
+| top: hold buffers | 0.409 | 0.284 |
+| top: port buffers, clock gates, other logic, fill | 0.910 | 0.867 |
+| top's own cells and SRAMs | 43.926 | 43.037 |
+| block, six tiles at `u_tile0`'s activity | 149.445 | 127.985 |
+| block, each tile at its own activity | 153.795 | 132.150 |
+| block in steady streaming, each tile at its own | 182.545 | 156.788 |
 
-Each lever's saving at 150 MHz, with that lever left out of the release's
-commit, at the workload and in steady streaming, in mW (run r30):
+Each tile at its own activity at 150 MHz, in mW (`make power-own`, runs r33
+and r37):
 
-| Lever | Tile, workload | Tile, streaming | Top's own, workload | Top's own, streaming |
+| Tile | Workload, 2.1 | Workload, 2.2 | Streaming, 2.1 | Streaming, 2.2 |
 | --- | --- | --- | --- | --- |
-| clock trees for the slew limit | 0.836 | 1.007 | -0.105 | -0.125 |
-| Booth multipliers and Dadda trees | 0.275 | 0.337 | 0.293 (noise) | 0.254 (noise) |
-| power recovery after hold | 0.037 | 0.045 | 0.963 | 1.016 |
-| still tap fields and payload word | 0.174 | 0.173 | 3.734 | 4.300 |
+| `u_tile0` | 17.587 | 14.159 | 21.119 | 17.023 |
+| `u_tile1` | 18.652 | 15.223 | 22.407 | 18.312 |
+| `u_tile2` | 18.047 | 14.444 | 21.658 | 17.362 |
+| `u_tile3` | 18.566 | 15.124 | 22.296 | 18.193 |
+| `u_tile4` | 18.529 | 15.161 | 22.249 | 18.232 |
+| `u_tile5` | 18.332 | 14.887 | 22.005 | 17.888 |
 
-The figure is the sign-off
-command's: activity from the zero-delay run of the locked workload, typical
-corner, without the fill, so neither glitches nor the fill's capacitance is in
-it, and no lever is credited with them.
+Each lever's saving at 150 MHz, in mW (run r36). The tile lever is release 2.1's
+tile against release 2.2's; each top lever is left out of release 2.2 alone.
 
-Changes against release 2.0 (run r27 and this release's run r31):
-
-| Figure | Release 2.0 | Release 2.1 |
+| Lever | Workload | Streaming |
 | --- | --- | --- |
-| tile setup slack at 6.666 ns | +0.274 ns | +0.457 ns |
-| top setup slack at 6.666 ns | +0.462 ns | +0.444 ns |
-| flat setup with fill at 6.666 ns, flat hold | +0.211 ns, +0.102 ns | +0.402 ns, +0.063 ns |
-| one-cycle paths into the tiles, flat with fill | +2.234 ns | +1.945 ns |
-| tile insertion delay, slow, with fill | 1.50 to 1.60 ns | 1.19 to 1.25 ns |
-| fill's largest change of a port figure | 299 ps | 434 ps |
-| static drop, both levels | 0.751% | 0.621% |
-| top placed cells, cell area | 7,841, 140,885 um2 | 7,234, 122,704 um2 |
-| worst antenna ratio in the top | 199.7 | 196.3 |
+| carry-save sums, `u_tile0` / `u_tile1` | 3.428 / 3.429 | 4.096 / 4.095 |
+| top: planned long wires | 0.346 | 0.408 |
+| top: load multiplexers at the stream word's source | 0.442 | 0.467 |
+| top: hold at its cause | 0.290 | 0.301 |
+| top: tree cells named to the builder | 0.000 | 0.000 |
+
+The figure is the sign-off command's: activity from the zero-delay run of the
+locked workload, typical corner, without the fill, so neither glitches nor the
+fill's capacitance is in it, and no lever is credited with them. Each top
+lever's saving is about the size of the 0.3 mW that layouts differ by, and run
+r36 splits it by the cells that carry it.
 
 Open and weak points:
 
-- The power goals are met on the sign-off command's figure, which counts all
-  six tiles at `u_tile0`'s activity. Each tile at its own activity draws
-  17.59 to 18.65 mW, and the block 153.80 mW at the workload at 150 MHz, over
-  the 152 mW goal (`make power-stream`, run r31). The tile's margin on its
-  goal is 14 uW.
-- The long wires across the L are buffered by the repairs and sized down by
-  the recovery, not by a plan of repeater size and spacing for each class of
-  net. Their repeaters draw 2.46 mW at 150 MHz, half of it on the broadcast
-  data to the tiles (run r30).
-- The top's tree builder is not given its cells, so whether it builds
-  inverters depends on the netlist, and the top's tree lever saves nothing
-  beyond the layouts' noise of about 0.3 mW (run r30).
-- Hold is repaired by buffers where it fails: 504 in the top, 210 of them on
-  the DAC word outputs and 72 on the turn delay's write data. No class of path
-  was changed at its cause to need fewer.
-- The new multipliers save 0.28 mW a tile, not the 0.5 mW planned, since
-  synthesis already built the plain products as radix-4 Booth multipliers;
-  they are 2.7% larger in area and lengthen the tile's insertion delay by
-  0.09 ns (run r30).
-- At release 2.1 one mutant in the top's run survived (96.7%): a stuck-at in
-  the +2 decode of Booth digit 1 of `u_tile1`'s equalizer tap 3, which the main
-  testbench never drives in that tile. The top's digit bench, an extra bench
-  that gives every Booth digit value at every position of every product in
-  every tile, now catches it, and the top catches 30 of 30 in a normal run
-  (run r35). At a release the command counts the design file's runs alone,
-  which still catch 29 of 30.
-- The fill moves a port figure by up to 434 ps (299 ps in release 2.0) and the
-  flat clock insertion by up to 77 ps, counted with the fill as grounded
-  metal, which overstates its coupling (`make fill-effect`, run r31).
+- The tile's cells fill 48.07% of its frozen outline after the scan swap, under
+  the 54% that the requirements set as the starting utilization, because the
+  outline must stay while the carry-save sums take 20,500 um2 out of the
+  tile. The floorplan check holds the utilization to at most 55%.
+- Hold at its cause is reached only in part. 147 hold buffers (0.163 mW) sit
+  on the DAC words, placed by the top's route stage, which times the DAC
+  outputs' hold against another reference register than sign-off does and sees
+  0.005 ns where sign-off finds 0.166 ns (run r36). 72 remain on the turn
+  delay's write data.
+- The top's hold margins are thinner: +0.035 ns at sign-off (+0.124 ns in
+  release 2.1) and +0.053 ns flat, since the repair aims at 0.03 ns.
+- The top's long nets use one repeater size (`sg13g2_buf_4`); the classes'
+  slack is read but does not choose the size. The top's other long nets and its
+  reset tree are not planned.
+- Sizing the top's clock drivers undid some of the tree builder's balance: the
+  flat skew at the slow corner is 346 ps (288 ps in release 2.1), and the tile's
+  own 123 ps (62 ps), while both trees meet the slew limit.
+- The stricter antenna deck's worst ratio in the top is 198.0 of 200.
+- The fill moves a port figure by up to 384 ps and the flat clock insertion by
+  up to 38 ps, counted with the fill as grounded metal, which overstates its
+  coupling (`make fill-effect`, run r37).
 - tool: the sign-off command's extraction leaves the fill out, whatever the
   database holds, so its timing and power figures are without fill. The
   project's own extraction with the fill stands in for the flat timing, the
   timing models and the hand-off SPEF; the command fails no item for it, so no
   pending row is listed.
+- The compressor tree proof goes column by column and stage by stage, since no
+  solver closed a whole tree; it reads the tree's own plan and fails, never
+  passes, if the tree is reshaped. The checks of the constant rows are decided
+  by constant folding, and the proofs are of the RTL, with the netlists held to
+  it by the equivalence checks.
+- The top's digit bench counts for the mutants in a normal run only; at a
+  release the design file's runs alone give 96.7% in the top. A digit of +2
+  can't occur at the lowest position, and the bench's multiplicands are
+  multiples of 16 or 256.
+- The power check at each tile's own activity judges the figures that the
+  streaming power run leaves, tied to them by the layouts' digests; the
+  135 MHz grade has no goal at each tile's own activity.
 - The flow times and repairs the 150 MHz and shift modes; the 135 MHz grade is
   judged on the same layout and is not repaired for on its own.
 - The groups' reset bypass takes the top synchronizer's output, not `rst_n`,
@@ -201,20 +201,19 @@ Open and weak points:
   and the sign-off command's routing check reads the full one.
 - The top's static drop counts each tile as a block drawing the power of its own
   run, with the supply fed at the strap ends on the L's outer edges.
-- The equivalence of the final netlists with the RTL rests on random cycles for
-  the multiplier compare points that the proof did not close (the `rtl` check's
-  note).
-- The hold proof cuts the multipliers' outputs to free values and leaves the
-  reset out; the hold comparison's locked testbench almost never writes the
+- The hold proof cuts the compressor trees' outputs to free values and leaves
+  the reset out; the hold comparison's locked testbench almost never writes the
   segment enable, so the segment enable under hold rests on the proof and the
   main testbench's segment runs.
 - At a release the tile's mutants count only the top's bench of the tile's
   design file; the tile's own testbench counts only in a normal run.
 - The top's design file runs six base runs and the six segment enable runs;
-  the other six base runs and the two digit runs are the top's extra benches,
-  which do not count at a release. The tile's design file runs all twelve base runs on the whole top.
+  the other six base runs and the digit runs are the top's extra benches, which
+  do not count at a release.
 - The sign-off command lists the test-mode reset bypass as a crossing taken on
   its reason, not verified; its recovery and removal are timed.
+- The clock checks find muxes by cell name, since the library marks none; the
+  design has no clock mux.
 - Two testbenches carry simulator workarounds for Verilator 5.046 (a handle for
   shared state, and inputs driven a fraction of a period after the edge), and
   so does the streaming power run (its bench's interface is made public).
@@ -232,12 +231,12 @@ runs the early constraint checks of both levels at 150 MHz, synthesizes and
 places the top, holds both placed designs to their floorplan and scan targets
 (and shows that each of those checks fails on a bad input), runs the bounded
 hold proof, the compressor tree proof (with its broken trees and constants)
-and the hold comparison, checks the tile's multiplier over every
-operand pair, and shows the hold comparison, the multiplier check, the power
-split, the tile's testbench, the digit bench and the main testbench failing on
-bad inputs. It prints one line a step and `N passed, N failed` at the end
-(23 steps; the 22 before the digit bench took 15 minutes on a clean clone of
-commit 0c83f6a).
+and the hold comparison, checks each product's rows over every operand pair,
+runs the tile at `EQ_TAPS` 2 and 3, and shows the hold comparison, the product
+and tap-count checks, the power split, the power check at each tile's own
+activity, the tile's testbench, the digit bench and the main testbench failing
+on bad inputs. It prints one line a step and `N passed, N failed` at the end
+(28 steps).
 
 | Command | Result |
 | --- | --- |
