@@ -458,6 +458,16 @@ and area the placed standard-cell area.
      - 0
      - 0
      - 190,476 tile, 119,669 top
+   * - r38_release
+     - both
+     - release 2.2 from a clean checkout; 31 of 31 steps, the layouts equal
+       to the digests
+     - +0.345 tile, +0.649 top
+     - 0
+     - +0.048 tile, +0.035 top
+     - 0
+     - 0
+     - 190,476 tile, 119,669 top
 
 Rows r06a to r06i are the top's earlier sign-off runs that the record of run r06
 sums up, in the order in which it lists their failures, with r06d and r06h the

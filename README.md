@@ -32,9 +32,14 @@ grades). In run r37:
 - Every project check and deck passed at 150 MHz, and flat timing at 135 MHz:
   30 of 30 steps of `make signoff`.
 
-Run r38 is `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
-commit 6f4c07c, with an empty build folder and the locked limits beside it
-(see runs/r38_release.rst for its result).
+Run r38 was `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
+commit 6f4c07c, with an empty build folder and the locked limits beside it.
+The rebuilt layouts equalled the committed digests byte for byte, and all 31
+steps passed in 54 minutes: SIGNOFF PASS for `kdp_tile` and `kdp_tile_150`
+(29 checks each) and for `kdp_top` and `kdp_top_150` (31 each), every project
+check, every deck, the power tables and the power check at each tile's own
+activity. The commits after 6f4c07c change only the documents, the README and
+the run records.
 
 Release 2.1 is commit 9d72e66 and builds from it with `make signoff`, judged
 against the locked limits of its time. Under the present limits its layouts
@@ -236,7 +241,7 @@ runs the tile at `EQ_TAPS` 2 and 3, and shows the hold comparison, the product
 and tap-count checks, the power split, the power check at each tile's own
 activity, the tile's testbench, the digit bench and the main testbench failing
 on bad inputs. It prints one line a step and `N passed, N failed` at the end
-(28 steps).
+(28 steps; 17 minutes on a clean clone of commit 6f4c07c, beside run r38).
 
 | Command | Result |
 | --- | --- |
