@@ -29,5 +29,9 @@ the 150 MHz grade among their items.
 
 Every figure equals run r37's, since the layouts are the same bytes. At a
 release the mutants count the design file's runs alone, 96.7% at both levels,
-against 85%. ``.ci/run`` on a clean clone of the same commit, beside this run,
+against 85%. The top's survivor is ``two[digit] & double`` stuck at 0 in
+``u_tile4.u_fir.g_phase[2].u_product_sum.g_product[0].u_booth``, which the
+top's digit bench catches in a normal run (run r37: 30 of 30), and the tile's
+is ``~hold & coef_load`` stuck at 1 in ``u_coef.g_shadow[1].u_gate``, which the
+tile's own testbench catches. ``.ci/run`` on a clean clone of the same commit, beside this run,
 passed all 28 steps in 17 minutes.

@@ -187,10 +187,12 @@ Open and weak points:
   passes, if the tree is reshaped. The checks of the constant rows are decided
   by constant folding, and the proofs are of the RTL, with the netlists held to
   it by the equivalence checks.
-- The top's digit bench counts for the mutants in a normal run only; at a
-  release the design file's runs alone give 96.7% in the top. A digit of +2
-  can't occur at the lowest position, and the bench's multiplicands are
-  multiples of 16 or 256.
+- The top's digit bench counts for the mutants in a normal run only. At a
+  release the design file's runs alone give 96.7% in the top (run r38): the
+  survivor is the +2 partial-product term stuck at 0 in product 0 of
+  `u_tile4`'s equalizer phase 2, which the main testbench never drives there
+  and the digit bench catches. A digit of +2 can't occur at the lowest
+  position, and the bench's multiplicands are multiples of 16 or 256.
 - The power check at each tile's own activity judges the figures that the
   streaming power run leaves, tied to them by the layouts' digests; the
   135 MHz grade has no goal at each tile's own activity.
@@ -211,7 +213,9 @@ Open and weak points:
   segment enable, so the segment enable under hold rests on the proof and the
   main testbench's segment runs.
 - At a release the tile's mutants count only the top's bench of the tile's
-  design file; the tile's own testbench counts only in a normal run.
+  design file; the tile's own testbench counts only in a normal run. Its
+  survivor there (96.7%, run r38) is the enable of a coefficient shadow gate
+  stuck at 1, which the tile testbench's `rows` run catches.
 - The top's design file runs six base runs and the six segment enable runs;
   the other six base runs and the digit runs are the top's extra benches, which
   do not count at a release.
