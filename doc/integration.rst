@@ -524,9 +524,12 @@ every clear of both levels (section Scan).
 - The minimum reset is 4 cycles of ``clk`` with ``rst_n`` low.
 - With k the first edge at which the synchronizer samples ``rst_n`` high,
   the port word of the cycle that ends at edge k + 2 is the first one taken.
-  Earlier words are dropped.
-- The DAC words are zero after reset, and ``dac_valid`` rises once the pipeline
-  has filled (12 advancing edges).
+  Earlier words are dropped. A word is taken for certain from the cycle that
+  ends at the fourth ``clk`` edge after ``rst_n`` rises, and the slice processor
+  sends its first word after a reset no earlier.
+- The DAC words are zero after reset, and ``dac_valid`` rises once the valid
+  flags have passed the pipeline (12 advancing edges after a reset of the top
+  and the tiles).
 - The slice processor must send a ring position word after every reset.
 
 The Keid-KDP specification, section Reset, gives the full behaviour, including
@@ -574,6 +577,11 @@ All scan ports are on the south edge.
      - 1
      - 0
      - scan capture at the shift clock
+
+``scan_mode`` may change while ``rst_n`` is low, and falls only then. A rise
+clears every register at once. After a fall, ``rst_n`` stays low with ``scan_en``
+low for at least the minimum reset length, and the block then leaves reset as in
+mission mode.
 
 ``scan_mode`` must stay high through the whole test, shift and capture alike, and
 only ``scan_en`` changes, so that no scan flip-flop can drive a reset. ``rst_n``

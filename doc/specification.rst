@@ -382,7 +382,9 @@ The bucket of a read word is ``raddr[7:2]`` and its phase ``raddr[1:0]``. Positi
 is tied to the ring only by the slice processor: it sends a ring position word
 after every reset and as the last word of every configuration packet, because a
 reset release and every configuration or hold cycle move the ring on without
-moving ``wpos``.
+moving ``wpos``. A hold alone needs no ring position word. The words keep their
+positions and matrices and reach the DAC later by the length of the hold, and a
+ring position word after it ties them to the ring again with a realignment.
 
 
 Coefficient feeders and matrix swap
@@ -421,8 +423,8 @@ s loads the output of segment s while the registered ``ctl_fb_enable`` is high a
 segment s is enabled. Otherwise it loads zeros, at every edge, held or not.
 
 ``dac_valid`` is loaded at every edge. It is high in the cycle after an advancing
-edge once the pipeline has filled after reset (12 advancing edges), and low in
-the cycle after a held edge. Neither feedback nor the segment enables change it.
+edge once the valid flags have passed the pipeline (12 advancing edges after a
+reset of the top and the tiles), and low in the cycle after a held edge. Neither feedback nor the segment enables change it.
 
 If ``ctl_fb_enable`` is low in port cycle c, the DAC words are zero from cycle
 c + 2 on. After it rises in cycle c, the DAC words of the enabled segments load
@@ -545,7 +547,9 @@ middle of a cycle, and no SRAM access is cut short.
 copies, one more to reach the tiles, and one to clear them. Let k be the first edge at which the
 synchronizer samples ``rst_n`` high. The port word of the cycle that ends at edge
 k + 2 is the first one that is taken. Words before it are dropped and ``hold_q``
-stays set. Let m be the first edge at which it samples ``rst_n`` low. The port
+stays set. A word is taken for certain from the cycle that ends at the fourth
+``clk`` edge after ``rst_n`` rises, and the slice processor sends its first word
+after a reset no earlier. Let m be the first edge at which it samples ``rst_n`` low. The port
 word of the cycle that ends at edge m - 1 is the last one whose write lands (a
 data word in the turn delay, a configuration word in its register or SRAM), and
 later words are lost. Turn-delay and feeder reads in flight when the reset
@@ -557,7 +561,7 @@ arrives are dropped and load no row into the tiles.
    * - Unit
      - After reset
    * - receiver, pipeline control
-     - no word held, ``hold_q`` and its copies set, fill count zero
+     - no word held, ``hold_q`` and its copies set, valid flags clear
    * - turn delay
      - ``wpos`` and ``wcount`` zero, D = 0, realignment started, SRAM kept
    * - feeders
@@ -619,6 +623,11 @@ configuration strobes low before it captures.
      - 1
      - 0
      - scan capture at the shift clock
+
+``scan_mode`` may change while ``rst_n`` is low, and falls only then. A rise
+clears every register at once. After a fall, ``rst_n`` stays low with ``scan_en``
+low for at least the minimum reset length, and the block then leaves reset as in
+mission mode.
 
 The ``func`` and ``shift`` constraint modes between them time every path of a
 scan test. Capture runs at the shift clock (20.0 ns) with ``scan_mode`` high and
