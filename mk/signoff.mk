@@ -113,7 +113,11 @@ check_ir = $(CHECK_PYTHON) scripts/ir_total.py --level $(strip $(1)) --level $(s
 
 check_flat = $(call check_timing_env,flat_timing$(3) kdp_top,kdp_top, \
   $(CHECK_TOP_SIGNOFF)/layout/final.v $(CHECK_TILE_SIGNOFF)/layout/final.v,$(1),$(2),check_macro_libs,check_flat_spef) \
-  $(PNR_RUN) scripts/flat_timing.tcl
+  CHECK_RESET_FROM="$(or $(strip $(4)),$(CHECK_RESET_SYNC))" $(PNR_RUN) scripts/flat_timing.tcl
+
+# the reset's source at the clears: the synchronizer's second stage, and in
+# the shift mode the port through the bypass
+CHECK_RESET_SYNC := u_reset_sync.u_sync.second_stage*
 
 # the clock tree in the functional and shift modes; $(1) name, $(2) top,
 # $(3) netlists, $(4) functional SDC, $(5) report, $(6) and $(7) the functions
@@ -144,7 +148,8 @@ CHECK_STEPS := check-scan-tile check-scan-top check-reset-rtl check-reset-netlis
   check-clock-tile check-clock-top check-clock-flat check-ir check-tm2 check-sram-reset check-models $(CHECK_135_STEPS)
 
 CHECK_TESTS := test-check-scan-broken test-check-scan-bypass test-check-reset test-check-sram-reset \
-  test-check-flat-timing test-check-clock test-check-clock-slew test-check-clock-gate test-check-clock-limit \
+  test-check-flat-timing test-check-flat-timing-reset test-check-clock test-check-clock-slew \
+  test-check-clock-gate test-check-clock-limit \
   test-check-ir test-check-tm2 test-check-models test-antenna-deck test-antenna-margin test-density-deck \
   test-sim-tile test-sim-digits hold-compare-fail test-check-grid-lanes \
   test-check-release test-power-split test-power-stream test-power-own
@@ -183,7 +188,7 @@ check-flat-timing-135:
 check-flat-timing-shift:
 	@mkdir -p $(CHECK_DIR)
 	@$(call check_run,flat_timing_shift,$(call check_flat,constraints/kdp_top.shift.sdc, \
-	  $(CHECK_DIR)/flat_timing_shift.rpt,_shift))
+	  $(CHECK_DIR)/flat_timing_shift.rpt,_shift,rst_n))
 
 check-clock-tile:
 	@mkdir -p $(CHECK_DIR)
@@ -293,6 +298,17 @@ test-check-flat-timing:
 	@! cmp -s $(CHECK_FUNC_SDC) $(check_double_rate) || { echo "test-check-flat-timing: the edit matched nothing"; exit 1; }
 	@$(call check_must_fail,flat_timing_double_rate,$(call check_flat,$(check_double_rate), \
 	  $(CHECK_CASES)/flat_timing_double_rate.rpt),FAIL flat_timing kdp_top: negative slack)
+
+# seen to fail: the mission constraints with the write strobes' clears made
+# slow, so that the reset's assertion misses at the feeder SRAMs
+check_late_clear := $(CHECK_CASES)/kdp_top.late_clear.sdc
+check_late_clear_reason := negative slack in the reset assertion into the SRAMs .slow_1p08V_125C u_feeder
+
+test-check-flat-timing-reset:
+	@mkdir -p $(CHECK_CASES)
+	@cat $(CHECK_FUNC_SDC) tests/cases/reset_assertion/late_clear.sdc >$(check_late_clear)
+	@$(call check_must_fail,flat_timing_late_clear,$(call check_flat,$(check_late_clear), \
+	  $(CHECK_CASES)/flat_timing_late_clear.rpt),FAIL flat_timing kdp_top: $(check_late_clear_reason))
 
 # seen to fail: the synthesized tile, which has no clock tree
 CHECK_TILE_SYNTH ?= $(BUILD)/synth/kdp_tile/kdp_tile.v
