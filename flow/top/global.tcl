@@ -341,7 +341,7 @@ proc buffers_on {net} {
 # scan enable gets a tree by place in place of the chains and the pair of
 # inverters that synthesis and placement strung on it
 set repeaters [flatten_repeaters [[$block findBTerm scan_en] getNet]]
-puts "global: [buffer_tree scan_en $scan_tree_buffer $tree_fanout] scan enable buffers for $repeaters repeaters removed"
+puts "global: [buffer_tree scan_en $tree_buffer $tree_fanout] scan enable buffers for $repeaters repeaters removed"
 
 # scan enable is held low in the mission mode, which is the mode that the
 # flow's repairs time, so they would size its tree down and string its
@@ -369,6 +369,25 @@ puts "global: $kept scan enable nets and buffers kept whole"
 set repeaters [flatten_repeaters $reset_net]
 puts "global: [buffer_tree [$reset_net getName] $tree_buffer [expr {$tree_fanout - 1}]] reset buffers from\
   [[$driver getInst] getName] for $repeaters repeaters removed"
+
+# the reset's assertion into the SRAMs' registers is a one-cycle path, which
+# the repairs lengthened by stringing the leaf buffers in series, so the
+# tree is kept whole against them as the scan enable's is
+set reset_prefix "[regsub -all {[^A-Za-z0-9_]} [$reset_net getName] _]_tree_"
+set kept 0
+foreach net [$block getNets] {
+  if {[string match $reset_prefix* [$net getName]] || $net eq $reset_net} {
+    $net setDoNotTouch 1
+    incr kept
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match ${reset_prefix}*_buffer [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "global: $kept reset nets and buffers kept whole"
 
 
 # tile outputs drive their loads straight: repeaters landed in the gap over

@@ -37,6 +37,11 @@ foreach master [list $feeder_sram $delay_sram] {
 set site CoreSite
 set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
 
+# the reset's assertion reaches the SRAMs through the registers' clears
+# within one cycle, so timing runs through the clear arcs, which the timer
+# leaves out by default
+set sta_preset_clear_arcs_enabled 1
+
 # setup at the slow corner, hold at both, and the typical corner for the
 # views alone; the kit's SRAMs are characterized at -55 C where the cells
 # are at -40 C
@@ -123,11 +128,10 @@ set capture_reach 50.0
 set port_buffer sg13g2_buf_4
 set far_port_buffer sg13g2_buf_8
 set port_reach 200.0
-# buffer trees of scan enable and the synchronized reset, at the kit's fanout limit
-set tree_buffer sg13g2_buf_4
-# scan enable's tree is kept whole against the repairs, so it is built of
-# buffers that drive its longest branches alone
-set scan_tree_buffer sg13g2_buf_8
+# buffer trees of scan enable and the synchronized reset, at the kit's
+# fanout limit; both are kept whole against the repairs, so they are built
+# of buffers that drive their longest branches alone
+set tree_buffer sg13g2_buf_8
 set tree_fanout 8
 # reset synchronizer and its scan bypass, placed together, and each tile
 # group's reset register, placed with its scan bypass between its two tiles
