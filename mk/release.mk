@@ -1,6 +1,6 @@
 # digests of the released layouts, written once from the release run's build
 # and committed; every later make signoff holds its rebuild to them
-RELEASE := 2.2
+RELEASE := 2.3
 RELEASE_DIGESTS := runs/release_$(RELEASE).sha256
 RELEASE_FILES := tile/fill.def tile/fill.gds top/fill.def top/fill.gds
 RELEASE_CASE := $(BUILD)/checks/cases/release_changed
