@@ -684,7 +684,9 @@ place, in place of the chains of repeaters that placement had strung on them
 (top global). The reset tree reaches the top's clears and the six tiles' reset
 pins. Each of its leaves drives at most seven loads, one under the kit's fanout
 limit of eight, because the route stage adds a diode just outside each tile at
-its reset pin as at every tile input.
+its reset pin as at every tile input. Both trees are built of ``sg13g2_buf_8``,
+which drives their longest branches alone, since both are kept whole against
+the repairs.
 
 Spare cells
 ~~~~~~~~~~~
@@ -843,10 +845,13 @@ the top's clock, route and final stages. The repairs thus see the chain and
 capture paths, ``scan_en`` and the reset bypasses at 20.0 ns. The top sees each
 tile through its timing model, which describes mission mode, so the shift paths
 across the levels rest on flat timing (``check-flat-timing-shift``). The top's
-scan enable tree and the tile's reset tree are kept whole against the repairs,
-because repairs in mission mode, where scan enable is held low, once strung their
-leaf buffers in series. The top's final stage repairs hold on the extracted wires
-in up to three rounds while any scene has less than 0.03 ns of hold margin. The
+scan enable and reset trees and the tile's reset tree are kept whole against the
+repairs, which once strung their leaf buffers in series where no timed path ran
+through them. The top's flow also times through the registers' clear arcs at
+every stage, which the timer leaves out by default, so that the reset's
+assertion into the registers at the SRAM pins is repaired as a one-cycle path.
+The tile holds no SRAM, and its flow leaves them out. The top's final stage
+repairs hold on the extracted wires in up to three rounds while any scene has less than 0.03 ns of hold margin. The
 SRAM inputs need 0.1 ns, which their clock pins get as extra hold uncertainty in
 the flow's own sessions, not in the written constraints. In release 2.1 the
 0.1 ns margin held at every endpoint, and the last round put 203 hold buffers on

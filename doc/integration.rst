@@ -532,6 +532,11 @@ every clear of both levels (section Scan).
   and the tiles).
 - The slice processor must send a ring position word after every reset.
 
+The assertion reaches the SRAMs through the clears of the registers at their
+pins within one cycle. The sign-off command's timing leaves the clear arcs
+out, so flat timing of both levels times these paths, at both corners in both
+grades and in the shift mode.
+
 The Keid-KDP specification, section Reset, gives the full behaviour, including
 the last word that lands before a reset and the reset with ``scan_mode`` high.
 
@@ -609,6 +614,9 @@ Not checked
   extraction does not read the fill that the database holds (run r14). The
   project's timing with the fill counts it as grounded metal, which overstates
   the coupling of floating fill.
+- tool: the sign-off command times no path through a clear or set arc, so
+  the reset's assertion into the SRAMs is timed by the project's flat timing
+  of both levels alone (``check-flat-timing``, ``-135`` and ``-shift``).
 - The density windows that cross the notch's edges are the chip's to judge,
   with the converter interface in the notch (section Fill and density).
 - The flow's repairs time the mission and shift modes at each level, but the

@@ -540,7 +540,10 @@ same edge as in release 1.3, and the tiles leave it one edge later, at an edge
 at which the top's registers still hold their reset values, with ``hold_q``
 and its copies set and the tap strobes and coefficient loads low, so no port
 shows the difference. No register therefore leaves or enters reset in the
-middle of a cycle, and no SRAM access is cut short.
+middle of a cycle, and no SRAM access is cut short. The assertion reaches the
+SRAM pins through the clears of the registers that drive them, so these are
+one-cycle paths from edge m + 1: every SRAM pin changes after its hold at edge
+m + 1 and before its setup at edge m + 2.
 
 ``clk`` must run while ``rst_n`` is low. The minimum reset length is 4 cycles of
 ``clk`` with ``rst_n`` low: two to reach the top's registers and their group

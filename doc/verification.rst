@@ -551,11 +551,20 @@ crash or a run past its time limit fails a check.
        and fast corners with the top's ``func`` constraints of 150 MHz and of
        135 MHz and with its ``shift`` constraints. The parasitics are the
        project's extraction with the fill.
+       These classes are timed without the clear arcs, as sign-off times
+       them. The reset's assertion is then timed through every register's
+       clear into every SRAM input pin but the clocks, from the
+       synchronizer's second stage in ``func`` and from ``rst_n`` in
+       ``shift``, and reported for each SRAM and pin group.
      - No negative setup or hold slack over all paths (recovery and removal
-       included) and through every tile's ``hold``, ``rst_n``,
-       ``coef_index``, ``coef_load``, ``coef_swap`` and tap pins. No loaded
-       driver without parasitics.
-     - The ``func`` constraints at twice the clock rate.
+       included), through every tile's ``hold``, ``rst_n``,
+       ``coef_index``, ``coef_load``, ``coef_swap`` and tap pins, and from
+       the reset through a clear into any SRAM pin. Each of the seven SRAMs
+       is reached by such a path. No loaded driver without parasitics.
+     - The ``func`` constraints at twice the clock rate. The ``func``
+       constraints with 7 ns on the clear arcs of the feeders' write strobes
+       at the slow corner (``test-check-flat-timing-reset``,
+       ``tests/cases/reset_assertion``).
    * - ``check-clock-tile``, ``check-clock-top``, ``check-clock-flat``
      - Insertion delay and skew at the register, SRAM and tile clock pins in
        the ``func`` mode, and the rising and falling slew at every pin that
