@@ -54,6 +54,11 @@ puts "views: $name corner, wire capacitance times $scale"
 # slow clock-to-output
 set ::clock_tree_built 1
 open_stage final [list $name]
+
+# the model holds the arcs that the chip's timing and sign-off time, so the
+# reset's assertion through the clears, which the layout's repairs time, is
+# left out of its clock-to-output
+set sta_preset_clear_arcs_enabled 0
 set_propagated_clock [all_clocks]
 read_spef $spef
 report_clock_latency
