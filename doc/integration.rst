@@ -50,6 +50,48 @@ The sign-off configurations ``kdp_tile`` and ``kdp_top`` judge the layouts at
 150 MHz. ``make signoff`` runs all four.
 
 
+Changes against release 2.2
+---------------------------
+
+Release 2.3 is a new mask set of the top alone. The tile's layout, the
+function, ports, pins, outline, supply pins, macro places, pipeline depth and
+``EQ_TAPS`` are those of release 2.2. The top's reset tree is built of
+``sg13g2_buf_8`` and kept whole, and its flow times through the registers'
+clear arcs, so that the reset's assertion reaches every SRAM pin within the
+cycle (Keid-KDP specification, section Reset). In release 2.2 it came up to
+2.8 ns late at the slow corner, so a reset in a coefficient burst could leave
+a wrong coefficient row behind. What the chip sees changes as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 2.2
+     - Release 2.3
+   * - reset's assertion into the SRAMs, setup at the slow corner, 150 MHz
+     - -2.760 ns
+     - +0.362 ns
+   * - top's setup and hold slack at sign-off, 150 MHz
+     - +0.649, +0.035 ns
+     - +0.541, +0.059 ns
+   * - clock insertion delay at the registers, slow corner, flat with fill
+     - 1.61 to 1.96 ns
+     - 1.82 to 2.05 ns
+   * - static drop inside the block, both levels, 150 MHz
+     - 0.527% on ``VDD``
+     - 0.533% on ``VDD``
+   * - hand-off views and layout digests
+     - ``runs/release_2.2.sha256``
+     - ``runs/release_2.3.sha256``, held by ``check-release``
+
+Ports, latency (15 cycles), programming, the port budgets in ns and the power
+figures below stay as they were; no power figure moves by more than 0.1 mW
+(run r40). The tile's GDS, abstract and timing models are release 2.2's. The
+top's GDS, netlist, parasitics and timing models are new and must replace
+release 2.2's.
+
+
 Changes against release 2.1
 ---------------------------
 
@@ -373,11 +415,14 @@ power-split``, runs r31 and r37).
      - 0.9 mW
      - 0.9 mW
 
+In release 2.3 the top's repair buffers draw 2.1 mW, its clock tree 3.4 mW and
+its hold buffers 0.15 mW, and the block 128.0 mW as before (run r40).
+
 Within a tile at 150 MHz, 6.7 mW is in the flip-flops (9.5 mW in release 2.1),
 1.9 mW in the clock tree (2.3 mW) and 5.6 mW in the logic and buffers
 (5.8 mW). The tiles differ only in their activity, almost all of it in the
 equalizer. The grades differ only in the clock, so the power scales with it.
-The static drop at 150 MHz is 0.527% on ``VDD`` and 0.434% on ``VSS`` for both
+The static drop at 150 MHz is 0.533% on ``VDD`` and 0.435% on ``VSS`` for both
 levels together.
 
 Antennas

@@ -468,6 +468,29 @@ and area the placed standard-cell area.
      - 0
      - 0
      - 190,476 tile, 119,669 top
+   * - r39_reset_assertion
+     - top
+     - release 2.2's layout with the reset's assertion timed through the
+       clears into the SRAMs: -2.760 ns at 150 MHz, -2.019 ns at 135 MHz;
+       a trial of the flow that times the clears and keeps the reset tree
+       whole, +0.362 ns
+     - -2.760 reset class
+     - -
+     - +0.758 reset class
+     - -
+     - -
+     - 119,669 top
+   * - r40_record
+     - both
+     - release 2.3 with ``--record`` at both grades; 29 of 30 steps, the
+       timing models failing on the clear arcs, then passing once the views
+       leave them out
+     - +0.345 tile, +0.541 top
+     - 0
+     - +0.048 tile, +0.059 top
+     - 0
+     - 0
+     - 190,476 tile, 125,397 top
 
 Rows r06a to r06i are the top's earlier sign-off runs that the record of run r06
 sums up, in the order in which it lists their failures, with r06d and r06h the

@@ -12,121 +12,115 @@ ring, and 150 MHz for a ring whose revolution is 256 cycles of 150 MHz (1.707 us
 
 ![kdp_top layout](doc/images/kdp_top.png)
 
-The picture shows the routed top of release 2.2 (run r37), with the six tiles,
+The picture shows the routed top of release 2.3 (run r40), with the six tiles,
 the seven SRAMs and the empty notch; the fill is left out of the picture, and
 the tiles show their obstructions on Metal5.
 
 ## Status
 
-Release 2.2 holds every tile at its own activity to the 150 MHz power goal,
-with the function, ports, outline, macros, pins, pipeline depth and `EQ_TAPS`
-of release 2.1. It is commit 6f4c07c, which records run r37 (`--record` at both
-grades). In run r37:
+Release 2.3 times the reset's assertion into the SRAMs and meets it, with the
+function, ports, outline, macros, pins, pipeline depth, `EQ_TAPS` and tile
+layout of release 2.2. It is the commit that records run r40 (`--record` at
+both grades). In run r40:
 
 - `kdp_tile`, `kdp_tile_150`, `kdp_top` and `kdp_top_150`: SIGNOFF PASS on the
   same layouts (28, 28, 30 and 30 checks passed), with the locked power goals
-  of the 150 MHz grade met: 14.158 of 16.8 mW a tile and 127.985 of 144 mW for
+  of the 150 MHz grade met: 14.158 of 16.8 mW a tile and 128.020 of 144 mW for
   the block at the workload.
 - The project's power check at each tile's own activity passed: the heaviest
-  tile, `u_tile1`, draws 15.223 mW and the block counted that way 132.150 mW.
-- Every project check and deck passed at 150 MHz, and flat timing at 135 MHz:
-  30 of 30 steps of `make signoff`.
+  tile, `u_tile1`, draws 15.223 mW and the block counted that way 132.186 mW.
+- 29 of 30 steps of `make signoff` passed. The top's timing models failed,
+  because the views stage timed through the clear arcs as the layout's
+  stages do; with the arcs off at that stage (commit 9a304f5) the views were
+  written again from the same layout and `make check-models` passed.
 
-Run r38 was `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
-commit 6f4c07c, with an empty build folder and the locked limits beside it.
-The rebuilt layouts equalled the committed digests byte for byte, and all 31
-steps passed in 54 minutes: SIGNOFF PASS for `kdp_tile` and `kdp_tile_150`
-(29 checks each) and for `kdp_top` and `kdp_top_150` (31 each), every project
-check, every deck, the power tables and the power check at each tile's own
-activity. The commits after 6f4c07c change only the documents, the README and
-the run records.
+Release 2.2 is commit 6f4c07c, and run r38 built it from a clean checkout
+with every step passing. Under the flat timing of release 2.3 its layout
+fails the reset's assertion into the SRAMs by 2.760 ns at 150 MHz and
+2.019 ns at 135 MHz (run r39). Releases 2.1 (commit 9d72e66), 2.0 (commit
+b4ba02d), 1.2 (commit 5fbf02c) and 1.3 (commit 48fcbbc) build from their
+commits with `make signoff`, judged against the locked limits of their time.
 
-Release 2.1 is commit 9d72e66 and builds from it with `make signoff`, judged
-against the locked limits of its time. Under the present limits its layouts
-fail both power goals (17.586 and 149.445 mW, run r31). Releases 2.0
-(commit b4ba02d), 1.2 (commit 5fbf02c) and 1.3 (commit 48fcbbc) build from
-their commits in the same way.
+Release 2.3 is a new mask set of the top; the tile's DEF and GDS are release
+2.2's byte for byte. Against release 2.2 the top's flow
 
-Release 2.2 is a new mask set. Against release 2.1 it
+- times through the registers' clear arcs in every stage, so that its repairs
+  see the reset's assertion into the registers at the SRAM pins as a one-cycle
+  path, and writes the timing models without them;
+- builds the reset tree of `sg13g2_buf_8` and keeps it whole against the
+  repairs, as the scan enable's tree is kept.
 
-- sums the products of each matrix sample row and each equalizer phase in one
-  carry-save tree, registers its sum and carry rows at the sum's width in place
-  of the product registers (320 registers a tile, from 576), and forms the
-  Booth sign-extension constants for the sum's width;
-- sizes up the drivers of clock nets whose slew is over the aim at the slow
-  corner, in the tile and in the top, so that every pin of the clock network
-  meets the 150 ps limit that every mode's constraints now carry;
-- buffers the top's long nets by a plan after global placement, with the
-  broadcast word on Metal4 and Metal5 at twice the spacing, and moves the load
-  multiplexers of the still registers to the stream word's source;
-- repairs hold in the top to 0.03 ns, with the SRAM inputs' 0.1 ns kept at
-  their clock pins alone, and hangs an SRAM clock pin earlier where its inputs
-  need it;
-- names the top's tree cells to the tree builder, as the tile's flow does.
-
-Every port is cycle-for-cycle as in release 2.1: the locked testbenches pass
-unchanged, with a latency of 15 cycles and 24 samples per advancing cycle.
+The RTL and the constraints are unchanged, so every port is cycle-for-cycle as
+in release 2.2: the locked testbenches pass unchanged, with a latency of 15
+cycles and 24 samples per advancing cycle. The flat timing now times the
+reset's assertion through the clears into every SRAM pin, at both corners, at
+150 and 135 MHz and in the shift mode, and fails `make signoff` on a negative
+slack.
 
 ## Targets and results
 
-Figures are from run r37 (`--record`) on the layouts of commit 6f4c07c. The
+Figures are from run r40 (`--record`) on the layouts of release 2.3; the
+timing models' row is from its rerun of the views. The
 sign-off command's timing and power leave the fill out, since its extraction
 does not read it; the flat timing rows are the project's own extraction with
 the fill.
 
 | Target | Limit | `kdp_tile` | `kdp_top` |
 | --- | --- | --- | --- |
-| clock, 150 MHz grade (slow, 1.08 V, 125 C, 5% OCV, 220 ps) | 6.666 ns | setup slack +0.345 ns | setup slack +0.649 ns |
-| clock, 135 MHz grade, same layouts | 7.407 ns | setup slack +1.086 ns | setup slack +1.275 ns |
-| hold (slow and fast, 50 ps) | no negative slack | +0.207 / +0.048 ns | +0.195 / +0.035 ns |
-| scan shift and capture at the shift clock, recovery and removal of `rst_n` | 20.0 ns | setup +3.199 ns | setup +4.113 ns |
-| flat timing across both levels, with fill, 150 / 135 MHz | no negative slack | | setup +0.287 / +1.028 ns, hold +0.053 ns |
-| flat timing in the shift mode, with fill | no negative slack | | setup +2.056 ns |
-| `hold_q`, taps, coefficient control and reset into every tile, flat with fill at 6.666 ns | one cycle | | setup +2.495 ns, hold +0.346 ns |
+| clock, 150 MHz grade (slow, 1.08 V, 125 C, 5% OCV, 220 ps) | 6.666 ns | setup slack +0.345 ns | setup slack +0.541 ns |
+| clock, 135 MHz grade, same layouts | 7.407 ns | setup slack +1.086 ns | setup slack +1.282 ns |
+| hold (slow and fast, 50 ps) | no negative slack | +0.207 / +0.048 ns | +0.276 / +0.059 ns |
+| scan shift and capture at the shift clock, recovery and removal of `rst_n` | 20.0 ns | setup +3.199 ns | setup +7.349 ns |
+| flat timing across both levels, with fill, 150 / 135 MHz | no negative slack | | setup +0.287 / +1.028 ns, hold +0.069 ns |
+| flat timing in the shift mode, with fill | no negative slack | | setup +2.221 ns |
+| `hold_q`, taps, coefficient control and reset into every tile, flat with fill at 6.666 ns | one cycle | | setup +2.787 ns, hold +0.341 ns |
+| reset's assertion through the clears into every SRAM pin, flat with fill, 150 / 135 MHz | one cycle | | setup +0.362 / +1.103 ns, hold +0.856 ns |
+| the same in the shift mode, from `rst_n` | no negative slack | | setup +5.108 ns, hold +1.078 ns |
 | slice input, control input, DAC output budgets | 2.96, 4.07, 2.59 ns | | met in both grades (sign-off `sdc`, `slack`) |
-| power at the workload, 150 MHz (typical, goal) | 16.8 mW a tile, 144 mW the block | 14.158 mW | 127.985 mW, tiles and SRAMs included |
-| power at each tile's own activity, 150 MHz (`make power-own`) | 16.8 mW a tile, 144 mW the block | 14.159 to 15.223 mW | 132.150 mW |
-| power at the workload, 135 MHz (typical) | | 12.742 mW | 115.197 mW |
-| power in steady streaming, 150 / 135 MHz (`make power-stream`) | | 17.023 / 15.320 mW | 151.917 / 136.735 mW |
-| clock slew at every pin of the clock network, both modes, slow / fast | 150 ps | 134 / 61 ps | 134 / 72 ps (flat) |
-| clock insertion and skew (slow), with fill | tile's must not grow | 1.10 to 1.22 ns, 123 ps | 1.61 to 1.96 ns, 346 ps (flat) |
-| static drop, both levels together, 150 MHz | 3% | | VDD 0.527%, VSS 0.434% |
+| power at the workload, 150 MHz (typical, goal) | 16.8 mW a tile, 144 mW the block | 14.158 mW | 128.020 mW, tiles and SRAMs included |
+| power at each tile's own activity, 150 MHz (`make power-own`) | 16.8 mW a tile, 144 mW the block | 14.159 to 15.223 mW | 132.186 mW |
+| power at the workload, 135 MHz (typical) | | 12.742 mW | 115.229 mW |
+| power in steady streaming, 150 / 135 MHz (`make power-stream`) | | 17.023 / 15.320 mW | 151.963 / 136.776 mW |
+| clock slew at every pin of the clock network, both modes, slow / fast | 150 ps | 134 / 61 ps | 134 / 67 ps (flat) |
+| clock insertion and skew (slow), with fill | tile's must not grow | 1.10 to 1.22 ns, 123 ps | 1.82 to 2.05 ns, 235 ps (flat) |
+| static drop, both levels together, 150 MHz | 3% | | VDD 0.533%, VSS 0.435% |
 | density, project deck | kit's minima and maxima | met on every layer | met over the L |
 | stricter antenna deck | no marker | 0 | 0 |
-| worst antenna ratio, stricter deck | under 200 | 156.3 | 198.0 (Metal4, in the top) |
-| timing models against flat timing, three corners | 10 ps or 2% | | 7.2 ps worst of 11,754 |
+| worst antenna ratio, stricter deck | under 200 | 156.3 | 198.7 (Metal4, in the top) |
+| timing models against flat timing, three corners | 10 ps or 2% | | 10.9 ps worst of 11,754 |
 | latency, slice port to DAC port less D | at most 17 cycles | | 15 cycles (bench), both grades |
 | samples per advancing cycle | 24 | | 24 (bench), both grades |
 | DRC, LVS, router violations | none | none; LVS pass; 0 | none; LVS pass; 0 |
 | coverage, lines and branches | 90% | 100%, 100% | 100%, 100% |
 | mutants caught, all and control, normal run (design file alone) | 85%, 70% | 100% (96.7%), 100% | 100% (96.7%), 100% |
-| spare cells (floorplan checks) | about 2% tile, 5% top | 11 groups, 1.99% | 17 groups, 5.14% |
+| spare cells (floorplan checks) | about 2% tile, 5% top | 11 groups, 1.99% | 17 groups, 5.26% |
 | starting utilization in the frozen outline | 54% tile, 52% top | 48.07% | 52% (unchanged outline) |
-| cells | planned 28,000 tile, 4,100 top | 12,277 synthesized, 13,527 placed | 2,322 synthesized, 6,756 placed |
+| cells | planned 28,000 tile, 4,100 top | 12,277 synthesized, 13,527 placed | 2,322 synthesized, 6,762 placed |
 
 Power by part at 150 MHz, at the workload, in mW (`make power-split` and
-`make power-own`, runs r31 and r37):
+`make power-own`, runs r31, r37 and r40):
 
-| Part | Release 2.1 | Release 2.2 |
-| --- | --- | --- |
-| tile: flip-flops | 9.480 | 6.654 |
-| tile: clock tree | 2.332 | 1.854 |
-| tile: other logic | 4.870 | 4.561 |
-| tile: repair, hold and port buffers, clock gates | 0.904 | 1.089 |
-| one tile, `u_tile0`'s activity | 17.586 | 14.158 |
-| top: SRAMs | 27.559 | 27.559 |
-| top: flip-flops | 8.968 | 8.873 |
-| top: repair buffers | 2.462 | 1.951 |
-| top: clock tree, SRAM clock buffers and pads included | 3.618 | 3.501 |
-| top: hold buffers | 0.409 | 0.284 |
-| top: port buffers, clock gates, other logic, fill | 0.910 | 0.867 |
-| top's own cells and SRAMs | 43.926 | 43.037 |
-| block, six tiles at `u_tile0`'s activity | 149.445 | 127.985 |
-| block, each tile at its own activity | 153.795 | 132.150 |
-| block in steady streaming, each tile at its own | 182.545 | 156.788 |
+| Part | Release 2.1 | Release 2.2 | Release 2.3 |
+| --- | --- | --- | --- |
+| tile: flip-flops | 9.480 | 6.654 | 6.654 |
+| tile: clock tree | 2.332 | 1.854 | 1.854 |
+| tile: other logic | 4.870 | 4.561 | 4.561 |
+| tile: repair, hold and port buffers, clock gates | 0.904 | 1.089 | 1.089 |
+| one tile, `u_tile0`'s activity | 17.586 | 14.158 | 14.158 |
+| top: SRAMs | 27.559 | 27.559 | 27.559 |
+| top: flip-flops | 8.968 | 8.873 | 8.888 |
+| top: repair buffers | 2.462 | 1.951 | 2.129 |
+| top: clock tree, SRAM clock buffers and pads included | 3.618 | 3.501 | 3.410 |
+| top: hold buffers | 0.409 | 0.284 | 0.150 |
+| top: port buffers, clock gates, other logic, fill | 0.910 | 0.867 | 0.936 |
+| top's own cells and SRAMs | 43.926 | 43.037 | 43.071 |
+| block, six tiles at `u_tile0`'s activity | 149.445 | 127.985 | 128.020 |
+| block, each tile at its own activity | 153.795 | 132.150 | 132.186 |
+| block in steady streaming, each tile at its own | 182.545 | 156.788 | 156.834 |
 
 Each tile at its own activity at 150 MHz, in mW (`make power-own`, runs r33
-and r37):
+and r37; release 2.3's tiles are release 2.2's, and run r40 gives the same
+figures):
 
 | Tile | Workload, 2.1 | Workload, 2.2 | Streaming, 2.1 | Streaming, 2.2 |
 | --- | --- | --- | --- | --- |
@@ -160,25 +154,40 @@ Open and weak points:
   the 54% that the requirements set as the starting utilization, because the
   outline must stay while the carry-save sums take 20,500 um2 out of the
   tile. The floorplan check holds the utilization to at most 55%.
-- Hold at its cause is reached only in part. 147 hold buffers (0.163 mW) sit
-  on the DAC words, placed by the top's route stage, which times the DAC
-  outputs' hold against another reference register than sign-off does and sees
-  0.005 ns where sign-off finds 0.166 ns (run r36). 72 remain on the turn
-  delay's write data.
-- The top's hold margins are thinner: +0.035 ns at sign-off (+0.124 ns in
-  release 2.1) and +0.053 ns flat, since the repair aims at 0.03 ns.
+- tool: the sign-off command times no path through a clear or set arc, so the
+  reset's assertion into the SRAMs rests on the project's flat timing of both
+  levels alone. The flat timing's other classes leave the arcs out, as sign-off
+  does, so the clears' paths into registers and ports other than the SRAMs are
+  timed only by the top's own flow, with the tiles as their timing models.
+- No simulation shows the reset's assertion missing on release 2.2's layout: a
+  gate-level run with the slow and fast corners' delays (run r39, its bench not
+  kept) wrote no coefficient wrong, because the misses lie within the on-chip
+  variation and uncertainty of the constraints and the kit's SRAM model checks
+  its pins' timing only while its enable is high. The flat timing is the check
+  that fails on that layout, and no project testbench gained a test for it.
+- Hold at its cause is reached only in part. The top holds 210 hold buffers
+  (0.150 mW; 327 in release 2.2). Run r36 counted their classes on release
+  2.2, 147 on the DAC words, placed by the top's route stage, which times the
+  DAC outputs' hold against another reference register than sign-off does, and
+  72 on the turn delay's write data; they were not counted again on release
+  2.3.
+- The top's hold margins are thin: +0.059 ns at sign-off and +0.069 ns flat,
+  since the repair aims at 0.03 ns.
 - The top's long nets use one repeater size (`sg13g2_buf_4`); the classes'
-  slack is read but does not choose the size. The top's other long nets and its
-  reset tree are not planned.
+  slack is read but does not choose the size. The top's other long nets are not
+  planned, and its reset tree is built by place, not by the wires' plan.
+- Keeping the reset tree whole and timing the clears cost the top 5,728 um2
+  of cell area (125,397 um2, 4.8%) and 0.035 mW.
 - Sizing the top's clock drivers undid some of the tree builder's balance: the
-  flat skew at the slow corner is 346 ps (288 ps in release 2.1), and the tile's
-  own 123 ps (62 ps), while both trees meet the slew limit.
-- The stricter antenna deck's worst ratio in the top is 198.0 of 200.
-- The fill moves a port figure by up to 384 ps and the flat clock insertion by
-  up to 38 ps, counted with the fill as grounded metal, which overstates its
-  coupling (`make fill-effect`, run r37).
+  flat skew at the slow corner is 235 ps (288 ps in release 2.1), and the
+  tile's own 123 ps (62 ps), while both trees meet the slew limit.
+- The stricter antenna deck's worst ratio in the top is 198.7 of 200.
+- The fill moves a port figure by up to 370 ps and the flat clock insertion by
+  up to 63 ps, counted with the fill as grounded metal, which overstates its
+  coupling (`make fill-effect`, run r40).
 - tool: the sign-off command's extraction leaves the fill out, whatever the
-  database holds, so its timing and power figures are without fill. The
+  database holds, so its timing and power figures are without fill; tried again
+  with the command's version 1.6d in run r40, with the same result. The
   project's own extraction with the fill stands in for the flat timing, the
   timing models and the hand-off SPEF; the command fails no item for it, so no
   pending row is listed.
@@ -188,8 +197,8 @@ Open and weak points:
   by constant folding, and the proofs are of the RTL, with the netlists held to
   it by the equivalence checks.
 - The top's digit bench counts for the mutants in a normal run only. At a
-  release the design file's runs alone give 96.7% in the top (run r38): the
-  survivor is the +2 partial-product term stuck at 0 in product 0 of
+  release the design file's runs alone give 96.7% in the top (runs r38 and
+  r40): the survivor is the +2 partial-product term stuck at 0 in product 0 of
   `u_tile4`'s equalizer phase 2, which the main testbench never drives there
   and the digit bench catches. A digit of +2 can't occur at the lowest
   position, and the bench's multiplicands are multiples of 16 or 256.
@@ -214,8 +223,8 @@ Open and weak points:
   main testbench's segment runs.
 - At a release the tile's mutants count only the top's bench of the tile's
   design file; the tile's own testbench counts only in a normal run. Its
-  survivor there (96.7%, run r38) is the enable of a coefficient shadow gate
-  stuck at 1, which the tile testbench's `rows` run catches.
+  survivor there (96.7%, runs r38 and r40) is the enable of a coefficient
+  shadow gate stuck at 1, which the tile testbench's `rows` run catches.
 - The top's design file runs six base runs and the six segment enable runs;
   the other six base runs and the digit runs are the top's extra benches, which
   do not count at a release.
@@ -245,7 +254,7 @@ runs the tile at `EQ_TAPS` 2 and 3, and shows the hold comparison, the product
 and tap-count checks, the power split, the power check at each tile's own
 activity, the tile's testbench, the digit bench and the main testbench failing
 on bad inputs. It prints one line a step and `N passed, N failed` at the end
-(28 steps; 17 minutes on a clean clone of commit 6f4c07c, beside run r38).
+(28 steps; 24 minutes on a clean clone of commit 842ae45, beside run r40).
 
 | Command | Result |
 | --- | --- |
