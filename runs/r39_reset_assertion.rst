@@ -65,6 +65,15 @@ the timing check is the test that does.
 Fix
 ---
 
+A mend in the RTL was tried first and dropped. The registers at the SRAM pins
+took the reset at their data inputs and the SRAM enables were gated with the
+synchronized reset, so that the assertion would reach the macros on timed
+paths only. The locked testbench then failed ``test=reset`` and
+``test=segment_reset`` (``dac_valid`` high where the model has it low, and
+wrong samples after it). A reset within one cycle in scan mode, and a rise of
+``scan_mode`` between the top's and the tiles' clears, reach these registers at
+no edge, so they no longer cleared as the specification gives.
+
 Commit 45ae0f2 changes the top's flow alone. Every stage times through the
 clear arcs, so the repairs see the assertion as a one-cycle path, and the
 reset tree is built of ``sg13g2_buf_8`` and kept whole against the repairs,

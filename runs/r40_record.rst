@@ -32,7 +32,7 @@ steps passed.
   antenna-margin-top     pass    1084 s  Ant.b worst 198.7 of 200 at (684.15, 341.50) in kdp_top by Ant.b_Metal4
   power-own              pass       6 s  PASS power_own: 6 tiles within 16.800 mW at their own activity
                                          (heaviest u_tile1 at 15.223 mW), the block 132.186 mW within 144.000 mW
-  check-* (the other 9), fill-effect, antenna-tile, antenna-top, antenna-margin-tile, density-*,
+  check-* (the other 8), fill-effect, antenna-tile, antenna-top, antenna-margin-tile, density-*,
   power-split, power-stream: pass
   signoff: 1 of 30 steps did not pass
 

@@ -491,6 +491,16 @@ and area the placed standard-cell area.
      - 0
      - 0
      - 190,476 tile, 125,397 top
+   * - r41_release
+     - both
+     - release 2.3 from a clean checkout; 31 of 31 steps, the layouts equal
+       to the digests
+     - +0.345 tile, +0.541 top
+     - 0
+     - +0.048 tile, +0.059 top
+     - 0
+     - 0
+     - 190,476 tile, 125,397 top
 
 Rows r06a to r06i are the top's earlier sign-off runs that the record of run r06
 sums up, in the order in which it lists their failures, with r06d and r06h the

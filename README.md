@@ -20,8 +20,8 @@ the tiles show their obstructions on Metal5.
 
 Release 2.3 times the reset's assertion into the SRAMs and meets it, with the
 function, ports, outline, macros, pins, pipeline depth, `EQ_TAPS` and tile
-layout of release 2.2. It is the commit that records run r40 (`--record` at
-both grades). In run r40:
+layout of release 2.2. It is commit 376598d, which records run r40
+(`--record` at both grades). In run r40:
 
 - `kdp_tile`, `kdp_tile_150`, `kdp_top` and `kdp_top_150`: SIGNOFF PASS on the
   same layouts (28, 28, 30 and 30 checks passed), with the locked power goals
@@ -33,6 +33,15 @@ both grades). In run r40:
   because the views stage timed through the clear arcs as the layout's
   stages do; with the arcs off at that stage (commit 9a304f5) the views were
   written again from the same layout and `make check-models` passed.
+
+Run r41 was `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
+commit 376598d, with an empty build folder and the locked limits beside it.
+The rebuilt layouts equalled the committed digests byte for byte, and all 31
+steps passed in 76 minutes: SIGNOFF PASS for `kdp_tile` and `kdp_tile_150`
+(29 checks each) and for `kdp_top` and `kdp_top_150` (31 each), every project
+check, the timing models and the reset's assertion into the SRAMs among them,
+every deck, the power tables and the power check at each tile's own activity.
+The commits after 376598d change only the README and the run records.
 
 Release 2.2 is commit 6f4c07c, and run r38 built it from a clean checkout
 with every step passing. Under the flat timing of release 2.3 its layout
@@ -254,7 +263,7 @@ runs the tile at `EQ_TAPS` 2 and 3, and shows the hold comparison, the product
 and tap-count checks, the power split, the power check at each tile's own
 activity, the tile's testbench, the digit bench and the main testbench failing
 on bad inputs. It prints one line a step and `N passed, N failed` at the end
-(28 steps; 24 minutes on a clean clone of commit 842ae45, beside run r40).
+(28 steps; 25 minutes on a clean clone of commit 376598d, beside run r41).
 
 | Command | Result |
 | --- | --- |
